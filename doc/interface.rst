@@ -79,6 +79,11 @@ A vector field holds x at its offset, then y, then z. A beat with number 0
 and kind 1 is a whole configuration packet. Beats with number 0 and kind 2 or
 3 are taken and ignored.
 
+Every row that the row mask names must hold the same table at ``base``.
+The pair is walked on one of those rows, chosen by slot availability, so a
+mask that names rows with different tables gives results that depend on
+timing.
+
 Framing
 ~~~~~~~
 
@@ -101,7 +106,8 @@ offset      width  field         reset    meaning
 6           248    reserved               ignored
 ==========  =====  ============  =======  =========================================
 
-A configuration packet changes the register in the cycle after it is taken.
+The offsets are payload offsets, so ``row_enable`` is bits 7:4 of the
+beat. A configuration packet changes the register in the cycle after it is taken.
 It applies to every pair whose beat 0 is taken after it, and never to a pair
 taken before it, so its effect follows the order of the link. Each pair's
 row mask is reduced to ``row mask & row_enable`` as its beat 0 is taken.
@@ -125,7 +131,9 @@ SRAM and produces one record, an end of walk with kind 3 (rejected).
 
 Denormal inputs are read as zero and are not an error. An ``hmin`` above
 ``hmax`` is not an error either: the prism is built from the two heights as
-given. A ``tmin`` above ``tmax`` is legal and rejects every child.
+given. A ``tmin`` above ``tmax`` is legal. The test then rejects a child
+only where one of its conditions holds, so some children of such a pair may
+survive although no point can lie in the empty interval.
 
 Fill link
 ---------
