@@ -41,4 +41,18 @@ package scu_pkg;
   // interval slack of a prism corner, in sixteenths of a code unit
   localparam int CORNER_SLACK = 145;
 
+  // cycles from a job in the operand register to its bit in the verdict register
+  localparam int TILE_LATENCY = 9;
+
+  // pairs the front end tracks for the fill guard: two queue entries, four shear records
+  localparam int PEND = 6;
+
+  // top: job path, stack and result banks
+  localparam int JOB_LATENCY = TILE_LATENCY + 2 * COLS;
+  localparam int ENTRY_W = 12;
+  localparam int STACK_ENTRIES = 24;
+  localparam int STACK_LANE_W = 21;
+  localparam int RESULT_BANK_DEPTH = (JOB_LATENCY + 5) / 2 + 2;
+  localparam int BANK_W = 1 + SLOT_W + 12;
+
 endpackage

@@ -629,7 +629,7 @@ module scu_tb;
     scan_in <= SCAN_W'($urandom);
   end
 
-  // test sequence helpers, all acting at falling edges
+  // test sequence tasks, all acting at falling edges
 
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);

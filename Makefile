@@ -1,0 +1,53 @@
+# Holdenite-SCU implementation flow
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+STAMP = $(PYTHON) flow/stamp.py
+LIB_CACHE = $(BUILD)/lib
+
+# Settings every level shares
+export FLOW_HOME PLATFORM_DIR THREADS
+export FLOW_DIR = flow
+export LIB_CACHE
+CLOCK_PERIOD_PS = 1000
+TRACK_GRID = 0.192
+MAX_LAYER = M6
+
+.DELETE_ON_ERROR:
+.PHONY: all clean FORCE help
+FORCE:
+
+all: tile-place
+
+help:
+	@echo "tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-gpl tile-place"
+	@echo "tile-check tile-early tile-image tile-clean clean  (THREADS=$(THREADS))"
+
+# Uncompressed Liberty for ABC, which reads no gzip
+$(LIB_CACHE)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+# One OpenROAD session a stage: $(call openroad_stage,LEVEL_DIR,SCRIPT,STAGE,ENVIRONMENT)
+define openroad_stage
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "$(3): openroad flow/$(2).tcl, log in $(1)/logs/$(3).log"
+	@start=$$(date +%s); \
+	$(4) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/$(2).tcl > $(1)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(1)/logs/$(3).log; exit 1; }; \
+	echo "RESULT $(3) took $$(( $$(date +%s) - start )) s" >> $(1)/logs/$(3).log
+	@grep -h '^RESULT' $(1)/logs/$(3).log || true
+endef
+
+include flow/tile.mk
+-include flow/top.mk
+
+clean:: tile-clean
+	rm -rf $(LIB_CACHE)
