@@ -51,3 +51,5 @@ include flow/tile.mk
 
 clean:: tile-clean
 	rm -rf $(LIB_CACHE)
+
+-include flow/ci.mk

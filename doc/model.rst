@@ -30,6 +30,14 @@ function                 result
 ``Block``                height-range SRAMs and ``row_enable``, fed with link beats
 =======================  ==========================================================
 
+The model reads ``ROWS`` and ``SLOTS`` from ``rtl/scu_pkg.sv`` when it is
+imported, and takes the tile's context count as ``SLOTS / ROWS`` rounded up
+(8 with four rows, 11 with three). ``Block`` has one SRAM per row that exists.
+A fill beat writes only the rows that exist, and a row mask loses the bits of
+missing rows before it is checked, so a pair that names only row 3 of a
+three-row block is rejected with ``no row``. The model test checks these
+values against the package.
+
 ``walk`` expands nodes depth first, lowest child first, which is one legal
 order of the RTL's walk. It counts jobs (nodes expanded), leaf jobs, children
 tested and children surviving. Only the multiset of records of a tag is
@@ -76,9 +84,9 @@ about 20 seconds. It shows the following.
 - The checks fail on broken variants: a slack ``W = 0`` gives false rejects on
   rays through grid points, codes truncated toward zero fall outside their
   interval, and a slack of 64 misses the corner bound.
-- Framing, configuration, every invalid-pair kind, the context and operand
-  beat layouts, the breadth-first table addressing and the constants of
-  ``rtl/scu_pkg.sv``.
+- Framing, configuration, every invalid-pair kind, row masks that name
+  missing rows, the context and operand beat layouts, the breadth-first table
+  addressing and the constants of ``rtl/scu_pkg.sv``.
 
 The numeric edge cases are edges near twice the vertex bound
 (``V0x = -0.75 * 2^k``, ``V1x = 0.75 * 2^k``), infinite ``tmin`` and ``tmax``,
@@ -93,8 +101,11 @@ Regenerating the vectors
 ------------------------
 
 ``python3 -m model.gen_cases`` from the repository root rewrites
-``tests/cases/`` in about ten seconds. The seed is fixed, so the output is the
-same on every run. Every valid pair is walked by both models while the vectors
+``tests/cases/`` in about ten seconds. The vectors are made for the ``ROWS``
+value in the package, so they must be regenerated whenever it changes. Every
+case names only rows that exist, except one pair of ``config`` that names
+only row 3 on purpose. The seed is fixed, so the output is the same on every
+run. Every valid pair is walked by both models while the vectors
 are written, and the generator stops on any false reject. Each file starts
 with a comment line that names the generator.
 
@@ -130,28 +141,39 @@ node (its mask a subset).
 The ``fill_busy`` case has two more files. ``fill2.hex`` holds fill beats to
 be offered during traffic, and ``fill2_sizes.hex`` holds their count and the
 number of request beats that must have been taken before the first of them is
-offered. The pairs before that point read the old words of the row-0 table,
-which ``fill2.hex`` overwrites, so the fill must wait for them. The pairs after
-it read no word that ``fill2.hex`` writes.
+offered. It first writes words 200 to 255 of the last row, which no table
+uses, so those beats meet the traffic. It then overwrites the row-0 table. The
+pairs before that point read the old words of the row-0 table, so the fill
+must wait for them. The pairs after it run on the other rows and read no word
+that ``fill2.hex`` writes.
 
-=================  ======  =====  ==========  ===========================================
+=================  ======  =====  ==========  ================================================
 case               pairs   jobs   survival    contents
-=================  ======  =====  ==========  ===========================================
+=================  ======  =====  ==========  ================================================
 ``workload``       240     10060  0.574       level-4 pairs, one table on every row
 ``all_survive``    32      2720   1.000       level 4, every child survives
-``rows``           16      305    0.564       four level-4 tables, one per row (masks 1, 2, 4, 8)
-``fill_busy``      16      311    0.514       fills into a busy table and into an idle row area
-``config``         20      113    0.509       ``row_enable`` changes, six pairs left with no row
-``invalid``        61      126    0.552       every invalid-pair kind, framing errors
-``edge``           168     1142   0.586       numeric edge cases, levels 1 to 4
+``rows``           16      273    0.508       one level-4 table per row (masks 1, 2 and 4)
+``fill_busy``      16      319    0.560       fills into a busy table and into an idle row area
+``config``         21      113    0.509       ``row_enable`` changes, seven pairs left with no
+                                              row, one of them naming only the missing row 3
+``invalid``        61      129    0.550       every invalid-pair kind, framing errors
+``edge``           126     831    0.554       numeric edge cases, levels 1 to 4, one table
+                                              per row
 ``leafheavy``      48      1008   0.680       level 3, all 16 level-2 nodes survive
-``smoke``          8       34     0.471       small mixed pairs, levels 1 to 3
+``smoke``          8       32     0.508       small mixed pairs, levels 1 to 3
 ``reset``          64      355    0.475       level-2 and level-3 pairs to be cut by resets
-=================  ======  =====  ==========  ===========================================
+=================  ======  =====  ==========  ================================================
 
-The figures are those of the committed vectors and are repeated in each
-case's ``info.txt``. The workload averages 42 jobs a pair, well above the six
-that the request link needs to keep every tile busy.
+The figures are those printed by ``python3 -m model.gen_cases`` with
+``ROWS`` = 3 and are repeated in each case's ``info.txt``. The workload
+averages 42 jobs a pair, well above the six that the request link needs to
+keep every tile busy.
+
+The ``edge`` case runs every numeric edge case once on each row. Rows 0 and 1
+hold tables of extreme heights (0 and 2047 in every order) and of full ranges.
+With three rows, row 2 holds heights 0 for children 0 and 2 and ``hmin``
+above ``hmax`` for children 1 and 3, so both kinds still meet the level-4
+pairs. With four rows each of these has a row of its own.
 
 Tile vectors
 ------------
@@ -170,8 +192,9 @@ file               digits  contents
 ``verdict.hex``    1       expected survivor mask of each job, bit ``c`` for child ``c``
 =================  ======  =======================================================
 
-``tile_random`` has 200 jobs over eight contexts from sheared pairs, and
-every rejection condition of the culling table (both signs of x, y, x+y and
-x-y, below and above the t interval) holds for some child. ``tile_edge`` has
+``tile_random`` has 200 jobs over one context per entry of the tile's context
+store (11 with three rows), each from a sheared pair, and every rejection
+condition of the culling table (both signs of x, y, x+y and x-y, below and
+above the t interval) holds for some child. ``tile_edge`` has
 192 jobs over contexts with codes at the 24-bit extremes, heights 0 and 2047
 and every combination of the open flags.

@@ -1,9 +1,29 @@
 """Bit-exact reference model of Holdenite-SCU."""
 
+import os
+import re
 import struct
 from dataclasses import dataclass, field
 
-ROWS = 4
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "scu_pkg.sv")
+
+
+def package_constants(path=PACKAGE):
+    """Integer localparams of the package that are plain literals."""
+    with open(path) as source:
+        text = source.read()
+    return {name: int(value) for name, value in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text)}
+
+
+# sizes of the RTL that the vectors are for
+SIZES = package_constants()
+ROWS = SIZES["ROWS"]
+SLOTS = SIZES["SLOTS"]
+if ROWS not in (3, 4):
+    raise ValueError("ROWS in %s is %d, the model knows 3 and 4" % (PACKAGE, ROWS))
+ALL_ROWS = (1 << ROWS) - 1
+CONTEXTS = -(-SLOTS // ROWS)
+
 VAL_W = 24
 CTX_W = 482
 CTX_HALF_W = 241

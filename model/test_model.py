@@ -70,10 +70,17 @@ class Formats(unittest.TestCase):
     def test_package_constants(self):
         path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "scu_pkg.sv")
         with open(path) as source:
-            package = dict(re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", source.read()))
-        for name in ("ROWS", "VAL_W", "CTX_W", "CTX_HALF_W", "OP_W", "OP_KIND", "OP_SLOT", "OP_LEVEL",
+            text = source.read()
+        package = dict(re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text))
+        for name in ("ROWS", "SLOTS", "VAL_W", "CTX_W", "CTX_HALF_W", "OP_W", "OP_KIND", "OP_SLOT", "OP_LEVEL",
                      "OP_PATH", "OP_CHILD", "OP_HEIGHTS", "OP_HALF", "OP_CONTEXT", "CORNER_SLACK"):
             self.assertEqual(int(package[name]), getattr(bitexact, name), name)
+
+        # CONTEXTS is a choice on ROWS in the package
+        choice = re.search(r"localparam\s+int\s+CONTEXTS\s*=\s*\(\s*ROWS\s*==\s*(\d+)\s*\)\s*\?\s*(\d+)\s*:\s*(\d+)\s*;", text)
+        self.assertIsNotNone(choice, "CONTEXTS in the package")
+        rows, when, otherwise = (int(v) for v in choice.groups())
+        self.assertEqual(when if bitexact.ROWS == rows else otherwise, bitexact.CONTEXTS)
 
     def test_float_decode(self):
         self.assertEqual(exact.fp32_value(bitexact.fp32_bits(-1.5)), Fraction(-3, 2))
@@ -202,6 +209,22 @@ class Link(unittest.TestCase):
         three_rows = bitexact.Block(rows=3)
         request.row_mask = 0x8
         self.assertEqual(three_rows.pair(request).reason, "no row")
+
+    def test_missing_rows(self):
+        block = bitexact.Block()
+        words = cases.mixed_table(self.rng, 2, 0.6)
+        for beat in cases.fill_beats(words, 0, 0xF):
+            block.fill(beat)
+        self.assertEqual(len(block.sram), bitexact.ROWS)
+        request = cases.hit_request(self.rng, 10, 2, row_mask=0xF, alpha=2.0)
+        self.assertIsNone(block.pair(request).reason)
+        self.assertEqual(block.pair(request).row, 0)
+        request.row_mask = 1 << (bitexact.ROWS - 1)
+        self.assertEqual(block.pair(request).row, bitexact.ROWS - 1)
+
+        # bits of rows that do not exist are dropped, so a mask of only those is zero
+        request.row_mask = 0xF & ~bitexact.ALL_ROWS
+        self.assertEqual(block.pair(request).reason, "no row")
 
 
 class Walk(unittest.TestCase):

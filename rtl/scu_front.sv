@@ -4,11 +4,7 @@
 // cycle after the shear unit starts it, in the shear unit's pair records.
 module scu_front
   import scu_pkg::*;
-#(
-  localparam int QUEUE_ENTRIES = 2,
-  localparam int SHEAR_RECORDS = 5,
-  localparam int PEND = QUEUE_ENTRIES + SHEAR_RECORDS
-) (
+(
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    scan_en,

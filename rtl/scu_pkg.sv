@@ -2,7 +2,7 @@
 package scu_pkg;
 
   // sizing
-  localparam int ROWS = 4;
+  localparam int ROWS = 3;
   localparam int COLS = 4;
   localparam int SLOTS = 32;
   localparam int CONTEXTS = (ROWS == 4) ? 8 : 11;
@@ -44,8 +44,10 @@ package scu_pkg;
   // cycles from a job in the operand register to its bit in the verdict register
   localparam int TILE_LATENCY = 9;
 
-  // pairs the front end tracks for the fill guard: two queue entries, four shear records
-  localparam int PEND = 6;
+  // pairs the front end tracks for the fill guard: queue entries and shear records
+  localparam int QUEUE_ENTRIES = 2;
+  localparam int SHEAR_RECORDS = 5;
+  localparam int PEND = QUEUE_ENTRIES + SHEAR_RECORDS;
 
   // top: job path, stack and result banks
   localparam int JOB_LATENCY = TILE_LATENCY + 2 * COLS;
