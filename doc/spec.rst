@@ -332,3 +332,334 @@ A job is dispatched only when its slot has stack room for the entry that
 its verdict may push (stored entries plus jobs in flight at most 24), and,
 for a job whose children are leaves, when a result-queue entry has been
 reserved for it. So nothing inside the array ever waits.
+
+Top units
+---------
+
+The top takes pairs from the front end, gives each a slot, walks its tree
+through one tile row and sends the records out. Every row has its own
+dispatcher, height-range SRAM and verdict collector. The slot manager, the
+two stack macros, the fill unit and the result queue serve all rows. All
+top state is reset synchronously by the output of the reset synchronizer,
+and the phase bit that reset clears counts even and odd cycles.
+
+=====================  =======================================================
+unit                   job
+=====================  =======================================================
+reset synchronizer     two flops that sample ``rst_n``, forced inactive by
+                       ``scan_mode``, and one more register for the tiles
+slot manager           32 slots, slot choice, context halves, end records,
+                       rejected records
+row dispatcher         slot choice in the row, pop, two height reads, job and
+                       context beats on the row's operand bus
+verdict collector      matches each returning verdict record to its job
+stack                  top entry of every slot in flops, lower entries in two
+                       ``fakeregfile_128x64`` macros
+fill unit              fill register, busy-table check, SRAM writes
+result queue           one bank per row and a rejected-record register,
+                       two records a beat on ``res_data``
+=====================  =======================================================
+
+Job timing
+~~~~~~~~~~
+
+A row decides in every cycle of its bus phase (``phase`` equal to the row
+number modulo 2) which slot it will serve next. The decision is registered,
+so it sees the state after the previous pop, including a stack push that
+the collector makes in the same cycle. In the next cycle, the pop cycle, the
+dispatcher takes the root job or the lowest child of the slot's top entry,
+clears that bit, and reads the first height word at
+``base + 2 * index``. The second word is read in the following cycle. The
+job beat enters column 0 one cycle later, in cycle ``T``, which is again a
+bus cycle of the row. The first word waits in a register, the second goes
+from the SRAM output into the operand register with no logic between.
+
+===========  ============================================================
+cycle        step
+===========  ============================================================
+``T - 4``    decision registered
+``T - 3``    pop, stack and slot update, first height read
+``T - 2``    second height read
+``T - 1``    operand register loaded
+``T``        job beat on column 0's ``operand_in``
+``T + 12``   verdict record in column 0's ``verdict_out``
+``T + 13``   record registered in the collector
+``T + 14``   collector acts: push, leaves record, slot release
+===========  ============================================================
+
+The figures hold for ``TILE_LATENCY`` = 5. The record leaves column 0 in
+``T + TILE_LATENCY + 2 COLS - 1`` and is registered once, which gives
+``JOB_LATENCY`` = ``TILE_LATENCY + 2 COLS`` = 13 in ``scu_pkg``. The
+collector steps once per job period, so an odd latency takes one more
+verdict register, and the job latency from dispatch to the collector is
+14 cycles. A verdict that returns in any other cycle, or a job whose verdict
+is missing, fails an assertion.
+
+A slot's next job can follow a push at once, because the decision in the
+cycle of the push already counts the pushed entry. One level of the walk
+therefore takes 18 cycles from pop to pop, which is nine job periods. A row
+with eight slots keeps its bus full as long as its slots together have nine
+jobs ready at a time. The sustained workload of level-4 pairs does, and the
+bench sees a job in every bus cycle of every row in its steady state.
+
+Slot choice and contexts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A valid pair takes the lowest free slot on the lowest row of its row mask
+(after ``row_enable`` and without rows that do not exist) that has one. Its
+context halves go from ``pair_context`` straight into that row's operand
+register, each in a cycle in which the register takes no job beat. Half 0
+locks the row and slot, and the pair is taken with half 1. With the row
+idle, a pair needs two cycles, and with the row dispatching at full rate the
+halves use the two cycles between jobs. The tile takes every field of a job
+in the job's own cycle, so a context beat may follow a job beat directly,
+and it never goes to a slot with a job in flight. The root job can follow
+half 1 after five cycles at the earliest.
+
+An invalid pair is taken whenever the rejected-record register is free. It
+gets no slot and reads no SRAM.
+
+A slot's walk has ended when its root job is taken, its stack is empty and
+no job of it is in flight. The end record is written into the row's bank in
+a cycle that the row's collector leaves free, the cycle after the last
+verdict at the earliest. From that clock edge the pair no longer counts as
+busy for fills, and the slot drains. It is free for a new pair once its end
+record has left the bank. The leaves records of the slot are in the same
+bank ahead of it, so the end record always comes last.
+
+Stack
+~~~~~
+
+An entry is 12 bits (node level, path and child mask) in a 21-bit lane, three
+lanes to a macro word. The top entry of every slot is kept in flops, and the
+stack pointer counts the entries below it in the macro. A push over a valid
+top entry writes that entry into the lane at the pointer with a one-lane
+write mask, and the new entry becomes the top. A pop that clears the last
+bit of the top entry reads the entry below it, which reaches the flops in
+the next cycle. A push that arrives while that read is on its way wins, and
+the read data are dropped, because the entry is still in the macro.
+
+Each slot owns eight consecutive words of its macro, in order of slot
+number. A slot's first word is eight times its position in the lists below.
+
+=======  =====  ===========================================================
+ROWS     macro  slots, in word order
+=======  =====  ===========================================================
+4        0      0 1 4 5 8 9 12 13 16 17 20 21 24 25 28 29
+4        1      2 3 6 7 10 11 14 15 18 19 22 23 26 27 30 31
+3        0      0 2 3 6 8 9 12 14 15 18 20 21 24 26 27 30
+3        1      1 4 5 7 10 11 13 16 17 19 22 23 25 28 29 31
+=======  =====  ===========================================================
+
+A row pops in the cycles of one parity and pushes in the other, so with four
+rows the two rows of a macro never use the same port in one cycle, and an
+assertion checks it. With three rows, rows 0 and 2 can both write macro 0 in
+one cycle and both read it in one cycle. One write then goes into the
+macro's two-entry write queue and is written in the next cycle, and one read
+waits in the macro's read register for a cycle. A read of a word that a
+queued write has not yet reached waits as well. Assertions check that the
+queue never overflows and that at most one read waits.
+
+The stack-room rule counts everything a slot owns. A job is dispatched only
+if the top entry, the entries in the macro (queued writes included) and the
+jobs in flight of its slot add up to at most 23, so that the push of its
+verdict finds room among the 24 entries.
+
+Result queue
+~~~~~~~~~~~~
+
+Each row has a bank of ``RESULT_BANK_DEPTH`` entries of ``BANK_W`` = 17 bits
+(end flag, context index, level, path and mask). The tag is looked up from
+the slot as the record leaves, which is safe because the slot drains until
+then. A leaf job reserves an entry of its row's bank when it is popped, and
+the collector either fills it with the leaves record or releases it for a
+zero mask. The reservation is held from the pop to the collector,
+``JOB_LATENCY + 4`` cycles rounded up to the job period (18 cycles), during
+which the row pops at most nine leaf jobs. Two more entries keep room for
+the end record and for the records that wait for the link. So
+
+``RESULT_BANK_DEPTH = (JOB_LATENCY + 5) / 2 + 2`` = 11 records a row,
+
+44 records with four rows. At two leaf jobs a cycle the block has at most
+36 reservations open, and every bank stays below its depth. An end record is
+written only while its bank has two free unreserved entries, so that a
+reservation in the same cycle still fits. Assertions check that no bank
+overflows and that reservations never exceed the depth.
+
+The link side takes up to two records a beat, round-robin over the banks and
+the rejected-record register, and holds ``res_data`` while ``res_ready`` is
+low. A stalled link fills the banks and then stops leaf jobs, but never the
+tile array.
+
+Fill unit
+~~~~~~~~~
+
+The fill register holds one beat. Its address and rows are compared with
+the table ``[base, base + 2(4^L - 1)/3)`` of every busy slot on a named row
+and of every pair that the front end still holds (``pend_*``) on a row of
+its mask. ``fill_ready`` is ``!held || writable``, so a beat that hits no
+busy table leaves at once and the link runs at one beat a cycle. The slot
+compares are made one cycle ahead, with the address that the register will
+hold and the base that each slot will hold (a slot that starts at that edge
+takes the pair's base), and registered, so only the compares with the front
+end's pairs lie on the path to ``fill_ready``. They cannot move, because a
+pair whose beat 2 is taken at the same edge as the fill beat must block it.
+A blocked beat raises ``req_hold`` until it is writable, so the front end
+takes no request beat behind it.
+
+A writable beat passes two write registers and writes every named SRAM two
+cycles after it leaves the fill register. The move and the first write
+register tell the named rows' dispatchers, and each skips the one decision
+whose reads would fall into that cycle. A fill beat therefore costs each
+named row one job period and no other row anything. A pair taken after the
+fill beat reaches its first SRAM read several cycles after the write.
+
+Front end
+---------
+
+The front end takes request beats from the link, assembles pairs, and turns
+each pair into its context as specified in "Shear into ray space". It is the
+module ``scu_front``, built from the request receiver (``scu_request_rx``) and
+the shear unit (``scu_shear_unit``). It hands pairs to the slot manager on the
+pair stream and tells the fill unit which pairs are still inside.
+
+Ports
+~~~~~
+
+================  ===  ======  =================================================
+port              dir  width   meaning
+================  ===  ======  =================================================
+``clk``           in   1       core clock
+``rst``           in   1       synchronized reset, active high
+``scan_en``       in   1       test enable of the front end's clock gates
+``req_valid``     in   1       request link: beat offered
+``req_ready``     out  1       request link: beat taken
+``req_data``      in   256     request beat
+``req_hold``      in   1       a fill beat waits, so no beat is taken
+``pair_valid``    out  1       pair stream: pair offered
+``pair_ready``    in   1       pair stream: pair taken
+``pair_tag``      out  16      the pair's tag
+``pair_level``    out  3       the pair's level
+``pair_rows``     out  4       row mask after ``row_enable`` and ``ROWS``
+``pair_base``     out  8       first word of the height table
+``pair_invalid``  out  1       the pair is invalid (interface, "Invalid pairs")
+``pair_context``  out  482     the context, undefined when ``pair_invalid`` is 1
+``pend_valid``    out  PEND    one bit per place a pair can wait in
+``pend_rows``     out  4xPEND  row mask of each pending pair
+``pend_base``     out  8xPEND  table base of each pending pair
+``pend_level``    out  3xPEND  level of each pending pair
+================  ===  ======  =================================================
+
+``PEND`` is 7: two queue entries and five pair records in the shear unit.
+
+Request receiver
+~~~~~~~~~~~~~~~~
+
+The receiver frames beats by their beat number as the interface describes,
+and writes the three beats of a pair straight into one of two queue entries,
+each beat through its own clock gate. The row mask is reduced by
+``row_enable`` and by the rows that exist as beat 0 is written, so a
+configuration packet taken in cycle ``t`` applies to a beat 0 taken in cycle
+``t + 1``. A pair is complete when its beat 2 is taken. In the next cycle the
+receiver scans the entry for ``P``, ``Q`` and the invalid conditions, and the
+entry can be read by the shear unit from the cycle after that. To keep the
+scan short, the largest exponent of O, V0, V1.x and V1.y is already formed
+from the entry while beat 2 is taken.
+
+``req_ready`` depends only on registers, ``req_hold`` and the reset. It is
+high when the entry that the next beat would write is free, or when the shear
+unit reads that entry for the last time in this cycle and no finished pair
+waits on the pair stream. Beats that are dropped by framing need the same
+condition, so every beat is taken at the same rate.
+
+The queue holds two pairs. At full rate one entry is read by the shear unit
+while the next pair is written into the other, and the first beat of the
+pair after that lands in the cycle in which the first entry is released.
+
+Shear pipeline
+~~~~~~~~~~~~~~
+
+A pair passes the shear unit as three consecutive phases, one for each
+ray-space axis, so every wide unit serves one axis per cycle. The table gives
+the work of each stage and the cycle in which a pair's phase ``j`` (0 to 2)
+is in it, counted from the cycle ``c`` in which the select stage starts the
+pair.
+
+===========  ==============  ======================================================
+stage        cycle           work
+===========  ==============  ======================================================
+select       ``c + j``       read source axis kz, kx, ky of O, V0, V1, V2, D0, D1,
+                             D2; exponent distance to ``P`` or ``Q``; shear
+                             constant Sx, Sy or Sz of the phase
+convert      ``c + 1 + j``   floor onto the grids ``gP`` and ``gD``
+difference   ``c + 2 + j``   ``A``, ``E1``, ``E2``; Booth digits of the shear
+                             constant; phase 0 also loads the z values into the
+                             hold registers
+multiply     ``c + 3 + j``   the held z values times the phase's constant, in
+                             carry-save form, with the low 23 product bits
+                             resolved into a carry and a zero flag
+product      ``c + 4 + j``   final addition, first two bits of the floor shift
+shear        ``c + 5 + j``   phases 0 and 1: ``x' = a - floor(S az)``; phase 2:
+                             the exact z products
+gather       ``c + 6 + j``   bit lengths of the x and y values (z values in the
+                             shear stage)
+exponent     ``c + 8``       candidate exponents of the four value types
+scale        ``c + 9``       ``E`` and the shift of each code type and of tmin
+                             and tmax
+code         ``c + 10 + j``  final shifts, written into the context register,
+                             tmin and tmax with phase 0
+===========  ==============  ======================================================
+
+So the z values are converted first and held, and the phases multiply them by
+Sx, Sy and Sz in turn. The x and y values are converted one phase later than
+the products they need, so they wait one cycle in a delay register. The
+values of all phases wait in a delay line of four stages until ``E`` is
+known.
+
+Several details keep the arithmetic exact with fewer bits. A position code
+can only depend on the bits of ``x'`` from bit 2 upward and a z code on the
+bits of ``N`` from bit 24 upward, because the final shift ``E - 22 - g`` is at
+least 2 and at least 24. The lower bits are kept only as a flag that they are
+zero, which decides the bit length of a negative value that is a power of two.
+The candidate of step 5 is then ``base + length``, where ``length`` is the bit
+length of the OR over a type's values of their magnitudes from bit 21 of the
+kept part upward, and ``base`` is ``g + p``:
+
+==============  =====================
+value type      base
+==============  =====================
+positions x y   ``P - 142``
+positions z     ``P + e(Sz) - 270``
+directions x y  ``Q - 13``
+directions z    ``Q + e(Sz) - 141``
+==============  =====================
+
+Each kept value is shifted right by ``E - base`` into its code.
+
+Timing of a pair
+~~~~~~~~~~~~~~~~
+
+On an idle front end, a pair whose beat 2 is taken in cycle ``t`` is scanned
+in ``t + 1``, starts the select stage in ``t + 2`` and is offered on the pair
+stream from cycle ``t + 15``. The front end takes one pair every three cycles
+with ``pair_ready`` high, the full rate of the link.
+
+A pair leaves the receiver's pending list when the select stage has started
+it, and is held from then on by one of five pair records, which it keeps
+until it moves on the pair stream. Five records cover the 14 cycles from the
+start of the select stage to the first cycle in which the pair can move, so
+they never limit the full rate. Invalid pairs pass the pipeline like valid
+ones and stay pending until they move.
+
+While a finished pair waits on the pair stream, the clock of the whole shear
+pipeline is gated off, and the receiver keeps taking beats while its queue
+has room. The registers that load in one phase only, the context register and
+the pair records have their own clock gates.
+
+Reset
+~~~~~
+
+``rst`` clears the framing state, ``row_enable`` (to 1111), the queue, the
+pair records and the valid bits of the shear pipeline. Pairs inside are lost
+and the first beat after the reset must be a beat 0. ``req_ready`` and
+``pair_valid`` are low while ``rst`` is high.

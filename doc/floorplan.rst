@@ -1,0 +1,137 @@
+Holdenite-SCU top floorplan
+===========================
+
+The top, ``holdenite_scu``, is a column of logic and SRAMs on the west edge
+with the tile array to its east and a clock strip along the north edge. The
+top's own cells are placed only in the column and the strip. Every tile is
+placed R0 with its origin on a 0.192 um grid, the least common multiple of
+the M4 and M5 pitch (0.048 um) and the M6 pitch (0.064 um). A tile pin that
+lies on one of the tile's own tracks then lies on a track of the top, and the
+facing pins of two neighbours share that track. The scripts find every tile,
+SRAM and port by query, so the same scripts serve both values of ``ROWS``.
+
+Sizes
+-----
+
+The tile's outline is read from its abstract, and everything else follows
+from it. The figures below are those of run ``top-place-3`` (tile outline
+from the tile's placed database, four rows).
+
+=======================  ====================  ==========================================
+item                     size (um)             derivation
+=======================  ====================  ==========================================
+grid                     0.192                 least common multiple of the M4, M5, M6 pitches
+tile outline             103.296 x 103.296     tile abstract, 538 grid steps
+channel                  1.920                 10 grid steps, within the 10 um limit
+tile pitch               105.216               tile plus channel, 548 grid steps
+tile array               418.944 x 418.944     4 pitches less one channel
+column                   45.120                235 grid steps, the east 1.920 kept free
+east margin              1.920                 scan turn and verdict ties of the last column
+strip                    15.168                die height less the array, first 1.920 kept free
+block outline            465.984 x 434.112     column + array + margin, array + strip
+=======================  ====================  ==========================================
+
+Tile (row ``r``, column ``c``) has its origin at x = 45.120 + 105.216 c and
+y = 105.216 (``ROWS`` - 1 - ``r``). For example tile (1, 2) sits at
+(255.552, 210.432). Row 0 touches the strip and the last row the south edge.
+
+The outline is larger than the 380 x 350 um of the plan because the tile came
+out at 103.3 um rather than 82 um, from a placed cell area near 6,300 um2
+against the planned 3,800 um2. The taller column is also what makes room for
+the top, whose netlist is several times its planned 16,000 cells.
+
+Keep-outs
+---------
+
+A hard placement blockage covers the tile array, its channels and the east
+margin, and no rows are left there, so no top cell, tap or buffer can land
+over a tile or in a channel. Rows are also cut 1.92 um around every tile and
+SRAM. In front of the first tile column this leaves a 1.92 um routing
+channel between the top's dispatch registers and the tile's west pins.
+
+Memories
+--------
+
+The SRAMs stand against the west edge. The kit's LEFs put every signal pin
+of both macros on their west edge in M4, so each macro is mirrored (MY) and
+its pins face east, towards the row dispatcher, verdict collector and stack
+logic that sit between the macro and the row's first tile. Fill data, which
+arrives from the west pins, reaches the macros from the same side. Note that
+a fakeram input needs about 50 ps of hold buffering at every corner, and the
+column leaves room for it next to the pins.
+
+Each stack macro is centred on the row boundary it serves (rows 0 and 1,
+rows 2 and 3). Each height-range SRAM is centred in the part of its row that
+the stack macros leave free.
+
+======================================  =================  ======  =================
+instance                                size (um)          orient  lower left (um)
+======================================  =================  ======  =================
+``g_row[0].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 353.856)
+``u_stack.g_macro[0].u_ram.u_macro``    8.360 x 33.600     MY      (0, 296.832)
+``g_row[1].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 231.360)
+``g_row[2].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 144.192)
+``u_stack.g_macro[1].u_ram.u_macro``    8.360 x 33.600     MY      (0, 87.168)
+``g_row[3].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 21.696)
+======================================  =================  ======  =================
+
+Pins
+----
+
+The pin scripts read the project's pin-order file. West groups run from
+north to south, centred on their place. The north and south pins take the x
+of the tile pin that they feed, so they have no offset at all.
+
+======  =====  ======  ===================  =============================================
+edge    layer  count   spacing              ports
+======  =====  ======  ===================  =============================================
+west    M6     4       0.256 um (4 tracks)  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` at the strip
+west    M6     474     0.256 um (4 tracks)  links and scan chains, centred on the array, 121 um long
+north   M5     512     tile pin pitch       ``hit_return_in``, above row 0's ``hit_in``
+south   M5     512     tile pin pitch       ``hit_return_out``, abutting the last row's ``hit_out``
+======  =====  ======  ===================  =============================================
+
+On the west edge the 478 pins take 7% of the 6,783 M6 tracks. M6 passes over
+the SRAMs, whose obstructions end at M4, so the link pins may lie in front of
+a macro. On the north and south edges each tile column carries 128 pins
+0.816 um apart, one M5 track in 17.
+
+Power
+-----
+
+The column and the strip have M1 and M2 rails. M7 straps (0.544 um, in
+pairs) run over the column every 10.752 um, and one pair runs in each channel
+and in the east margin. These are the only straps that reach the strip's
+rails east of the column, because a via stack from M2 anywhere over a tile
+column would cut the M5 wires of the pass-through bus. Each tile gets its own
+M7 straps, a quarter tile apart and clear of the clock trunk over the tile
+centre, which join the tile's M6 straps. The SRAMs' M4 supply bars join the
+column's M7 straps through stacked vias. M8 and M9 form a mesh of 1.6 um
+straps every 8.4 um over the whole block, fed from bumps on M9 every 50 um.
+
+The static drop limit of 3% is shared between the levels: 1.0% (6.3 mV at
+0.63 V) inside the tile and 2.0% (12.6 mV) in the top. Each SRAM counts
+3 mW.
+
+Clock, skew and hold
+--------------------
+
+The clock enters at the north end of the west edge and runs along the strip,
+where one driver per tile column feeds a wide M7 trunk that drops to each
+tile's central ``clk`` pin. The skew budget is 20 ps between tile pins, 30 ps
+inside a tile and 50 ps between facing port registers, within the 100 ps
+limit across the hierarchy. The top's registers are balanced to the tiles'
+register arrival, and the SRAM clock pins hang on that register tree. Hold
+buffers for tile-to-tile paths sit inside the tiles. Hold at the fakeram
+inputs is fixed in the column, next to the macro pins.
+
+Pass-through bus
+----------------
+
+``hit_return_in`` bit ``128c + i`` enters on M5 exactly above ``hit_in[i]``
+of tile (0, ``c``), 15.2 um away across the strip. It is registered once in
+every tile, crosses each 1.92 um channel on the same track, and leaves the
+last row's ``hit_out[i]``, which abuts the ``hit_return_out`` pin. The latency
+is therefore exactly ``ROWS`` cycles (four) for every bit. With 500 ps of
+input delay and 450 ps of output delay, the top's share of each path is a
+few picoseconds of wire.
