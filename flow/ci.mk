@@ -1,21 +1,21 @@
 # Test command of the README: what CI runs on every landing
 
-.PHONY: test model-test bench-top bench-tile tile-ci top-early
+.PHONY: test model-test bench-top bench-tile tile-ci top-early-synth
 
-test: model-test bench-tile bench-top tile-ci top-early
+test: model-test bench-tile bench-top tile-ci top-early-synth
 	@echo "make test: all steps passed"
 
 model-test:
 	$(PYTHON) -m unittest model.test_model
 
 bench-tile:
-	$(SIGNOFF) run signoff/scu_tile.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_bench_tile
+	$(SIGNOFF) run signoff/scu_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_bench_tile
 
 bench-top:
-	$(SIGNOFF) run signoff/holdenite_scu.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_bench_top
+	$(SIGNOFF) run signoff/holdenite_scu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_bench_top
 
 tile-ci:
 	THREADS=$(THREADS) bash flow/ci_tile.sh
 
-top-early: top-synth
+top-early-synth: top-synth
 	$(SIGNOFF) run signoff/holdenite_scu.toml --early $(BUILD)/holdenite_scu/synth.v -j $(THREADS) --out $(BUILD)/signoff/early_top
