@@ -259,8 +259,11 @@ bits       width  field
 Child ``c``'s heights sit at bits ``16+22c+10 : 16+22c`` (``hmin``) and
 ``16+22c+21 : 16+22c+11`` (``hmax``). Unused bits of a job beat are 0.
 The dispatcher sends the child field as 3. Each tile adds one to it as it
-registers the beat, so the tile in column ``c`` holds ``c``, tests child
-``c``, and forwards the registered beat unchanged.
+registers a valid job beat, so the tile in column ``c`` holds ``c``, tests
+child ``c``, and forwards the registered beat unchanged. Context beats and
+idle beats pass unchanged, because bits 15:14 of a context beat are context
+data. The field seen by one tile is therefore the same for every job, which
+the verdict delay line relies on.
 
 A context beat writes its half into the context of its slot. The two halves
 of a context are sent before the first job of the slot's pair and only while
@@ -273,8 +276,9 @@ A row dispatches at most one job every two cycles, and context beats only
 in the cycles between jobs. The tile's multipliers are shared over a job's
 two cycles: the products with ``hmin`` in the first and with ``hmax`` in the
 second. A job registered in the operand register in cycle ``t`` has its
-verdict bit in the verdict register in cycle ``t + TILE_LATENCY``
-(``scu_pkg``).
+record in ``verdict_out`` in cycle ``t + TILE_LATENCY`` (``scu_pkg``, 9
+cycles) when the tile is the last of its row. Other columns hold the bit
+longer, as described below.
 
 Verdict record
 ~~~~~~~~~~~~~~
@@ -285,8 +289,8 @@ at ``mask[c]`` into the record that passes it, so a tile's own bit must wait
 until the record of its job arrives from the east. That record reaches
 column ``c`` ``2 (COLS - 1 - c)`` cycles after the tile's own verdict is
 ready, so the verdict waits in a delay line whose tap the child field
-selects. A job whose operand beat enters column 0 in cycle ``t`` leaves the
-record in column 0's ``verdict_out`` in cycle
+selects. A job whose operand beat is on column 0's ``operand_in`` in cycle
+``t`` leaves the record in column 0's ``verdict_out`` in cycle
 ``t + TILE_LATENCY + 2 COLS - 1``.
 
 Pass-through bus
