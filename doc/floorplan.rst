@@ -14,31 +14,32 @@ Sizes
 -----
 
 The tile's outline is read from its abstract, and everything else follows
-from it. The figures below are those of run ``top-place-3`` (tile outline
-from the tile's placed database, four rows).
+from it. The figures below are those of run ``top-place-4`` (three rows,
+tile outline from the tile's placed database).
 
 =======================  ====================  ==========================================
 item                     size (um)             derivation
 =======================  ====================  ==========================================
 grid                     0.192                 least common multiple of the M4, M5, M6 pitches
-tile outline             103.296 x 103.296     tile abstract, 538 grid steps
+tile outline             109.632 x 109.632     tile abstract, 571 grid steps
 channel                  1.920                 10 grid steps, within the 10 um limit
-tile pitch               105.216               tile plus channel, 548 grid steps
-tile array               418.944 x 418.944     4 pitches less one channel
+tile pitch               111.552               tile plus channel, 581 grid steps
+tile array               444.288 x 332.736     4 columns and ``ROWS`` rows, less one channel
 column                   45.120                235 grid steps, the east 1.920 kept free
 east margin              1.920                 scan turn and verdict ties of the last column
 strip                    15.168                die height less the array, first 1.920 kept free
-block outline            465.984 x 434.112     column + array + margin, array + strip
+block outline            491.328 x 347.904     column + array + margin, array + strip
 =======================  ====================  ==========================================
 
-Tile (row ``r``, column ``c``) has its origin at x = 45.120 + 105.216 c and
-y = 105.216 (``ROWS`` - 1 - ``r``). For example tile (1, 2) sits at
-(255.552, 210.432). Row 0 touches the strip and the last row the south edge.
+Tile (row ``r``, column ``c``) has its origin at x = 45.120 + 111.552 c and
+y = 111.552 (``ROWS`` - 1 - ``r``). For example tile (1, 2) sits at
+(268.224, 111.552). Row 0 touches the strip and the last row the south edge.
 
-The outline is larger than the 380 x 350 um of the plan because the tile came
-out at 103.3 um rather than 82 um, from a placed cell area near 6,300 um2
-against the planned 3,800 um2. The taller column is also what makes room for
-the top, whose netlist is several times its planned 16,000 cells.
+The outline differs from the 380 x 350 um of the plan because the tile came
+out at 109.6 um rather than 82 um (its cell area is well above the planned
+3,800 um2, and with three rows each tile holds 11 contexts), and because
+``ROWS`` is 3. The 45 um column still holds the top, whose netlist is several
+times its planned 16,000 cells, at about 55% of its rows.
 
 Keep-outs
 ---------
@@ -60,41 +61,42 @@ arrives from the west pins, reaches the macros from the same side. Note that
 a fakeram input needs about 50 ps of hold buffering at every corner, and the
 column leaves room for it next to the pins.
 
-Each stack macro is centred on the row boundary it serves (rows 0 and 1,
-rows 2 and 3). Each height-range SRAM is centred in the part of its row that
-the stack macros leave free.
+Each stack macro is centred on a row boundary: macro 0 between rows 0 and 1,
+macro 1 between rows 1 and 2 (with four rows, between rows 2 and 3). Each
+height-range SRAM is centred in the part of its row that the stack macros
+leave free.
 
 ======================================  =================  ======  =================
 instance                                size (um)          orient  lower left (um)
 ======================================  =================  ======  =================
-``g_row[0].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 353.856)
-``u_stack.g_macro[0].u_ram.u_macro``    8.360 x 33.600     MY      (0, 296.832)
-``g_row[1].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 231.360)
-``g_row[2].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 144.192)
-``u_stack.g_macro[1].u_ram.u_macro``    8.360 x 33.600     MY      (0, 87.168)
-``g_row[3].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 21.696)
+``g_row[0].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 265.920)
+``u_stack.g_macro[0].u_ram.u_macro``    8.360 x 33.600     MY      (0, 205.440)
+``g_row[1].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 145.536)
+``u_stack.g_macro[1].u_ram.u_macro``    8.360 x 33.600     MY      (0, 93.888)
+``g_row[2].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 24.960)
 ======================================  =================  ======  =================
 
 Pins
 ----
 
-The pin scripts read the project's pin-order file. West groups run from
-north to south, centred on their place. The north and south pins take the x
-of the tile pin that they feed, so they have no offset at all.
+The pin script reads the project's pin-order file.
+West groups run from north to south, centred on their place. The north and
+south pins take the x of the tile pin that they feed, so they have no offset
+at all.
 
 ======  =====  ======  ===================  =============================================
 edge    layer  count   spacing              ports
 ======  =====  ======  ===================  =============================================
 west    M6     4       0.256 um (4 tracks)  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` at the strip
-west    M6     474     0.256 um (4 tracks)  links and scan chains, centred on the array, 121 um long
+west    M6     470     0.256 um (4 tracks)  links and scan chains, centred on the array, 120 um long
 north   M5     512     tile pin pitch       ``hit_return_in``, above row 0's ``hit_in``
 south   M5     512     tile pin pitch       ``hit_return_out``, abutting the last row's ``hit_out``
 ======  =====  ======  ===================  =============================================
 
-On the west edge the 478 pins take 7% of the 6,783 M6 tracks. M6 passes over
+On the west edge the 474 pins take 9% of the 5,436 M6 tracks. M6 passes over
 the SRAMs, whose obstructions end at M4, so the link pins may lie in front of
-a macro. On the north and south edges each tile column carries 128 pins
-0.816 um apart, one M5 track in 17.
+a macro. On the north and south edges each tile column carries 128 pins,
+0.84 um apart on average.
 
 Power
 -----
@@ -113,17 +115,23 @@ The static drop limit of 3% is shared between the levels: 1.0% (6.3 mV at
 0.63 V) inside the tile and 2.0% (12.6 mV) in the top. Each SRAM counts
 3 mW.
 
-Clock, skew and hold
---------------------
+Clock, reset and test signals
+-----------------------------
 
 The clock enters at the north end of the west edge and runs along the strip,
 where one driver per tile column feeds a wide M7 trunk that drops to each
-tile's central ``clk`` pin. The skew budget is 20 ps between tile pins, 30 ps
-inside a tile and 50 ps between facing port registers, within the 100 ps
-limit across the hierarchy. The top's registers are balanced to the tiles'
-register arrival, and the SRAM clock pins hang on that register tree. Hold
-buffers for tile-to-tile paths sit inside the tiles. Hold at the fakeram
-inputs is fixed in the column, next to the macro pins.
+tile's central ``clk`` pin. The tiles' other central pins (``rst_n``,
+``scan_en``, ``scan_mode``) take the same route. The placement script puts
+one buffer per tile column and net in the strip above the column's centre
+line, and holds the reset's last register in the strip at the array's centre
+line, because no buffer can stand over the tiles.
+
+The skew budget is 20 ps between tile pins, 30 ps inside a tile and 50 ps
+between facing port registers, within the 100 ps limit across the hierarchy.
+The top's registers are balanced to the tiles' register arrival, and the SRAM
+clock pins hang on that register tree. Hold buffers for tile-to-tile paths
+sit inside the tiles. Hold at the fakeram inputs is fixed in the column, next
+to the macro pins.
 
 Pass-through bus
 ----------------
@@ -132,6 +140,26 @@ Pass-through bus
 of tile (0, ``c``), 15.2 um away across the strip. It is registered once in
 every tile, crosses each 1.92 um channel on the same track, and leaves the
 last row's ``hit_out[i]``, which abuts the ``hit_return_out`` pin. The latency
-is therefore exactly ``ROWS`` cycles (four) for every bit. With 500 ps of
+is therefore exactly ``ROWS`` cycles (three) for every bit. With 500 ps of
 input delay and 450 ps of output delay, the top's share of each path is a
 few picoseconds of wire.
+
+Placed results
+--------------
+
+Run ``top-place-5`` placed the top's own cells with the tile's SS timing
+model and the SRAMs' typical views, at SS with ideal clocks. The figures are
+estimates, and hold, the clock tree and routing were not run.
+
+===============================  ==============  ==================
+figure                           target          ``top-place-5``
+===============================  ==============  ==================
+top cells in column and strip    --              82,378
+their share of the rows          --              59.0%
+worst setup slack at SS          -50 ps          -574 ps
+failing endpoints                0               1,170
+failing paths at a tile pin      0               0
+===============================  ==============  ==================
+
+Every failing path lies inside the top's own logic, most of them in the
+shear unit and the fill unit, 20 to 31 cells deep.

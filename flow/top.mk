@@ -9,7 +9,8 @@ TOP_FUNC_SDC = constraints/$(TOP).func.sdc
 TOP_SHIFT_SDC = constraints/$(TOP).shift.sdc
 TOP_PINS = flow/pins/$(TOP).pins
 
-# synthesis: the tile and the SRAMs stay black boxes, declared by their own RTL and models
+# synthesis: the tile and the SRAMs stay black boxes, declared by their own RTL and models.
+# Yosys-slang reads no concurrent assertions, so synthesis skips them.
 TOP_SYNTH_VT ?= L
 TOP_ABC_DELAY_PS ?= 750
 TOP_BLACK_BOXES = scu_tile fakeram_256x64 fakeregfile_128x64
@@ -113,13 +114,13 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_place.stamp
 
 # checks and picture
 top-early: $(TOP_DIR)/5_place.odb
-	$(SIGNOFF) run signoff/$(TOP).toml --early $<
+	$(SIGNOFF) run signoff/$(TOP).toml --early $< -j $(THREADS) --out $(BUILD)/signoff/early_top_place
 
 top-image: runs/$(TOP)_place.png
 
-runs/$(TOP)_place.png: $(TOP_DIR)/5_place.odb flow/image.tcl
-	$(TOP_ENV) INPUT_ODB=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -gui -exit flow/image.tcl > $(TOP_DIR)/logs/image.log 2>&1 \
+runs/$(TOP)_place.png: $(TOP_DIR)/5_place.odb flow/top/image.tcl
+	$(TOP_ENV) INPUT_ODB=$< IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -gui -exit flow/top/image.tcl > $(TOP_DIR)/logs/image.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/logs/image.log; exit 1; }
 
 top-clean:

@@ -4,4 +4,9 @@ tile-r02,scu_tile,6_place,0.4,0,n/a,n/a,n/a,5871.4,"RTL with 6568 flops; 33656 c
 tile-r03,scu_tile,6_place,-16.8,-39,n/a,n/a,n/a,5858.2,"RTL with 6556 flops (synth stamp 21f7197cb7e9); 33601 cells at 57.8%; SLVT 106 (0.3%); worst operand_in[1] to operand_out[15]_reg"
 tile-r04,scu_tile,6_place,0.1,0,n/a,n/a,n/a,6006.4,"RTL with 6793 flops; 34623 cells at 57.9%; SLVT 146 (0.4%); outline 104.064 um"
 tile-r05,scu_tile,6_place,-18.8,-19,n/a,n/a,n/a,6674.8,"RTL with 8248 flops (synth stamp cdc5d87db8bd); 36938 cells at 57.8%; SLVT 116 (0.3%); outline 109.632 um; worst operand_in[1] to operand_out[15]_reg"
-top-place-3,holdenite_scu,placement,-515.7,-65683,,,,10297.3,"strip drivers per tile column, reset register still in the column"
+top-syn-1,holdenite_scu,synth,n/a,n/a,n/a,n/a,n/a,9474.8,"72119 cells at ROWS=4 (an earlier snapshot 88344); tile and SRAMs as black boxes"
+top-place-1,holdenite_scu,5_place,-874.0,-2403495,n/a,n/a,n/a,12235.3,"ROWS=4, no tile timing model; 62.7% of the column and strip rows; worst in the shear unit"
+top-place-2,holdenite_scu,5_place,-533.0,-155861,n/a,n/a,n/a,11590.1,"ROWS=4, tile SS model; 58.2% of rows; worst tile_rst_n_reg to tile (3,3) rst_n, unbuffered over the array"
+top-place-3,holdenite_scu,5_place,-515.7,-65683,n/a,n/a,n/a,10297.3,"ROWS=4, strip drivers per tile column; 51.5% of rows; reset register still in the column"
+top-place-4,holdenite_scu,5_place,-609.0,-193389,n/a,n/a,n/a,10319.7,"ROWS=3, die 491.328 x 347.904 um; 59.1% of rows; reset inverter left in the column"
+top-place-5,holdenite_scu,5_place,-574.2,-180989,n/a,n/a,n/a,10302.1,"ROWS=3, reset chain held in the strip; 59.0% of rows; no failing tile pin; worst shear unit, 20 cells"

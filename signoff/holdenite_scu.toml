@@ -72,6 +72,8 @@ sources.VDD = [
   ["M9", 257.2, 25.0], ["M9", 257.2, 75.0], ["M9", 257.2, 125.0], ["M9", 257.2, 175.0], ["M9", 257.2, 225.0], ["M9", 257.2, 275.0], ["M9", 257.2, 325.0],
   ["M9", 307.6, 25.0], ["M9", 307.6, 75.0], ["M9", 307.6, 125.0], ["M9", 307.6, 175.0], ["M9", 307.6, 225.0], ["M9", 307.6, 275.0], ["M9", 307.6, 325.0],
   ["M9", 358.0, 25.0], ["M9", 358.0, 75.0], ["M9", 358.0, 125.0], ["M9", 358.0, 175.0], ["M9", 358.0, 225.0], ["M9", 358.0, 275.0], ["M9", 358.0, 325.0],
+  ["M9", 408.4, 25.0], ["M9", 408.4, 75.0], ["M9", 408.4, 125.0], ["M9", 408.4, 175.0], ["M9", 408.4, 225.0], ["M9", 408.4, 275.0], ["M9", 408.4, 325.0],
+  ["M9", 458.8, 25.0], ["M9", 458.8, 75.0], ["M9", 458.8, 125.0], ["M9", 458.8, 175.0], ["M9", 458.8, 225.0], ["M9", 458.8, 275.0], ["M9", 458.8, 325.0],
 ]
 sources.VSS = [
   ["M9", 27.2, 25.0], ["M9", 27.2, 75.0], ["M9", 27.2, 125.0], ["M9", 27.2, 175.0], ["M9", 27.2, 225.0], ["M9", 27.2, 275.0], ["M9", 27.2, 325.0],
@@ -81,4 +83,7 @@ sources.VSS = [
   ["M9", 228.8, 25.0], ["M9", 228.8, 75.0], ["M9", 228.8, 125.0], ["M9", 228.8, 175.0], ["M9", 228.8, 225.0], ["M9", 228.8, 275.0], ["M9", 228.8, 325.0],
   ["M9", 279.2, 25.0], ["M9", 279.2, 75.0], ["M9", 279.2, 125.0], ["M9", 279.2, 175.0], ["M9", 279.2, 225.0], ["M9", 279.2, 275.0], ["M9", 279.2, 325.0],
   ["M9", 329.6, 25.0], ["M9", 329.6, 75.0], ["M9", 329.6, 125.0], ["M9", 329.6, 175.0], ["M9", 329.6, 225.0], ["M9", 329.6, 275.0], ["M9", 329.6, 325.0],
+  ["M9", 380.0, 25.0], ["M9", 380.0, 75.0], ["M9", 380.0, 125.0], ["M9", 380.0, 175.0], ["M9", 380.0, 225.0], ["M9", 380.0, 275.0], ["M9", 380.0, 325.0],
+  ["M9", 430.4, 25.0], ["M9", 430.4, 75.0], ["M9", 430.4, 125.0], ["M9", 430.4, 175.0], ["M9", 430.4, 225.0], ["M9", 430.4, 275.0], ["M9", 430.4, 325.0],
+  ["M9", 480.8, 25.0], ["M9", 480.8, 75.0], ["M9", 480.8, 125.0], ["M9", 480.8, 175.0], ["M9", 480.8, 225.0], ["M9", 480.8, 275.0], ["M9", 480.8, 325.0],
 ]

@@ -18,8 +18,10 @@ set grid $::env(TRACK_GRID)
 set channel $::env(CHANNEL)
 set column $::env(COLUMN)
 set strip $::env(STRIP)
-set halo $channel
 set cols 4
+
+# A keep-out as wide as a channel around every macro, so the channels keep no rows
+set halo $channel
 
 proc snap_up {value} {
   global grid

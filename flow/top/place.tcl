@@ -33,9 +33,13 @@ if {[catch check_endpoints message]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set strip_y 0
+set strip_right 0
+set tile_left {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "scu_tile"} {
     set strip_y [expr {max($strip_y, [[$inst getBBox] yMax])}]
+    set strip_right [expr {max($strip_right, [[$inst getBBox] xMax])}]
+    lappend tile_left [[$inst getBBox] xMin]
   }
 }
 
@@ -92,6 +96,45 @@ dict for {key tiles} $loads {
   $buffer setPlacementStatus FIRM
 }
 puts "RESULT strip drivers for the tiles' central pins: [dict size $loads]"
+
+# A register that feeds those drivers (the reset's last stage) stands in the
+# strip at the array's centre line, and so do the buffers or inverters between
+set strip_chains {}
+foreach inst [$block getInsts] {
+  if {![string match strip_* [$inst getName]]} continue
+  set iterm [$inst findITerm A]
+  set chain {}
+  for {set step 0} {$step < 8} {incr step} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    if {[[$source getMaster] isSequential]} {
+      dict set strip_chains [$source getName] [linsert $chain 0 $source]
+      break
+    }
+    lappend chain $source
+    set iterm ""
+    foreach input [$source getITerms] {
+      if {[$input isInputSignal]} {
+        set iterm $input
+      }
+    }
+    if {$iterm eq ""} break
+  }
+}
+set target [expr {([lindex [lsort -integer $tile_left] 0] + $strip_right) / 2}]
+dict for {name chain} $strip_chains {
+  foreach inst [lsort -unique $chain] {
+    set row [strip_row_at $target]
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[[$row getBBox] xMin] + round(($target - [[$row getBBox] xMin]) / double($site_width)) * $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set target [expr {$target + 4 * $dbu}]
+  }
+  puts "RESULT $name and [expr {[llength [lsort -unique $chain]] - 1}] cells after it placed in the strip"
+}
 
 # Global placement; rows exist only in the column and the strip
 global_placement -density $::env(PLACE_DENSITY) -timing_driven

@@ -11,7 +11,7 @@ outside the t interval. Surviving leaves leave on a 64-bit result link. The
 block is built on ASAP7 at 1.0 GHz as a top, `holdenite_scu`, with
 `ROWS` x 4 copies of one hardened tile, `scu_tile`.
 
-![Placed tile](runs/scu_tile_place.png)
+![Placed block, top column and tile array](runs/holdenite_scu_place.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and link
 formats are in [doc/interface.rst](doc/interface.rst), and the review table
@@ -19,7 +19,27 @@ is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-TARGETS_TABLE
+Not signed off. The trial netlist is placed at both levels, and no level is
+routed yet. Every known miss of a whole sign-off run stands in
+[signoff/pending](signoff/pending) with its figure. `ROWS` is 3 after trial
+synthesis (see [runs/rows-decision.rst](runs/rows-decision.rst)), so the
+block has twelve tiles and tests six subtriangles a cycle.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| tile tests per 1000 cycles, sustained | at least 500 | 501 | top bench `workload`, run lead_top_bench3, commit 03feecb |
+| false rejects against the exact model | 0 | 0 in the bench, 0 over 2,660 model walks | run lead_top_bench3; `model.test_model` |
+| top bench runs | all pass | 12 of 12 | run lead_top_bench3 |
+| tile bench runs | all pass | 5 of 5 | run lead_tile_bench3 |
+| mutants caught, top / tile | 26 of 30 and 14 of 20 control | 20 of 30 and 15 of 20 / 23 of 30 | runs lead_mut_top, lead_mut_tile |
+| tile placed setup slack at SS | about -50 ps or better | -18.8 ps | run tile-r05 |
+| tile utilization after scan swap | 58% start | 58.0% at floorplan, 57.8% placed | run tile-r05 |
+| tile outline | near square | 109.632 x 109.632 um, pitch 111.552 um | run tile-r05 |
+| tile SLVT share | at most 35% | 0.3% | run tile-r05 |
+| tile cells | about 27,000 planned | 37,804 after scan swap | run tile-r05 |
+| top placed setup slack at SS | about -50 ps or better | -574.2 ps | run top-place-5 |
+| top cells (own) | 32,000 planned, 48,000 allowed | 72,119 (four-row trial) | run top-syn-1 |
+| clock, routing, hold, IR, DRC, LVS | as the limits say | not run | |
 
 ## Use
 
@@ -30,7 +50,7 @@ read_slang), OpenROAD and OpenSTA, Verilator, Python 3, GNU make, and
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model test, sign-off of design and bench at both levels, the tile through global placement, early sign-off of both levels, floorplan check |
+| `make test` | the test command: model test, sign-off of design, bench and mutants at both levels, the tile through global placement with the floorplan check and early sign-off, the top's synthesis with early sign-off |
 | `python3 -m unittest model.test_model` | the model's own test |
 | `python3 -m model.gen_cases` | regenerates tests/cases |
 | `make tile-place`, `make top-place` | a level through detailed placement |
