@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later from the requirements alone. Each
+The plan was reviewed before design work against the requirements alone,
+and a second set of cases was added later. Each
 row gives the failing case that was shown, its severity, the fix, and the
-test or run that must show the fix. The status column says whether that test
-or run exists and what it gave. A status of "open" means the covering test
-or run has not been run yet.
+test or run that must show the fix. The status column says what that test or
+run gave, and "open" where it has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +24,7 @@ or run has not been run yet.
      - serious
      - 32-bit records, two to a 64-bit beat, and a reserved result queue.
      - bench run ``all_survive``
-     - open
+     - passes (run lead_top_bench3); the throughput figure comes from ``workload``
    * - 2
      - All SRAMs held one replicated 256-word table, so only one level-4
        table fitted and every fill stopped every row.
@@ -33,7 +32,7 @@ or run has not been run yet.
      - Each row's SRAM holds its own tables, the request names the rows
        that hold its table, and a fill names the rows it writes.
      - bench runs ``rows`` and ``fill_busy``
-     - open
+     - both pass (run lead_top_bench3)
    * - 3
      - A fill could lower ``hmax`` under a hit child of a ray in flight and
        reject it.
@@ -41,7 +40,7 @@ or run has not been run yet.
      - ``fill_ready`` stays low while the fill address lies inside the
        table of a busy pair on a named row.
      - bench run ``fill_busy``
-     - open
+     - passes (run lead_top_bench3)
    * - 4
      - Rows 0 and 1 share stack macro 0. Two pushes in one cycle lost an
        entry, so a subtree was never tested.
@@ -49,7 +48,7 @@ or run has not been run yet.
      - Rows 0 and 2 dispatch in even cycles and rows 1 and 3 in odd ones.
        Each macro has a two-entry write queue and a read arbiter.
      - assertions in the stack RTL, bench run ``all_survive``
-     - open
+     - assertions in place, ``all_survive`` passes; rows 0 and 2 share a macro with three rows
    * - 5
      - With ``V0x = -0.75 x 2^E`` and ``V1x = 0.75 x 2^E`` the stored edge
        wrapped, and an infinite ``tmax`` did not fit the format.
@@ -57,7 +56,7 @@ or run has not been run yet.
      - The exponent bounds V0, both edges and the directions, and the tile
        carries the headroom bits. ``tmin`` and ``tmax`` saturate outward.
      - model test, bench run ``edge``
-     - open
+     - model test passes, ``edge`` passes
    * - 6
      - With three rows, slot ``s mod 4`` named a missing row and the tiles
        held too few contexts.
@@ -65,14 +64,14 @@ or run has not been run yet.
      - Context depth follows ``ROWS`` in the package, and the specification
        gives the slot maps for both values.
      - bench built with three rows, smoke and workload runs
-     - open
+     - ``ROWS`` is 3 after trial synthesis, so every bench run uses the three-row maps; all pass
    * - 7
      - A registered ``scan_en`` became a scan flop and drove every tile's
        scan enable from shifted data.
      - serious
      - ``scan_en`` and ``scan_mode`` reach the tiles through buffers only.
      - scan shift simulation of the final netlists
-     - open
+     - open: chains not stitched yet
    * - 8
      - Reset after two beats of a pair left the sender's third beat to be
        decoded as a header, and framing slipped for good.
@@ -80,14 +79,14 @@ or run has not been run yet.
      - Each beat carries its beat number, and the receiver drops beats
        after reset until a beat 0.
      - bench run ``reset``
-     - open
+     - passes (run lead_top_bench3)
    * - 9
      - A 75 um tile left 0.075 um2 for each non-flop cell, below the
        smallest NAND2.
      - serious
      - The tile outline is set from the scan-swapped cell area at 58%.
      - first synthesis and floorplan of the tile
-     - open
+     - 58.0% at floorplan after the scan swap, 109.632 um outline (run tile-r05)
    * - 10
      - Neighbours share the clock only to the strip, so 5% OCV on about
        220 ps of latency on each side cost flat hold about 20 ps.
@@ -95,7 +94,7 @@ or run has not been run yet.
      - The tile's minimum input delay allows for the skew, the OCV on both
        non-common latencies and 6 ps for flat timing.
      - flat timing script at FF
-     - open
+     - open: no clock tree or routing yet
    * - 11
      - Eight tests a cycle need six jobs per pair, which level-1 and
        level-2 pairs and sparse level-4 pairs never reach.
@@ -103,14 +102,14 @@ or run has not been run yet.
      - The specification states the condition, and the sustained workload
        is level-4 pairs with at least one survivor in three.
      - bench run ``workload``
-     - open
+     - 501 at survival 0.574 (run lead_top_bench3)
    * - 12
      - A 77 um pitch drifted 8 nm a tile against the top's tracks.
      - moderate
      - Tile size and channel are multiples of 0.192 um, and the tiles sit
        on the top's track grid.
      - facing-pin offset script
-     - open
+     - 385 tile pin pairs at zero offset (floorplan check, run tile-r05) and every hit pin of the top at zero offset (run top-place-5); not yet on the routed layout
    * - 13
      - Saturating ``tmax = 100`` to just under the format's range rejected a
        child whose corners lie at ``z = 1.8`` while the ray hits it near
@@ -120,7 +119,7 @@ or run has not been run yet.
        the bound lies outside the code range, and the tile skips that
        comparison.
      - model test (clamp case), bench run ``edge``
-     - open
+     - model test passes, ``edge`` passes
    * - 14
      - A pair taken on the link but still without a slot did not protect
        its table, so a fill that followed it could overwrite its heights.
@@ -129,7 +128,7 @@ or run has not been run yet.
        the request queue and the shear unit, until its end record is
        queued. A fill that waits holds ``req_ready`` low.
      - bench run ``fill_busy``
-     - open
+     - passes (run lead_top_bench3)
    * - 15
      - A 32-record result queue covers only 16 cycles of leaf jobs at two a
        cycle, less than the dispatch-to-record latency, so leaf-heavy walks
@@ -138,4 +137,4 @@ or run has not been run yet.
      - The queue depth is derived from the dispatch-to-record latency at
        two leaf jobs a cycle, plus room for end records.
      - bench run ``leafheavy``
-     - open
+     - depth derived in the specification, ``leafheavy`` passes; it prints no throughput figure yet

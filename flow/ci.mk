@@ -4,6 +4,7 @@
 
 test: model-test bench-tile bench-top tile-ci top-early-synth
 	@echo "make test: all steps passed"
+	@echo "test: 5 passed, 0 failed"
 
 model-test:
 	$(PYTHON) -m unittest model.test_model
