@@ -204,7 +204,8 @@ register, the configuration register (to its reset value) and the valid bits
 of every tile pipeline. It does not clear the SRAMs, the tile contexts or the
 pass-through bus. While the internal reset is active, and until the first
 cycle in which a port may take a beat, ``req_ready``, ``fill_ready`` and
-``res_valid`` are low. Records of pairs that were in the block are lost, and
+``res_valid`` are low. They fall at most five cycles after ``rst_n`` falls,
+because the reset passes the synchronizer and one register stage first. Records of pairs that were in the block are lost, and
 pairs cut by the reset produce no end record. ``scan_mode`` high forces the
 internal reset inactive.
 
