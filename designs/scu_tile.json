@@ -37,7 +37,8 @@
       "+test=edge",
       "+test=random",
       "+test=random +seed=7",
-      "+test=reset"
+      "+test=reset",
+      "+test=threshold"
     ]
   },
   "spec": "doc/spec.rst",

@@ -157,8 +157,8 @@ case               pairs   jobs   survival    contents
 ``config``         21      113    0.509       ``row_enable`` changes, seven pairs left with no
                                               row, one of them naming only the missing row 3
 ``invalid``        61      129    0.550       every invalid-pair kind, framing errors
-``edge``           126     831    0.554       numeric edge cases, levels 1 to 4, one table
-                                              per row
+``edge``           218     2393   0.482       numeric edge cases, levels 1 to 4, one table
+                                              per row, threshold, exponent and probe pairs
 ``leafheavy``      48      1008   0.680       level 3, all 16 level-2 nodes survive
 ``smoke``          8       32     0.508       small mixed pairs, levels 1 to 3
 ``reset``          64      355    0.475       level-2 and level-3 pairs to be cut by resets
@@ -169,7 +169,15 @@ The figures are those printed by ``python3 -m model.gen_cases`` with
 averages 42 jobs a pair, well above the six that the request link needs to
 keep every tile busy.
 
-The ``edge`` case runs every numeric edge case once on each row. Rows 0 and 1
+The ``edge`` case runs every numeric edge case once on each row, and then
+72 level-3 point-triangle pairs whose leaves sit at an x, y or t threshold
+(on level-3 tables at words 170 and 214 of every row) and eight
+level-3 pairs whose exponent is set by ``E2.x`` or ``E2.y`` alone, a
+negative power of two, with ``tmin`` chosen so that an exponent one lower
+would change the records. Twelve more point pairs on row 2 are kept only
+when a small change at corner 1 of child 3 (a y lower by 8 sixteenths, or an
+origin weight of 6 or 7 taken as 8 less) would change the records, which
+the generator finds with a walk that follows the tile's own corner order. Rows 0 and 1
 hold tables of extreme heights (0 and 2047 in every order) and of full ranges.
 With three rows, row 2 holds heights 0 for children 0 and 2 and ``hmin``
 above ``hmax`` for children 1 and 3, so both kinds still meet the level-4
@@ -178,9 +186,10 @@ pairs. With four rows each of these has a row of its own.
 Tile vectors
 ------------
 
-A tile case (``tile_random``, ``tile_edge``) loads every context first, in
-file order, and then runs the jobs. A job uses the context of the slot in its
-beat.
+In ``tile_random`` and ``tile_edge`` the bench loads every context first,
+in file order, and then runs the jobs. A job uses the context of the slot in
+its beat and runs at every column. In ``tile_threshold`` every job has a
+context of its own, written just before the job, and one column.
 
 =================  ======  =======================================================
 file               digits  contents
@@ -190,6 +199,8 @@ file               digits  contents
 ``ctx_slot.hex``   1       slot of each context
 ``jobs.hex``       62      248-bit job beats, child field 3
 ``verdict.hex``    1       expected survivor mask of each job, bit ``c`` for child ``c``
+``target.hex``     4       ``{context index, column}`` of each job, column 4 for every
+                           column
 =================  ======  =======================================================
 
 ``tile_random`` has 200 jobs over one context per entry of the tile's context
@@ -197,4 +208,8 @@ store (11 with three rows), each from a sheared pair, and every rejection
 condition of the culling table (both signs of x, y, x+y and x-y, below and
 above the t interval) holds for some child. ``tile_edge`` has
 192 jobs over contexts with codes at the 24-bit extremes, heights 0 and 2047
-and every combination of the open flags.
+and every combination of the open flags. ``tile_threshold`` has 400 jobs, five
+for each condition, outcome and column. Each context holds wide random codes
+in which ``A.x``, ``A.y``, ``qtmin`` or ``qtmax`` is moved until the named
+condition of the job's tested child holds alone by less than one code step,
+or misses by less than one step.

@@ -91,7 +91,10 @@ run                case          what it checks                                 
 ``invalid``        invalid       every invalid-pair condition once, framing errors,    invalid pairs,
                                  ignored kinds, a table ending at word 255             framing
 ``edge``           edge          numeric edge cases of the shear and the t interval    review 5
-                                 on four tables of extreme heights
+                                 on four tables of extreme heights, point triangles
+                                 at a culling threshold in a burst that fills every
+                                 slot of rows 0 and 2, and exponents set by a
+                                 negative power of two
 ``leafheavy``      leafheavy     level-3 pairs whose level-2 nodes all survive         result queue
 ``smoke``          smoke         eight small pairs on all rows                         bring-up
 ``reset``          reset         resets from a random start, idle, in traffic, after   reset, review 8
@@ -159,22 +162,55 @@ the registered ``verdict_in`` with the expected bit of ``verdict.hex`` at
 counted up on job beats only, and ``hit_out`` against ``hit_in`` of the
 cycle before.
 
-=============  ===========  =====================================================
-run            case         what it checks
-=============  ===========  =====================================================
-``columns``    tile_random  every job at each of the four columns
-``edge``       tile_edge    the same over codes at the 24-bit extremes, heights 0
-                            and 2047 and open t flags
-``random``     tile_random  random columns per stretch, gaps, contexts moved and
-                            half-written between jobs of other slots, stray
-                            ``verdict_in`` values between records, six resets in
-                            traffic (two seeds)
-``reset``      tile_random  resets of 1, 2, 3 and 16 to 24 cycles in traffic at
-                            each column; no bit of a job cut by the reset may
-                            appear, and jobs after it use the contexts written
-                            before it; a pulse on ``rst_n`` with ``scan_mode``
-                            high must reset nothing
-=============  ===========  =====================================================
+================  ==============  =====================================================
+run               case            what it checks
+================  ==============  =====================================================
+``columns``       tile_random     every job at each of the four columns
+``edge``          tile_edge       the same over codes at the 24-bit extremes, heights 0
+                                  and 2047 and open t flags
+``random``        tile_random     random columns per stretch, gaps, contexts moved and
+                                  half-written between jobs of other slots, stray
+                                  ``verdict_in`` values between records, six resets in
+                                  traffic (two seeds)
+``reset``         tile_random     resets of 1, 2, 3 and 16 to 24 cycles in traffic at
+                                  each column; no bit of a job cut by the reset may
+                                  appear, and jobs after it use the contexts written
+                                  before it; a pulse on ``rst_n`` with ``scan_mode``
+                                  high must reset nothing
+``threshold``     tile_threshold  400 jobs, each with its own context written into a
+                                  random free slot just before the job, halves in
+                                  either order; the column stays fixed for a quarter
+                                  of the run, as a tile's column never changes in a row
+================  ==============  =====================================================
+
+A verdict bit shows an arithmetic fault only when the fault moves a corner
+across a decision, and random geometry seldom puts a corner near one. The
+``tile_threshold`` case therefore builds each context from wide random codes
+(every magnitude from 2^6 to 2^23, so every bit of the corner and product
+adders toggles) and then moves one code, ``A.x``, ``A.y``, ``qtmin`` or
+``qtmax``, until one of the ten conditions of the tested child sits at its
+threshold. Half of the jobs hold the condition by less than one code step
+(16 sixteenths), alone among the ten, and half miss it by less than one
+step. Every condition, both outcomes and every column get five jobs each.
+
+In the top's ``edge`` case the same idea uses point triangles: all three
+vertices and all three directions coincide, so the six corners of every
+prism differ only by the ``-(16 + a + b)`` term. Their level-3 tables lie at
+words 170 and 214 of every row (the second ends at word 255) and have
+``hmin = hmax``. The children of inner nodes sit one height step on the
+surviving side and most leaves sit at the threshold height, so each walk
+runs to the leaves and then tests all of them within a code step of one x,
+y or t threshold, on both sides of it. ``tmin`` and ``tmax`` of the t pairs
+range from 1 to 2^21 code steps with either sign, which exercises every
+shift of the t conversion, and every pair has a finite ``tmin`` within a
+few thousand code steps of its corners. The first 22 pairs go to row 0 and
+the next 22 to row 2, so that the burst takes every slot, and so every
+context, of both rows while both rows walk deep on stack macro 0.
+The eight exponent pairs make ``E2.x`` or ``E2.y``
+exactly a negative power of two and the only value that sets the exponent,
+with ``tmin`` placed where an exponent one lower changes the records. The
+last twelve pairs probe the last tile of row 2, whose corner 1 of child 3
+meets a decision only in a few nodes of a walk.
 
 The tile has no stated minimum reset length, and a synchronous reset of one
 cycle must clear its pipeline. The short resets matter because a reset of 16
@@ -203,6 +239,9 @@ The following are not covered by these benches:
 - a pair taken after a waiting fill that reads the new word, because the
   fill_busy case puts the later pairs on other rows
 - stack-macro port conflicts inside the block (review 4), which can only be
-  seen through lost subtrees in the results of ``all_survive``
+  seen through lost subtrees in the results of ``all_survive`` and of the
+  threshold burst in ``edge``. Stack macro 1 takes one row per bus phase with
+  three rows, so its write queue and wait register are never used and no
+  run reaches them
 - the three-row build (review 6)
 - four-state behaviour after reset, which the project's Icarus run covers

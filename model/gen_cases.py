@@ -577,6 +577,291 @@ def edge_requests(rng, tag=0x700, row_mask=1):
     return cases
 
 
+# threshold pairs: every vertex at one point, so that all prism corners of a
+# node nearly coincide and one condition of every child sits at its threshold
+
+THRESHOLD_TESTS = ("below_t", "above_t", "y_pos", "y_neg", "x_pos", "x_neg")
+
+
+def point_request(tag, level, row_mask, base, point, direction, tmin, tmax):
+    return make_request(tag, level, row_mask, base, (0, 1, 2), (0.0, 0.0, 0.0), (0.0, 0.0, 1.0),
+                        tmin, tmax, [point] * 3, [direction] * 3)
+
+
+def threshold_request(rng, tag, level, row_mask, base, height, step, test, offset):
+    """A point triangle whose prisms of height `height` put `test` at its
+    threshold, moved by `offset` code steps, and whose prisms of height
+    `height + step` lie clearly on the surviving side; None when the codes do
+    not come out."""
+    axis = {"x": 0, "y": 1}.get(test[0], 2)
+    toward_survive = 1 if test in ("x_neg", "y_neg", "below_t") else -1
+    direction = [0.0, 0.0, 0.0]
+    point = [0.0, 0.0, 0.0]
+    if axis < 2:
+        # A.z sets the exponent, and the direction is small enough that one
+        # height step moves x or y by about 50 sixteenths, inside the window
+        # where neither sign test of the axis holds
+        point[2] = rng.uniform(1.0, 2.0) * 2.0 ** rng.randint(-10, 10)
+        unit = 2.0 ** (bitexact.shear(point_request(tag, level, row_mask, base, point, direction,
+                                                    -math.inf, math.inf)).exponent - 22)
+        direction[axis] = toward_survive * step * rng.randint(1 << 12, 1 << 13) * unit
+    else:
+        direction[axis] = toward_survive * step * rng.randint(1024, 2047) * 2.0 ** rng.randint(-20, 5)
+    scale = bitexact.shear(point_request(tag, level, row_mask, base, point, direction,
+                                         -math.inf, math.inf))
+    unit = 2.0 ** (scale.exponent - 22)
+    lift = (height * (16 * scale.codes[9 + axis] - 16)) >> 11
+    tmin, tmax = -math.inf, math.inf
+    target = 0
+    floor_code = None
+    if axis < 2:
+        floor_code = scale.codes[2] - rng.randint(600, 1500)
+        tmin = floor_code * unit
+    if test in ("x_pos", "y_pos"):
+        code = -((lift - 32) // 16) + offset
+    elif test in ("x_neg", "y_neg"):
+        code = -((lift + 129 + 15) // 16) + offset
+    else:
+        target = rng.choice([-1, 1]) * rng.randint(1, 1 << rng.randint(1, 21))
+        if test == "below_t":
+            code = target - (lift + 129 + 15) // 16 + offset
+            tmin = target * unit
+        else:
+            code = target - (lift - 32) // 16 + offset
+            tmax = target * unit
+            floor_code = max(bitexact.CODE_MIN, target - rng.randint(1 << 12, 1 << 13))
+            tmin = floor_code * unit
+    point[axis] = code * unit
+    request = point_request(tag, level, row_mask, base, point, direction, tmin, tmax)
+    context = bitexact.shear(request)
+    expected = list(scale.codes)
+    expected[axis] = code
+    if floor_code is not None:
+        expected[18] = floor_code
+    if test == "below_t":
+        expected[18] = target
+    if test == "above_t":
+        expected[19] = target
+    if context.codes != expected or context.exponent != scale.exponent:
+        return None
+    return request
+
+
+def threshold_table(rng, level, height, step):
+    """Inner nodes' children one step from the threshold height, on the side
+    that the pair's directions make surviving; leaves mostly at it."""
+    heights = {}
+    for n, path in node_list(level):
+        row = []
+        for child in range(4):
+            if n + 1 < level:
+                h = height + step
+            else:
+                h = height + rng.choice([0] * 6 + [1, -1])
+            h = max(0, min(2047, h))
+            row.append((h, h))
+        heights[(n, path)] = row
+    return bitexact.table_words(heights)
+
+
+def add_threshold_pairs(case, rng, tag, count):
+    """Level-3 point pairs on tables at words 170 and 214 (the second ends at
+    word 255). The walks run to the leaves, which sit at the threshold. The
+    first pairs come in a burst on row 0 and then on row 2, long enough to
+    take every slot of those rows."""
+    tables = {}
+    for row in range(ROWS):
+        for base, step in ((170, 1), (214, -1)):
+            height = rng.randint(2, 2045)
+            case.fill(fill_beats(threshold_table(rng, 3, height, step), base, 1 << row))
+            tables[(row, base)] = (height, step)
+    case.threshold_tables = tables
+    burst = 2 * CONTEXTS
+    for k in range(count):
+        test = THRESHOLD_TESTS[k % len(THRESHOLD_TESTS)]
+        if k < burst:
+            row = 0 if k < CONTEXTS else ROWS - 1
+        else:
+            row = (0, ROWS - 1, 1)[k % 3]
+        offset = rng.choice([-1, 0, 1])
+        base = rng.choice((170, 214))
+        request = None
+        while request is None:
+            request = threshold_request(rng, tag, 3, 1 << row, base, *tables[(row, base)], test, offset)
+        result = case.pair(request)
+        case.notes.append("tag %04x: point triangle, %s at its threshold (offset %d), row %d, table at word %d, %d jobs" % (
+            tag, test, offset, row, base, result.counts.jobs))
+        tag += 1
+    return tag
+
+
+# exponent pairs: the largest value is a negative power of two, the case in
+# which the exponent takes the bit length of the complement plus one
+
+def context_with_exponent(request, exponent):
+    """The context of a valid request on the grid of another exponent."""
+    context = bitexact.shear(request)
+    codes = [bitexact.quantize(n, exponent - 22 - g) for n, g in context.values]
+    tmin = bitexact.decode_fp32(request.tmin)
+    qtmin = bitexact.scaled_t(tmin, exponent, False) if tmin.kind == "normal" else 0
+    qtmin = max(bitexact.CODE_MIN, min(qtmin, bitexact.CODE_MAX))
+    return bitexact.Context(codes + [qtmin, bitexact.CODE_MAX], 0, 1, exponent)
+
+
+def add_exponent_pairs(case, rng, tag, count, row_mask):
+    """Sliver triangles whose edge E2 along x or y is exactly -2^k times the grid
+    step and sets the exponent alone, with tmin where an exponent one lower would
+    change the records."""
+    added = 0
+    while added < count:
+        axis = added % 2
+        z = rng.randint(1, 7) * 2.0 ** rng.randint(-10, -6)
+        v0 = [0.75, 0.75, z]
+        v2 = list(v0)
+        v2[axis] = 0.75 - rng.choice([0.25, 0.125])
+        v1 = list(v0)
+        v1[axis] -= rng.choice([0.0625, 0.03125, 0.09375])
+        v1[1 - axis] += rng.choice([-1, 1]) * rng.choice([0.0625, 0.03125])
+        origin = list(v0)
+        origin[axis] -= rng.choice([0.015625, 0.0625, 0.03125])
+        origin[1 - axis] += rng.choice([-1, 1]) * rng.choice([0.0, 0.015625, 0.0078125])
+        origin[2] = 0.0
+
+        def build(tmin):
+            return make_request(tag, 3, row_mask, 0, (0, 1, 2), origin, (0.0, 0.0, 1.0), tmin, math.inf,
+                                [v0, v1, v2], [[0.0, 0.0, 0.0]] * 3)
+
+        context = bitexact.shear(build(0.0))
+        widths = [g + max(abs(n).bit_length() + 1, w) for (n, g), w in
+                  zip(context.values, [24, 24, 46] * 6)]
+        if widths.count(max(widths)) != 1 or widths.index(max(widths)) != 6 + axis:
+            continue
+        unit = 2.0 ** (context.exponent - 22)
+        memory = case.block.sram[(row_mask & -row_mask).bit_length() - 1]
+        for step in rng.sample(range(2, 10), 8):
+            request = build((context.codes[2] + step) * unit)
+            right = bitexact.shear(request)
+            wrong = context_with_exponent(request, right.exponent - 1)
+            records, _ = bitexact.walk(right, 3, tag, memory.__getitem__, 0)
+            other, _ = bitexact.walk(wrong, 3, tag, memory.__getitem__, 0)
+            if right.exponent == context.exponent and sorted(records) != sorted(other):
+                case.pair(request)
+                case.notes.append("tag %04x: E2.%s = -2^k grid steps sets the exponent, tmin %d steps above A.z" % (
+                    tag, "xy"[axis], step))
+                tag += 1
+                added += 1
+                break
+    return tag
+
+
+# probes of the last column of one row: point pairs kept only when a small
+# change in the arithmetic of corner 1 of child 3 would change the records
+
+def tile_corners(level, path, child):
+    """The (a, b) corners of a child in the tile's corner order."""
+    choices = child << 6 | path
+    flipped = 0
+    a_up = a_down = b_up = b_down = 0
+    for j in range(4):
+        choice = child if j == level else choices >> (2 * j) & 3
+        if j > level:
+            continue
+        bit = 1 << (3 - j)
+        a_up |= bit if choice & 1 and not flipped else 0
+        a_down |= bit if choice & 1 and flipped else 0
+        b_up |= bit if choice & 2 and not flipped else 0
+        b_down |= bit if choice & 2 and flipped else 0
+        flipped ^= choice == 3
+    a, b = a_up - a_down, b_up - b_down
+    size = 8 >> level
+    side = -size if flipped else size
+    return [(a, b), (a + side, b), (a, b + side)]
+
+
+def probe_walk(context, level, tag, read_word, base, change):
+    """Records of a walk in which change(codes, a, b, corners) may alter the
+    prism corners of child 3's corner 1."""
+    records = []
+    stack = [(0, 0)]
+    while stack:
+        node_level, path = stack.pop()
+        heights = bitexact.node_heights(read_word, base, node_level, path)
+        mask = 0
+        for child in range(4):
+            hmin, hmax = heights[child]
+            corners = []
+            for index, (a, b) in enumerate(tile_corners(node_level, path, child)):
+                for h in (hmin, hmax):
+                    terms = bitexact.corner_terms(context.codes, a, b)
+                    if child == 3 and index == 1:
+                        terms = change(context.codes, a, b, terms)
+                    corners.append(tuple(c + ((h * d) >> 11) for c, d in terms))
+            if not held_on(context, corners):
+                mask |= 1 << child
+        if node_level + 1 == level:
+            if mask:
+                records.append(bitexact.record(bitexact.KIND_LEAVES, tag, node_level, path, mask))
+            continue
+        for child in reversed(range(4)):
+            if mask >> child & 1:
+                stack.append((node_level + 1, bitexact.child_path(node_level, path, child)))
+    return sorted(records)
+
+
+def held_on(context, corners, w=bitexact.CORNER_SLACK):
+    xs = [p[0] for p in corners]
+    ys = [p[1] for p in corners]
+    zs = [p[2] for p in corners]
+    sums = [p[0] + p[1] for p in corners]
+    diffs = [p[0] - p[1] for p in corners]
+    return (min(xs) >= 0 or max(xs) + w <= 0 or min(ys) >= 0 or max(ys) + w <= 0
+            or min(sums) >= 0 or max(sums) + 2 * w <= 0 or min(diffs) - w >= 0 or max(diffs) + w <= 0
+            or (not context.tmin_open and max(zs) + w <= 16 * context.codes[18])
+            or (not context.tmax_open and min(zs) >= 16 * context.codes[19]))
+
+
+def origin_weight_slip(codes, a, b, terms):
+    # an origin weight of 6 or 7 read as 8 less
+    if 16 - a - b in (6, 7):
+        return [(c, d - 8 * codes[9 + axis]) for axis, (c, d) in enumerate(terms)]
+    return terms
+
+
+def y_drop(codes, a, b, terms):
+    # y of the corner 8 sixteenths lower
+    return [(c - 8, d) if axis == 1 else (c, d) for axis, (c, d) in enumerate(terms)]
+
+
+def add_probe_pairs(case, rng, tag, count, row):
+    """Point pairs on one row in which a change of corner 1 of child 3 (a
+    lower y, or an origin weight of 6 or 7 read as 8 less) changes the records."""
+    added = 0
+    for attempt in range(50 * count):
+        if added == count:
+            break
+        test = ("y_pos", "x_pos", "y_pos", "below_t")[added % 4]
+        change = (y_drop, origin_weight_slip, y_drop, origin_weight_slip)[added % 4]
+        base = rng.choice((170, 214))
+        height, step = case.threshold_tables[(row, base)]
+        request = threshold_request(rng, tag, 3, 1 << row, base, height, step, test, rng.choice([-1, 0, 1]))
+        if request is None:
+            continue
+        context = bitexact.shear(request)
+        memory = case.block.sram[row]
+        right = probe_walk(context, 3, tag, memory.__getitem__, base, lambda codes, a, b, terms: terms)
+        records, _ = bitexact.walk(context, 3, tag, memory.__getitem__, base)
+        assert right == sorted(r for r in records if r >> 30 == bitexact.KIND_LEAVES)
+        if probe_walk(context, 3, tag, memory.__getitem__, base, change) == right:
+            continue
+        case.pair(request)
+        case.notes.append("tag %04x: point triangle, %s, row %d, a change of corner 1 of child 3 shows" % (
+            tag, test, row))
+        tag += 1
+        added += 1
+    assert added == count, "too few probe pairs"
+    return tag
+
+
 def case_edge(rng):
     # one table per row, so with fewer rows than profiles the last row takes
     # the remaining profiles child by child
@@ -596,6 +881,9 @@ def case_edge(rng):
     full = [r for r in case.results if r.row == 1 and r.request.level == 4
             and r.counts.surviving == r.counts.tested]
     assert full, "no level-4 pair with every child surviving"
+    tag = add_threshold_pairs(case, rng, tag, 72)
+    tag = add_exponent_pairs(case, rng, tag, 8, 0x2)
+    add_probe_pairs(case, rng, tag, 12, ROWS - 1)
     return case
 
 
@@ -628,18 +916,20 @@ def case_reset(rng):
 
 # tile cases
 
-def write_tile_case(name, description, contexts, jobs):
-    """contexts: list of (slot, context); jobs: list of (slot, level, path, heights)."""
+def write_tile_case(name, description, contexts, jobs, targets=None):
+    """contexts: list of (slot, context); jobs: list of (slot, level, path, heights).
+    Without targets a job uses the context of its slot and runs at every column;
+    targets gives (context index, column) per job instead."""
     directory = os.path.join(ROOT, name)
     os.makedirs(directory, exist_ok=True)
-    by_slot = {}
-    for slot, context in contexts:
-        by_slot[slot] = context
+    if targets is None:
+        index = {slot: k for k, (slot, _) in enumerate(contexts)}
+        targets = [(index[slot], 4) for slot, _, _, _ in jobs]
     verdicts = []
     held = set()
     masks = {}
-    for slot, level, path, heights in jobs:
-        context = by_slot[slot]
+    for (slot, level, path, heights), (context_index, _) in zip(jobs, targets):
+        context = contexts[context_index][1]
         verdicts.append(bitexact.job_verdict(context, level, path, heights))
         masks[verdicts[-1]] = masks.get(verdicts[-1], 0) + 1
         parent = bitexact.node_vertices(level, path)
@@ -650,6 +940,7 @@ def write_tile_case(name, description, contexts, jobs):
     write_hex(os.path.join(directory, "jobs.hex"),
               [bitexact.job_beat(s, n, p, h) for s, n, p, h in jobs], 62)
     write_hex(os.path.join(directory, "verdict.hex"), verdicts, 1)
+    write_hex(os.path.join(directory, "target.hex"), [k << 4 | column for k, column in targets], 4)
     write_hex(os.path.join(directory, "sizes.hex"), [len(contexts), len(jobs)], 8)
     surviving = sum(bin(v).count("1") for v in verdicts)
     lines = [
@@ -725,6 +1016,84 @@ def case_tile_edge(rng):
                            contexts, jobs)
 
 
+KNOBS = {
+    "x_pos": (0,), "x_neg": (0,), "y_pos": (1,), "y_neg": (1,),
+    "xy_sum_pos": (0, 1), "xy_sum_neg": (0, 1), "xy_diff_pos": (0, 1), "xy_diff_neg": (0, 1),
+    "below_t": (18,), "above_t": (19,),
+}
+
+
+def threshold_context(rng, vertices, hmin, hmax, test, holds):
+    """A context of wide random codes in which one rejection condition of one
+    child sits at its threshold: it holds (alone) or just fails."""
+    low, high = bitexact.CODE_MIN, bitexact.CODE_MAX
+    codes = [0] * 20
+    for k in range(18):
+        bound = 1 << rng.randint(6, 23)
+        codes[k] = max(low, min(high, rng.randint(-bound, bound - 1)))
+    corners = bitexact.prism_corners(codes, vertices, hmin, hmax)
+
+    # centre the axes that the test does not use, and open or widen the t interval
+    for axis in range(2):
+        values = [p[axis] - 16 * codes[axis] for p in corners]
+        codes[axis] = max(low, min(high, -((min(values) + max(values)) // 32)))
+    corners = bitexact.prism_corners(codes, vertices, hmin, hmax)
+    zs = [p[2] for p in corners]
+    codes[18] = max(low, min(zs) // 16 - rng.randint(64, 1 << 12))
+    codes[19] = min(high, max(zs) // 16 + rng.randint(64, 1 << 12))
+    tmin_open = rng.random() < 0.3 and test != "below_t"
+    tmax_open = rng.random() < 0.3 and test != "above_t"
+
+    knob = rng.choice(KNOBS[test])
+
+    def held(value):
+        trial = list(codes)
+        trial[knob] = value
+        context = bitexact.Context(trial, tmin_open, tmax_open)
+        return bitexact.reject_tests(context, vertices, hmin, hmax)
+
+    # the boundary of the test along the knob
+    start = test in held(low)
+    if start == (test in held(high)):
+        return None
+    lo, hi = low, high
+    while hi - lo > 1:
+        middle = (lo + hi) // 2
+        if (test in held(middle)) == start:
+            lo = middle
+        else:
+            hi = middle
+    value = (lo if start else hi) if holds else (hi if start else lo)
+    if held(value) != ([test] if holds else []):
+        return None
+    codes[knob] = value
+    return bitexact.Context(codes, int(tmin_open), int(tmax_open))
+
+
+def case_tile_threshold(rng):
+    contexts = []
+    jobs = []
+    targets = []
+    for repeat in range(5):
+        for test in bitexact.REJECT_TESTS:
+            for holds in (True, False):
+                for column in range(4):
+                    context = None
+                    while context is None:
+                        slot, level, path, heights = random_job(rng, 0)
+                        vertices = bitexact.split(bitexact.node_vertices(level, path), column)
+                        context = threshold_context(rng, vertices, *heights[column], test, holds)
+                    targets.append((len(contexts), column))
+                    contexts.append((len(contexts) % CONTEXTS, context))
+                    jobs.append((slot, level, path, heights))
+    order = list(range(len(jobs)))
+    rng.shuffle(order)
+    return write_tile_case(
+        "tile_threshold", "one context per job, with one condition of the tested child at its threshold",
+        [contexts[k] for k in order], [jobs[k] for k in order],
+        [(position, targets[k][1]) for position, k in enumerate(order)])
+
+
 TOP_CASES = [
     case_workload, case_all_survive, case_rows, case_fill_busy, case_config,
     case_invalid, case_edge, case_leafheavy, case_smoke, case_reset,
@@ -738,7 +1107,7 @@ def main():
         case = builder(rng)
         totals, rate = case.write()
         print("%-12s pairs %4d  jobs %6d  survival %.3f" % (case.name, len(case.results), totals.jobs, rate))
-    for builder in (case_tile_random, case_tile_edge):
+    for builder in (case_tile_random, case_tile_edge, case_tile_threshold):
         rng = random.Random("%d-%s" % (seed, builder.__name__))
         held = builder(rng)
         print("%-12s rejection conditions seen %d of %d" % (

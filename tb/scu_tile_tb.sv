@@ -5,7 +5,7 @@ module scu_tile_tb;
   import scu_pkg::*;
 
   localparam int JOB_MAX = 1024;
-  localparam int CTX_MAX = 16;
+  localparam int CTX_MAX = 512;
   localparam int RING = 64;
   localparam int TILE_HIT_W = HIT_W / COLS;
   localparam int RESET_LENGTH = 16;
@@ -58,9 +58,11 @@ module scu_tile_tb;
   logic [3:0]        ctx_slot_mem [CTX_MAX];
   logic [OP_W-1:0]   job_mem [JOB_MAX];
   logic [3:0]        verdict_mem [JOB_MAX];
+  logic [15:0]       target_mem [JOB_MAX];
   int context_total;
   int job_total;
   int context_of_job [JOB_MAX];
+  int column_of_job [JOB_MAX];
 
   // where each case context is held, -1 while a slot is half written
   int slot_content [CTX_MAX];
@@ -197,12 +199,11 @@ module scu_tile_tb;
   // case loading
   task automatic load_case(string name);
     string folder;
-    int found;
     folder = {"tests/cases/", name, "/"};
     $readmemh({folder, "sizes.hex"}, sizes);
     context_total = sizes[0];
     job_total = sizes[1];
-    if (context_total == 0 || context_total > CONTEXTS || job_total == 0 || job_total > JOB_MAX) begin
+    if (context_total == 0 || context_total > CTX_MAX || job_total == 0 || job_total > JOB_MAX) begin
       fail($sformatf("case %s does not fit: %0d contexts, %0d jobs", name, context_total, job_total));
       finish_run();
     end
@@ -210,13 +211,11 @@ module scu_tile_tb;
     $readmemh({folder, "ctx_slot.hex"}, ctx_slot_mem, 0, context_total - 1);
     $readmemh({folder, "jobs.hex"}, job_mem, 0, job_total - 1);
     $readmemh({folder, "verdict.hex"}, verdict_mem, 0, job_total - 1);
+    $readmemh({folder, "target.hex"}, target_mem, 0, job_total - 1);
     for (int j = 0; j < job_total; j++) begin
-      found = -1;
-      for (int i = 0; i < context_total; i++) begin
-        if (ctx_slot_mem[i] == job_mem[j][OP_SLOT +: 4]) found = i;
-      end
-      if (found < 0) fail($sformatf("job %0d of %s names a slot with no context", j, name));
-      context_of_job[j] = found < 0 ? 0 : found;
+      context_of_job[j] = int'(target_mem[j][15:4]);
+      column_of_job[j] = int'(target_mem[j][3:0]);
+      if (context_of_job[j] >= context_total) fail($sformatf("job %0d of %s names a missing context", j, name));
     end
   endtask
 
@@ -362,6 +361,34 @@ module scu_tile_tb;
     end
   endtask
 
+  // A fresh context for every job, written into a free slot just before it
+  // with its halves in either order. The tile's column stays fixed within a
+  // stretch, as it does in a row, and each job runs at the column of the child
+  // whose condition sits at its threshold.
+  task automatic run_threshold();
+    int slot;
+    int first;
+    for (int column = 0; column < COLS; column++) begin
+      for (int j = 0; j < job_total; j++) begin
+        if (column_of_job[j] != column) continue;
+        slot = -1;
+        while (slot < 0) begin
+          slot = $urandom_range(CONTEXTS - 1);
+          if (slot_busy(slot)) begin
+            slot = -1;
+            idle(1);
+          end
+        end
+        first = $urandom_range(1);
+        send_context_half(slot, context_of_job[j], first);
+        send_context_half(slot, context_of_job[j], 1 - first);
+        send_job(j, slot, column);
+        idle(1 + 2 * ($urandom_range(3) == 0));
+      end
+      drain();
+    end
+  endtask
+
   task automatic apply_reset(int length);
     @(negedge clk);
     rst_n = 1'b0;
@@ -466,11 +493,13 @@ module scu_tile_tb;
     void'($urandom(seed));
     case (test_name)
       "edge": case_name = "tile_edge";
+      "threshold": case_name = "tile_threshold";
       default: case_name = "tile_random";
     endcase
     void'($value$plusargs("case=%s", case_name));
     $display("test %s on case %s, seed %0d, TILE_LATENCY %0d", test_name, case_name, seed, TILE_LATENCY);
     load_case(case_name);
+    if (test_name != "threshold" && context_total > CONTEXTS) fail("the case has more contexts than the tile");
 
     // reset from an unknown start; outputs are judged once it has acted
     repeat (3) @(negedge clk);
@@ -480,6 +509,9 @@ module scu_tile_tb;
     idle(2);
 
     case (test_name)
+      "threshold": begin
+        run_threshold();
+      end
       "columns", "edge": begin
         load_all_contexts(1'b0);
         run_columns();
