@@ -41,6 +41,12 @@ block has twelve tiles and tests six subtriangles a cycle.
 | top cells (own) | 32,000 planned, 48,000 allowed | 72,119 (four-row trial) | run top-syn-1 |
 | clock, routing, hold, IR, DRC, LVS | as the limits say | not run | |
 
+The main open work, in order: register the top's ready outputs and split
+its fill-guard compare and shear product stages until the placed top meets
+timing; bring the shear unit's area toward the plan; stitch the scan chains;
+then clock trees, routing, hand-off views and a whole sign-off run of each
+level.
+
 ## Use
 
 Tools that the project needs, all on the build machine's PATH: Yosys (with
