@@ -548,8 +548,10 @@ statetable, so the script adds each of them with the latch and AND of
 block with 12 copies of the tile netlist) with a 100 MHz clock,
 ``scan_mode`` and ``scan_en`` at 1 and ``rst_n`` low.
 
-``scripts/sim/scan_expect.py`` reads ``scan_chains.txt`` of each level, which
-the stitch writes. It fails unless the chains cover every SDFH cell of the
+``scripts/sim/scan_expect.py`` reads the chain list of each level. The stitch
+after global placement writes ``scan_chains.txt``, and the new order after the
+clock tree writes ``scan_chains_cts.txt``, which the targets read by default.
+It fails unless the chains cover every SDFH cell of the
 netlist exactly once and each chain's inversion matches its flop count, since
 every SDFH shifts out its QN. Block chain ``2r + i`` runs through row ``r`` on
 tile segment ``i`` east and back west, so it is ``4 (east i + west i)`` flops

@@ -1,8 +1,8 @@
-# Clock tree from the clock pin, then setup and hold repair at SS and FF
+# Clock tree from the clock pin, with the clock gates balanced to the registers.
+# Scan order and repair follow in flow/cts_repair.tcl, from this stage's database.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
-source $::env(FLOW_DIR)/repair.tcl
 
 read_constraints $::env(FUNC_SDC)
 set_parasitic_estimates
@@ -31,4 +31,4 @@ report_clock_tree 7_cts_balanced
 report_worst_slack -max
 report_worst_slack -min
 
-source $::env(FLOW_DIR)/cts_repair.tcl
+stage_done

@@ -1,4 +1,22 @@
-# Repair after the clock tree, shared by every level
+# After the clock tree: scan order by clock arrival, then setup and hold
+# repair at SS and FF. Shared by every level, from the tree stage's database.
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_parasitic_estimates
+apply_dont_use 1
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+restitch_by_clock_arrival
+estimate_parasitics -placement
+report_worst_slack -min
+
 repair_design
 repair_function_timing
 detailed_placement

@@ -6,7 +6,10 @@ set_parasitic_estimates
 apply_dont_use 0
 estimate_parasitics -placement
 
-# Slew, capacitance and fanout first, then legal sites
+# Scan enable tree, then slew, capacitance and fanout, then legal sites
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+buffer_scan_enable $::env(SCAN_ENABLE) $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_FANOUT)
+estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 # Scan chains stitched by location after global placement
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan_common.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -67,47 +68,6 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     lappend segments [list {*}[lindex $chains $index] $ordered [format %.2f [expr {$column / $dbu}]]]
 }
 
-# Tie cells and buffers that drove an output port before the stitch
-proc remove_dead_drivers {net} {
-    if {[llength [$net getBTerms]]} return
-    set loads 0
-    set drivers {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend drivers [$iterm getInst]
-        } else {
-            incr loads
-        }
-    }
-    if {$loads} return
-    foreach driver $drivers {
-        if {![regexp {^(TIELO|TIEHI|BUF)} [[$driver getMaster] getName]]} {
-            error "[$driver getName] drives a dead port net [$net getName] and is no tie cell or buffer"
-        }
-        set inputs {}
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend inputs [$iterm getNet]
-            }
-        }
-        odb::dbInst_destroy $driver
-        foreach input $inputs {
-            remove_dead_drivers $input
-        }
-    }
-    odb::dbNet_destroy $net
-}
-
-proc output_net {inst} {
-    set iterm [$inst findITerm QN]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "[$inst getName]_scan_out"]
-        $iterm connect $net
-    }
-    return $net
-}
-
 # Connect each segment: port, SI, QN to the next SI, last QN to the port
 set removed 0
 foreach segment $segments {
@@ -159,23 +119,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Chain list for the shift simulation. Every SDFH shifts out its QN, so a
-# bit that enters a chain of n flops leaves it inverted when n is odd.
-set fh [open $::env(SCAN_LIST) w]
-puts $fh "# Scan chains of $::env(TOP) in shift order, written by flow/scan_stitch.tcl"
-puts $fh "# chain INPUT OUTPUT DIRECTION FLOPS INVERSION, then one flop a line, named"
-puts $fh "# as in the netlist without Verilog escapes"
+# Chain list for the shift simulation
+write_scan_list $::env(SCAN_LIST) flow/scan_stitch.tcl $segments
 foreach segment $segments {
     lassign $segment in_port out_port direction ordered column
-    set inversion [expr {[llength $ordered] % 2 ? "inverting" : "non-inverting"}]
-    puts $fh "chain $in_port $out_port $direction [llength $ordered] $inversion"
-    foreach inst $ordered {
-        puts $fh "  [string map {\\ {}} [$inst getName]]"
-    }
     puts [format "RESULT chain %s to %s: %d flops, %s, columns %s um" $in_port $out_port \
-        [llength $ordered] $inversion $column]
+        [llength $ordered] [expr {[llength $ordered] % 2 ? "inverting" : "non-inverting"}] $column]
 }
-close $fh
 puts "RESULT stitched $flop_count scan flops in [llength $segments] chains, removed $removed tie cells and buffers"
 
 stage_done

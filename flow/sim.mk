@@ -47,11 +47,12 @@ reset-x-fail:
 	@echo "RESULT reset-x-fail PASS: every bad run failed its check"
 
 # Scan shift through every chain of the netlists, cells from the kit's Liberty.
-# SCAN_TILE_ODB and SCAN_TOP_ODB may name an earlier stage that has its chains.
+# SCAN_TILE_ODB and SCAN_TOP_ODB may name an earlier stage that has its chains
+# (then SCAN_TILE_CHAINS and SCAN_TOP_CHAINS name the list after placement).
 SCAN_TILE_ODB ?= $(BUILD)/scu_tile/9_final.odb
-SCAN_TILE_CHAINS ?= $(BUILD)/scu_tile/scan_chains.txt
+SCAN_TILE_CHAINS ?= $(BUILD)/scu_tile/scan_chains_cts.txt
 SCAN_TOP_ODB ?= $(BUILD)/holdenite_scu/final.odb
-SCAN_TOP_CHAINS ?= $(BUILD)/holdenite_scu/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(BUILD)/holdenite_scu/scan_chains_cts.txt
 SCAN_CELLS = $(SIM_DIR)/cells/asap7_cells.v
 SCAN_ROWS = $(shell sed -n 's/.*localparam int ROWS = \([0-9]*\);.*/\1/p' rtl/scu_pkg.sv)
 

@@ -18,21 +18,30 @@ TILE_CHANNEL ?= 1.92
 TILE_CORE_MARGIN ?= 1.08
 TILE_TAP_DISTANCE ?= 25
 
-# placement
+# placement, with the scan enable's buffer tree
 TILE_PLACE_DENSITY ?= 0.64
+TILE_SCAN_ENABLE_BUFFER ?= BUFx4_ASAP7_75t_L
+TILE_SCAN_ENABLE_FANOUT ?= 24
 TILE_SETUP_MARGIN ?= 0
 
 # scan: four segments in bands from south to north, two eastbound and two westbound
 TILE_SCAN_CHAINS = scan_east_in[0] scan_east_out[0] east scan_west_in[0] scan_west_out[0] west \
 	scan_east_in[1] scan_east_out[1] east scan_west_in[1] scan_west_out[1] west
 TILE_SCAN_LIST = $(TILE_DIR)/scan_chains.txt
+TILE_SCAN_CTS_LIST = $(TILE_DIR)/scan_chains_cts.txt
+# scan order after the tree: clock arrival bin (ps), and the clock tree level
+# whose registers a chain passes together (2: the buffer above the leaf)
+TILE_SCAN_ARRIVAL_BIN ?= 10
+TILE_SCAN_CLOCK_LEVELS ?= 2
 
 # clock tree and repair at SS and FF
 TILE_CLOCK_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 TILE_CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 TILE_CLOCK_BALANCE_BUFFER ?= BUFx2_ASAP7_75t_L
 TILE_REPAIR_CORNERS = SS FF
-TILE_HOLD_MARGIN ?= 6
+# The port budgets already hold the margin of flat timing (spec, "Port
+# timing"), and paths inside the tile lose nothing in the block, so no margin
+TILE_HOLD_MARGIN ?= 0
 TILE_HOLD_BUFFER_PERCENT ?= 20
 
 # routing and finish
@@ -50,11 +59,11 @@ TILE_ENV = TOP=$(TILE) OUT_DIR=$(TILE_DIR) REPORT_DIR=$(TILE_DIR)/reports \
 	TRACK_GRID=$(TRACK_GRID) CHANNEL=$(TILE_CHANNEL) UTIL=$(TILE_UTIL) \
 	CORE_MARGIN=$(TILE_CORE_MARGIN) TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
 	PLACE_DENSITY=$(TILE_PLACE_DENSITY) SETUP_MARGIN=$(TILE_SETUP_MARGIN) \
-	SHIFT_SDC=$(TILE_SHIFT_SDC) SCAN_ENABLE=scan_en HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+	SHIFT_SDC=$(TILE_SHIFT_SDC) SCAN_ENABLE=scan_en SCAN_ENABLE_BUFFER=$(TILE_SCAN_ENABLE_BUFFER) SCAN_ENABLE_FANOUT=$(TILE_SCAN_ENABLE_FANOUT) HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
 	HOLD_BUFFER_PERCENT=$(TILE_HOLD_BUFFER_PERCENT) ROUTE_ADJUSTMENT=$(TILE_ROUTE_ADJUSTMENT)
 
 .PHONY: tile tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-gpl tile-stitch tile-place tile-signoff \
-	tile-cts tile-grt tile-route tile-final tile-gds tile-reports tile-views \
+	tile-tree tile-cts tile-grt tile-route tile-final tile-gds tile-reports tile-views tile-views-estimate \
 	tile-check tile-early tile-image tile-route-image tile-clean
 
 tile: tile-gds tile-reports
@@ -66,6 +75,7 @@ tile-pins: $(TILE_DIR)/4_pins.odb
 tile-gpl: $(TILE_DIR)/5_gpl.odb
 tile-stitch: $(TILE_DIR)/5_scan.odb
 tile-place: $(TILE_DIR)/6_place.odb
+tile-tree: $(TILE_DIR)/7_tree.odb
 tile-cts: $(TILE_DIR)/7_cts.odb
 tile-grt: $(TILE_DIR)/8_grt.odb
 tile-route: $(TILE_DIR)/9_route.odb
@@ -77,7 +87,8 @@ $(TILE_DIR)/synth.stamp: FORCE
 	@$(STAMP) $@ $(TILE_RTL) flow/synth.tcl flow/abc.script -- \
 	  "rtl=$(TILE_RTL)" vt=$(TILE_SYNTH_VT)
 
-$(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp $(TILE_LIBS)
+# The kit libraries are order-only: their names carry the kit version
+$(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp | $(TILE_LIBS)
 	@mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
 	@echo "synth: yosys flow/synth.tcl, log in $(TILE_DIR)/logs/synth.log"
 	@start=$$(date +%s); \
@@ -125,16 +136,18 @@ $(TILE_DIR)/5_gpl.odb: $(TILE_DIR)/5_gpl.stamp
 
 # scan chains by location
 $(TILE_DIR)/5_scan.stamp: $(TILE_DIR)/5_gpl.odb FORCE
-	@$(STAMP) $@ $< $(TILE_SETUP) flow/scan_stitch.tcl -- "chains=$(TILE_SCAN_CHAINS)"
+	@$(STAMP) $@ $< $(TILE_SETUP) flow/scan_stitch.tcl flow/scan_common.tcl -- "chains=$(TILE_SCAN_CHAINS)"
 
 $(TILE_DIR)/5_scan.odb: $(TILE_DIR)/5_scan.stamp
 	$(call openroad_stage,$(TILE_DIR),scan_stitch,5_scan,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/5_gpl.odb OUTPUT_ODB=$@ \
 	  SCAN_CHAINS="$(TILE_SCAN_CHAINS)" SCAN_KEEP_OFF_END=rst_q_reg SCAN_LIST=$(TILE_SCAN_LIST))
 
+$(TILE_SCAN_LIST): $(TILE_DIR)/5_scan.odb
+
 # repair and detailed placement
 $(TILE_DIR)/6_place.stamp: $(TILE_DIR)/5_scan.odb FORCE
-	@$(STAMP) $@ $< $(TILE_SETUP) flow/place.tcl flow/report_place.tcl $(TILE_FUNC_SDC) -- \
-	  margin=$(TILE_SETUP_MARGIN)
+	@$(STAMP) $@ $< $(TILE_SETUP) flow/place.tcl flow/scan_enable_tree.tcl flow/report_place.tcl $(TILE_FUNC_SDC) -- \
+	  margin=$(TILE_SETUP_MARGIN) scan_enable=$(TILE_SCAN_ENABLE_BUFFER)/$(TILE_SCAN_ENABLE_FANOUT)
 
 $(TILE_DIR)/6_place.odb: $(TILE_DIR)/6_place.stamp
 	$(call openroad_stage,$(TILE_DIR),place,6_place,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/5_scan.odb OUTPUT_ODB=$@)
@@ -144,15 +157,28 @@ TILE_REPAIR_FILES = $(TILE_SETUP) flow/repair.tcl flow/report_stage.tcl $(TILE_F
 TILE_REPAIR_SETTINGS = "corners=$(TILE_REPAIR_CORNERS)" setup=$(TILE_SETUP_MARGIN) hold=$(TILE_HOLD_MARGIN) \
 	buffers=$(TILE_HOLD_BUFFER_PERCENT)
 
-$(TILE_DIR)/7_cts.stamp: $(TILE_DIR)/6_place.odb FORCE
-	@$(STAMP) $@ $< flow/cts.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/clock_balance.tcl $(TILE_REPAIR_FILES) -- \
-	  $(TILE_REPAIR_SETTINGS) "buffers=$(TILE_CLOCK_BUFFERS)" root=$(TILE_CLOCK_ROOT_BUFFER) \
+$(TILE_DIR)/7_tree.stamp: $(TILE_DIR)/6_place.odb FORCE
+	@$(STAMP) $@ $< $(TILE_SETUP) flow/cts.tcl flow/clock_report.tcl flow/clock_balance.tcl $(TILE_FUNC_SDC) -- \
+	  "corners=$(TILE_REPAIR_CORNERS)" "buffers=$(TILE_CLOCK_BUFFERS)" root=$(TILE_CLOCK_ROOT_BUFFER) \
 	  balance=$(TILE_CLOCK_BALANCE_BUFFER)
 
-$(TILE_DIR)/7_cts.odb: $(TILE_DIR)/7_cts.stamp
-	$(call openroad_stage,$(TILE_DIR),cts,7_cts,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/6_place.odb OUTPUT_ODB=$@ \
+$(TILE_DIR)/7_tree.odb: $(TILE_DIR)/7_tree.stamp
+	$(call openroad_stage,$(TILE_DIR),cts,7_tree,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/6_place.odb OUTPUT_ODB=$@ \
 	  CORNERS="$(TILE_REPAIR_CORNERS)" CLOCK_BUFFERS="$(TILE_CLOCK_BUFFERS)" CLOCK_ROOT_BUFFER=$(TILE_CLOCK_ROOT_BUFFER) \
 	  CLOCK_BALANCE_BUFFER=$(TILE_CLOCK_BALANCE_BUFFER))
+
+# scan chains in clock arrival order, then repair at SS and FF
+$(TILE_DIR)/7_cts.stamp: $(TILE_DIR)/7_tree.odb $(TILE_SCAN_LIST) FORCE
+	@$(STAMP) $@ $(TILE_DIR)/7_tree.odb $(TILE_SCAN_LIST) flow/cts_repair.tcl flow/scan_restitch.tcl flow/scan_common.tcl flow/clock_report.tcl \
+	  $(TILE_REPAIR_FILES) -- $(TILE_REPAIR_SETTINGS) scan_bin=$(TILE_SCAN_ARRIVAL_BIN) scan_levels=$(TILE_SCAN_CLOCK_LEVELS)
+
+$(TILE_DIR)/7_cts.odb: $(TILE_DIR)/7_cts.stamp
+	$(call openroad_stage,$(TILE_DIR),cts_repair,7_cts,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/7_tree.odb OUTPUT_ODB=$@ \
+	  CORNERS="$(TILE_REPAIR_CORNERS)" SCAN_LIST=$(TILE_SCAN_LIST) SCAN_CTS_LIST=$(TILE_SCAN_CTS_LIST) \
+	  SCAN_KEEP_OFF_END=rst_q_reg SCAN_ARRIVAL_BIN_PS=$(TILE_SCAN_ARRIVAL_BIN) \
+	  SCAN_CLOCK_LEVELS=$(TILE_SCAN_CLOCK_LEVELS))
+
+$(TILE_SCAN_CTS_LIST): $(TILE_DIR)/7_cts.odb
 
 # global route and repair on its parasitics
 $(TILE_DIR)/8_grt.stamp: $(TILE_DIR)/7_cts.odb FORCE
@@ -247,6 +273,21 @@ $(TILE_VIEWS)/$(TILE).gds: $(TILE_DIR)/9_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Views of an unrouted stage, for trial runs of the top before the tile is
+# routed: wires estimated from placement, so every figure from them is an estimate
+TILE_ESTIMATE_ODB ?= $(TILE_DIR)/7_cts.odb
+TILE_ESTIMATE_VIEWS = $(TILE_DIR)/views_estimate
+tile-views-estimate: $(TILE_ESTIMATE_VIEWS)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TILE_ESTIMATE_VIEWS)/$(TILE)_$(corner).lib)
+
+$(TILE_ESTIMATE_VIEWS)/$(TILE).lef: $(TILE_ESTIMATE_ODB) flow/views.tcl
+	@mkdir -p $(@D)
+	$(call openroad_stage,$(TILE_DIR),views,estimate_lef,$(TILE_ENV) INPUT_ODB=$< VIEW=lef OUTPUT=$@)
+
+$(TILE_ESTIMATE_VIEWS)/$(TILE)_%.lib: $(TILE_ESTIMATE_ODB) flow/views.tcl $(TILE_FUNC_SDC)
+	@mkdir -p $(@D)
+	$(call openroad_stage,$(TILE_DIR),views,estimate_$*,$(TILE_ENV) INPUT_ODB=$< VIEW=lib CORNERS=$* \
+	  SPEF= VIEW_SDC=$(TILE_FUNC_SDC) OUTPUT=$@)
+
 # checks
 TILE_CHECK_ODB ?= $(TILE_DIR)/6_place.odb
 
@@ -278,5 +319,5 @@ runs/$(TILE)_route.png: $(TILE_DIR)/9_final.odb flow/image.tcl
 
 tile-clean:
 	rm -rf $(TILE_DIR)/*.odb $(TILE_DIR)/*.stamp $(TILE_DIR)/synth.v $(TILE_DIR)/abc.constr \
-	  $(TILE_DIR)/*.def $(TILE_DIR)/*.gds $(TILE_DIR)/*.spef $(TILE_DIR)/9_final.v $(TILE_DIR)/scan_chains.txt \
+	  $(TILE_DIR)/*.def $(TILE_DIR)/*.gds $(TILE_DIR)/*.spef $(TILE_DIR)/9_final.v $(TILE_DIR)/scan_chains*.txt \
 	  $(TILE_DIR)/views $(TILE_DIR)/logs $(TILE_DIR)/reports

@@ -37,12 +37,19 @@ TOP_STRIP ?= 15
 
 # placement
 TOP_PLACE_DENSITY ?= 0.60
+TOP_SCAN_ENABLE_BUFFER ?= BUFx4_ASAP7_75t_L
+TOP_SCAN_ENABLE_FANOUT ?= 24
 
 # scan: the top's own chains are the last two, south band first.
 # A chain must not end on the reset synchronizer's first stage.
 TOP_SCAN_CHAINS = scan_in[6] scan_out[6] west scan_in[7] scan_out[7] west
 TOP_SCAN_KEEP_OFF_END = u_reset_sync.first_reg
 TOP_SCAN_LIST = $(TOP_DIR)/scan_chains.txt
+TOP_SCAN_CTS_LIST = $(TOP_DIR)/scan_chains_cts.txt
+# scan order after the tree: clock arrival bin (ps), and the clock tree level
+# whose registers a chain passes together (2: the buffer above the leaf)
+TOP_SCAN_ARRIVAL_BIN ?= 10
+TOP_SCAN_CLOCK_LEVELS ?= 2
 
 # clock: register tree in the column, strip repeaters, one trunk driver per tile column.
 # The trunk estimate is M7 at 0.544 um: the layer's 12.5 ohm/um scaled by
@@ -80,12 +87,12 @@ TOP_ENV = TOP=$(TOP) OUT_DIR=$(TOP_DIR) REPORT_DIR=$(TOP_DIR)/reports FUNC_SDC=$
 	COLUMN=$(TOP_COLUMN) STRIP=$(TOP_STRIP) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	MACRO_LIBS_SS="$(TOP_MACRO_LIBS_SS)" MACRO_LIBS_TT="$(TOP_MACRO_LIBS_TT)" MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)" \
-	SHIFT_SDC=$(TOP_SHIFT_SDC) SCAN_ENABLE=scan_en MAX_LAYER=$(TOP_MAX_LAYER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
+	SHIFT_SDC=$(TOP_SHIFT_SDC) SCAN_ENABLE=scan_en SCAN_ENABLE_BUFFER=$(TOP_SCAN_ENABLE_BUFFER) SCAN_ENABLE_FANOUT=$(TOP_SCAN_ENABLE_FANOUT) MAX_LAYER=$(TOP_MAX_LAYER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
 	SETUP_REPAIR_TNS=$(TOP_SETUP_REPAIR_TNS)
 
 .PHONY: top top-synth top-scan top-floorplan top-pdn top-pins top-gpl top-stitch top-place \
-	top-cts top-grt top-route top-final top-gds top-reports top-views top-signoff \
+	top-tree top-cts top-grt top-route top-final top-gds top-reports top-views top-signoff \
 	top-early top-image top-route-image top-clean
 
 top: top-gds top-reports
@@ -97,6 +104,7 @@ top-pins: $(TOP_DIR)/4_pins.odb
 top-gpl: $(TOP_DIR)/5_gpl.odb
 top-stitch: $(TOP_DIR)/5_scan.odb
 top-place: $(TOP_DIR)/6_place.odb
+top-tree: $(TOP_DIR)/7_tree.odb
 top-cts: $(TOP_DIR)/7_cts.odb
 top-grt: $(TOP_DIR)/8_grt.odb
 top-route: $(TOP_DIR)/9_route.odb
@@ -108,7 +116,8 @@ $(TOP_DIR)/synth.stamp: FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(TOP_MEMORY_MODELS) flow/synth.tcl flow/abc.script -- \
 	  "rtl=$(TOP_RTL)" "boxes=$(TOP_BLACK_BOXES)" vt=$(TOP_SYNTH_VT) abc_delay=$(TOP_ABC_DELAY_PS)
 
-$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp $(TOP_LIBS)
+# The kit libraries are order-only: their names carry the kit version
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp | $(TOP_LIBS)
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	$(TOP_ENV) RTL_FILES="$(TOP_SLANG_FILES)" ABC_DELAY_PS=$(TOP_ABC_DELAY_PS) \
 	  $(YOSYS) -c flow/synth.tcl > $(TOP_DIR)/logs/synth.log 2>&1 \
@@ -156,7 +165,7 @@ $(TOP_DIR)/5_gpl.odb: $(TOP_DIR)/5_gpl.stamp
 
 # the top's two chains, stitched by location
 $(TOP_DIR)/5_scan.stamp: $(TOP_DIR)/5_gpl.odb FORCE
-	@$(STAMP) $@ $< $(TILE_SETUP) flow/scan_stitch.tcl -- "chains=$(TOP_SCAN_CHAINS)" "keep_off_end=$(TOP_SCAN_KEEP_OFF_END)"
+	@$(STAMP) $@ $< $(TILE_SETUP) flow/scan_stitch.tcl flow/scan_common.tcl -- "chains=$(TOP_SCAN_CHAINS)" "keep_off_end=$(TOP_SCAN_KEEP_OFF_END)"
 
 $(TOP_DIR)/5_scan.odb: $(TOP_DIR)/5_scan.stamp
 	$(call openroad_stage,$(TOP_DIR),scan_stitch,5_scan,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/5_gpl.odb OUTPUT_ODB=$@ \
@@ -167,7 +176,8 @@ $(TOP_SCAN_LIST): $(TOP_DIR)/5_scan.odb
 
 # electrical repair and legal positions
 $(TOP_DIR)/6_place.stamp: $(TOP_DIR)/5_scan.odb FORCE
-	@$(STAMP) $@ $< $(TOP_MACRO_LIBS_SS) $(TILE_SETUP) flow/top/place.tcl flow/report_place.tcl $(TOP_FUNC_SDC)
+	@$(STAMP) $@ $< $(TOP_MACRO_LIBS_SS) $(TILE_SETUP) flow/top/place.tcl flow/scan_enable_tree.tcl flow/report_place.tcl \
+	  $(TOP_FUNC_SDC) -- scan_enable=$(TOP_SCAN_ENABLE_BUFFER)/$(TOP_SCAN_ENABLE_FANOUT)
 
 $(TOP_DIR)/6_place.odb: $(TOP_DIR)/6_place.stamp
 	$(call openroad_stage,$(TOP_DIR),top/place,6_place,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/5_scan.odb OUTPUT_ODB=$@)
@@ -182,14 +192,27 @@ TOP_CLOCK_ENV = CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
 	TRUNK_RES=$(TOP_TRUNK_RES) TRUNK_CAP=$(TOP_TRUNK_CAP) CLOCK_BALANCE_BUFFER=$(TOP_CLOCK_BALANCE_BUFFER) \
 	CLOCK_SKEW_PS=$(TOP_CLOCK_SKEW_PS) TILE_LIB_SS=$(TILE_VIEW_DIR)/$(TILE)_SS.lib
 
-$(TOP_DIR)/7_cts.stamp: $(TOP_DIR)/6_place.odb FORCE
-	@$(STAMP) $@ $< $(TOP_MACRO_LIBS_FF) flow/top/cts.tcl flow/cts_repair.tcl flow/top/clock_tree.tcl flow/top/tile_clock.tcl \
-	  flow/clock_report.tcl \
-	  $(TOP_REPAIR_FILES) -- $(TOP_REPAIR_SETTINGS) $(subst ",,$(TOP_CLOCK_ENV))
+$(TOP_DIR)/7_tree.stamp: $(TOP_DIR)/6_place.odb FORCE
+	@$(STAMP) $@ $< $(TOP_MACRO_LIBS_FF) $(TILE_SETUP) flow/top/cts.tcl flow/top/clock_tree.tcl flow/top/tile_clock.tcl \
+	  flow/clock_report.tcl $(TOP_FUNC_SDC) -- "corners=$(TOP_REPAIR_CORNERS)" $(subst ",,$(TOP_CLOCK_ENV))
+
+$(TOP_DIR)/7_tree.odb: $(TOP_DIR)/7_tree.stamp
+	$(call openroad_stage,$(TOP_DIR),top/cts,7_tree,$(TOP_ENV) $(TOP_CLOCK_ENV) INPUT_ODB=$(TOP_DIR)/6_place.odb \
+	  OUTPUT_ODB=$@ CORNERS="$(TOP_REPAIR_CORNERS)")
+
+# scan chains in clock arrival order, then repair at SS and FF
+$(TOP_DIR)/7_cts.stamp: $(TOP_DIR)/7_tree.odb $(TOP_SCAN_LIST) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/7_tree.odb $(TOP_SCAN_LIST) $(TOP_MACRO_LIBS_FF) flow/cts_repair.tcl flow/scan_restitch.tcl \
+	  flow/scan_common.tcl flow/clock_report.tcl $(TOP_REPAIR_FILES) -- $(TOP_REPAIR_SETTINGS) \
+	  scan_bin=$(TOP_SCAN_ARRIVAL_BIN) scan_levels=$(TOP_SCAN_CLOCK_LEVELS) "keep_off_end=$(TOP_SCAN_KEEP_OFF_END)"
 
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_cts.stamp
-	$(call openroad_stage,$(TOP_DIR),top/cts,7_cts,$(TOP_ENV) $(TOP_CLOCK_ENV) INPUT_ODB=$(TOP_DIR)/6_place.odb \
-	  OUTPUT_ODB=$@ CORNERS="$(TOP_REPAIR_CORNERS)")
+	$(call openroad_stage,$(TOP_DIR),cts_repair,7_cts,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/7_tree.odb OUTPUT_ODB=$@ \
+	  CORNERS="$(TOP_REPAIR_CORNERS)" SCAN_LIST=$(TOP_SCAN_LIST) SCAN_CTS_LIST=$(TOP_SCAN_CTS_LIST) \
+	  SCAN_KEEP_OFF_END="$(TOP_SCAN_KEEP_OFF_END)" SCAN_ARRIVAL_BIN_PS=$(TOP_SCAN_ARRIVAL_BIN) \
+	  SCAN_CLOCK_LEVELS=$(TOP_SCAN_CLOCK_LEVELS))
+
+$(TOP_SCAN_CTS_LIST): $(TOP_DIR)/7_cts.odb
 
 # global route and repair on its parasitics
 $(TOP_DIR)/8_grt.stamp: $(TOP_DIR)/7_cts.odb FORCE
@@ -301,7 +324,7 @@ runs/$(TOP)_route.png: $(TOP_DIR)/final.odb flow/top/image.tcl
 
 top-clean:
 	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.stamp $(TOP_DIR)/synth.v $(TOP_DIR)/abc.constr \
-	  $(TOP_DIR)/*.def $(TOP_DIR)/*.gds $(TOP_DIR)/*.spef $(TOP_DIR)/final.v $(TOP_DIR)/scan_chains.txt \
+	  $(TOP_DIR)/*.def $(TOP_DIR)/*.gds $(TOP_DIR)/*.spef $(TOP_DIR)/final.v $(TOP_DIR)/scan_chains*.txt \
 	  $(TOP_DIR)/views $(TOP_DIR)/logs $(TOP_DIR)/reports
 
 clean:: top-clean

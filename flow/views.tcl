@@ -14,9 +14,17 @@ if {$::env(VIEW) eq "lef"} {
 if {[llength $::env(CORNERS)] != 1} {
     error "a timing model is written at one corner, not $::env(CORNERS)"
 }
-read_spef $::env(SPEF)
+# Without SPEF the wires are estimated from placement (views of an unrouted stage)
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    set_parasitic_estimates
+}
 set ::timing_view 1
 set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
+if {$::env(SPEF) eq ""} {
+    estimate_parasitics -placement
+}
 write_timing_model -library_name $::env(TOP)_$::env(CORNERS) -cell_name $::env(TOP) $::env(OUTPUT)
 puts "RESULT wrote $::env(OUTPUT)"

@@ -1,8 +1,8 @@
-# Top clock tree and strip, balanced to the tiles' registers, then repair at SS and FF
+# Top clock tree and strip, balanced to the tiles' registers. Scan order and
+# repair follow in flow/cts_repair.tcl, from this stage's database.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
-source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/top/tile_clock.tcl
 
 read_constraints $::env(FUNC_SDC)
@@ -28,4 +28,4 @@ report_clock_tree 7_cts_balanced
 report_worst_slack -max
 report_worst_slack -min
 
-source $::env(FLOW_DIR)/cts_repair.tcl
+stage_done

@@ -5,6 +5,8 @@ read_constraints $::env(FUNC_SDC)
 set_parasitic_estimates
 apply_dont_use 0
 
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+buffer_scan_enable $::env(SCAN_ENABLE) $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_FANOUT)
 estimate_parasitics -placement
 repair_design
 detailed_placement
