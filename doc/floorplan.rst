@@ -133,6 +133,40 @@ clock pins hang on that register tree. Hold buffers for tile-to-tile paths
 sit inside the tiles. Hold at the fakeram inputs is fixed in the column, next
 to the macro pins.
 
+Scan chains
+-----------
+
+Each tile has four chain segments in bands of equal flop count from south to
+north, eastbound and westbound in turn, so a block chain runs east through a
+tile row on one segment and back west on the other. The top has two chains
+of its own. After global placement ``flow/scan_stitch.tcl`` joins each band
+as a serpentine of narrow columns, whose width keeps the chain's wire
+shortest.
+
+A scan hop is a bare ``QN`` to ``SI`` connection, so at FF its hold slack is
+only the register's clock-to-output less the hold time and the 8 ps of
+uncertainty. A hop between two branches of the clock tree then fails on the
+5% derate of the branches alone, and a hop from an early branch to a late one
+fails by the skew as well. With the chains of the stitch sorted by clock
+arrival alone, hold repair in the tile still put 5,036 buffers on scan hops
+(run ``tile-r08``, first pass). After the tree, ``flow/scan_restitch.tcl`` therefore reorders every chain
+over its own registers: it passes all the registers under one buffer of the
+tree's second level before it moves to the next, so that the clock path of
+a hop is common down to that buffer. The branches go in bins of 10 ps of
+clock arrival, latest first, so a hop from one bin to the next runs toward an
+earlier clock. Together with a hold margin of 0 in the tile (its port budgets
+already hold the margin of flat timing), this takes the tile's hold buffers
+from 7,536 to 2,276, most of them on the input ports, and makes the tile's
+chains about four times longer (11.2 mm to 44.1 mm in all). The chain list after the tree,
+``scan_chains_cts.txt``, is the one that the scan shift simulation reads.
+
+``scan_en`` reaches every scan flop and clock gate. Both modes hold it by
+case analysis, so electrical repair never sees its net, and the placement
+scripts build its buffer tree by location instead: the pins are split at the
+median of the longer side until a group has at most 24, each group gets a
+BUFx4 at its centre, and the buffers are grouped the same way up to the port.
+The tile's tree has 546 buffers in three levels.
+
 Pass-through bus
 ----------------
 

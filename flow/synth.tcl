@@ -38,6 +38,17 @@ read_liberty -overwrite -setattr liberty_cell -lib $icg_lib
 read_slang --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Registers that load the same value but stand far apart in the layout
+# (KEEP_APART, as module/register). Synthesis would merge each group into one.
+if {[info exists ::env(KEEP_APART)] && $::env(KEEP_APART) ne ""} {
+    yosys proc
+    foreach name $::env(KEEP_APART) {
+        lassign [split $name /] module register
+        select -assert-count 1 "$module/\$driver\$$register"
+        setattr -set keep 1 "$module/\$driver\$$register"
+    }
+}
+
 # Generic synthesis, flat so that the mapper sees whole paths
 synth -top $top -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 select -assert-none {t:$_DLATCH*} {t:$_SR_*} {t:$_DLATCHSR*}

@@ -13,6 +13,10 @@ TOP_PINS = flow/pins/$(TOP).pins
 # Yosys-slang reads no concurrent assertions, so synthesis skips them.
 TOP_SYNTH_VT ?= L
 TOP_ABC_DELAY_PS ?= 750
+# The tiles' reset register (in the strip) and the fill unit's enable (beside
+# the west pins) load the same value, and merged they sent fill_ready across
+# the block (run top-place-7)
+TOP_KEEP_APART = holdenite_scu/tile_rst_n holdenite_scu/u_fill_unit.enabled
 TOP_BLACK_BOXES = scu_tile fakeram_256x64 fakeregfile_128x64
 TOP_MEMORY_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
 TOP_SLANG_FILES = --ignore-assertions $(foreach box,$(TOP_BLACK_BOXES),--blackboxed-module $(box)) \
@@ -31,8 +35,9 @@ TOP_MACRO_LIBS_SS = $(TILE_VIEW_DIR)/$(TILE)_SS.lib $(TOP_SRAM_LIBS)
 TOP_MACRO_LIBS_TT = $(TILE_VIEW_DIR)/$(TILE)_TT.lib $(TOP_SRAM_LIBS)
 TOP_MACRO_LIBS_FF = $(TILE_VIEW_DIR)/$(TILE)_FF.lib $(TOP_SRAM_LIBS)
 
-# floorplan
-TOP_COLUMN ?= 45
+# floorplan: a 45 um column spread the shear unit over half the column's
+# height and left its product stage at -409 ps (runs top-retime-2, top-place-7)
+TOP_COLUMN ?= 70
 TOP_STRIP ?= 15
 
 # placement
@@ -114,12 +119,13 @@ top-gds: $(TOP_DIR)/final.gds
 # synthesis
 $(TOP_DIR)/synth.stamp: FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(TOP_MEMORY_MODELS) flow/synth.tcl flow/abc.script -- \
-	  "rtl=$(TOP_RTL)" "boxes=$(TOP_BLACK_BOXES)" vt=$(TOP_SYNTH_VT) abc_delay=$(TOP_ABC_DELAY_PS)
+	  "rtl=$(TOP_RTL)" "boxes=$(TOP_BLACK_BOXES)" vt=$(TOP_SYNTH_VT) abc_delay=$(TOP_ABC_DELAY_PS) \
+	  "keep_apart=$(TOP_KEEP_APART)"
 
 # The kit libraries are order-only: their names carry the kit version
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp | $(TOP_LIBS)
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
-	$(TOP_ENV) RTL_FILES="$(TOP_SLANG_FILES)" ABC_DELAY_PS=$(TOP_ABC_DELAY_PS) \
+	$(TOP_ENV) RTL_FILES="$(TOP_SLANG_FILES)" ABC_DELAY_PS=$(TOP_ABC_DELAY_PS) KEEP_APART="$(TOP_KEEP_APART)" \
 	  $(YOSYS) -c flow/synth.tcl > $(TOP_DIR)/logs/synth.log 2>&1 \
 	  || { tail -n 30 $(TOP_DIR)/logs/synth.log; exit 1; }
 	@# OpenROAD reads no parameters on cell instances: drop those that the black boxes carry

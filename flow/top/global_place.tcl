@@ -54,6 +54,37 @@ proc strip_row_at {x} {
   return $found
 }
 
+# Cells already standing in the strip rows (the taps), by row, as {xMin xMax}
+set occupied {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || [$box yMin] < $strip_y || [$inst getPlacementStatus] eq "NONE"} continue
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# The nearest site at or right of x where a cell of the given width is clear
+# of the cells already in the row, which is then taken
+proc clear_site {row x width} {
+  global occupied
+  set y [[$row getBBox] yMin]
+  set step [[$row getSite] getWidth]
+  set taken [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+  while {1} {
+    set clash 0
+    foreach span $taken {
+      lassign $span left right
+      if {$x < $right && $x + $width > $left} {
+        set clash 1
+        break
+      }
+    }
+    if {!$clash} break
+    incr x $step
+  }
+  dict lappend occupied $y [list $x [expr {$x + $width}]]
+  return $x
+}
+
 set loads {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "scu_tile"} continue
@@ -84,6 +115,7 @@ dict for {key tiles} $loads {
   set row [strip_row_at $target]
   set site_width [[$row getSite] getWidth]
   set x [expr {[[$row getBBox] xMin] + round(($target - [[$row getBBox] xMin]) / double($site_width)) * $site_width}]
+  set x [clear_site $row $x [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] getWidth]]
   set y [[$row getBBox] yMin]
   set name "strip_${pin_name}_[expr {$x / $dbu}]"
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $pins \
@@ -125,6 +157,7 @@ dict for {name chain} $strip_chains {
     set row [strip_row_at $target]
     set site_width [[$row getSite] getWidth]
     set x [expr {[[$row getBBox] xMin] + round(($target - [[$row getBBox] xMin]) / double($site_width)) * $site_width}]
+    set x [clear_site $row $x [[$inst getMaster] getWidth]]
     $inst setOrient [$row getOrient]
     $inst setLocation $x [[$row getBBox] yMin]
     $inst setPlacementStatus FIRM

@@ -5,6 +5,12 @@ read_constraints $::env(FUNC_SDC)
 set_parasitic_estimates
 apply_dont_use 0
 
+# One tie cell for each load, beside it: synthesis leaves one of each
+# kind, and repair never sees a constant net
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  repair_tie_fanout -separation 1 [get_lib_pins */$cell/$port]
+}
+
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
 buffer_scan_enable $::env(SCAN_ENABLE) $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_FANOUT)
 estimate_parasitics -placement
