@@ -16,6 +16,12 @@ buffer_scan_enable $::env(SCAN_ENABLE) $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_EN
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair may swap to SLVT, only on a failing path (as in the tile)
+estimate_parasitics -placement
+apply_dont_use 1
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+detailed_placement
 check_placement -verbose
 
 # Reports at SS: worst paths with their depth, then the top's own figures
