@@ -86,7 +86,7 @@ run gave, and "open" where it has not run yet.
      - serious
      - The tile outline is set from the scan-swapped cell area at 58%.
      - first synthesis and floorplan of the tile
-     - 57.9% at placement after the scan swap and stitch, 65.5% after the clock tree and hold repair (run tile-r06)
+     - 58.4% at placement after the scan swap, stitch and scan enable tree, 63.5% after the clock tree and hold repair, 63.6% after global route (run tile-r08)
    * - 10
      - Neighbours share the clock only to the strip, so 5% OCV on about
        220 ps of latency on each side cost flat hold about 20 ps.
@@ -154,4 +154,4 @@ run gave, and "open" where it has not run yet.
        child bits get a register of their own, loaded with the incremented
        value, so every output pin is driven by a register again.
      - tile run after the new split, flat timing at FF
-     - split taken (150 ps out, 450 ps in): run tile-r07 places at 0.0 ps and meets setup after the tree, and its input hold came within -27 ps before hold repair stopped at its buffer limit; open until hold closes
+     - split taken (150 ps out, 450 ps in): run tile-r07 places at 0.0 ps; in run tile-r08 hold repair closes every input port at SS and FF after the tree and after global route, with 2.3% of the area in hold buffers; open for flat timing on routed views

@@ -14,32 +14,36 @@ Sizes
 -----
 
 The tile's outline is read from its abstract, and everything else follows
-from it. The figures below are those of run ``top-place-4`` (three rows,
-tile outline from the tile's placed database).
+from it. The figures below are those of run ``top-place-8`` (three rows,
+tile outline from the tile's database after its clock tree).
 
 =======================  ====================  ==========================================
 item                     size (um)             derivation
 =======================  ====================  ==========================================
 grid                     0.192                 least common multiple of the M4, M5, M6 pitches
-tile outline             109.632 x 109.632     tile abstract, 571 grid steps
+tile outline             109.824 x 109.824     tile abstract, 572 grid steps
 channel                  1.920                 10 grid steps, within the 10 um limit
-tile pitch               111.552               tile plus channel, 581 grid steps
-tile array               444.288 x 332.736     4 columns and ``ROWS`` rows, less one channel
-column                   45.120                235 grid steps, the east 1.920 kept free
+tile pitch               111.744               tile plus channel, 582 grid steps
+tile array               445.056 x 333.312     4 columns and ``ROWS`` rows, less one channel
+column                   70.080                365 grid steps, the east 1.920 kept free
 east margin              1.920                 scan turn and verdict ties of the last column
 strip                    15.168                die height less the array, first 1.920 kept free
-block outline            491.328 x 347.904     column + array + margin, array + strip
+block outline            517.056 x 348.480     column + array + margin, array + strip
 =======================  ====================  ==========================================
 
-Tile (row ``r``, column ``c``) has its origin at x = 45.120 + 111.552 c and
-y = 111.552 (``ROWS`` - 1 - ``r``). For example tile (1, 2) sits at
-(268.224, 111.552). Row 0 touches the strip and the last row the south edge.
+Tile (row ``r``, column ``c``) has its origin at x = 70.080 + 111.744 c and
+y = 111.744 (``ROWS`` - 1 - ``r``). For example tile (1, 2) sits at
+(293.568, 111.744). Row 0 touches the strip and the last row the south edge.
 
 The outline differs from the 380 x 350 um of the plan because the tile came
-out at 109.6 um rather than 82 um (its cell area is well above the planned
-3,800 um2, and with three rows each tile holds 11 contexts), and because
-``ROWS`` is 3. The 45 um column still holds the top, whose netlist is several
-times its planned 16,000 cells, at about 55% of its rows.
+out at 109.8 um rather than 82 um (its cell area is well above the planned
+3,800 um2, and with three rows each tile holds 11 contexts), because
+``ROWS`` is 3, and because the column is 70 um wide. The top's netlist is
+several times its planned 16,000 cells, and in a 45 um column its shear
+unit spread over half the column's height, which left its product stage
+about 400 ps short on wire (runs ``top-retime-2`` and ``top-place-7``). At
+70 um the shear unit's region is close to square, and the column's rows are
+38% full.
 
 Keep-outs
 ---------
@@ -69,8 +73,8 @@ leave free.
 ======================================  =================  ======  =================
 instance                                size (um)          orient  lower left (um)
 ======================================  =================  ======  =================
-``g_row[0].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 265.920)
-``u_stack.g_macro[0].u_ram.u_macro``    8.360 x 33.600     MY      (0, 205.440)
+``g_row[0].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 266.304)
+``u_stack.g_macro[0].u_ram.u_macro``    8.360 x 33.600     MY      (0, 205.632)
 ``g_row[1].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 145.536)
 ``u_stack.g_macro[1].u_ram.u_macro``    8.360 x 33.600     MY      (0, 93.888)
 ``g_row[2].u_hr_ram.u_macro``           16.720 x 42.000    MY      (0, 24.960)
@@ -181,19 +185,20 @@ few picoseconds of wire.
 Placed results
 --------------
 
-Run ``top-place-5`` placed the top's own cells with the tile's SS timing
-model and the SRAMs' typical views, at SS with ideal clocks. The figures are
-estimates, and hold, the clock tree and routing were not run.
+Run ``top-place-8`` placed the top's own cells with the tile's timing model
+from its database after the tree (wires estimated from placement) and the
+SRAMs' typical views, at SS with ideal clocks, and repaired setup. The
+figures are estimates.
 
 ===============================  ==============  ==================
-figure                           target          ``top-place-5``
+figure                           target          ``top-place-8``
 ===============================  ==============  ==================
-top cells in column and strip    --              82,378
-their share of the rows          --              59.0%
-worst setup slack at SS          -50 ps          -574 ps
-failing endpoints                0               1,170
-failing paths at a tile pin      0               0
+top cells in column and strip    --              72,573
+their share of the rows          --              38.3%
+worst setup slack at SS          -50 ps          +0.5 ps
+failing endpoints                0               0
+SLVT cells                       at most 35%     131 (0.2%)
 ===============================  ==============  ==================
 
-Every failing path lies inside the top's own logic, most of them in the
-shear unit and the fill unit, 20 to 31 cells deep.
+The closest paths are in the shear unit's gather stage and at the stack
+macros' read addresses, 24 to 26 cells deep.

@@ -22,3 +22,8 @@ tile-r06,scu_tile,8_grt,-50.2,-559,-123.1,0,n/a,7586.4,"no overflow (M2 47%, M3 
 top-route-1,holdenite_scu,8_grt,n/a,n/a,n/a,"overflow, stopped at extra iteration 10 of 50",n/a,12507.3,"global route of top-cts-1 stopped for time; scan_en unbuffered (10035 terminals); no detailed route"
 tile-r07,scu_tile,6_place,0.0,0,n/a,n/a,n/a,6693.9,"RTL of commit b9749b9: input ports 450 ps, output ports 150 ps, child bits in their own register; 37179 cells at 57.9%; SLVT 124 (0.3%); outline 109.824 um"
 tile-r07,scu_tile,7_cts,0.0,0,-27.1,n/a,n/a,n/a,"setup met after the tree (+0.002 ps); skew 52.0 ps, insertion 265.0 ps at SS; hold repair stopped at its buffer limit (RSZ-0060) after 8168 buffers (+8.3%), worst hold -27.1 ps; no database written"
+tile-r08,scu_tile,6_place,0.0,0,n/a,n/a,n/a,6749.6,"flow of commit 44053db on the RTL of b9749b9; scan_en buffer tree (546 BUFx4); 37725 cells at 58.4%; SLVT 124 (0.3%)"
+tile-r08,scu_tile,7_cts,0.1,0,0.2,n/a,n/a,7348.1,"chains reordered by second-level clock buffer in 10 ps arrival bins; hold margin 0; 2276 hold buffers (2.3% of area) against 7536 with arrival bins alone; 42072 cells at 63.5%; skew 53.9 ps, insertion 265.2 ps at SS; FF setup 32.1, hold 0.3"
+tile-r08,scu_tile,8_grt,-7.0,-152,0.1,0,n/a,7350.0,"no overflow (M2 54.1%, M3 48.6%, M4 40.5%); 390821 um; setup not repaired at this stage; hold 1.4 ps at SS, 0.1 ps at FF; 42098 cells at 63.6%; hold buffers 2304 (2.3%)"
+top-place-7,holdenite_scu,6_place,-85.6,-901,n/a,n/a,n/a,9984.5,"70 um column (was 45), RTL of top-retime-2, tile views estimated after the tile's tree; 38.1% of the column's rows; worst fill_ready from the merged tiles' reset register; next -37.1 (shear length register)"
+top-place-8,holdenite_scu,6_place,0.5,0,n/a,n/a,n/a,10017.2,"70 um column; the tiles' reset register and the fill enable kept apart; tie cells split; setup repair at placement (241 endpoints, 174 resized, SLVT 131 = 0.2%); before repair -174.6 ps; estimated tile views after the tile tree; 38.3% of the column rows"

@@ -11,7 +11,7 @@ outside the t interval. Surviving leaves leave on a 64-bit result link. The
 block is built on ASAP7 at 1.0 GHz as a top, `holdenite_scu`, with
 `ROWS` x 4 copies of one hardened tile, `scu_tile`.
 
-![Placed block, top column and tile array, run top-place-5](runs/holdenite_scu_place.png)
+![Placed block, top column and tile array, run top-place-8](runs/holdenite_scu_place.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and link
 formats are in [doc/interface.rst](doc/interface.rst), and the review table
@@ -21,10 +21,13 @@ is [doc/design_review.rst](doc/design_review.rst).
 
 Not signed off. Both levels are placed at full size with scan flops and
 stitched chains. The tile is through its clock tree and global routing with
-no overflow, and the top through its clock tree on the netlist before the
-latest retiming. Neither level has a routed database, GDS or whole sign-off
-run yet. Every known miss stands in [signoff/pending](signoff/pending) with
-its figure. `ROWS` is 3 after trial synthesis (see
+no overflow, setup within 7 ps and hold met at SS and FF (run tile-r08), and
+its detailed routing was running when this was written. The top is placed
+with a 70 um column at +0.5 ps (run top-place-8, on tile views
+estimated after the tile's tree); its tree, routing and GDS have not been
+run on this netlist. Neither level has a GDS or a whole sign-off run yet.
+Every known miss stands in [signoff/pending](signoff/pending) with its
+figure. `ROWS` is 3 after trial synthesis (see
 [runs/rows-decision.rst](runs/rows-decision.rst)), so the block has twelve
 tiles and tests six subtriangles a cycle. The RTL is not frozen.
 
@@ -39,39 +42,37 @@ tiles and tests six subtriangles a cycle. The RTL is not frozen.
 | mutants caught, top | 26 of 30, 14 of 20 control | 24 of 30, 16 of 20 | run s2-e3_mut_top, commit 1cec9e3 |
 | mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run s2-mut_tile, commit cf77122 |
 | four-state reset, no unknown control output | pass | tile and top pass | `make reset-x`, commit ec34dc0 |
-| scan shift through every chain | pass | tile 4 chains of 2,062 flops, block 8 chains | run sim-checks-1 (tile after its tree, block at placement) |
-| tile setup slack at SS | 0 at sign-off | 0.0 ps placed with the new port budgets; -50.2 ps after global route before them | run tile-r07, commit b9749b9; run tile-r06, commit 07eb2a8 |
-| tile hold slack at SS / FF | 0 at sign-off | -123.1 / -104.3 ps after global route, on the input ports, with the earlier port budgets | run tile-r06 |
-| tile skew inside the tile | 30 ps | 36.6 ps, insertion 265.0 ps at SS | run tile-r06 |
-| tile global-route overflow | 0 | 0 | run tile-r06 |
-| tile cells | at most 54,000 | 37,179 placed; 45,325 after global route in the earlier run | runs tile-r07, tile-r06 |
-| tile utilization | 58% start | 57.9% placed, 65.7% after global route | run tile-r06 |
-| tile hold-buffer area | under 8% | 6.0% | run tile-r06 |
-| SLVT share | at most 35% | tile 2.5%, top 0% | run tile-r06; run checks-cts-1 |
+| scan shift through every chain | pass | tile 4 chains of 2,062 flops, block 8 chains | run sim-checks-1 (tile after its tree, block at placement; before the chains were reordered after the tree) |
+| tile setup slack at SS | 0 at sign-off | 0.0 ps placed; +0.1 ps after the tree; -7.0 ps after global route, where setup is not repaired | run tile-r08, commit 44053db |
+| tile hold slack at SS / FF | 0 at sign-off | +1.4 / +0.1 ps after global route | run tile-r08 |
+| tile skew inside the tile | 30 ps | 53.9 ps, insertion 265.2 ps at SS | run tile-r08 |
+| tile global-route overflow | 0 | 0 | run tile-r08 |
+| tile cells | at most 54,000 | 37,725 placed, 42,098 after global route | run tile-r08 |
+| tile utilization | 58% start | 58.4% placed, 63.6% after global route | run tile-r08 |
+| tile hold-buffer area | under 8% | 2.3% after global route | run tile-r08 |
+| SLVT share | at most 35% | tile 1.8%, top 0% | runs tile-r08, top-place-8 |
 | channels between tiles | at most 10 um | 1.920 um, 17 channels | run checks-cts-1 |
 | facing-pin offsets | 0 | 0 over 52 facing groups | run checks-cts-1 |
 | pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits | run checks-cts-1 |
-| top placed setup slack at SS | about -50 ps or better | -409.2 ps | run top-retime-2, commit 07e25eb |
-| top cells (own), synthesized | at most 48,000 | 68,772 | run top-syn-2, commit 07e25eb |
-| top clock tree | tile pins within 20 ps | tile pins 7.8 ps apart, top skew 175.8 ps, insertion about 780 ps at SS | run top-cts-1 (netlist before the retiming) |
-| routing, GDS, IR, DRC, LVS, whole sign-off | as the limits say | not run | |
+| top placed setup slack at SS | about -50 ps or better | +0.5 ps, TNS 0 (estimated tile views) | run top-place-8, commit 2eb5f89 |
+| top cells (own), synthesized | at most 48,000 | 68,772; no scheme at the pair rate found below about 52,000 | runs top-syn-2 (commit 07e25eb), top-size-1 |
+| top clock tree | tile pins within 20 ps | tile pins 7.8 ps apart, top skew 175.8 ps, insertion about 780 ps at SS | run top-cts-1 (netlist before the retiming, 45 um column) |
+| routing, GDS, IR, DRC, LVS, whole sign-off | as the limits say | not finished: the tile's detailed routing was running | |
 
-![Placed tile after scan stitching, run tile-r07](runs/scu_tile_place.png)
+![Placed tile, run tile-r08](runs/scu_tile_place.png)
 
-The tile's port budgets were re-split (150 ps for outputs, 450 ps for
-inputs) after run tile-r06 showed that its input ports had no window
-between hold and setup (review row 16), and run tile-r07 places with that
-split at 0.0 ps. Its clock tree stage met setup but stopped in hold repair
-at the repair's buffer limit (8,168 buffers, worst hold -27.1 ps), mostly on
-scan paths between early and late clock branches. `make signoff` has not
-been run end to end yet.
+Run tile-r08 reorders every scan chain after the clock tree through the
+registers of one clock branch at a time, latest branches first, which took
+the tile's hold buffers from 7,536 to 2,276 (doc/floorplan.rst, "Scan
+chains"). Run top-place-7 showed that the top's shear unit was slow for wire,
+not logic: a 70 um column instead of 45 um took the placed top from
+-946.4 ps to -85.6 ps, and the one path beyond -40 ps came from two registers
+that synthesis had merged. `make signoff` has not been run end to end yet.
 
-The main open work, in order: order the tile's scan chains by clock-tree leaf after the tree, then take tile-r07 through hold repair, routing and
-GDS and run its whole sign-off (the routing of tile-r06 left 14,347 markers
-after its first pass, which needs a look first); bring the top's shear unit within the placed timing and the cell
-limit (the limit needs a change of the numeric design, which the review
-must see first); buffer `scan_en` in the top and cut the top's insertion
-delay; then route the top and run the flat timing on routed views.
+The main open work, in order: finish the tile's detailed routing, GDS,
+views and whole sign-off; the top's tree and routing on the final tile
+views; flat timing on routed views; the top's cell count (run top-size-1);
+then RTL freeze.
 
 ## Use
 
