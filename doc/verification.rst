@@ -100,8 +100,9 @@ run                case          what it checks                                 
                                  on four tables of extreme heights, a ``tmax`` whose
                                  ceiling is one past the largest code, point
                                  triangles at a culling threshold in a burst that
-                                 fills every slot of rows 0 and 2, and exponents set
-                                 by a negative power of two
+                                 fills every slot of rows 0 and 2, exponents set by
+                                 a negative power of two, and shear products whose
+                                 final adder carries from bit 10 to bit 62
 ``leafheavy``      leafheavy     240 level-3 pairs whose level-2 nodes all survive,    result queue,
                                  requests offered in every cycle; prints the           review 1
                                  throughput under leaf traffic
@@ -295,7 +296,11 @@ exactly a negative power of two and the only value that sets the exponent,
 with ``tmin`` placed where an exponent one lower changes the records.
 Twelve pairs near the end probe the last tile of row 2, whose corner 1 of
 child 3 meets a decision only in a few nodes of a walk. The ``tmax`` pair
-comes last, so that it moves the timing of no earlier pair.
+follows them, so that it moves the timing of no earlier pair, and only the
+exponent-order and carry-run pairs come after it. In each of the four
+carry-run pairs the z difference of one vector times ``Sx`` or ``Sy`` is
+exactly 2^63 - r with r below 2^10, so the final adder of that position
+product carries from bit 10 to bit 62 (see Mutants).
 
 The tile has no stated minimum reset length, and a synchronous reset of one
 cycle must clear its pipeline. The short resets matter because a reset of 16
@@ -337,7 +342,7 @@ control logic, and the benches must catch 26 and 14 of them.
 =====  ==================  ==================  ==========
 level  all modules         control logic       run
 =====  ==================  ==================  ==========
-top    24 of 30 (fails)    16 of 20            s2-e3_mut_top
+top    25 of 30 (fails)    16 of 20            s3_mut_top
 tile   30 of 30            19 of 20            s2-mut_tile
 =====  ==================  ==================  ==========
 
@@ -346,16 +351,35 @@ s2_mut_top_merge cleared bit 6 of V1.y's exponent in the receiver's V1 group
 compare, so a pair in which V1.y alone holds the largest position exponent
 took V1.x's exponent as the common one and read V1.y as zero. Four such
 pairs at the end of the ``edge`` case (tags 07db to 07de, one of them scaled
-by 2^70) now catch it. Survivor 4 below is new and not yet resolved.
+by 2^70) now catch it.
+
+Survivor 4 of run s2-e3_mut_top held ``propagate_bits[344]`` of the final
+adder of the position product of vector 1 at one. Yosys stores the prefix
+levels highest first, so this is the level-2 group propagate of bits 9 to 6.
+With a zero carry input it acts only through the generate merges of bits 9
+and 13 and the groups built on them. A kept bit (23 and up) changes only
+when the carry-save rows carry out of bit 5, kill that carry in bits 9 to 6
+and propagate from bit 10 up to that bit. The Booth rows do this for some
+products that end in a long run of ones. For example, ``Sx`` = 8489929 x
+2^-24 and ``E1.z`` = 1086389772736 grid steps give 2^63 - 64, and the mutant
+clears every fourth bit from 26 to 62, about half of the product.
+
+The four carry-run pairs at the end of the ``edge`` case (tags 07df to 07e2)
+make such products of ``E1.z`` with ``Sx`` and with ``Sy``, of ``E2.z`` with
+``Sx`` and of ``A.z`` with ``Sy``, so every final adder of a position product
+sees one. The first two catch survivor 4 in run s3_mut_top. A copy of the
+shear unit with the bit held at one, outside the repository, failed the
+``edge`` run on those two tags with the records that the model gives for the
+faulty product. Otherwise run s3_mut_top caught the same mutants as run
+s2-e3_mut_top.
 
 At the tile one more mutant was proved equivalent and one set aside by the
 command's rules, and both were redrawn. The tile's control survivor keeps
 the clock gate of the code registers open in every cycle, so they also load
 while no job uses them.
 
-Every survivor of the top's draw over all modules except survivor 4 was
-traced. None of those changes what the top's ports show under the interface's
-rules.
+Every survivor of the top's draw over all modules was traced. None of them
+changes what the top's ports show under the interface's rules.
 
 =======================================  ===========================================================
 survivor                                 why no port shows it
@@ -367,16 +391,6 @@ of corner 1 stuck at 0                   whose middle digit is zero: the mutant 
                                          the next term, so every sum stays the same for every code
                                          (checked over every weight from 0 to 16). It is an
                                          equivalent mutant.
-4: shear unit, final adder of the        Not traced to a pair. The bit is the level-2 group propagate
-position product of vector 1,            of bits 9 to 6 (Yosys stores the prefix levels highest first,
-``propagate_bits[344]`` stuck at 1       so index 344 is level 2, bit 9). The carry input is zero, so
-                                         it acts only through the generate merges of bits 9 and 13
-                                         and the groups built on them. Kept product bits from 26 up
-                                         (for example bit 26 through G[9:0]) can change when the
-                                         carry-save rows carry out of bits 5 to 0, kill it in bits 9
-                                         to 6 and propagate through bits 25 to 10. We have not shown
-                                         whether the Booth rows reach that pattern, so it is neither
-                                         caught nor shown equivalent.
 8: clock gate of half 0 of context 2     The half is written at the falling edge inside the cycle of
 in row 2, tile 0, clock inverted         its context beat, half a cycle early, with the same data.
                                          Only a read of that half in the same cycle could see it,
@@ -407,8 +421,9 @@ monitor. The sign-off command's bench rules keep a bench at the ports of its
 top (it may not reach inside ``dut``), and the mutant and gate-level runs
 simulate a flattened netlist of the top in which the tile ports are not named
 nets, so a monitor of them would not build there. Survivors 3, 8, 21 and 29
-change no tile port and no macro pin under the interface's rules, so such
-monitors would not reach the bar of 26 for this draw either. The probe pairs
+change no tile port and no macro pin under the interface's rules. So for
+this draw the bar of 26 needs survivor 10, which the bench rules put out of
+the top bench's reach. The probe pairs
 near the end of the ``edge`` case remain, because they catch the
 neighbouring fault in the same weight (an origin weight of 6 or 7 read as 8
 less), but they cannot catch survivor 3.
@@ -421,7 +436,7 @@ whole run) and brings the window figure to 499, so the rate check fails. The
 catch rests on a margin of 2 in 500, and a change of the case or of the
 window could hide it again.
 
-The four control survivors of run s2-e3_mut_top change timing only.
+The four control survivors of run s3_mut_top change timing only.
 Survivors 94 and 96 are in stack macro 0: a waiting read that a push has
 made useless is not cancelled, and every row-0 read goes through the wait
 register, one cycle late. Only row-2 writes can queue, and row 0 reads only

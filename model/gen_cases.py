@@ -1056,6 +1056,63 @@ def add_exponent_order_pairs(case, rng, tag, count, scales):
     return tag
 
 
+# carry-run pairs: the z difference of one vector times Sx or Sy is exactly
+# 2^63 - r with r below 2^10, so the final adder of that position product
+# carries from bit 10 to bit 62. These mantissas were chosen because their
+# Booth rows also carry out of bit 5 and kill that carry in bits 6 to 9, so an
+# adder that took bits 6 to 9 as one propagate group would carry into the run.
+
+CARRY_RUN_PAIRS = (
+    # vector (A, E1, E2), shear axis (x, y), signed mantissa of an exponent of 126
+    (1, 0, 8489929),
+    (1, 1, -8803969),
+    (2, 0, 8999899),
+    (0, 1, -9413717),
+)
+
+
+def add_carry_run_pairs(case, tag):
+    """Level-2 pairs around the ray, one per entry of CARRY_RUN_PAIRS. The
+    positions lie on the grid of P = 130 (2^-36). The far end of the named
+    vector is near z = 8 / S, and the near end takes the remainder, below
+    2^16 steps."""
+    triangle = ((-0.5, -0.3), (0.6, -0.4), (0.1, 0.7))
+    step = 2.0 ** -36
+    for k, (vector, axis, mantissa) in enumerate(CARRY_RUN_PAIRS):
+        remainder = (1 << 63) % abs(mantissa)
+        difference = ((1 << 63) - remainder) // mantissa
+        units = -(-abs(difference) >> 16)
+        far = units << 16 if difference > 0 else -(units << 16)
+        near = far - difference
+        shear = [0.0, 0.0, 1.0]
+        shear[axis] = mantissa * 2.0 ** -24
+
+        # z of the origin and the three vertices
+        if vector == 0:
+            z = [near * step] + [far * step] * 3
+        else:
+            z = [0.0] + [near * step] * 3
+            z[1 + vector] = far * step
+        vertices = [[triangle[v][0] + shear[0] * z[1 + v], triangle[v][1] + shear[1] * z[1 + v], z[1 + v]]
+                    for v in range(3)]
+        row = k % ROWS
+        request = make_request(tag, 2, 1 << row, 0, (0, 1, 2), (0.0, 0.0, z[0]), shear, -math.inf, math.inf,
+                               vertices, [[0.0, 0.0, 0.0]] * 3)
+
+        # the z difference on the grid must be exactly the one planned
+        positions = [bitexact.decode_fp32(c) for c in request.origin + sum(request.vertices, ())]
+        top = max(c.exponent for c in positions if c.kind == "normal")
+        grid = [bitexact.position_grid(c, top) for c in positions]
+        ends = (grid[5], grid[2]) if vector == 0 else (grid[5 + 3 * vector], grid[5])
+        assert top == 130 and ends[0] - ends[1] == difference, "carry-run pair off its grid"
+
+        case.pair(request)
+        case.notes.append("tag %04x: %s.z times S%s is 2^63 - %d, row %d" % (
+            tag, ("A", "E1", "E2")[vector], "xy"[axis], remainder, row))
+        tag += 1
+    return tag
+
+
 def case_edge(rng):
     # one table per row, so with fewer rows than profiles the last row takes
     # the remaining profiles child by child
@@ -1090,7 +1147,8 @@ def case_edge(rng):
     assert context.tmax_open and context.codes[19] == bitexact.CODE_MAX, "tmax does not round past the codes"
     case.pair(request)
     case.notes.append("tag %04x: tmax whose ceiling is one past the largest code, extreme heights" % tag)
-    add_exponent_order_pairs(case, rng, tag + 1, 4, [1.0, 1.0, 1.0, 2.0 ** 70])
+    tag = add_exponent_order_pairs(case, rng, tag + 1, 4, [1.0, 1.0, 1.0, 2.0 ** 70])
+    add_carry_run_pairs(case, tag)
     return case
 
 
