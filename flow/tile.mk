@@ -47,7 +47,8 @@ TILE_HOLD_BUFFER_PERCENT ?= 20
 # routing and finish
 TILE_ROUTE_ADJUSTMENT ?= 0.25
 TILE_GRT_SETUP_REPAIR ?= 0
-TILE_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# one filler set per threshold flavour: the placer fills next to each flavour with its own
+TILE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TILE_CORNERS = SS TT FF
 TILE_ECO ?= 0
 
