@@ -2,6 +2,7 @@
 # then reroute incrementally. A clean database is written back unchanged.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 set spef [file rootname $::env(OUTPUT_ODB)]_extracted.spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -14,20 +15,22 @@ read_constraints $::env(FUNC_SDC)
 set_parasitic_estimates
 apply_dont_use 1
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "RESULT eco before: setup WNS %.1f ps, hold WNS %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-if {$setup >= 0 && $hold >= 0} {
-    puts "RESULT eco: nothing to repair"
-    stage_done
-    exit
-}
-
 # Only new and resized cells may move
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# the new port nets have no extracted wire; the few um to the port are left out
+set ports [buffer_shared_outputs $::env(PORT_BUFFER)]
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "RESULT eco before: setup WNS %.1f ps, hold WNS %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+if {$setup >= 0 && $hold >= 0 && !$ports} {
+    puts "RESULT eco: nothing to repair"
+    stage_done
+    exit
 }
 
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)

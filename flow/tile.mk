@@ -50,7 +50,9 @@ TILE_GRT_SETUP_REPAIR ?= 0
 # one filler set per threshold flavour: the placer fills next to each flavour with its own
 TILE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TILE_CORNERS = SS TT FF
-TILE_ECO ?= 0
+# timing ECO on the routed database, and the buffer between a shared net and its output port
+TILE_ECO ?= 1
+TILE_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 
 TILE_LIBS = $(foreach group,AO_$(TILE_SYNTH_VT)VT_SS_nldm_211120 INVBUF_$(TILE_SYNTH_VT)VT_SS_nldm_220122 \
 	OA_$(TILE_SYNTH_VT)VT_SS_nldm_211120 SIMPLE_$(TILE_SYNTH_VT)VT_SS_nldm_211120,$(LIB_CACHE)/asap7sc7p5t_$(group).lib)
@@ -197,13 +199,14 @@ $(TILE_DIR)/9_route.stamp: $(TILE_DIR)/8_grt.odb FORCE
 $(TILE_DIR)/9_route.odb: $(TILE_DIR)/9_route.stamp
 	$(call openroad_stage,$(TILE_DIR),detail_route,9_route,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/8_grt.odb OUTPUT_ODB=$@)
 
-# timing ECO on the routed database, only with TILE_ECO=1
+# timing ECO on the routed database, with TILE_ECO=1
 $(TILE_DIR)/9_eco.stamp: $(TILE_DIR)/9_route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl $(TILE_REPAIR_FILES) -- $(TILE_REPAIR_SETTINGS) adjustment=$(TILE_ROUTE_ADJUSTMENT)
+	@$(STAMP) $@ $< flow/eco.tcl flow/port_buffers.tcl $(TILE_REPAIR_FILES) -- $(TILE_REPAIR_SETTINGS) \
+	  adjustment=$(TILE_ROUTE_ADJUSTMENT) port_buffer=$(TILE_PORT_BUFFER)
 
 $(TILE_DIR)/9_eco.odb: $(TILE_DIR)/9_eco.stamp
 	$(call openroad_stage,$(TILE_DIR),eco,9_eco,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/9_route.odb OUTPUT_ODB=$@ \
-	  CORNERS="$(TILE_REPAIR_CORNERS)")
+	  CORNERS="$(TILE_REPAIR_CORNERS)" PORT_BUFFER=$(TILE_PORT_BUFFER))
 
 TILE_ROUTED = $(TILE_DIR)/$(if $(filter 1,$(TILE_ECO)),9_eco,9_route).odb
 
