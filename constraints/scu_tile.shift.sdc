@@ -26,16 +26,18 @@ if {![info exists ::timing_view]} {
 }
 set_load 5 [all_outputs]
 
-# Port budgets against the mean register clock arrival. Every port is a
-# register output or input, and the tile may spend 150 ps between its
-# register and its pin, and the rest of the 10 ns shift cycle lies outside.
+# Port budgets against the mean register clock arrival, the same as in the
+# functional mode: 150 ps from a register to an output pin and 450 ps from
+# an input pin to its register, which holds the input's hold buffers. The
+# rest of the 10 ns shift cycle lies outside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set tile_budget 150
+set output_budget 150
+set input_budget 450
 set inputs [get_ports {operand_in[*] verdict_in[*] hit_in[*] scan_east_in[*] scan_west_in[*] rst_n scan_en scan_mode}]
 set outputs [get_ports {operand_out[*] verdict_out[*] hit_out[*] scan_east_out[*] scan_west_out[*]}]
-set_input_delay {*}$outside -max [expr {$period - $tile_budget}] $inputs
-set_output_delay {*}$outside -max [expr {$period - $tile_budget}] $outputs
+set_input_delay {*}$outside -max [expr {$period - $input_budget}] $inputs
+set_output_delay {*}$outside -max [expr {$period - $output_budget}] $outputs
 
 # Least input arrival, for hold. The launching register is at least an
 # SDFHx1 in SLVT at FF, 23 ps from clock to QN (5 ps clock slew, 0.72 fF).

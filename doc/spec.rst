@@ -266,7 +266,7 @@ tile-r06).
 mode              input -max   output -max   input -min
 ================  ===========  ============  ===========
 ``func``, 1 ns    550 ps       850 ps        -55 ps
-``shift``, 10 ns  9850 ps      9850 ps       -55 ps
+``shift``, 10 ns  9550 ps      9850 ps       -55 ps
 ================  ===========  ============  ===========
 
 Operand beat

@@ -31,7 +31,7 @@ against = "mean"
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.055, 9.85]
+input_ns = [-0.055, 9.55]
 output_ns = [0.0, 9.85]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
