@@ -12,8 +12,11 @@ apply_dont_use 1
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
 
+# GRT_ALLOW_CONGESTION=1 keeps a congested result, so that its congestion
+# report and database can be read; such a database is for diagnosis only
 set congestion $::env(REPORT_DIR)/8_grt_congestion.rpt
-global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
+set allow [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_report_file $congestion -congestion_iterations $::env(GRT_ITERATIONS) -verbose {*}$allow
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

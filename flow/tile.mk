@@ -45,6 +45,10 @@ TILE_HOLD_MARGIN ?= 0
 TILE_HOLD_BUFFER_PERCENT ?= 20
 
 # routing and finish
+# global route: extra iterations against overflow; 1 keeps a congested result
+# for diagnosis only
+TILE_GRT_ITERATIONS ?= 50
+TILE_GRT_ALLOW_CONGESTION ?= 0
 TILE_ROUTE_ADJUSTMENT ?= 0.25
 TILE_GRT_SETUP_REPAIR ?= 0
 # one filler set per threshold flavour: the placer fills next to each flavour with its own
@@ -186,10 +190,11 @@ $(TILE_SCAN_CTS_LIST): $(TILE_DIR)/7_cts.odb
 # global route and repair on its parasitics
 $(TILE_DIR)/8_grt.stamp: $(TILE_DIR)/7_cts.odb FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl $(TILE_REPAIR_FILES) -- $(TILE_REPAIR_SETTINGS) \
-	  adjustment=$(TILE_ROUTE_ADJUSTMENT) layer=$(MAX_LAYER) setup=$(TILE_GRT_SETUP_REPAIR)
+	  adjustment=$(TILE_ROUTE_ADJUSTMENT) iterations=$(TILE_GRT_ITERATIONS) allow_congestion=$(TILE_GRT_ALLOW_CONGESTION) layer=$(MAX_LAYER) setup=$(TILE_GRT_SETUP_REPAIR)
 
 $(TILE_DIR)/8_grt.odb: $(TILE_DIR)/8_grt.stamp
 	$(call openroad_stage,$(TILE_DIR),global_route,8_grt,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/7_cts.odb OUTPUT_ODB=$@ \
+	  GRT_ITERATIONS=$(TILE_GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(TILE_GRT_ALLOW_CONGESTION) \
 	  CORNERS="$(TILE_REPAIR_CORNERS)" GRT_SETUP_REPAIR=$(TILE_GRT_SETUP_REPAIR))
 
 # detailed route

@@ -80,6 +80,10 @@ TOP_SETUP_REPAIR_TNS ?= 0
 
 # routing and finish: signals up to M7, which is free over the tiles
 TOP_MAX_LAYER = M7
+# global route: extra iterations against overflow; 1 keeps a congested result
+# for diagnosis only
+TOP_GRT_ITERATIONS ?= 50
+TOP_GRT_ALLOW_CONGESTION ?= 0
 TOP_ROUTE_ADJUSTMENT ?= 0.25
 TOP_FILL_CELLS = $(TILE_FILL_CELLS)
 TOP_CORNERS = SS TT FF
@@ -223,10 +227,11 @@ $(TOP_SCAN_CTS_LIST): $(TOP_DIR)/7_cts.odb
 # global route and repair on its parasitics
 $(TOP_DIR)/8_grt.stamp: $(TOP_DIR)/7_cts.odb FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl $(TOP_REPAIR_FILES) -- $(TOP_REPAIR_SETTINGS) \
-	  adjustment=$(TOP_ROUTE_ADJUSTMENT) layer=$(TOP_MAX_LAYER)
+	  adjustment=$(TOP_ROUTE_ADJUSTMENT) iterations=$(TOP_GRT_ITERATIONS) allow_congestion=$(TOP_GRT_ALLOW_CONGESTION) layer=$(TOP_MAX_LAYER)
 
 $(TOP_DIR)/8_grt.odb: $(TOP_DIR)/8_grt.stamp
 	$(call openroad_stage,$(TOP_DIR),global_route,8_grt,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/7_cts.odb OUTPUT_ODB=$@ \
+	  GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) \
 	  CORNERS="$(TOP_REPAIR_CORNERS)")
 
 # detailed route
