@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/scan_restitch.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
@@ -14,6 +15,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 restitch_by_clock_arrival
+buffer_shared_outputs $::env(PORT_BUFFER)
 estimate_parasitics -placement
 report_worst_slack -min
 

@@ -54,8 +54,10 @@ TILE_GRT_SETUP_REPAIR ?= 0
 # one filler set per threshold flavour: the placer fills next to each flavour with its own
 TILE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TILE_CORNERS = SS TT FF
-# timing ECO on the routed database, and the buffer between a shared net and its output port
-TILE_ECO ?= 1
+# timing ECO on the routed database, off: its detailed route took every net
+# again and counted 678,191 markers a third into its first pass (run
+# tile-r08); and the buffer between an output port and a net that feeds logic
+TILE_ECO ?= 0
 TILE_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 
 TILE_LIBS = $(foreach group,AO_$(TILE_SYNTH_VT)VT_SS_nldm_211120 INVBUF_$(TILE_SYNTH_VT)VT_SS_nldm_220122 \
@@ -176,14 +178,14 @@ $(TILE_DIR)/7_tree.odb: $(TILE_DIR)/7_tree.stamp
 
 # scan chains in clock arrival order, then repair at SS and FF
 $(TILE_DIR)/7_cts.stamp: $(TILE_DIR)/7_tree.odb $(TILE_SCAN_LIST) FORCE
-	@$(STAMP) $@ $(TILE_DIR)/7_tree.odb $(TILE_SCAN_LIST) flow/cts_repair.tcl flow/scan_restitch.tcl flow/scan_common.tcl flow/clock_report.tcl \
-	  $(TILE_REPAIR_FILES) -- $(TILE_REPAIR_SETTINGS) scan_bin=$(TILE_SCAN_ARRIVAL_BIN) scan_levels=$(TILE_SCAN_CLOCK_LEVELS)
+	@$(STAMP) $@ $(TILE_DIR)/7_tree.odb $(TILE_SCAN_LIST) flow/cts_repair.tcl flow/port_buffers.tcl flow/scan_restitch.tcl flow/scan_common.tcl flow/clock_report.tcl \
+	  $(TILE_REPAIR_FILES) -- $(TILE_REPAIR_SETTINGS) scan_bin=$(TILE_SCAN_ARRIVAL_BIN) scan_levels=$(TILE_SCAN_CLOCK_LEVELS) port_buffer=$(TILE_PORT_BUFFER)
 
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/7_cts.stamp
 	$(call openroad_stage,$(TILE_DIR),cts_repair,7_cts,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/7_tree.odb OUTPUT_ODB=$@ \
 	  CORNERS="$(TILE_REPAIR_CORNERS)" SCAN_LIST=$(TILE_SCAN_LIST) SCAN_CTS_LIST=$(TILE_SCAN_CTS_LIST) \
 	  SCAN_KEEP_OFF_END=rst_q_reg SCAN_ARRIVAL_BIN_PS=$(TILE_SCAN_ARRIVAL_BIN) \
-	  SCAN_CLOCK_LEVELS=$(TILE_SCAN_CLOCK_LEVELS))
+	  SCAN_CLOCK_LEVELS=$(TILE_SCAN_CLOCK_LEVELS) PORT_BUFFER=$(TILE_PORT_BUFFER))
 
 $(TILE_SCAN_CTS_LIST): $(TILE_DIR)/7_cts.odb
 

@@ -55,6 +55,7 @@ TOP_SCAN_CTS_LIST = $(TOP_DIR)/scan_chains_cts.txt
 # whose registers a chain passes together (2: the buffer above the leaf)
 TOP_SCAN_ARRIVAL_BIN ?= 10
 TOP_SCAN_CLOCK_LEVELS ?= 2
+TOP_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 
 # clock: register tree in the column, strip repeaters, one trunk driver per tile column.
 # The trunk estimate is M7 at 0.544 um: the layer's 12.5 ohm/um scaled by
@@ -212,15 +213,15 @@ $(TOP_DIR)/7_tree.odb: $(TOP_DIR)/7_tree.stamp
 
 # scan chains in clock arrival order, then repair at SS and FF
 $(TOP_DIR)/7_cts.stamp: $(TOP_DIR)/7_tree.odb $(TOP_SCAN_LIST) FORCE
-	@$(STAMP) $@ $(TOP_DIR)/7_tree.odb $(TOP_SCAN_LIST) $(TOP_MACRO_LIBS_FF) flow/cts_repair.tcl flow/scan_restitch.tcl \
+	@$(STAMP) $@ $(TOP_DIR)/7_tree.odb $(TOP_SCAN_LIST) $(TOP_MACRO_LIBS_FF) flow/cts_repair.tcl flow/port_buffers.tcl flow/scan_restitch.tcl \
 	  flow/scan_common.tcl flow/clock_report.tcl $(TOP_REPAIR_FILES) -- $(TOP_REPAIR_SETTINGS) \
-	  scan_bin=$(TOP_SCAN_ARRIVAL_BIN) scan_levels=$(TOP_SCAN_CLOCK_LEVELS) "keep_off_end=$(TOP_SCAN_KEEP_OFF_END)"
+	  scan_bin=$(TOP_SCAN_ARRIVAL_BIN) scan_levels=$(TOP_SCAN_CLOCK_LEVELS) port_buffer=$(TOP_PORT_BUFFER) "keep_off_end=$(TOP_SCAN_KEEP_OFF_END)"
 
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/7_cts.stamp
 	$(call openroad_stage,$(TOP_DIR),cts_repair,7_cts,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/7_tree.odb OUTPUT_ODB=$@ \
 	  CORNERS="$(TOP_REPAIR_CORNERS)" SCAN_LIST=$(TOP_SCAN_LIST) SCAN_CTS_LIST=$(TOP_SCAN_CTS_LIST) \
 	  SCAN_KEEP_OFF_END="$(TOP_SCAN_KEEP_OFF_END)" SCAN_ARRIVAL_BIN_PS=$(TOP_SCAN_ARRIVAL_BIN) \
-	  SCAN_CLOCK_LEVELS=$(TOP_SCAN_CLOCK_LEVELS))
+	  SCAN_CLOCK_LEVELS=$(TOP_SCAN_CLOCK_LEVELS) PORT_BUFFER=$(TOP_PORT_BUFFER))
 
 $(TOP_SCAN_CTS_LIST): $(TOP_DIR)/7_cts.odb
 
