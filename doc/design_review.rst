@@ -71,7 +71,7 @@ run gave, and "open" where it has not run yet.
      - serious
      - ``scan_en`` and ``scan_mode`` reach the tiles through buffers only.
      - scan shift simulation of the final netlists
-     - scan shift passes through the 4 chains of the stitched tile after the clock tree and the 8 block chains at placement (run sim-checks-1); open on the final netlists
+     - scan shift passes through the 4 reordered chains of the routed tile netlist (``make scan-tile`` on run tile-r08) and the 8 block chains at placement (run sim-checks-1); open on the top's final netlist
    * - 8
      - Reset after two beats of a pair left the sender's third beat to be
        decoded as a header, and framing slipped for good.
@@ -94,7 +94,7 @@ run gave, and "open" where it has not run yet.
      - The tile's minimum input delay allows for the skew, the OCV on both
        non-common latencies and 6 ps for flat timing.
      - flat timing script at FF
-     - open: on placement estimates with the tile after its tree, the worst tile-to-tile hold is -94 ps at SS (run checks-cts-2); no routed views yet, and see row 16
+     - tile-to-tile paths pass on the routed tile's views (hold +25.9 ps at FF and +1.5 ps at SS, run check-flat-timing on tile-r08); top-to-tile paths open until the top is routed
    * - 11
      - Eight tests a cycle need six jobs per pair, which level-1 and
        level-2 pairs and sparse level-4 pairs never reach.

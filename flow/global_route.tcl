@@ -26,7 +26,7 @@ report_worst_slack -min
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion {*}$allow
 estimate_parasitics -global_routing
 
 # Setup was repaired after the tree, and a full pass here takes half an hour
@@ -35,7 +35,7 @@ repair_function_timing $::env(GRT_SETUP_REPAIR)
 repair_shift_hold
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion {*}$allow
 estimate_parasitics -global_routing
 
 # Antennas are left to sign-off: ASAP7's technology LEF has no antenna

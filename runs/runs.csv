@@ -27,3 +27,7 @@ tile-r08,scu_tile,7_cts,0.1,0,0.2,n/a,n/a,7348.1,"chains reordered by second-lev
 tile-r08,scu_tile,8_grt,-7.0,-152,0.1,0,n/a,7350.0,"no overflow (M2 54.1%, M3 48.6%, M4 40.5%); 390821 um; setup not repaired at this stage; hold 1.4 ps at SS, 0.1 ps at FF; 42098 cells at 63.6%; hold buffers 2304 (2.3%)"
 top-place-7,holdenite_scu,6_place,-85.6,-901,n/a,n/a,n/a,9984.5,"70 um column (was 45), RTL of top-retime-2, tile views estimated after the tile's tree; 38.1% of the column's rows; worst fill_ready from the merged tiles' reset register; next -37.1 (shear length register)"
 top-place-8,holdenite_scu,6_place,0.5,0,n/a,n/a,n/a,10017.2,"70 um column; the tiles' reset register and the fill enable kept apart; tie cells split; setup repair at placement (241 endpoints, 174 resized, SLVT 131 = 0.2%); before repair -174.6 ps; estimated tile views after the tile tree; 38.3% of the column rows"
+tile-r08,scu_tile,9_final,-1.5,-2,-3.0,0,0,7350.0,"detailed route clean after 2 h 11 min at 8 threads; extracted setup -1.5 (SS) +28.4 (TT) +45.4 (FF) ps, hold -1.4 (SS) -3.0 (FF) ps; skew 45.4 ps at SS; sign-off tile_full_s3: DRC 0, LVS pass, IR 0.54%, power 24.84 mW; open: slack and three scan-out port buffers"
+top-place-9,holdenite_scu,6_place,0.2,0,n/a,n/a,n/a,10017.7,"routed tile views (tile-r08); setup repair of 374 endpoints; SLVT 156 (0.2%); 38.3% of the column rows"
+top-place-9,holdenite_scu,7_cts,-26.1,-35,14.9,n/a,n/a,11002.6,"tile pins 378.5 to 386.1 ps, tile registers 8.0 ps after the top mean; top registers 574.7 to 707.4 ps (skew 132.7 ps); hold buffers 851 func and 2208 shift; FF setup +224.8, hold +6.0"
+top-place-9,holdenite_scu,8_grt,-165.2,n/a,-403.6,"4752 (all over the tiles, nets to the central pins)",n/a,11002.6,"routed tile views (tile-r08); 6_place +0.2 ps; 7_cts -26.1/+14.9 ps at SS, top register skew 132.7 ps; GRT before repair; stopped on GRT-0116"

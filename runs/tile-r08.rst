@@ -81,16 +81,69 @@ overflow                    0               0
 Detailed routing
 ----------------
 
-Detailed routing started from ``8_grt`` with eight threads. The first pass
-left 14,161 router markers (29 minutes), the second 1,963, and the run was
-still in its third pass when this record was written, so there is no routed
-database, GDS or sign-off run from it yet. The counts of the first two passes
-were read from the log during the run; a second ``make`` started by mistake
-during the third pass truncated the log's head before it was stopped, so the
-final log keeps only the later passes::
+Detailed routing started from ``8_grt`` with eight threads and ended clean
+after 2 h 11 min. The first pass left 14,161 router markers, the second
+1,963, and the passes after it 1,355, 391, 41, 1 and 0. (The counts of the
+early passes were read from the log during the run: a second ``make``
+started by mistake during the third pass truncated the log's head before it
+was stopped.)::
 
-   [INFO DRT-0199]   Number of violations = 14161.
-   [INFO DRT-0199]   Number of violations = 1963.
+   RESULT 9_route: 0 router violations
+   RESULT 9_route took 7870 s
 
-Not run: detailed routing to its end, fill, extraction, GDS, views and the
-whole sign-off; the scan shift simulation on the reordered chains.
+Final database and reports
+--------------------------
+
+Fill needs the filler cells of every threshold flavour (with the LVT fillers
+alone the placer stopped on DPL-0050 beside an RVT cell), which the flow now
+lists. Timing on the extracted parasitics, one corner a session::
+
+   RESULT wrote build/scu_tile/9_final.gds: 103 cells, 0 errors
+   RESULT 9_final_SS clock at default: 8250 register pins, insertion 261.3 ps mean (238.4 to 283.8), skew 45.4 ps
+   RESULT 9_final_SS at default: setup WNS -1.5 ps, TNS -2 ps, hold WNS -1.4 ps, TNS -1 ps
+   RESULT 9_final_TT at default: setup WNS 28.4 ps, TNS 0 ps, hold WNS -0.7 ps, TNS -1 ps
+   RESULT 9_final_FF at default: setup WNS 45.4 ps, TNS 0 ps, hold WNS -3.0 ps, TNS -20 ps
+   RESULT 9_shift_SS at default: setup WNS -265.9 ps, TNS -73536 ps, hold WNS 15.7 ps, TNS 0 ps
+
+The shift result showed that the tile's shift SDC still gave the inputs
+150 ps, not the 450 ps of the functional mode, so every input path with its
+hold buffers failed setup in the shift mode. The SDC now keeps 450 ps on the
+input side in both modes (input ``-max`` 9,550 ps). No repair stage used
+the shift mode's ``-max`` values: shift hold repair found nothing to mend
+after the tree and after global route. The database was therefore not
+rebuilt for this run, and the sign-off below reads the corrected SDC.
+
+Sign-off
+--------
+
+``signoff run signoff/scu_tile.toml -j 6`` on this database (run
+``tile_full_s3``; run ``tile_full_s3b`` repeats it with ``--record``). Every
+physical check passes: DRC 0 of 258 rules, LVS (traced: no device
+extraction in the kit), routing, IR (0.54% against 1%), clocks (port
+register skew 25.3 ps against 50 ps), equivalence with the synthesized
+netlist (8,250 registers), gate-level simulation, power (24.84 mW at TT on
+the ``columns`` workload), corners and parasitics. Open:
+
+- slack: setup -1.5 ps at SS on ``hit_out[8]``, hold -1.4 ps at SS and
+  -3.0 ps at FF on 15 endpoints;
+- electrical (``port_buffers``): three scan outputs sit on the ``QN`` net of
+  their chain's last register, which also feeds logic.
+
+The own checks on this database: hold-buffer share 2.28% (limit 8%), SLVT
+1.75% of the tile and 0.23% of the placed top, tile utilization 58.0% at the
+start and 63.6% final (runs ``check-hold-share``, ``check-slvt``,
+``check-utilization`` of this session), and the scan shift simulation of the
+final netlist passes on all four reordered chains (2,062, 2,062, 2,063 and
+2,063 flops).
+
+ECO
+---
+
+The ECO stage was run on the routed database twice. Its repair worked (20
+and, with the port buffers, 31 new or resized cells), but its detailed route
+took every net again: track assignment covered all 198,000 vertical wires,
+and a third into its first pass it counted 678,191 markers. Both runs were
+stopped, the ECO is off again, and the port buffers now come after the tree.
+
+Not run: the flat timing of the block on routed views (the top is not
+routed), the ECO to its end.

@@ -19,60 +19,62 @@ is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Not signed off. Both levels are placed at full size with scan flops and
-stitched chains. The tile is through its clock tree and global routing with
-no overflow, setup within 7 ps and hold met at SS and FF (run tile-r08), and
-its detailed routing was running when this was written. The top is placed
-with a 70 um column at +0.5 ps (run top-place-8, on tile views
-estimated after the tile's tree); its tree, routing and GDS have not been
-run on this netlist. Neither level has a GDS or a whole sign-off run yet.
-Every known miss stands in [signoff/pending](signoff/pending) with its
-figure. `ROWS` is 3 after trial synthesis (see
-[runs/rows-decision.rst](runs/rows-decision.rst)), so the block has twelve
-tiles and tests six subtriangles a cycle. The RTL is not frozen.
+Not signed off. The tile is routed to GDS with every physical check of the
+sign-off passing (DRC, LVS, routing, IR, clocks, equivalence, gate-level
+simulation), and is open on a few picoseconds of slack and on three scan
+outputs without a port buffer (runs tile-r08 and tile_full_s3b). The top is
+placed on the routed tile's views at +0.2 ps and through its clock tree at
+-26.1 ps (run top-place-9); it has no routed database yet. Every known miss
+stands in [signoff/pending](signoff/pending) with its figure. `ROWS` is 3
+after trial synthesis (see [runs/rows-decision.rst](runs/rows-decision.rst)),
+so the block has twelve tiles and tests six subtriangles a cycle. The RTL is
+not frozen.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| tile tests per 1000 cycles, sustained | at least 500 | 501 | top bench `workload`, run s2_top_bench_merge, commit 07e25eb |
-| tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 482 over 240 pairs | run s2_top_bench_merge, commit 07e25eb |
-| false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s2_top_bench_merge; `model.test_model` |
-| top bench | all pass | 15 of 15 items, 12 runs | run s2_top_bench_merge, commit 07e25eb |
-| tile bench | all pass | 9 of 9 items, 6 runs | run s2_tile_bench, commit 07eb2a8 |
-| coverage, lines and branches | at least 90% | top 1143/1143 and 391/391; tile 165/165 and 28/28 | runs s2_cov_top_merge (commit 0467636), s2-cov_tile (commit cf77122) |
-| mutants caught, top | 26 of 30, 14 of 20 control | 24 of 30, 16 of 20 | run s2-e3_mut_top, commit 1cec9e3 |
-| mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run s2-mut_tile, commit cf77122 |
+| tile tests per 1000 cycles, sustained | at least 500 | 501 | top bench `workload`, run s3_mut_bench, commit 58b665e |
+| tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 482 over 240 pairs | run s3_mut_bench, commit 58b665e |
+| false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s3_mut_bench; `model.test_model` |
+| top bench | all pass | 15 of 15 items, 12 runs | run s3_mut_bench, commit 58b665e |
+| tile bench | all pass | 9 of 9 items, 6 runs | run tile_full_s3b, commit 26d0aee |
+| coverage, lines and branches | at least 90% | top 1143/1143 and 391/391; tile 165/165 and 28/28 | runs s2_cov_top_merge (commit 0467636), tile_full_s3b |
+| mutants caught, top | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 | run s3_mut_top, commit 58b665e |
+| mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s3b |
 | four-state reset, no unknown control output | pass | tile and top pass | `make reset-x`, commit ec34dc0 |
-| scan shift through every chain | pass | tile 4 chains of 2,062 flops, block 8 chains | run sim-checks-1 (tile after its tree, block at placement; before the chains were reordered after the tree) |
-| tile setup slack at SS | 0 at sign-off | 0.0 ps placed; +0.1 ps after the tree; -7.0 ps after global route, where setup is not repaired | run tile-r08, commit 44053db |
-| tile hold slack at SS / FF | 0 at sign-off | +1.4 / +0.1 ps after global route | run tile-r08 |
-| tile skew inside the tile | 30 ps | 53.9 ps, insertion 265.2 ps at SS | run tile-r08 |
-| tile global-route overflow | 0 | 0 | run tile-r08 |
-| tile cells | at most 54,000 | 37,725 placed, 42,098 after global route | run tile-r08 |
-| tile utilization | 58% start | 58.4% placed, 63.6% after global route | run tile-r08 |
-| tile hold-buffer area | under 8% | 2.3% after global route | run tile-r08 |
-| SLVT share | at most 35% | tile 1.8%, top 0% | runs tile-r08, top-place-8 |
+| scan shift through every chain | pass | tile: the four reordered chains of the routed netlist pass; block: 8 chains at placement | `make scan-tile` on tile-r08 (this session); run sim-checks-1 (block, before the reorder) |
+| tile setup / hold slack, routed | 0 | setup -1.5 ps at SS (one output), hold -1.4 ps at SS and -3.0 ps at FF (15 endpoints) | run tile_full_s3b on tile-r08, commit 26d0aee |
+| tile DRC, LVS, routing | clean | DRC 0 (258 rules), LVS pass (traced), 0 opens and shorts | run tile_full_s3b |
+| tile IR drop | at most 1% | 0.54% | run tile_full_s3b |
+| tile skew inside the tile | 30 ps | 45.4 ps at SS routed (port registers within 25.3 ps of the mean) | run tile-r08 final reports; tile_full_s3b |
+| tile cells | at most 54,000 | 42,099 placed and routed | run tile_full_s3b |
+| tile utilization | 58% start | 58.0% start, 63.6% final | own check `check-utilization` on tile-r08 |
+| tile hold-buffer area | under 8% | 2.28% | own check `check-hold-share` on tile-r08 |
+| SLVT share | at most 35% | tile 1.75%, top 0.23% (placed) | own check `check-slvt` on tile-r08 and top-place-9 |
 | channels between tiles | at most 10 um | 1.920 um, 17 channels | run checks-cts-1 |
 | facing-pin offsets | 0 | 0 over 52 facing groups | run checks-cts-1 |
 | pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits | run checks-cts-1 |
-| top placed setup slack at SS | about -50 ps or better | +0.5 ps, TNS 0 (estimated tile views) | run top-place-8, commit 2eb5f89 |
+| top placed setup slack at SS | about -50 ps or better | +0.2 ps on the routed tile's views (+0.5 ps on estimated ones) | runs top-place-9, top-place-8, commit 2eb5f89 |
 | top cells (own), synthesized | at most 48,000 | 68,772; no scheme at the pair rate found below about 52,000 | runs top-syn-2 (commit 07e25eb), top-size-1 |
-| top clock tree | tile pins within 20 ps | tile pins 7.8 ps apart, top skew 175.8 ps, insertion about 780 ps at SS | run top-cts-1 (netlist before the retiming, 45 um column) |
-| routing, GDS, IR, DRC, LVS, whole sign-off | as the limits say | not finished: the tile's detailed routing was running | |
+| top clock tree | tile pins within 20 ps | tile pins 7.8 ps apart, top registers 574.7 to 707.3 ps (skew 132.6 ps), insertion 627.2 ps mean at SS | run top-place-9 (7_cts) |
+| top routing, GDS, whole sign-off | as the limits say | not run | |
 
-![Placed tile, run tile-r08](runs/scu_tile_place.png)
+![Routed tile, run tile-r08](runs/scu_tile_route.png)
 
 Run tile-r08 reorders every scan chain after the clock tree through the
 registers of one clock branch at a time, latest branches first, which took
 the tile's hold buffers from 7,536 to 2,276 (doc/floorplan.rst, "Scan
-chains"). Run top-place-7 showed that the top's shear unit was slow for wire,
-not logic: a 70 um column instead of 45 um took the placed top from
--946.4 ps to -85.6 ps, and the one path beyond -40 ps came from two registers
-that synthesis had merged. `make signoff` has not been run end to end yet.
+chains"). Run top-place-7 showed that the top's shear unit was slow for
+wire, not logic: a 70 um column instead of 45 um took the placed top from
+-946.4 ps to -85.6 ps, and with setup repair at placement it meets timing.
+`make signoff` has not been run end to end yet. Flat timing of the block
+and the skew across the hierarchy wait for the routed top.
 
-The main open work, in order: finish the tile's detailed routing, GDS,
-views and whole sign-off; the top's tree and routing on the final tile
-views; flat timing on routed views; the top's cell count (run top-size-1);
-then RTL freeze.
+The main open work, in order: rebuild the tile from its tree with the port
+buffers and the corrected shift constraints (the ECO's detailed route does
+not work incrementally yet); route the top on the tile's views (its global
+route overflowed with estimated views) and cut its register skew; flat
+timing on routed views; the top's cell count (run top-size-1); then RTL
+freeze.
 
 ## Use
 
