@@ -12,6 +12,13 @@ apply_dont_use 1
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
 
+# A block keeps M6 around its centre pins free of its own wires, for the
+# top's drops from M7 (flow/pin_window.tcl)
+if {[info exists ::env(CENTRE_PIN_WINDOW)] && $::env(CENTRE_PIN_WINDOW) ne ""} {
+    source $::env(FLOW_DIR)/pin_window.tcl
+    block_centre_pin_window [ord::get_db_block] $::env(CENTRE_PIN_WINDOW)
+}
+
 # GRT_ALLOW_CONGESTION=1 keeps a congested result, so that its congestion
 # report and database can be read; such a database is for diagnosis only
 set congestion $::env(REPORT_DIR)/8_grt_congestion.rpt

@@ -39,9 +39,10 @@ TILE_CLOCK_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 TILE_CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 TILE_CLOCK_BALANCE_BUFFER ?= BUFx2_ASAP7_75t_L
 TILE_REPAIR_CORNERS = SS FF
-# The port budgets already hold the margin of flat timing (spec, "Port
-# timing"), and paths inside the tile lose nothing in the block, so no margin
-TILE_HOLD_MARGIN ?= 0
+# The port budgets hold the margin of flat timing (spec, "Port timing"); the
+# 5 ps here cover what hold lost from global route to the extracted routed
+# tile (up to 3 ps at FF on 15 endpoints, run tile-r08)
+TILE_HOLD_MARGIN ?= 5
 TILE_HOLD_BUFFER_PERCENT ?= 20
 
 # routing and finish
@@ -50,7 +51,12 @@ TILE_HOLD_BUFFER_PERCENT ?= 20
 TILE_GRT_ITERATIONS ?= 50
 TILE_GRT_ALLOW_CONGESTION ?= 0
 TILE_ROUTE_ADJUSTMENT ?= 0.25
-TILE_GRT_SETUP_REPAIR ?= 0
+# setup repair on the global routes too: the tree's +0.1 ps read -7.0 ps
+# there and -1.5 ps routed (run tile-r08)
+TILE_GRT_SETUP_REPAIR ?= 1
+# M6 kept free of the tile's wires around its centre pins, and left out of
+# the abstract's obstruction there, for the top's drops from M7
+TILE_PIN_WINDOW = M6
 # one filler set per threshold flavour: the placer fills next to each flavour with its own
 TILE_FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TILE_CORNERS = SS TT FF
@@ -191,13 +197,14 @@ $(TILE_SCAN_CTS_LIST): $(TILE_DIR)/7_cts.odb
 
 # global route and repair on its parasitics
 $(TILE_DIR)/8_grt.stamp: $(TILE_DIR)/7_cts.odb FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl $(TILE_REPAIR_FILES) -- $(TILE_REPAIR_SETTINGS) \
-	  adjustment=$(TILE_ROUTE_ADJUSTMENT) iterations=$(TILE_GRT_ITERATIONS) allow_congestion=$(TILE_GRT_ALLOW_CONGESTION) layer=$(MAX_LAYER) setup=$(TILE_GRT_SETUP_REPAIR)
+	@$(STAMP) $@ $< flow/global_route.tcl flow/pin_window.tcl $(TILE_REPAIR_FILES) -- $(TILE_REPAIR_SETTINGS) \
+	  adjustment=$(TILE_ROUTE_ADJUSTMENT) iterations=$(TILE_GRT_ITERATIONS) allow_congestion=$(TILE_GRT_ALLOW_CONGESTION) layer=$(MAX_LAYER) setup=$(TILE_GRT_SETUP_REPAIR) \
+	  window=$(TILE_PIN_WINDOW)
 
 $(TILE_DIR)/8_grt.odb: $(TILE_DIR)/8_grt.stamp
 	$(call openroad_stage,$(TILE_DIR),global_route,8_grt,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/7_cts.odb OUTPUT_ODB=$@ \
 	  GRT_ITERATIONS=$(TILE_GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(TILE_GRT_ALLOW_CONGESTION) \
-	  CORNERS="$(TILE_REPAIR_CORNERS)" GRT_SETUP_REPAIR=$(TILE_GRT_SETUP_REPAIR))
+	  CORNERS="$(TILE_REPAIR_CORNERS)" GRT_SETUP_REPAIR=$(TILE_GRT_SETUP_REPAIR) CENTRE_PIN_WINDOW=$(TILE_PIN_WINDOW))
 
 # detailed route
 $(TILE_DIR)/9_route.stamp: $(TILE_DIR)/8_grt.odb FORCE
@@ -259,9 +266,9 @@ TILE_VIEW_FILES = $(TILE_VIEWS)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(T
 	$(TILE_VIEWS)/$(TILE).shift.sdc $(TILE_VIEWS)/$(TILE).gds
 tile-views: $(TILE_VIEW_FILES)
 
-$(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/9_final.odb flow/views.tcl
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_DIR)/9_final.odb flow/views.tcl flow/pin_window.tcl
 	@mkdir -p $(@D)
-	$(call openroad_stage,$(TILE_DIR),views,views_lef,$(TILE_ENV) INPUT_ODB=$< VIEW=lef OUTPUT=$@)
+	$(call openroad_stage,$(TILE_DIR),views,views_lef,$(TILE_ENV) INPUT_ODB=$< VIEW=lef OUTPUT=$@ CENTRE_PIN_WINDOW=$(TILE_PIN_WINDOW))
 
 $(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_DIR)/9_final.odb flow/views.tcl $(TILE_FUNC_SDC)
 	@mkdir -p $(@D)
@@ -290,9 +297,9 @@ TILE_ESTIMATE_ODB ?= $(TILE_DIR)/7_cts.odb
 TILE_ESTIMATE_VIEWS = $(TILE_DIR)/views_estimate
 tile-views-estimate: $(TILE_ESTIMATE_VIEWS)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(TILE_ESTIMATE_VIEWS)/$(TILE)_$(corner).lib)
 
-$(TILE_ESTIMATE_VIEWS)/$(TILE).lef: $(TILE_ESTIMATE_ODB) flow/views.tcl
+$(TILE_ESTIMATE_VIEWS)/$(TILE).lef: $(TILE_ESTIMATE_ODB) flow/views.tcl flow/pin_window.tcl
 	@mkdir -p $(@D)
-	$(call openroad_stage,$(TILE_DIR),views,estimate_lef,$(TILE_ENV) INPUT_ODB=$< VIEW=lef OUTPUT=$@)
+	$(call openroad_stage,$(TILE_DIR),views,estimate_lef,$(TILE_ENV) INPUT_ODB=$< VIEW=lef OUTPUT=$@ CENTRE_PIN_WINDOW=$(TILE_PIN_WINDOW))
 
 $(TILE_ESTIMATE_VIEWS)/$(TILE)_%.lib: $(TILE_ESTIMATE_ODB) flow/views.tcl $(TILE_FUNC_SDC)
 	@mkdir -p $(@D)

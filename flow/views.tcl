@@ -3,6 +3,11 @@ source $::env(FLOW_DIR)/setup.tcl
 
 if {$::env(VIEW) eq "lef"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
+    # the window of free M6 around the centre pins stays open (flow/pin_window.tcl)
+    if {[info exists ::env(CENTRE_PIN_WINDOW)] && $::env(CENTRE_PIN_WINDOW) ne ""} {
+        source $::env(FLOW_DIR)/pin_window.tcl
+        open_centre_pin_window [ord::get_db_block] $::env(CENTRE_PIN_WINDOW) $::env(OUTPUT)
+    }
     puts "RESULT wrote $::env(OUTPUT)"
     exit
 }
