@@ -33,11 +33,14 @@ foreach iterm [concat $tile_pins $memory_pins] {
 }
 puts "RESULT clock pins taken off the tree: [llength $tile_pins] tile, [llength $memory_pins] SRAM"
 
-# Register tree
+# Register tree. The top's clock gates (the front unit's request buffer
+# among them) make branches of unequal depth, and the tree builder balances
+# them only coarsely: levels are balanced across them here.
 clock_tree_synthesis \
   -buf_list $::env(CLOCK_BUFFERS) \
   -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -sink_clustering_enable \
+  -balance_levels \
   -repair_clock_nets
 
 # SRAMs on the nearest leaf of the register tree. A leaf behind a clock
@@ -107,8 +110,10 @@ set strip_low [tcl::mathfunc::min {*}[lmap row $strip_rows {[$row getBBox] yMin}
 set strip_high [tcl::mathfunc::max {*}[lmap row $strip_rows {[$row getBBox] yMax}]]
 set strip_middle [expr {($strip_low + $strip_high) / 2}]
 
-# A new buffer at (x, y), in the strip row nearest y. The detailed placer
-# moves it to a free site nearby, and it is fixed after that.
+# A new buffer at (x, y), in the strip row nearest y, with its output pin
+# at x, so that a trunk driver's net drops straight onto the tiles' clock
+# pins. The detailed placer moves it to a free site nearby, and it is fixed
+# after that.
 set strip_buffers {}
 proc strip_buffer {name cell x y input output} {
   set best ""
@@ -126,7 +131,8 @@ proc strip_buffer {name cell x y input output} {
   }
   set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
   $inst setOrient [$best getOrient]
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [[$best getBBox] yMin]
+  set output [[[$inst getMaster] findMTerm Y] getBBox]
+  $inst setLocation [expr {$x - ([$output xMin] + [$output xMax]) / 2}] [[$best getBBox] yMin]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

@@ -98,24 +98,33 @@ foreach inst [$block getInsts] {
                           [$pin yMin] - [$tile yMin], [$tile yMax] - [$pin yMax])}]
     set name [[$iterm getMTerm] getName]
     if {$inside < 10 * $dbu || $name eq "clk"} continue
-    dict lappend loads [list [$net getName] $centre $name] [string map {\\ {}} [$inst getName]]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    dict lappend loads [list [$net getName] $pin_x $name] [string map {\\ {}} [$inst getName]]
   }
 }
-set taken {}
+# Each driver's output pin stands at the x of the pins that it drives, so
+# that its net drops on M7 straight from the strip onto every tile of the
+# column, and any jog lies in the strip
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set driver_output [[$driver_master findMTerm Y] getBBox]
+set output_offset [expr {([$driver_output xMin] + [$driver_output xMax]) / 2}]
 dict for {key tiles} $loads {
-  lassign $key net centre pin_name
+  lassign $key net pin_x pin_name
   set pins {}
   foreach pin [get_pins -of_objects [get_nets $net]] {
     if {[$pin instance] ne "NULL" && [string map {\\ {}} [get_full_name [$pin instance]]] in $tiles} {
       lappend pins $pin
     }
   }
-  dict incr taken $centre
-  set target [expr {$centre + ([dict get $taken $centre] - 1) * 2 * $dbu}]
+  set target [expr {$pin_x - $output_offset}]
   set row [strip_row_at $target]
   set site_width [[$row getSite] getWidth]
   set x [expr {[[$row getBBox] xMin] + round(($target - [[$row getBBox] xMin]) / double($site_width)) * $site_width}]
-  set x [clear_site $row $x [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] getWidth]]
+  set x [clear_site $row $x [$driver_master getWidth]]
+  if {abs($x + $output_offset - $pin_x) > 2 * $site_width} {
+    puts [format "RESULT strip driver for %s stands %.3f um off its pins' x" $net \
+      [expr {double($x + $output_offset - $pin_x) / $dbu}]]
+  }
   set y [[$row getBBox] yMin]
   set name "strip_${pin_name}_[expr {$x / $dbu}]"
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -load_pins $pins \
@@ -165,6 +174,17 @@ dict for {name chain} $strip_chains {
   }
   puts "RESULT $name and [expr {[llength [lsort -unique $chain]] - 1}] cells after it placed in the strip"
 }
+
+# The strip east of the column holds only the cells placed above. A soft
+# blockage keeps the placer's own cells out of it: run top-place-9 put 467
+# registers of the front unit there, up to 230 um from the column's clock
+# tree, and they came 80 to 160 ps after the column's registers. Repair
+# buffers may still be legalized there.
+set die [$block getDieArea]
+set column_right [tcl::mathfunc::min {*}$tile_left]
+set strip_blockage [odb::dbBlockage_create $block $column_right $strip_y [$die xMax] [$die yMax]]
+$strip_blockage setSoft
+puts [format "RESULT strip east of x %.3f um closed to the placer" [expr {double($column_right) / $dbu}]]
 
 # Global placement; rows exist only in the column and the strip
 global_placement -density $::env(PLACE_DENSITY) -timing_driven

@@ -14,7 +14,13 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
 buffer_scan_enable $::env(SCAN_ENABLE) $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_FANOUT)
 estimate_parasitics -placement
+# Case analysis holds scan_en and scan_mode constant, so electrical repair
+# would skip their nets: run top-place-9 left the strip drivers of scan_mode
+# with 1.7 ns of slew and the upper scan_en buffers over the 320 ps limit.
+# The case is lifted for electrical repair and the constraints read again.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
+read_constraints $::env(FUNC_SDC)
 detailed_placement
 
 # Setup repair may swap to SLVT, only on a failing path (as in the tile)
