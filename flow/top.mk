@@ -86,6 +86,8 @@ TOP_MAX_LAYER = M7
 TOP_GRT_ITERATIONS ?= 50
 TOP_GRT_ALLOW_CONGESTION ?= 0
 TOP_ROUTE_ADJUSTMENT ?= 0.25
+# setup repair on the global routes too, on the worst path (TOP_SETUP_REPAIR_TNS)
+TOP_GRT_SETUP_REPAIR ?= 1
 TOP_FILL_CELLS = $(TILE_FILL_CELLS)
 TOP_CORNERS = SS TT FF
 
@@ -228,12 +230,13 @@ $(TOP_SCAN_CTS_LIST): $(TOP_DIR)/7_cts.odb
 # global route and repair on its parasitics
 $(TOP_DIR)/8_grt.stamp: $(TOP_DIR)/7_cts.odb FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl $(TOP_REPAIR_FILES) -- $(TOP_REPAIR_SETTINGS) \
-	  adjustment=$(TOP_ROUTE_ADJUSTMENT) iterations=$(TOP_GRT_ITERATIONS) allow_congestion=$(TOP_GRT_ALLOW_CONGESTION) layer=$(TOP_MAX_LAYER)
+	  adjustment=$(TOP_ROUTE_ADJUSTMENT) iterations=$(TOP_GRT_ITERATIONS) allow_congestion=$(TOP_GRT_ALLOW_CONGESTION) layer=$(TOP_MAX_LAYER) \
+	  setup=$(TOP_GRT_SETUP_REPAIR)
 
 $(TOP_DIR)/8_grt.odb: $(TOP_DIR)/8_grt.stamp
 	$(call openroad_stage,$(TOP_DIR),global_route,8_grt,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/7_cts.odb OUTPUT_ODB=$@ \
 	  GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) \
-	  CORNERS="$(TOP_REPAIR_CORNERS)")
+	  CORNERS="$(TOP_REPAIR_CORNERS)" GRT_SETUP_REPAIR=$(TOP_GRT_SETUP_REPAIR))
 
 # detailed route
 $(TOP_DIR)/9_route.stamp: $(TOP_DIR)/8_grt.odb FORCE
