@@ -131,8 +131,8 @@ proc strip_buffer {name cell x y input output} {
   }
   set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
   $inst setOrient [$best getOrient]
-  set output [[[$inst getMaster] findMTerm Y] getBBox]
-  $inst setLocation [expr {$x - ([$output xMin] + [$output xMax]) / 2}] [[$best getBBox] yMin]
+  set pin_box [[[$inst getMaster] findMTerm Y] getBBox]
+  $inst setLocation [expr {$x - ([$pin_box xMin] + [$pin_box xMax]) / 2}] [[$best getBBox] yMin]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
