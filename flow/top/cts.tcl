@@ -20,6 +20,7 @@ report_clock_tree 7_cts_tree
 
 # The top's registers among themselves, then against the tiles' registers
 set skew_goal [expr {$::env(CLOCK_SKEW_PS) * 1e-12}]
+advance_late_gates [expr {$skew_goal / 2}] 3
 balance_gates $::env(CLOCK_BALANCE_BUFFER) [expr {$skew_goal / 2}] 4
 balance_tiles $::env(CLOCK_BALANCE_BUFFER) [tile_insertion $::env(TILE_LIB_SS)] [expr {$skew_goal / 2}] 4
 read_constraints $::env(FUNC_SDC)

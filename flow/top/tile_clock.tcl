@@ -200,3 +200,58 @@ proc balance_gates {cell tolerance rounds} {
     estimate_parasitics -placement
   }
 }
+
+# Clock gates whose registers come late, moved up their clock path. The tree
+# builder hangs a gate at the depth of a free register, and the gate's own
+# delay and its subtree then come on top: in run top-route-2 the gated groups
+# of the front unit came 10 to 90 ps after the free registers. Each late
+# gate's clock pin moves to the net up its clock path (through buffers
+# only) whose arrival is nearest to its own less the lag, one round at a time.
+proc advance_late_gates {tolerance rounds} {
+  set moved_total 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set groups [register_groups]
+    if {![dict exists $groups ""]} {
+      puts "RESULT gate advance: no free registers to balance against"
+      return
+    }
+    set target [mean_of [dict get $groups ""]]
+    set moved 0
+    set late 0
+    dict for {gate times} $groups {
+      if {$gate eq ""} continue
+      set lag [expr {[mean_of $times] - $target}]
+      if {$lag <= $tolerance} continue
+      incr late
+      set clock_pin [$gate findITerm CLK]
+      set now [clock_arrival "[$gate getName]/CLK"]
+      set want [expr {$now - $lag}]
+      set best ""
+      set best_error [expr {abs($lag)}]
+      set iterm $clock_pin
+      for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set iterm [$inst findITerm A]
+        set arrival [clock_arrival "[$inst getName]/A"]
+        if {abs($arrival - $want) < $best_error} {
+          set best [$iterm getNet]
+          set best_error [expr {abs($arrival - $want)}]
+        }
+      }
+      if {$best ne ""} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moved
+      }
+    }
+    incr moved_total $moved
+    puts [format "RESULT gate advance round %d: free registers %.1f ps, %d gates late, %d moved up" \
+      $round [expr {$target * 1e12}] $late $moved]
+    if {!$moved} break
+    estimate_parasitics -placement
+  }
+  puts "RESULT gate advance: $moved_total moves"
+}
