@@ -12,6 +12,18 @@ apply_dont_use 1
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
 
+# A guard layer above the level's top layer, with no capacity. OpenROAD's
+# global router blocks the highest routing layer over a macro whose
+# obstructions reach the layer below it, which at the top took M7 over every
+# tile (run top-route-2: 8,375 overflowed cells on the nets to the tiles'
+# centre pins). With the guard as the highest layer, M7 stays free over the
+# tiles, and no route can use the guard itself.
+if {[info exists ::env(GRT_GUARD_LAYER)] && $::env(GRT_GUARD_LAYER) ne ""} {
+    set guard $::env(GRT_GUARD_LAYER)
+    set_routing_layers -signal M2-$guard -clock M4-$guard
+    set_global_routing_layer_adjustment $guard 1.0
+}
+
 # A block keeps M6 around its centre pins free of its own wires, for the
 # top's drops from M7 (flow/pin_window.tcl)
 if {[info exists ::env(CENTRE_PIN_WINDOW)] && $::env(CENTRE_PIN_WINDOW) ne ""} {

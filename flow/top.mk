@@ -88,6 +88,8 @@ TOP_GRT_ALLOW_CONGESTION ?= 0
 TOP_ROUTE_ADJUSTMENT ?= 0.25
 # setup repair on the global routes too, on the worst path (TOP_SETUP_REPAIR_TNS)
 TOP_GRT_SETUP_REPAIR ?= 1
+# the global router's guard layer above M7 (flow/global_route.tcl)
+TOP_GRT_GUARD_LAYER = M8
 TOP_FILL_CELLS = $(TILE_FILL_CELLS)
 TOP_CORNERS = SS TT FF
 
@@ -231,12 +233,12 @@ $(TOP_SCAN_CTS_LIST): $(TOP_DIR)/7_cts.odb
 $(TOP_DIR)/8_grt.stamp: $(TOP_DIR)/7_cts.odb FORCE
 	@$(STAMP) $@ $< flow/global_route.tcl $(TOP_REPAIR_FILES) -- $(TOP_REPAIR_SETTINGS) \
 	  adjustment=$(TOP_ROUTE_ADJUSTMENT) iterations=$(TOP_GRT_ITERATIONS) allow_congestion=$(TOP_GRT_ALLOW_CONGESTION) layer=$(TOP_MAX_LAYER) \
-	  setup=$(TOP_GRT_SETUP_REPAIR)
+	  setup=$(TOP_GRT_SETUP_REPAIR) guard=$(TOP_GRT_GUARD_LAYER)
 
 $(TOP_DIR)/8_grt.odb: $(TOP_DIR)/8_grt.stamp
 	$(call openroad_stage,$(TOP_DIR),global_route,8_grt,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/7_cts.odb OUTPUT_ODB=$@ \
 	  GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) \
-	  CORNERS="$(TOP_REPAIR_CORNERS)" GRT_SETUP_REPAIR=$(TOP_GRT_SETUP_REPAIR))
+	  CORNERS="$(TOP_REPAIR_CORNERS)" GRT_SETUP_REPAIR=$(TOP_GRT_SETUP_REPAIR) GRT_GUARD_LAYER=$(TOP_GRT_GUARD_LAYER))
 
 # detailed route
 $(TOP_DIR)/9_route.stamp: $(TOP_DIR)/8_grt.odb FORCE
