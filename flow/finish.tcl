@@ -16,6 +16,18 @@ foreach inst [$block getInsts] {
 }
 set physical [lsort -unique $physical]
 
+# A net that kept an output port's name after a port buffer took the port
+# over would be written into the netlist as the port itself, which shorts
+# the buffer (operand_out[0] in run tile-r09): such a net is renamed first
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename "${name}_internal"
+        puts "RESULT net $name, no longer the port's, renamed ${name}_internal"
+    }
+}
+
 # The database and DEF go out before extraction, which drops the router's patches
 set base [file rootname $::env(OUTPUT_ODB)]
 write_db $::env(OUTPUT_ODB)
