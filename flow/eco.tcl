@@ -1,5 +1,14 @@
 # Timing ECO on the routed database: repair what extraction still shows,
-# then reroute incrementally. A clean database is written back unchanged.
+# then reroute only the nets whose pins changed. A clean database is written
+# back unchanged.
+#
+# Order of a round: extract, start the incremental global route, repair,
+# legalize only the new and resized cells, destroy the wires of every net
+# on a new or resized cell, end the incremental global route, detailed route.
+# ECO_CLOCK_SLEW_PS (at the slowest corner loaded) upsizes the clock driver
+# of any register clock pin above it, one step of CLOCK_BUFFERS. Sign-off
+# holds clock pins to 60 ps at TT; in run tile-r09 the one pin at 62.4 ps
+# there had 69.2 ps at SS, and the next 55.2 ps at TT had 62.6 ps at SS.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
@@ -15,54 +24,87 @@ read_constraints $::env(FUNC_SDC)
 set_parasitic_estimates
 apply_dont_use 1
 
-# Only new and resized cells may move
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# the new port nets have no extracted wire; the few um to the port are left out
+# Clock pins whose slew passes the limit: their leaf driver one size up
+proc upsize_clock_drivers {limit_ps buffers} {
+    sta::find_timing_cmd 0
+    set drivers {}
+    foreach pin [sta::all_registers -clock_pins] {
+        # the property is in the SDC's unit, ps
+        set slew [get_property -object_type pin [get_full_name $pin] slew_max_rise]
+        if {$slew <= $limit_ps} continue
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    set resized 0
+    dict for {name inst} $drivers {
+        set index [lsearch $buffers [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $buffers] - 1} {
+            puts "RESULT eco: clock driver $name ([[$inst getMaster] getName]) has no larger size"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $buffers [expr {$index + 1}]]]
+        incr resized
+    }
+    puts "RESULT eco: $resized clock drivers upsized for clock slew over $limit_ps ps"
+    return $resized
+}
+
 set ports [buffer_shared_outputs $::env(PORT_BUFFER)]
+sta::find_timing_cmd 0
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "RESULT eco before: setup WNS %.1f ps, hold WNS %.1f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-if {$setup >= 0 && $hold >= 0 && !$ports} {
-    puts "RESULT eco: nothing to repair"
-    stage_done
-    exit
-}
 
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
 global_route -start_incremental
+set clocks 0
+if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
+    set clocks [upsize_clock_drivers $::env(ECO_CLOCK_SLEW_PS) $::env(CLOCK_BUFFERS)]
+}
+repair_design
 repair_function_timing
 repair_shift_hold
 
-set moved 0
+# Only new and resized cells may move
+set changed {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-        incr moved
+        lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
+puts "RESULT eco: [llength $changed] new or resized cells"
+if {![llength $changed]} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    puts "RESULT eco: nothing to repair"
+    stage_done
+    exit
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/9_eco_congestion.rpt
-puts "RESULT eco: $moved new or resized cells"
 
-# Old wires of every net on a new or resized cell go, so the router takes
-# those nets from their new guides
+# Old wires of every net on a new or resized cell go before the incremental
+# global route ends, so that the router takes those nets from new guides
 set nets {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -75,10 +117,19 @@ dict for {name net} $nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
+puts "RESULT eco: wires of [dict size $nets] nets destroyed"
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/9_eco_congestion.rpt
 
 detailed_route \
     -output_drc $::env(REPORT_DIR)/9_eco_drc.rpt \
+    -drc_report_iter_step 1 \
     -verbose 1
+
+set markers 0
+if {[file exists $::env(REPORT_DIR)/9_eco_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type} [read [open $::env(REPORT_DIR)/9_eco_drc.rpt]]]
+}
+puts "RESULT 9_eco: $markers router violations"
 
 check_placement
 set ::env(STAGE_NAME) 9_eco

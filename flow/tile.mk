@@ -64,6 +64,7 @@ TILE_CORNERS = SS TT FF
 # again and counted 678,191 markers a third into its first pass (run
 # tile-r08); and the buffer between an output port and a net that feeds logic
 TILE_ECO ?= 0
+TILE_ECO_CLOCK_SLEW_PS ?= 65
 TILE_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 
 TILE_LIBS = $(foreach group,AO_$(TILE_SYNTH_VT)VT_SS_nldm_211120 INVBUF_$(TILE_SYNTH_VT)VT_SS_nldm_220122 \
@@ -216,11 +217,13 @@ $(TILE_DIR)/9_route.odb: $(TILE_DIR)/9_route.stamp
 # timing ECO on the routed database, with TILE_ECO=1
 $(TILE_DIR)/9_eco.stamp: $(TILE_DIR)/9_route.odb FORCE
 	@$(STAMP) $@ $< flow/eco.tcl flow/port_buffers.tcl $(TILE_REPAIR_FILES) -- $(TILE_REPAIR_SETTINGS) \
-	  adjustment=$(TILE_ROUTE_ADJUSTMENT) port_buffer=$(TILE_PORT_BUFFER)
+	  adjustment=$(TILE_ROUTE_ADJUSTMENT) port_buffer=$(TILE_PORT_BUFFER) \
+	  clock_slew=$(TILE_ECO_CLOCK_SLEW_PS) "clock_buffers=$(TILE_CLOCK_BUFFERS)"
 
 $(TILE_DIR)/9_eco.odb: $(TILE_DIR)/9_eco.stamp
 	$(call openroad_stage,$(TILE_DIR),eco,9_eco,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/9_route.odb OUTPUT_ODB=$@ \
-	  CORNERS="$(TILE_REPAIR_CORNERS)" PORT_BUFFER=$(TILE_PORT_BUFFER))
+	  CORNERS="$(TILE_REPAIR_CORNERS)" PORT_BUFFER=$(TILE_PORT_BUFFER) ECO_CLOCK_SLEW_PS=$(TILE_ECO_CLOCK_SLEW_PS) \
+	  CLOCK_BUFFERS="$(TILE_CLOCK_BUFFERS)")
 
 TILE_ROUTED = $(TILE_DIR)/$(if $(filter 1,$(TILE_ECO)),9_eco,9_route).odb
 
