@@ -126,14 +126,39 @@ The clock enters at the north end of the west edge and runs along the strip,
 where one driver per tile column feeds a wide M7 trunk that drops to each
 tile's central ``clk`` pin. The tiles' other central pins (``rst_n``,
 ``scan_en``, ``scan_mode``) take the same route. The placement script puts
-one buffer per tile column and net in the strip above the column's centre
-line, and holds the reset's last register in the strip at the array's centre
-line, because no buffer can stand over the tiles.
+one buffer per tile column and net in the strip, with its output pin at the
+x of the pins that it drives, so that the net drops on M7 straight onto the
+three tiles of the column and any jog lies in the strip. It holds the
+reset's last register in the strip at the array's centre line, because no
+buffer can stand over the tiles. Apart from these cells and the clock
+strip's buffers, the strip east of the column is closed to the placer by a
+soft blockage (repair buffers may still be legalized there): run
+``top-place-9`` had put 467 registers of the front unit there, up to 230 um
+from the column's clock tree and 80 to 160 ps late.
+
+The four central pins lie on one M6 track in the middle of the tile, 1.92 um
+apart. OpenROAD's global router treats a pin of a macro as reached from the
+macro's nearest edge on the pin's layer; with the whole tile's M6 in the
+abstract's obstruction it found no M6 resource at these pins, and took each
+of these nets across the obstruction to a tile edge (4,752 overflowed cells
+in run ``top-place-9``). The tile therefore keeps a window of M6 around the
+centre pins free of its own wires: from 2.4 um west of ``clk`` to 2.4 um east
+of ``scan_mode``, and in y between the M6 power straps below and above the
+pins less 0.1 um, 10.944 x 4.528 um in all. A routing obstruction fills the
+window in the tile from global route on, except each pin's own track within
+0.1 um of its ends, and the tile's abstract leaves the window out of its M6
+obstruction (``flow/pin_window.tcl``).
 
 The skew budget is 20 ps between tile pins, 30 ps inside a tile and 50 ps
 between facing port registers, within the 100 ps limit across the hierarchy.
 The top's registers are balanced to the tiles' register arrival, and the SRAM
-clock pins hang on that register tree. Hold buffers for tile-to-tile paths
+clock pins hang on that register tree. The tree builder hangs each clock gate
+at the depth of a free register, so the gate's own delay and its subtree
+come on top: on the tree of run ``top-route-2`` the front unit's gated
+groups came 10 to 90 ps after the free registers. The tree stage therefore
+moves each late gate's clock pin up its clock path, to the net whose arrival
+is earlier by the lag, and delays each early gate with buffers, before the
+whole register tree is balanced against the tiles. Hold buffers for tile-to-tile paths
 sit inside the tiles. Hold at the fakeram inputs is fixed in the column, next
 to the macro pins.
 

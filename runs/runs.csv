@@ -31,3 +31,9 @@ tile-r08,scu_tile,9_final,-1.5,-2,-3.0,0,0,7350.0,"detailed route clean after 2 
 top-place-9,holdenite_scu,6_place,0.2,0,n/a,n/a,n/a,10017.7,"routed tile views (tile-r08); setup repair of 374 endpoints; SLVT 156 (0.2%); 38.3% of the column rows"
 top-place-9,holdenite_scu,7_cts,-26.1,-35,14.9,n/a,n/a,11002.6,"tile pins 378.5 to 386.1 ps, tile registers 8.0 ps after the top mean; top registers 574.7 to 707.4 ps (skew 132.7 ps); hold buffers 851 func and 2208 shift; FF setup +224.8, hold +6.0"
 top-place-9,holdenite_scu,8_grt,-165.2,n/a,-403.6,"4752 (all over the tiles, nets to the central pins)",n/a,11002.6,"routed tile views (tile-r08); 6_place +0.2 ps; 7_cts -26.1/+14.9 ps at SS, top register skew 132.7 ps; GRT before repair; stopped on GRT-0116"
+tile-r09,scu_tile,7_cts,-8.3,-8,5.0,n/a,n/a,7369.3,"rebuilt from the tile-r08 tree: port buffers on 7 output ports, hold margin 5 ps, shift SDC with 450 ps inputs; hold buffers 2562 (2.5%); SLVT 743 (1.8%)"
+tile-r09,scu_tile,8_grt,0.1,0,5.0,0,n/a,7373.5,"setup repair on the global routes (125 resized); M6 window around the centre pins; 391083 um of wire"
+tile-r09,scu_tile,9_final,3.0,0,-1.8,0,0,7373.6,"detailed route clean after 1 h 42 min at 8 threads; extracted setup +3.0 (SS), hold +9.7 (SS) -1.8 (FF, two hit_in ports); skew 47.9 ps at SS; sign-off tile_full_s4b: 23 pass; open slack, electrical (10 data pins 0.1-3.2 ps over 320 ps slew); failed clocks (one clock pin 62.4 ps at TT); ECO stopped: its detailed route took the whole tile"
+top-route-2,holdenite_scu,6_place,-0.0,0,n/a,n/a,n/a,10018.6,"strip east of the column closed to the placer, strip drivers at their pins' x, scan nets' case lifted for electrical repair; 38.3% of the column rows; SLVT 260 (0.4%); tile-r08 views with the window-opened abstract"
+top-route-2,holdenite_scu,7_cts,-12.8,-13,3.4,n/a,n/a,10901.3,"late clock gates moved up their clock path (33 moves) and early ones delayed (3 buffers); top registers 598.6 to 724.2 ps at SS, tile pins 379.2 to 386.8 ps; hold buffers 8019 (5.4%)"
+top-route-2,holdenite_scu,8_grt,0.2,0,3.6,0,n/a,10912.9,"guard layer M8 with no capacity keeps M7 free over the tiles: 0 overflow (8,375 without it); 58 min, most of it in extra iterations until the trunks' non-default rule was dropped; SLVT 1052 (1.3%)"
