@@ -15,6 +15,16 @@ The ports, bit maps and ordering rules are in the interface document
 (doc/interface.rst). This document gives the function, the numeric formats,
 the pipelines and the physical plan.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b9749b9``, the last change to ``rtl/``: the
+routed tile (runs ``tile-r08`` and ``tile-r09``) and the top's layout runs
+that followed called for no change to it. From then on a change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, named in
+its commit message, and the test command measures line and branch coverage
+at both levels on every landing.
+
 Sizes
 -----
 

@@ -1,4 +1,5 @@
-# Test command of the README: what CI runs on every landing
+# Test command of the README: what CI runs on every landing. Since the RTL
+# freeze (doc/spec.rst, "RTL freeze") the bench runs include coverage.
 
 .PHONY: test model-test bench-top bench-tile tile-ci top-early-synth
 
@@ -10,10 +11,10 @@ model-test:
 	$(PYTHON) -m unittest model.test_model
 
 bench-tile:
-	$(SIGNOFF) run signoff/scu_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_bench_tile
+	$(SIGNOFF) run signoff/scu_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_bench_tile
 
 bench-top:
-	$(SIGNOFF) run signoff/holdenite_scu.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_bench_top
+	$(SIGNOFF) run signoff/holdenite_scu.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_bench_top
 
 tile-ci:
 	THREADS=$(THREADS) bash flow/ci_tile.sh
