@@ -19,7 +19,14 @@ buffer_shared_outputs $::env(PORT_BUFFER)
 estimate_parasitics -placement
 report_worst_slack -min
 
-repair_design
+# CLOCK_SLEW_PS: leaf drivers of clock pins above it one size up
+if {[info exists ::env(CLOCK_SLEW_PS)] && $::env(CLOCK_SLEW_PS) ne ""} {
+    if {[upsize_clock_drivers $::env(CLOCK_SLEW_PS) $::env(CLOCK_BUFFERS)]} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+repair_design_margin
 repair_function_timing
 detailed_placement
 estimate_parasitics -placement

@@ -30,33 +30,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Clock pins whose slew passes the limit: their leaf driver one size up
-proc upsize_clock_drivers {limit_ps buffers} {
-    sta::find_timing_cmd 0
-    set drivers {}
-    foreach pin [sta::all_registers -clock_pins] {
-        # the property is in the SDC's unit, ps
-        set slew [get_property -object_type pin [get_full_name $pin] slew_max_rise]
-        if {$slew <= $limit_ps} continue
-        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-        if {$driver ne "NULL"} {
-            dict set drivers [[$driver getInst] getName] [$driver getInst]
-        }
-    }
-    set resized 0
-    dict for {name inst} $drivers {
-        set index [lsearch $buffers [[$inst getMaster] getName]]
-        if {$index < 0 || $index == [llength $buffers] - 1} {
-            puts "RESULT eco: clock driver $name ([[$inst getMaster] getName]) has no larger size"
-            continue
-        }
-        $inst swapMaster [[ord::get_db] findMaster [lindex $buffers [expr {$index + 1}]]]
-        incr resized
-    }
-    puts "RESULT eco: $resized clock drivers upsized for clock slew over $limit_ps ps"
-    return $resized
-}
-
 set ports [buffer_shared_outputs $::env(PORT_BUFFER)]
 sta::find_timing_cmd 0
 set setup [sta::worst_slack_cmd max]
@@ -70,7 +43,7 @@ set clocks 0
 if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
     set clocks [upsize_clock_drivers $::env(ECO_CLOCK_SLEW_PS) $::env(CLOCK_BUFFERS)]
 }
-repair_design
+repair_design_margin
 repair_function_timing
 repair_shift_hold
 

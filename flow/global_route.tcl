@@ -42,7 +42,7 @@ report_worst_slack -min
 
 # Repair. The resizer reroutes what it changes, and the placer's moves are
 # rerouted between the incremental marks.
-repair_design
+repair_design_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion {*}$allow

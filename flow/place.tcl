@@ -10,7 +10,7 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
 buffer_scan_enable $::env(SCAN_ENABLE) $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_FANOUT)
 estimate_parasitics -placement
-repair_design
+repair_design_margin
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -65,6 +65,13 @@ proc set_parasitic_estimates {} {
     set_wire_rc -clock -layer M5
 }
 
+# Electrical repair keeps SLEW_MARGIN percent below the Liberty limits, for
+# what the wires gain from the estimate to extraction
+proc repair_design_margin {} {
+    set margin [expr {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne "" ? $::env(SLEW_MARGIN) : 0}]
+    repair_design -slew_margin $margin
+}
+
 proc stage_done {} {
     write_db $::env(OUTPUT_ODB)
     puts "RESULT wrote $::env(OUTPUT_ODB)"

@@ -40,9 +40,18 @@ TILE_CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 TILE_CLOCK_BALANCE_BUFFER ?= BUFx2_ASAP7_75t_L
 TILE_REPAIR_CORNERS = SS FF
 # The port budgets hold the margin of flat timing (spec, "Port timing"); the
-# 5 ps here cover what hold lost from global route to the extracted routed
-# tile (up to 3 ps at FF on 15 endpoints, run tile-r08)
-TILE_HOLD_MARGIN ?= 5
+# 10 ps here cover what hold lost from global route to the extracted routed
+# tile (up to 6.8 ps at FF on the two hit_in ports that missed by 1.8 ps in
+# run tile-r09), with a few ps more that flat timing can lose against the
+# tile alone
+TILE_HOLD_MARGIN ?= 10
+# electrical repair keeps 5% below the Liberty slew limit: in run tile-r09
+# ten data pins read 320.1 to 323.2 ps against 320 ps once extracted
+TILE_SLEW_MARGIN ?= 5
+# leaf clock drivers of clock pins over this slew at SS (placement estimate)
+# go one size up after the tree: sign-off holds clock pins to 60 ps at TT,
+# and the routed tile-r09 had one pin at 62.4 ps there (69.2 ps at SS)
+TILE_CLOCK_SLEW_PS ?= 55
 TILE_HOLD_BUFFER_PERCENT ?= 20
 
 # routing and finish
@@ -75,7 +84,7 @@ TILE_ENV = TOP=$(TILE) OUT_DIR=$(TILE_DIR) REPORT_DIR=$(TILE_DIR)/reports \
 	TRACK_GRID=$(TRACK_GRID) CHANNEL=$(TILE_CHANNEL) UTIL=$(TILE_UTIL) \
 	CORE_MARGIN=$(TILE_CORE_MARGIN) TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
 	PLACE_DENSITY=$(TILE_PLACE_DENSITY) SETUP_MARGIN=$(TILE_SETUP_MARGIN) \
-	SHIFT_SDC=$(TILE_SHIFT_SDC) SCAN_ENABLE=scan_en SCAN_ENABLE_BUFFER=$(TILE_SCAN_ENABLE_BUFFER) SCAN_ENABLE_FANOUT=$(TILE_SCAN_ENABLE_FANOUT) HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
+	SHIFT_SDC=$(TILE_SHIFT_SDC) SCAN_ENABLE=scan_en SCAN_ENABLE_BUFFER=$(TILE_SCAN_ENABLE_BUFFER) SCAN_ENABLE_FANOUT=$(TILE_SCAN_ENABLE_FANOUT) HOLD_MARGIN=$(TILE_HOLD_MARGIN) SLEW_MARGIN=$(TILE_SLEW_MARGIN) \
 	HOLD_BUFFER_PERCENT=$(TILE_HOLD_BUFFER_PERCENT) ROUTE_ADJUSTMENT=$(TILE_ROUTE_ADJUSTMENT)
 
 .PHONY: tile tile-synth tile-scan tile-floorplan tile-pdn tile-pins tile-gpl tile-stitch tile-place tile-signoff \
@@ -163,7 +172,7 @@ $(TILE_SCAN_LIST): $(TILE_DIR)/5_scan.odb
 # repair and detailed placement
 $(TILE_DIR)/6_place.stamp: $(TILE_DIR)/5_scan.odb FORCE
 	@$(STAMP) $@ $< $(TILE_SETUP) flow/place.tcl flow/scan_enable_tree.tcl flow/report_place.tcl $(TILE_FUNC_SDC) -- \
-	  margin=$(TILE_SETUP_MARGIN) scan_enable=$(TILE_SCAN_ENABLE_BUFFER)/$(TILE_SCAN_ENABLE_FANOUT)
+	  margin=$(TILE_SETUP_MARGIN) scan_enable=$(TILE_SCAN_ENABLE_BUFFER)/$(TILE_SCAN_ENABLE_FANOUT) slew_margin=$(TILE_SLEW_MARGIN)
 
 $(TILE_DIR)/6_place.odb: $(TILE_DIR)/6_place.stamp
 	$(call openroad_stage,$(TILE_DIR),place,6_place,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/5_scan.odb OUTPUT_ODB=$@)
@@ -171,7 +180,7 @@ $(TILE_DIR)/6_place.odb: $(TILE_DIR)/6_place.stamp
 # clock tree, then repair at SS and FF
 TILE_REPAIR_FILES = $(TILE_SETUP) flow/repair.tcl flow/report_stage.tcl $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC)
 TILE_REPAIR_SETTINGS = "corners=$(TILE_REPAIR_CORNERS)" setup=$(TILE_SETUP_MARGIN) hold=$(TILE_HOLD_MARGIN) \
-	buffers=$(TILE_HOLD_BUFFER_PERCENT)
+	buffers=$(TILE_HOLD_BUFFER_PERCENT) slew_margin=$(TILE_SLEW_MARGIN)
 
 $(TILE_DIR)/7_tree.stamp: $(TILE_DIR)/6_place.odb FORCE
 	@$(STAMP) $@ $< $(TILE_SETUP) flow/cts.tcl flow/clock_report.tcl flow/clock_balance.tcl $(TILE_FUNC_SDC) -- \
@@ -186,13 +195,15 @@ $(TILE_DIR)/7_tree.odb: $(TILE_DIR)/7_tree.stamp
 # scan chains in clock arrival order, then repair at SS and FF
 $(TILE_DIR)/7_cts.stamp: $(TILE_DIR)/7_tree.odb $(TILE_SCAN_LIST) FORCE
 	@$(STAMP) $@ $(TILE_DIR)/7_tree.odb $(TILE_SCAN_LIST) flow/cts_repair.tcl flow/port_buffers.tcl flow/scan_restitch.tcl flow/scan_common.tcl flow/clock_report.tcl \
-	  $(TILE_REPAIR_FILES) -- $(TILE_REPAIR_SETTINGS) scan_bin=$(TILE_SCAN_ARRIVAL_BIN) scan_levels=$(TILE_SCAN_CLOCK_LEVELS) port_buffer=$(TILE_PORT_BUFFER)
+	  $(TILE_REPAIR_FILES) -- $(TILE_REPAIR_SETTINGS) scan_bin=$(TILE_SCAN_ARRIVAL_BIN) scan_levels=$(TILE_SCAN_CLOCK_LEVELS) port_buffer=$(TILE_PORT_BUFFER) \
+	  clock_slew=$(TILE_CLOCK_SLEW_PS) "clock_buffers=$(TILE_CLOCK_BUFFERS)"
 
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/7_cts.stamp
 	$(call openroad_stage,$(TILE_DIR),cts_repair,7_cts,$(TILE_ENV) INPUT_ODB=$(TILE_DIR)/7_tree.odb OUTPUT_ODB=$@ \
 	  CORNERS="$(TILE_REPAIR_CORNERS)" SCAN_LIST=$(TILE_SCAN_LIST) SCAN_CTS_LIST=$(TILE_SCAN_CTS_LIST) \
 	  SCAN_KEEP_OFF_END=rst_q_reg SCAN_ARRIVAL_BIN_PS=$(TILE_SCAN_ARRIVAL_BIN) \
-	  SCAN_CLOCK_LEVELS=$(TILE_SCAN_CLOCK_LEVELS) PORT_BUFFER=$(TILE_PORT_BUFFER))
+	  SCAN_CLOCK_LEVELS=$(TILE_SCAN_CLOCK_LEVELS) PORT_BUFFER=$(TILE_PORT_BUFFER) \
+	  CLOCK_SLEW_PS=$(TILE_CLOCK_SLEW_PS) CLOCK_BUFFERS="$(TILE_CLOCK_BUFFERS)")
 
 $(TILE_SCAN_CTS_LIST): $(TILE_DIR)/7_cts.odb
 

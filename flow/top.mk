@@ -58,15 +58,15 @@ TOP_SCAN_CLOCK_LEVELS ?= 2
 TOP_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 
 # clock: register tree in the column, strip repeaters, one trunk driver per tile column.
-# The trunk estimate is M7 at 0.544 um: the layer's 12.5 ohm/um scaled by
-# 0.032/0.544, and about twice its minimum-width capacitance.
+# The trunk estimate is M7 at 0.16 um: the layer's 12.5 ohm/um scaled by
+# 0.032/0.16, and its minimum-width 0.147 fF/um with the area part scaled.
 TOP_CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 TOP_STRIP_BUFFER ?= BUFx12f_ASAP7_75t_L
 TOP_STRIP_REPEATER_PITCH ?= 90
 TOP_TRUNK_DRIVER ?= BUFx16f_ASAP7_75t_L
-TOP_TRUNK_RES = 7.37e-4
-TOP_TRUNK_CAP = 0.30
+TOP_TRUNK_RES = 2.51e-3
+TOP_TRUNK_CAP = 0.18
 TOP_CLOCK_BALANCE_BUFFER ?= BUFx2_ASAP7_75t_L
 TOP_CLOCK_SKEW_PS ?= 20
 
@@ -75,6 +75,8 @@ TOP_REPAIR_CORNERS = SS FF
 TOP_SETUP_MARGIN ?= 0
 TOP_HOLD_MARGIN ?= 6
 TOP_HOLD_BUFFER_PERCENT ?= 20
+# electrical repair 5% below the Liberty slew limit, as in the tile
+TOP_SLEW_MARGIN ?= 5
 # The top's own logic misses by several hundred ps until its RTL is reworked,
 # so setup repair takes the worst path only (0% of the failing endpoints)
 TOP_SETUP_REPAIR_TNS ?= 0
@@ -102,7 +104,7 @@ TOP_ENV = TOP=$(TOP) OUT_DIR=$(TOP_DIR) REPORT_DIR=$(TOP_DIR)/reports FUNC_SDC=$
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	MACRO_LIBS_SS="$(TOP_MACRO_LIBS_SS)" MACRO_LIBS_TT="$(TOP_MACRO_LIBS_TT)" MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)" \
 	SHIFT_SDC=$(TOP_SHIFT_SDC) SCAN_ENABLE=scan_en SCAN_ENABLE_BUFFER=$(TOP_SCAN_ENABLE_BUFFER) SCAN_ENABLE_FANOUT=$(TOP_SCAN_ENABLE_FANOUT) MAX_LAYER=$(TOP_MAX_LAYER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
-	HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
+	HOLD_MARGIN=$(TOP_HOLD_MARGIN) SLEW_MARGIN=$(TOP_SLEW_MARGIN) HOLD_BUFFER_PERCENT=$(TOP_HOLD_BUFFER_PERCENT) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
 	SETUP_REPAIR_TNS=$(TOP_SETUP_REPAIR_TNS)
 
 .PHONY: top top-synth top-scan top-floorplan top-pdn top-pins top-gpl top-stitch top-place \
@@ -192,7 +194,7 @@ $(TOP_SCAN_LIST): $(TOP_DIR)/5_scan.odb
 # electrical repair and legal positions
 $(TOP_DIR)/6_place.stamp: $(TOP_DIR)/5_scan.odb FORCE
 	@$(STAMP) $@ $< $(TOP_MACRO_LIBS_SS) $(TILE_SETUP) flow/top/place.tcl flow/scan_enable_tree.tcl flow/report_place.tcl \
-	  $(TOP_FUNC_SDC) -- scan_enable=$(TOP_SCAN_ENABLE_BUFFER)/$(TOP_SCAN_ENABLE_FANOUT)
+	  $(TOP_FUNC_SDC) -- scan_enable=$(TOP_SCAN_ENABLE_BUFFER)/$(TOP_SCAN_ENABLE_FANOUT) slew_margin=$(TOP_SLEW_MARGIN)
 
 $(TOP_DIR)/6_place.odb: $(TOP_DIR)/6_place.stamp
 	$(call openroad_stage,$(TOP_DIR),top/place,6_place,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/5_scan.odb OUTPUT_ODB=$@)
@@ -200,7 +202,8 @@ $(TOP_DIR)/6_place.odb: $(TOP_DIR)/6_place.stamp
 # clock: register tree, strip and trunks, balance, then repair at SS and FF
 TOP_REPAIR_FILES = $(TILE_SETUP) flow/repair.tcl flow/report_stage.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 TOP_REPAIR_SETTINGS = "corners=$(TOP_REPAIR_CORNERS)" setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN) \
-	buffers=$(TOP_HOLD_BUFFER_PERCENT) setup_endpoints=$(TOP_SETUP_REPAIR_TNS)
+	buffers=$(TOP_HOLD_BUFFER_PERCENT) setup_endpoints=$(TOP_SETUP_REPAIR_TNS) \
+	slew_margin=$(TOP_SLEW_MARGIN)
 TOP_CLOCK_ENV = CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
 	CLOCK_ROOT_BUFFER=$(TOP_CLOCK_ROOT_BUFFER) STRIP_BUFFER=$(TOP_STRIP_BUFFER) \
 	STRIP_REPEATER_PITCH=$(TOP_STRIP_REPEATER_PITCH) TRUNK_DRIVER=$(TOP_TRUNK_DRIVER) \

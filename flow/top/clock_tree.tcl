@@ -197,9 +197,12 @@ proc split_columns {columns net level} {
 set trunks {}
 split_columns $column_x $net {}
 
-# Trunks: 0.544 um of M7 (the widest width of the layer's table) at twice
-# its spacing, so the tiles of one column differ only by a few ps of wire
-create_ndr -name clock_trunk -width {M7 0.544} -spacing {M7 0.144}
+# Trunks: 0.16 um of M7 (the second width of the layer's table) at the
+# spacing that width needs, five times the minimum width's conductance. The
+# 0.544 um rule of run top-route-2 took eleven M7 tracks, more than a global
+# route cell holds, so the global router iterated until it dropped the rule
+# (GRT-0273) and the trunks would have been routed at minimum width.
+create_ndr -name clock_trunk -width {M7 0.16} -spacing {M7 0.072}
 foreach trunk $trunks {
   assign_ndr -ndr clock_trunk -net [$trunk getName]
 }

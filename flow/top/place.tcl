@@ -19,7 +19,7 @@ estimate_parasitics -placement
 # with 1.7 ns of slew and the upper scan_en buffers over the 320 ps limit.
 # The case is lifted for electrical repair and the constraints read again.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design_margin
 read_constraints $::env(FUNC_SDC)
 detailed_placement
 

@@ -60,7 +60,7 @@ proc register_mean {} {
 
 # Tile clock pin arrivals (s). The placement estimate takes the trunks, whose
 # loads are all macro pins, for signal nets and gives them the kit's average
-# signal wire, about forty times the resistance of 0.544 um of M7. Their
+# signal wire, about thirteen times the resistance of 0.16 um of M7. Their
 # share is therefore timed again with the signal wire set to the wide M7
 # values (TRUNK_RES, TRUNK_CAP), and added to the arrival at their drivers.
 proc tile_pin_arrivals {} {
