@@ -123,8 +123,11 @@ Clock, reset and test signals
 -----------------------------
 
 The clock enters at the north end of the west edge and runs along the strip,
-where one driver per tile column feeds a wide M7 trunk that drops to each
-tile's central ``clk`` pin. The tiles' other central pins (``rst_n``,
+where one driver per tile column feeds an M7 trunk that drops to each
+tile's central ``clk`` pin. The trunk is 0.16 um wide at 0.072 um spacing
+(the second width of the layer's table), which takes about four M7 tracks
+and fits a global-route cell; the 0.544 um rule of run ``top-route-2`` needed
+eleven, and the global router dropped it after fifty iterations (GRT-0273). The tiles' other central pins (``rst_n``,
 ``scan_en``, ``scan_mode``) take the same route. The placement script puts
 one buffer per tile column and net in the strip, with its output pin at the
 x of the pins that it drives, so that the net drops on M7 straight onto the
@@ -183,8 +186,9 @@ over its own registers: it passes all the registers under one buffer of the
 tree's second level before it moves to the next, so that the clock path of
 a hop is common down to that buffer. The branches go in bins of 10 ps of
 clock arrival, latest first, so a hop from one bin to the next runs toward an
-earlier clock. Together with a hold margin of 0 in the tile (its port budgets
-already hold the margin of flat timing), this takes the tile's hold buffers
+earlier clock. Together with a hold margin of 0 in the tile (run
+``tile-r08``; 10 ps from run ``tile-r10`` on, for what hold loses from global
+route to extraction and in flat timing), this takes the tile's hold buffers
 from 7,536 to 2,276, most of them on the input ports, and makes the tile's
 chains about four times longer (11.2 mm to 44.1 mm in all). The chain list after the tree,
 ``scan_chains_cts.txt``, is the one that the scan shift simulation reads.

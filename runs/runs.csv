@@ -37,3 +37,7 @@ tile-r09,scu_tile,9_final,3.0,0,-1.8,0,0,7373.6,"detailed route clean after 1 h 
 top-route-2,holdenite_scu,6_place,-0.0,0,n/a,n/a,n/a,10018.6,"strip east of the column closed to the placer, strip drivers at their pins' x, scan nets' case lifted for electrical repair; 38.3% of the column rows; SLVT 260 (0.4%); tile-r08 views with the window-opened abstract"
 top-route-2,holdenite_scu,7_cts,-12.8,-13,3.4,n/a,n/a,10901.3,"late clock gates moved up their clock path (33 moves) and early ones delayed (3 buffers); top registers 598.6 to 724.2 ps at SS, tile pins 379.2 to 386.8 ps; hold buffers 8019 (5.4%)"
 top-route-2,holdenite_scu,8_grt,0.2,0,3.6,0,n/a,10912.9,"guard layer M8 with no capacity keeps M7 free over the tiles: 0 overflow (8,375 without it); 58 min, most of it in extra iterations until the trunks' non-default rule was dropped; SLVT 1052 (1.3%)"
+tile-r10,scu_tile,6_place,0.0,0,n/a,n/a,n/a,6749.9,"whole rebuild, flow of commit ceb01ae: slew margin 5%; 37727 cells at 58.4%; SLVT 126 (0.3%)"
+tile-r10,scu_tile,7_cts,-8.6,-17,10.0,n/a,n/a,7395.6,"hold margin 10 ps; 2 leaf clock drivers upsized (over 55 ps at SS); hold buffers 2926 (2.9%); SLVT 745 (1.7%); skew 45.6 ps at SS"
+tile-r10,scu_tile,8_grt,-0.0,0,10.0,0,n/a,7403.0,"setup repair on the global routes; 391649 um; 111 s"
+tile-r10,scu_tile,9_final,0.4,0,1.8,0,0,7403.0,"detailed route clean after 53.5 min at 8 threads; extracted setup +0.4 (SS), hold +1.8 (FF, hit_in[1]); skew 43.4 ps at SS; 0 electrical violators; sign-off tile_full_s5b: SIGNOFF PASS, 26 checks"

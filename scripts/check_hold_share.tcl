@@ -70,7 +70,12 @@ if {$cell_area <= 0} {
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "%s buffers=%d logged=%d hold_area_um2=%.1f cell_area_um2=%.1f share_pct=%.2f limit_pct=%.1f" \
     $check $hold_count $logged $hold_area $cell_area $share $limit_pct]
-if {$hold_count > $logged} {
+# The share counts the database's cells by name, so the names must cover
+# every buffer that the logs report. The resizer's own count (RSZ-0032) can be
+# lower than the cells that it makes where it strings several buffers on one
+# pin: 2,179 reported against 2,924 hold cells, 2,207 of them driven by
+# another hold cell, after the tree stage of run tile-r10.
+if {$hold_count < $logged} {
     fail $check "$hold_count cells named like hold buffers, but the logs report $logged inserted"
 }
 if {$share >= $limit_pct} {
