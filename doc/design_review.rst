@@ -71,7 +71,7 @@ run gave, and "open" where it has not run yet.
      - serious
      - ``scan_en`` and ``scan_mode`` reach the tiles through buffers only.
      - scan shift simulation of the final netlists
-     - scan shift passes through the 4 reordered chains of the final tile netlist (``make scan-tile`` on runs tile-r08 and tile-r09) and the 8 block chains at placement (run sim-checks-1); open on the top's final netlist
+     - scan shift passes through the 4 reordered chains of the final tile netlist (``make scan-tile`` on runs tile-r08, tile-r09 and tile-r10) and the 8 block chains at placement (run sim-checks-1); open on the top's final netlist
    * - 8
      - Reset after two beats of a pair left the sender's third beat to be
        decoded as a header, and framing slipped for good.
@@ -86,7 +86,7 @@ run gave, and "open" where it has not run yet.
      - serious
      - The tile outline is set from the scan-swapped cell area at 58%.
      - first synthesis and floorplan of the tile
-     - 58.4% at placement after the scan swap, stitch and scan enable tree, 63.5% after the clock tree and hold repair, 63.6% after global route (run tile-r08); 63.7% after the tree and 63.8% final in run tile-r09 (hold margin 5 ps)
+     - 58.4% at placement after the scan swap, stitch and scan enable tree, 63.5% after the clock tree and hold repair, 63.6% after global route (run tile-r08); 63.7% after the tree and 63.8% final in run tile-r09 (hold margin 5 ps); 58.0% start, 58.4% at placement, 63.9% after the tree and 64.0% final in run tile-r10 (hold margin 10 ps, signed off in run tile_full_s5b)
    * - 10
      - Neighbours share the clock only to the strip, so 5% OCV on about
        220 ps of latency on each side cost flat hold about 20 ps.

@@ -93,3 +93,26 @@ Figures of ``tile_full_s5b``:
   which sign-off does not judge; LVS traced (the kit has no LVS deck);
 - coverage 166/166 lines and 28/28 branches; mutants 30/30 and 19/20 in
   control logic.
+
+ECO trial
+---------
+
+The ECO stage is off (``TILE_ECO=0``) and this tile needs none. To find why
+its detailed route had taken the whole tile in runs ``tile-r08`` and
+``tile-r09``, ``flow/eco.tcl`` was run by hand on this run's ``9_route``
+database with four threads, a hold margin of 14 ps and a clock-slew bar of
+45 ps, so that it had work to do (build folder outside ``build/``): 614 new
+or resized cells, the wires of 1,210 nets destroyed. The incremental global
+route handed guides for every net to the detailed router (track assignment
+over 201,948 vertical wires, as in a full route). The first pass stood at
+0 markers at 20% and ended with 1,752,587, and the router's connectivity
+check then found 7,514 broken nets, nearly all of them nets that the ECO had
+not touched. The router therefore does not keep the routed wires that it
+reads from a database in a new session. The trial was stopped there. Routing
+every net again from the guides, with all signal wires destroyed, is the
+remaining way for this stage; it would cost about one full detailed route
+(53.5 minutes here) and has not been run.
+
+The trial ran beside the top's detailed route (run ``top-route-3``), and the
+two together (16 GB and 30 GB) ran the machine out of memory: the kernel
+stopped the top's route in its last iterations (see ``top-route-3``).

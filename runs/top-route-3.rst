@@ -1,0 +1,60 @@
+top-route-3: the top rebuilt on the tile's tree-stage views, with a trunk rule that fits the global route
+=========================================================================================================
+
+``make THREADS=6 top-route TILE_VIEW_DIR=build/scu_tile/views_estimate``
+from an empty build folder (the top's synthesis just before it), flow of
+commit ``ceb01ae``, RTL of ``b9749b9``. The tile views are those of
+``make tile-views-estimate`` on the tree database of run ``tile-r10``
+(``7_cts``, wires estimated from placement), so that the top could start
+while the tile was routed. The tile's routed abstract is byte-identical to
+that one; its routed timing views differ by up to 0.6 ps in clock-to-output
+at FF, but the hold requirement of ``hit_in[1]`` at FF grew from 29.2 ps to
+40.6 ps. Sign-off and the project's checks read the routed views
+(``build/scu_tile/views``). For the GDS, the routed tile's GDS was copied
+into the estimate folder.
+
+What changed against ``top-route-2``: electrical repair 5% under the slew
+limit, and the clock trunks at 0.16 um of M7 with 0.072 um spacing in place
+of 0.544 um with 0.144 um (doc/floorplan.rst, "Clock, reset and test
+signals").
+
+Stages
+------
+
+::
+
+   RESULT die 517.056 x 348.480 um, tile 109.824 x 109.824 um, pitch 111.744 x 111.744 um, channels 1.920 x 1.920 um, 3 rows
+   RESULT 6_place: worst setup slack 0.1 ps, TNS 0 ps
+   RESULT 6_place: column and strip hold 72665 cells, 10015.3 um2, 38.3% of their rows
+   RESULT 7_cts_tree clock at SS: 10344 register pins, insertion 507.0 ps mean (461.4 to 570.9), skew 109.4 ps
+   RESULT gate advance: 41 moves
+   RESULT tile balance: tile pins 358.7 to 373.3 ps, tile registers 626.6 ps, top registers 628.2 ps
+   RESULT 7_cts_balanced clock at SS: 10344 register pins, insertion 628.2 ps mean (602.4 to 711.8), skew 109.4 ps
+   RESULT 7_cts at SS: setup WNS -26.3 ps, TNS -39 ps, hold WNS 10.3 ps, TNS 0 ps
+   RESULT 7_cts at FF: setup WNS 188.8 ps, TNS 0 ps, hold WNS -1.6 ps, TNS -2 ps
+   RESULT 7_cts: 78968 cells, 10887.6 um2, utilization 6.1%, SLVT 591 (0.7%), hold buffers 7860, 573.0 um2 (5.3% of cell area)
+   RESULT 8_grt at SS: setup WNS -4.1 ps, TNS -4 ps, hold WNS 6.7 ps, TNS 0 ps
+   RESULT 8_grt at FF: setup WNS 237.4 ps, TNS 0 ps, hold WNS 4.5 ps, TNS 0 ps
+   RESULT 8_grt: 79145 cells, 10902.7 um2, utilization 6.1%, SLVT 1332 (1.7%), hold buffers 8034, 585.7 um2 (5.3% of cell area)
+   RESULT 8_grt took 485 s
+
+The tile pins now spread over 14.6 ps (7.6 ps with the wide trunks of
+``top-route-2``), within the 20 ps of the plan. The latest top register is
+the tiles' reset register in the strip (``tile_rst_n_reg``, 711.8 ps); the
+top's own registers otherwise end near the tile registers' 626.6 ps.
+
+Global route: 0 overflow, 653,177 um, in 8 minutes against 58 in
+``top-route-2``, with no GRT-0273 (the trunks keep their rule). The worst
+setup path at SS (-4.1 ps) runs from the dispatcher of row 0 into that row's
+hit-return RAM, whose clock pin hangs 45.3 um from its leaf driver and is
+clocked at 408.7 ps, about 220 ps before the registers.
+
+Detailed route
+--------------
+
+The first detailed route (six threads, from 20:02) reached 33 markers after
+its sixth pass (24,994, 3,164, 2,235, ..., 35, 33) and was stopped by the
+kernel's out-of-memory killer at 21:44 in its seventh pass, at 30 GB, while a
+trial of the tile's ECO stage (16 GB, see ``tile-r10``) ran beside it. It
+was started again from ``8_grt`` at 21:49 with twelve threads and nothing
+else running.
