@@ -243,12 +243,17 @@ $(TOP_DIR)/8_grt.odb: $(TOP_DIR)/8_grt.stamp
 	  GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) \
 	  CORNERS="$(TOP_REPAIR_CORNERS)" GRT_SETUP_REPAIR=$(TOP_GRT_SETUP_REPAIR) GRT_GUARD_LAYER=$(TOP_GRT_GUARD_LAYER))
 
-# detailed route
+# detailed route. The router's stubborn-tiles passes (from the eighth pass
+# on) took 30 GB at six threads and 46 GB at twelve on this top, and the
+# kernel stopped both runs (run top-route-3) with 33 markers left: the route
+# ends before them, and what it leaves stands in the report and at sign-off.
+TOP_DRT_END_ITER ?= 7
 $(TOP_DIR)/9_route.stamp: $(TOP_DIR)/8_grt.odb FORCE
-	@$(STAMP) $@ $< $(TILE_SETUP) flow/detail_route.tcl -- layer=$(TOP_MAX_LAYER)
+	@$(STAMP) $@ $< $(TILE_SETUP) flow/detail_route.tcl -- layer=$(TOP_MAX_LAYER) end_iter=$(TOP_DRT_END_ITER)
 
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/9_route.stamp
-	$(call openroad_stage,$(TOP_DIR),detail_route,9_route,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/8_grt.odb OUTPUT_ODB=$@)
+	$(call openroad_stage,$(TOP_DIR),detail_route,9_route,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/8_grt.odb OUTPUT_ODB=$@ \
+	  DRT_END_ITER=$(TOP_DRT_END_ITER))
 
 # fill, final database, netlist and parasitics, under the names that sign-off reads
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/9_route.odb FORCE
