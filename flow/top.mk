@@ -243,11 +243,12 @@ $(TOP_DIR)/8_grt.odb: $(TOP_DIR)/8_grt.stamp
 	  GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) \
 	  CORNERS="$(TOP_REPAIR_CORNERS)" GRT_SETUP_REPAIR=$(TOP_GRT_SETUP_REPAIR) GRT_GUARD_LAYER=$(TOP_GRT_GUARD_LAYER))
 
-# detailed route. The router's stubborn-tiles passes (from the eighth pass
-# on) took 30 GB at six threads and 46 GB at twelve on this top, and the
-# kernel stopped both runs (run top-route-3) with 33 markers left: the route
-# ends before them, and what it leaves stands in the report and at sign-off.
-TOP_DRT_END_ITER ?= 7
+# detailed route. The router's stubborn-tiles passes (from the eighth pass,
+# number 7, on) took 30 GB at six threads and 46 GB at twelve on this top,
+# and the kernel stopped three runs (run top-route-3) with 33 markers left:
+# the route ends after pass 6 (the router's end pass counts inclusively), and
+# what it leaves stands in the report and at sign-off.
+TOP_DRT_END_ITER ?= 6
 $(TOP_DIR)/9_route.stamp: $(TOP_DIR)/8_grt.odb FORCE
 	@$(STAMP) $@ $< $(TILE_SETUP) flow/detail_route.tcl -- layer=$(TOP_MAX_LAYER) end_iter=$(TOP_DRT_END_ITER)
 
