@@ -57,4 +57,15 @@ its sixth pass (24,994, 3,164, 2,235, ..., 35, 33) and was stopped by the
 kernel's out-of-memory killer at 21:44 in its seventh pass, at 30 GB, while a
 trial of the tile's ECO stage (16 GB, see ``tile-r10``) ran beside it. It
 was started again from ``8_grt`` at 21:49 with twelve threads and nothing
-else running.
+else running. That run gave the same markers pass by pass (24,994, 3,164,
+2,235, 158, 51, 35, 33) and was stopped by the kernel in the same pass 7
+("stubborn tiles") at 46 GB, at 22:52. A third run with the router told to
+end at pass 7 (``-droute_end_iter 7``, 22:54) ran pass 7 as well and was
+stopped at 23:44 at 46 GB: the router's end pass counts inclusively.
+
+The markers after pass 6 (report ``9_route_drc.rpt-6.rpt`` of the third run):
+31 Metal Spacing on M3 between a scan-enable buffer's net and VSS, all in the
+column at x of about 11.6, 22.4, 33.3, 44.0, 54.7 and 65.5 um, and two on M6
+at x 454.75 um over the east tile column. The route now ends after pass 6
+(``TOP_DRT_END_ITER=6``), started at 23:45 with twelve threads, and leaves
+these markers for sign-off to judge.

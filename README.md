@@ -19,15 +19,17 @@ is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Not signed off. The tile is routed to GDS and passes 23 checks of its
-sign-off (DRC, LVS, routing, IR, equivalence, gate-level simulation, bench,
-coverage, mutants among them); it is open on hold at FF on two input ports
-(-1.8 ps), on ten data pins 0.1 to 3.2 ps over the 320 ps slew limit, and
-fails clocks on one clock pin at 62.4 ps against 60 ps (runs tile-r09 and
-tile_full_s4b). The top is through global route with no overflow and timing
-met on the routed estimates (+0.2 ps setup at SS, +3.6 ps hold at FF, run
-top-route-2); its detailed route was still running when this was written,
-so it has no GDS or sign-off yet. Every known miss stands in
+Not signed off as a block. The tile is signed off: run tile-r10 (a whole
+rebuild with a slew margin, a hold margin of 10 ps and clock-leaf upsizing)
+routed clean and ends in SIGNOFF PASS in both modes (run tile_full_s5b, 26
+checks: DRC, LVS, routing, IR, equivalence, gate-level simulation, bench,
+coverage and mutants among them). The top was rebuilt on the tile's
+tree-stage views (run top-route-3) and is through global route with no
+overflow, -4.1 ps of setup at SS on one path and +4.5 ps of hold at FF; its
+detailed route was stopped three times by the kernel's out-of-memory killer
+in the router's stubborn-tiles pass, with 33 markers left, and the route
+that ends before that pass was running when this was written. So the top
+has no GDS, views or sign-off yet. Every known miss stands in
 [signoff/pending](signoff/pending) with its figure. `ROWS` is 3 after trial
 synthesis (see [runs/rows-decision.rst](runs/rows-decision.rst)), so the
 block has twelve tiles and tests six subtriangles a cycle. The RTL is frozen
@@ -39,52 +41,51 @@ at commit b9749b9 (doc/spec.rst, "RTL freeze").
 | tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 482 over 240 pairs | run s3_mut_bench, commit 58b665e |
 | false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s3_mut_bench; `model.test_model` |
 | top bench | all pass | 15 of 15 items, 12 runs | run s3_mut_bench, commit 58b665e |
-| tile bench | all pass | 9 of 9 items, 6 runs | run tile_full_s4b, commit a8645a7 |
-| coverage, lines and branches | at least 90% | top 1143/1143 and 391/391; tile 166/166 and 28/28 | runs s2_cov_top_merge (commit 0467636), tile_full_s4b |
+| tile bench | all pass | 9 of 9 items, 6 runs | run tile_full_s5b, flow of commit ceb01ae, RTL b9749b9 |
+| coverage, lines and branches | at least 90% | top 1143/1143 and 391/391; tile 166/166 and 28/28 | runs s2_cov_top_merge (commit 0467636), tile_full_s5b |
 | mutants caught, top | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 | run s3_mut_top, commit 58b665e |
-| mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s4b |
+| mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s5b |
 | four-state reset, no unknown control output | pass | tile and top pass | `make reset-x`, commit ec34dc0 |
-| scan shift through every chain | pass | tile: the four reordered chains of the final netlist pass; block: 8 chains at placement | `make scan-tile` on tile-r09; run sim-checks-1 (block, before the reorder) |
-| tile setup / hold slack, routed | 0 | setup +3.0 ps at SS; hold +9.7 ps at SS, -1.8 ps at FF on 2 of 16,530 endpoints | run tile_full_s4b on tile-r09 |
-| tile electrical and clock slew | Liberty and 60 ps at TT | 10 data pins at 320.1 to 323.2 ps (limit 320); one clock pin 62.4 ps | run tile_full_s4b |
-| tile DRC, LVS, routing | clean | DRC 0 (258 rules), LVS pass (traced), 0 opens and shorts | run tile_full_s4b |
-| tile IR drop | at most 1% | 0.54% (VSS), 0.48% (VDD) | run tile_full_s4b |
-| tile skew inside the tile | 30 ps | 47.9 ps at SS routed (port registers within 26.8 ps of the mean) | run tile-r09 final reports; tile_full_s4b |
-| tile cells | at most 54,000 | 42,386 placed and routed | run tile-r09 |
-| tile utilization | 58% start | 58.0% start, 63.8% final | run tile-r09 (own check `check-utilization` stops on the top's missing final database) |
-| tile hold-buffer area | under 8% | 2.55% | own check `check-hold-share` on tile-r09 |
-| SLVT share | at most 35% | tile 1.9%, top 1.3% (global route) | runs tile-r09, top-route-2 (stage reports) |
+| scan shift through every chain | pass | tile: the four reordered chains of the final netlist pass; block: 8 chains at placement | `make scan-tile` on tile-r10; run sim-checks-1 (block, before the reorder) |
+| tile setup / hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | run tile_full_s5b on tile-r10 |
+| tile electrical and clock slew | Liberty and 60 ps at TT | 0 pins over; worst data pin 312.8 ps at SS (limit 320); clock pins at most 44.8 ps at TT | run tile_full_s5b |
+| tile DRC, LVS, routing | clean | DRC 0 (258 rules, the deck's 36-window sample), LVS pass (traced), 0 opens and shorts | run tile_full_s5b |
+| tile IR drop | at most 1% | 0.55% (VSS), 0.49% (VDD) | run tile_full_s5b |
+| tile skew inside the tile | 30 ps | 43.4 ps at SS routed (port registers within 20.8 ps of the mean, limit 50) | run tile-r10 final reports; tile_full_s5b |
+| tile cells | at most 54,000 | 42,807 placed and routed | run tile-r10 |
+| tile utilization | 58% start | 58.0% start, 64.0% final | run tile-r10 (stage reports; own check `check-utilization` stops on the top's missing final database) |
+| tile hold-buffer area | under 8% | 2.96% | own check `check-hold-share` on tile-r10 |
+| SLVT share | at most 35% | tile 1.8%, top 1.7% (global route) | runs tile-r10, top-route-3 (stage reports) |
 | channels between tiles | at most 10 um | 1.920 um, 17 channels | run checks-cts-1 |
 | facing-pin offsets | 0 | 0 over 52 facing groups | run checks-cts-1 |
 | pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits | run checks-cts-1 |
-| top setup / hold at global route | 0 | +0.2 ps at SS, hold +3.6 ps at FF | run top-route-2 (8_grt), commit 118fc91 |
-| top global route overflow | 0 | 0 (4,752 in top-place-9, 8,375 without the guard layer) | run top-route-2 |
+| top setup / hold at global route | 0 | setup -4.1 ps at SS (one path into a hit-return RAM), hold +4.5 ps at FF | run top-route-3 (8_grt), commit ceb01ae |
+| top global route overflow | 0 | 0, in 8 minutes (58 in top-route-2) | run top-route-3 |
 | top cells (own), synthesized | at most 48,000 | 68,772; no scheme at the pair rate found below about 52,000 | runs top-syn-2 (commit 07e25eb), top-size-1 |
-| top clock tree | tile pins within 20 ps | tile pins 7.6 ps apart; top registers 598.6 to 724.2 ps (125.6 ps, set by a few late registers), insertion 637.9 ps mean at SS | run top-route-2 (7_tree) |
-| top detailed route, GDS, whole sign-off | as the limits say | detailed route running (24,578 markers after the first of its passes); no GDS or sign-off | run top-route-2 |
+| top clock tree | tile pins within 20 ps | tile pins 358.7 to 373.3 ps (14.6 ps); top registers 602.4 to 711.8 ps, the latest being the tiles' reset register in the strip; tile registers 626.6 ps, top mean 628.2 ps at SS | run top-route-3 (7_tree) |
+| top detailed route, GDS, whole sign-off | as the limits say | three routes stopped by the out-of-memory killer in pass 7 with 33 markers (31 scan-enable wires against VSS on M3 in the column, 2 on M6 over a tile); a route that ends after pass 6 running; no GDS or sign-off | run top-route-3 |
 
-![Routed tile, run tile-r09](runs/scu_tile_route.png)
+![Routed tile, run tile-r10](runs/scu_tile_route.png)
 
-Run tile-r09 rebuilt the tile from its tree with port buffers on every
-output that shares a net with logic, a hold margin of 5 ps, setup repair on
-the global routes and a window of free M6 around its four centre pins
-(doc/floorplan.rst, "Clock, reset and test signals"). Run top-route-2 found
-why the top's global route overflowed over the tiles: OpenROAD's global
-router reached a macro's pin only from the macro's edge when the pin's layer
-was all obstruction, and it blocks the highest routing layer over a macro
-whose obstructions reach the layer below. The tile's window and a guard
-layer above M7 with no capacity took the overflow to zero. The ECO stage is
-scripted but off: its detailed route takes the whole tile again (runs
-tile-r08, tile-r09). `make signoff` has not been run end to end yet. Flat
-timing of the block and the skew across the hierarchy wait for the routed
-top.
+Run tile-r10 rebuilt the tile from an empty build folder in about 70 minutes
+(54 of them in detailed route) and closed its last three misses of run
+tile_full_s4b without an ECO: electrical repair now keeps 5% under the slew
+limit, the hold margin is 10 ps (the pass-through inputs lose about 8 ps
+between global route and extraction), and leaf clock drivers over 55 ps at
+SS go one size up after the tree. The ECO stage stays scripted but off: a
+trial on the routed tile showed that the detailed router keeps no wires that
+it reads from a database in a new session (7,514 untouched nets broken after
+its first pass, run tile-r10), so an ECO costs a full detailed route.
+Run top-route-3 gave the clock trunks a 0.16 um rule that fits a global-route
+cell, which took the top's global route from 58 to 8 minutes with the rule
+kept. `make signoff` has not been run end to end yet. Flat timing of the
+block and the skew across the hierarchy wait for the routed top.
 
-The main open work, in order: finish the top's detailed route, GDS, views
-and sign-off; flat timing and the project's checks on the routed views of
-both levels; an ECO that reroutes only the nets it changes, for the tile's
-last few ps; a clock-trunk rule that fits a global-route cell (the top's
-global route spent most of its hour dropping the wide one); the top's cell
-count (run top-size-1).
+The main open work, in order: the top's detailed route within the machine's
+memory, then its GDS, views and sign-off; flat timing and the project's
+checks on the routed views of both levels; the 33 router markers (scan-enable
+buffers' wires against the column's VSS on M3); the top's cell count (run
+top-size-1).
 
 ## Use
 
