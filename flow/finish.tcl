@@ -28,6 +28,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# A net with the name of an instance cannot stand in the netlist beside it
+# (Verilog has one name space for both): the top's clock delay stages
+# (flow/top/tile_clock.tcl) name each output net after its buffer, and the
+# first sign-off of run top-route-3 could not read the netlist. Such a net
+# gets a suffix.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
+        puts "RESULT net $name, named as an instance, renamed ${name}_net"
+    }
+}
+
 # The database and DEF go out before extraction, which drops the router's patches
 set base [file rootname $::env(OUTPUT_ODB)]
 write_db $::env(OUTPUT_ODB)

@@ -69,3 +69,73 @@ column at x of about 11.6, 22.4, 33.3, 44.0, 54.7 and 65.5 um, and two on M6
 at x 454.75 um over the east tile column. The route now ends after pass 6
 (``TOP_DRT_END_ITER=6``), started at 23:45 with twelve threads, and leaves
 these markers for sign-off to judge.
+
+The fourth run, with the route ending after pass 6, finished at 00:33 after
+2,891 s with the same 33 markers (``RESULT 9_route: 33 router violations``).
+
+Finish, final reports and a netlist fault
+-----------------------------------------
+
+The first sign-off attempt could not read the top's netlist: the clock delay
+stages of the tree stage (``flow/top/tile_clock.tcl``) name each output net
+after its buffer (``clock_delay_0``), and Verilog has one name space for
+both. ``flow/finish.tcl`` now renames such a net (20 nets), and the finish
+stage, GDS and reports were made again by ``make``. The final reports of the
+first finish (before the renaming) had shown the tiles' clock pins at 185 to
+231 ps at SS; those of the second, which sign-off agrees with, read::
+
+   RESULT final_SS at default: setup WNS -24.4 ps, TNS -31 ps, hold WNS 6.7 ps, TNS 0 ps
+   RESULT final_TT at default: setup WNS 180.5 ps, TNS 0 ps, hold WNS -0.7 ps, TNS -1 ps
+   RESULT final_FF at default: setup WNS 267.3 ps, TNS 0 ps, hold WNS -7.2 ps, TNS -47 ps
+   RESULT final_clock_SS tile clock pins at SS: 312.9 to 372.8 ps, skew 59.9 ps, worst row 16.3 ps
+   RESULT final_clock_SS registers at SS: tiles 606.3 ps (pins plus 259.6 ps inside), top 586.4 ps, difference 19.9 ps
+   RESULT final_SS: 79145 cells, 10902.7 um2, utilization 6.1%, SLVT 1332 (1.7%), hold buffers 8034, 585.7 um2 (5.4% of cell area)
+   RESULT final_SS electrical violators: 0
+
+These reports time the tile with its tree-stage views; sign-off times it with
+the routed ones. The tile pins spread over 59.9 ps routed against 14.6 ps
+estimated at the tree stage, 16.3 ps at most within one row: the four
+columns' trunks differ more routed than the trunk estimate allowed.
+
+Sign-off and the project's checks
+---------------------------------
+
+``signoff run signoff/holdenite_scu.toml --record -j 8`` (run
+``top_full_s5``), on the routed top with the routed tile views. The items
+that fail, as the run printed them:
+
+- slack: setup -24.4 ps at SS on 2 of 25,787 endpoints (row 0 dispatcher
+  into its hit-return RAM's address), hold -7.2 ps at FF on 17 endpoints and
+  -0.7 ps at TT on one (``u_stack.top_word[36]_reg`` to ``done_slot[3]_reg/SI``);
+- lvs: one short, VDD to ``hit_return_in[19]``, ``[32]`` and ``[45]``;
+- ir: static drop 6.85% (VDD) and 6.98% (VSS) against 2%, worst at hold
+  buffers by the clock strip;
+- parasitics and electrical: the 512 ``hit_return_out`` ports are driven by
+  the last row's tiles through their edge pins with no top wire and no port
+  buffer;
+- structure: 4 constant outputs (``res_data[0]``, ``[1]``, ``[32]``, ``[33]``)
+  and 53 unread inputs not listed under ``[[allow]]``;
+- crossings: ``rst_n`` matches no crossing entry on the final netlist;
+- size: 63,032 cells, buffers and ties aside, against 48,000;
+- mutants: 25 of 30 against 85%.
+
+Bench, design, coverage, equivalence, RTL equivalence, gate-level
+simulation, placement, grid, macros, corners and power passed, and their
+pending rows were taken out. The run was still in DRC when this record was
+written; its remaining checks are in ``runs/signoff.csv`` only if the run
+ended before the submission.
+
+``make scan-block``: scan shift through all 8 block chains of the final
+netlists (the tiles' reordered chains through each row, and the top's two),
+PASS. ``make checks`` (run ``checks-5``): hold share, SLVT share (top 1.68%,
+whole block 1.82% of 592,916 cells), utilization (column 53.9%), channels
+and facing pins (52 groups at zero offset) and pass-through latency (3 on all
+512 bits) pass; flat timing fails at SS (setup -24.4 ps, hold -36.6 ps on
+tile ``verdict_out`` into the top's collector in rows 1 and 2 of column 0)
+and at FF (hold -14.8 ps on the same path), and in the shift mode it finds no
+timed path on the scan hops between tiles (44 a corner, cause not yet
+found); skew across the hierarchy is 128.4 ps at SS on ``rst_n`` from the
+strip's reset register into the tiles, against 100 ps, and 99.4 ps at FF.
+
+.. image:: holdenite_scu_route.png
+   :alt: Routed top, run top-route-3

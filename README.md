@@ -23,13 +23,18 @@ Not signed off as a block. The tile is signed off: run tile-r10 (a whole
 rebuild with a slew margin, a hold margin of 10 ps and clock-leaf upsizing)
 routed clean and ends in SIGNOFF PASS in both modes (run tile_full_s5b, 26
 checks: DRC, LVS, routing, IR, equivalence, gate-level simulation, bench,
-coverage and mutants among them). The top was rebuilt on the tile's
-tree-stage views (run top-route-3) and is through global route with no
-overflow, -4.1 ps of setup at SS on one path and +4.5 ps of hold at FF; its
-detailed route was stopped three times by the kernel's out-of-memory killer
-in the router's stubborn-tiles pass, with 33 markers left, and the route
-that ends before that pass was running when this was written. So the top
-has no GDS, views or sign-off yet. Every known miss stands in
+coverage and mutants among them). The top (run top-route-3) is routed to GDS
+with 33 router markers left, because the router's stubborn-tiles pass ran
+the machine out of memory three times and the route now ends before it. Its
+first whole sign-off (run top_full_s5) passes bench, design, coverage,
+equivalence, RTL equivalence, gate-level simulation, placement, grid,
+macros, corners and power, and fails slack (-24.4 ps setup at SS on 2
+endpoints, -7.2 ps hold at FF on 17), LVS (one short of VDD to three
+hit_return_in nets), IR (6.9% against 2%), parasitics and electrical (the
+512 hit_return_out ports have no top wire or port buffer), structure,
+crossings, size and mutants. Scan shift passes through all 8 chains of the
+final netlists; flat timing and the skew across the hierarchy fail.
+Every known miss stands in
 [signoff/pending](signoff/pending) with its figure. `ROWS` is 3 after trial
 synthesis (see [runs/rows-decision.rst](runs/rows-decision.rst)), so the
 block has twelve tiles and tests six subtriangles a cycle. The RTL is frozen
@@ -46,7 +51,7 @@ at commit b9749b9 (doc/spec.rst, "RTL freeze").
 | mutants caught, top | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 | run s3_mut_top, commit 58b665e |
 | mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s5b |
 | four-state reset, no unknown control output | pass | tile and top pass | `make reset-x`, commit ec34dc0 |
-| scan shift through every chain | pass | tile: the four reordered chains of the final netlist pass; block: 8 chains at placement | `make scan-tile` on tile-r10; run sim-checks-1 (block, before the reorder) |
+| scan shift through every chain | pass | tile: 4 chains of the final netlist; block: all 8 chains of the final netlists | `make scan-tile` on tile-r10; `make scan-block` on top-route-3 |
 | tile setup / hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | run tile_full_s5b on tile-r10 |
 | tile electrical and clock slew | Liberty and 60 ps at TT | 0 pins over; worst data pin 312.8 ps at SS (limit 320); clock pins at most 44.8 ps at TT | run tile_full_s5b |
 | tile DRC, LVS, routing | clean | DRC 0 (258 rules, the deck's 36-window sample), LVS pass (traced), 0 opens and shorts | run tile_full_s5b |
@@ -55,17 +60,21 @@ at commit b9749b9 (doc/spec.rst, "RTL freeze").
 | tile cells | at most 54,000 | 42,807 placed and routed | run tile-r10 |
 | tile utilization | 58% start | 58.0% start, 64.0% final | run tile-r10 (stage reports; own check `check-utilization` stops on the top's missing final database) |
 | tile hold-buffer area | under 8% | 2.96% | own check `check-hold-share` on tile-r10 |
-| SLVT share | at most 35% | tile 1.8%, top 1.7% (global route) | runs tile-r10, top-route-3 (stage reports) |
-| channels between tiles | at most 10 um | 1.920 um, 17 channels | run checks-cts-1 |
-| facing-pin offsets | 0 | 0 over 52 facing groups | run checks-cts-1 |
-| pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits | run checks-cts-1 |
-| top setup / hold at global route | 0 | setup -4.1 ps at SS (one path into a hit-return RAM), hold +4.5 ps at FF | run top-route-3 (8_grt), commit ceb01ae |
+| SLVT share | at most 35% | tile 1.8%, top 1.68%, whole block 1.82% of 592,916 cells | own check `check-slvt`, run checks-5 (tile-r10, top-route-3) |
+| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run checks-5 |
+| facing-pin offsets | 0 | 0 over 52 facing groups, routed top | run checks-5 |
+| pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits, final netlists | run checks-5 |
+| top setup / hold, routed | 0 | setup -24.4 ps at SS (2 endpoints), hold -7.2 ps at FF (17), -0.7 ps at TT (1); global route -4.1 / +4.5 ps | run top_full_s5 on top-route-3 |
 | top global route overflow | 0 | 0, in 8 minutes (58 in top-route-2) | run top-route-3 |
 | top cells (own), synthesized | at most 48,000 | 68,772; no scheme at the pair rate found below about 52,000 | runs top-syn-2 (commit 07e25eb), top-size-1 |
 | top clock tree | tile pins within 20 ps | tile pins 358.7 to 373.3 ps (14.6 ps); top registers 602.4 to 711.8 ps, the latest being the tiles' reset register in the strip; tile registers 626.6 ps, top mean 628.2 ps at SS | run top-route-3 (7_tree) |
-| top detailed route, GDS, whole sign-off | as the limits say | three routes stopped by the out-of-memory killer in pass 7 with 33 markers (31 scan-enable wires against VSS on M3 in the column, 2 on M6 over a tile); a route that ends after pass 6 running; no GDS or sign-off | run top-route-3 |
+| top detailed route, GDS, whole sign-off | as the limits say | routed with 33 router markers (31 scan-enable wires against VSS on M3 in the column, 2 on M6 over a tile); GDS written; sign-off fails slack, LVS (one short), IR 6.98%, parasitics, electrical, structure, crossings, size, mutants | runs top-route-3, top_full_s5 |
+| flat timing of the block | 0 at SS and FF, both modes | setup -24.4 ps and hold -36.6 ps at SS, hold -14.8 ps at FF (tile verdict_out into the top's collector); shift-mode scan hops between tiles not timed | own check `check-flat-timing`, run checks-5 |
+| skew across the hierarchy | at most 100 ps | 128.4 ps at SS on rst_n into the tiles; 99.4 ps at FF | run checks-5 |
 
 ![Routed tile, run tile-r10](runs/scu_tile_route.png)
+
+![Routed top, run top-route-3](runs/holdenite_scu_route.png)
 
 Run tile-r10 rebuilt the tile from an empty build folder in about 70 minutes
 (54 of them in detailed route) and closed its last three misses of run
@@ -81,11 +90,13 @@ cell, which took the top's global route from 58 to 8 minutes with the rule
 kept. `make signoff` has not been run end to end yet. Flat timing of the
 block and the skew across the hierarchy wait for the routed top.
 
-The main open work, in order: the top's detailed route within the machine's
-memory, then its GDS, views and sign-off; flat timing and the project's
-checks on the routed views of both levels; the 33 router markers (scan-enable
-buffers' wires against the column's VSS on M3); the top's cell count (run
-top-size-1).
+The main open work, in order: the top's clock (tile pins spread 59.9 ps
+routed against 14.6 ps estimated, and the reset register in the strip late),
+which sets flat hold and the skew across the hierarchy; the LVS short and the
+router's 33 markers; the top's grid (6.9% drop); port buffers and wires on
+the hit_return_out ports; the constant outputs, unread inputs and the reset
+crossing on the final netlist; the untimed shift-mode scan hops in flat
+timing; the top's cell count (run top-size-1); `make signoff` end to end.
 
 ## Use
 
