@@ -41,3 +41,7 @@ tile-r10,scu_tile,6_place,0.0,0,n/a,n/a,n/a,6749.9,"whole rebuild, flow of commi
 tile-r10,scu_tile,7_cts,-8.6,-17,10.0,n/a,n/a,7395.6,"hold margin 10 ps; 2 leaf clock drivers upsized (over 55 ps at SS); hold buffers 2926 (2.9%); SLVT 745 (1.7%); skew 45.6 ps at SS"
 tile-r10,scu_tile,8_grt,-0.0,0,10.0,0,n/a,7403.0,"setup repair on the global routes; 391649 um; 111 s"
 tile-r10,scu_tile,9_final,0.4,0,1.8,0,0,7403.0,"detailed route clean after 53.5 min at 8 threads; extracted setup +0.4 (SS), hold +1.8 (FF, hit_in[1]); skew 43.4 ps at SS; 0 electrical violators; sign-off tile_full_s5b: SIGNOFF PASS, 26 checks"
+top-route-3,holdenite_scu,6_place,0.1,0,n/a,n/a,n/a,10015.3,"whole rebuild on the tile's tree-stage views (tile-r10 7_cts); slew margin 5%; 38.3% of the column rows"
+top-route-3,holdenite_scu,7_cts,-26.3,-39,-1.6,n/a,n/a,10887.6,"trunks 0.16 um M7; tile pins 358.7 to 373.3 ps at SS (estimate); top registers 602.4 to 711.8 ps; hold buffers 7860 (5.3%)"
+top-route-3,holdenite_scu,8_grt,-4.1,-4,4.5,0,n/a,10902.7,"0 overflow in 8 minutes, trunk rule kept; SLVT 1332 (1.7%)"
+top-route-3,holdenite_scu,final,-24.4,-31,-7.2,0,33,10902.7,"detailed route ended after pass 6 at 12 threads (three runs stopped by the out-of-memory killer in pass 7); 33 router markers; tile pins 312.9 to 372.8 ps at SS routed; sign-off top_full_s5 fails slack, lvs (1 short), ir 6.98%, parasitics, electrical, structure, crossings, size, mutants"
