@@ -81,17 +81,20 @@ run                case          what it checks                                 
                                  rejects and the survival rate, and fails below 500
                                  tests per tile per 1000 cycles
 ``all_survive``    all_survive,  every child survives on all rows, so every job of     review 1 and 4
-                   stack_wait    a slot pushes a stack entry and leaf jobs fill the
-                                 result link; then reads of stack macro 0 right
-                                 behind a write that waits in its queue (below)
+                   stack_wait,   a slot pushes a stack entry and leaf jobs fill the
+                   stack_meet    result link; then reads of stack macro 0 right
+                                 behind a write that waits in its queue, alone and
+                                 in a cycle in which row 0 reads the macro too
+                                 (below)
 ``rows``           rows          four level-4 tables, one per row, each pair named to  review 2
                                  its own row
 ``fill_busy``      fill_busy,    late fills offered at the edge after the fourth       review 2 and 3
-                   fill_window   row-0 pair is taken, into that pair's table and
-                                 into an idle region of row 2; the busy pairs must
+                   fill_window,  row-0 pair is taken, into that pair's table and
+                   fill_records  into an idle region of row 2; the busy pairs must
                                  give the old words' results, and some fill beat
                                  must wait; then fills that meet a pair still in
-                                 the front end (below)
+                                 the front end, also in each of the shear unit's
+                                 five pair records (below)
 ``config``         config        ``row_enable`` changed between pairs, including       configuration
                                  masks reduced to zero
 ``invalid``        invalid       every invalid-pair condition once, framing errors,    invalid pairs,
@@ -163,6 +166,21 @@ the repository: with the compare against pairs in the front end removed,
 and with a slot's table compare left out in the cycle in which the slot
 starts. Both pass the ``fill_busy`` case alone.
 
+The run ends with the ``fill_records`` case. The shear unit holds a pair in
+one of five pair records from the start of its select stage, and two cycles
+later the receiver's queue entry stops showing it, so a fill compared after
+that finds P in its record alone. The case has fifteen events, each a pair P
+on a table of its own, a pair X on another row and one ignored beat for
+each cycle of delay. It has no Q, because a Q still in the front end would
+hold F by itself. F rewrites a root word of P's table 4, 8 or 11 cycles
+after P's beat 2 is offered. With two pairs an event, P takes each of the
+five records once in every five events. The run fails unless every F is
+taken 3 to 13 cycles after P's beat 2, the span in which the specification's
+"Timing of a pair" puts P in its record alone. A copy of the fill unit whose
+compare against the second pair record never matches in the cycle in which
+a beat enters the fill register fails it, because the F of three events is
+written at once and P gives unexpected records.
+
 Stack macro 0 read behind a queued write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -178,6 +196,21 @@ entry into the macro, and the next pop reads it straight back, with no
 later push that would drop a wrong read. On the current RTL a read waits
 behind the queued write six times in this run. A copy of the stack that
 ignores the queued write on a read fails the run with unexpected records.
+
+The run ends with the ``stack_meet`` case, in which row 0 reads the macro in
+the cycle in which row 2's read waits. Rows 0 and 2 each walk one level-3
+pair at a time in context 0, whose slots both lie on macro 0. The row-2
+pairs are like those of ``stack_wait``, and the row-0 pairs differ only in
+that node 3 keeps no child, so no later push of the slot covers a lost
+read. Each of the 18 events sends the row-2 pair, 0 to 5 ignored beats and
+the row-0 pair. With one ignored beat both walks run in step, so both rows
+spill node 0's entry in one cycle, the row-2 write is queued, and in the
+next cycle row 0 reads its entry back while the row-2 read waits. This
+happens three times in the run on the current RTL. A copy of the stack that
+sends every row-0 read of macro 0 through the read register fails the run.
+It fails the stack's assertion that at most one read waits, and with
+assertions off the row-0 slot never gets its entry back and the watchdog
+stops the run.
 
 Figures
 ~~~~~~~
@@ -313,6 +346,14 @@ record or zero, and from the next edge on it requires ``verdict_out`` zero
 and ``operand_out`` not valid. The first job after a reset is sent in the
 first cycle in which the tile can register it.
 
+The assertions in the RTL are disabled by the internal reset, which comes
+from the reset synchronizer and is itself unknown until the synchronizer has
+been clocked. A simulation that starts every register at a random value
+(``+verilator+rand+reset+1``) can therefore fire ``reservations_fit`` of the
+result queue at the first edge, before the reset is seen. The sign-off
+command's bench runs start without random register values and are not
+affected.
+
 Coverage
 --------
 
@@ -342,7 +383,7 @@ control logic, and the benches must catch 26 and 14 of them.
 =====  ==================  ==================  ==========
 level  all modules         control logic       run
 =====  ==================  ==================  ==========
-top    25 of 30 (fails)    16 of 20            s3_mut_top
+top    26 of 30            17 of 20            top_mut_s6
 tile   30 of 30            19 of 20            s2-mut_tile
 =====  ==================  ==================  ==========
 
@@ -379,7 +420,11 @@ the clock gate of the code registers open in every cycle, so they also load
 while no job uses them.
 
 Every survivor of the top's draw over all modules was traced. None of them
-changes what the top's ports show under the interface's rules.
+changes what the top's ports show under the interface's rules. Survivor 21
+of run s3_mut_top was taken for an equivalent mutant of the slot table
+compare. It also acts on the compare against the shear unit's second pair
+record, and the ``fill_records`` case catches it (run ``top_mut_s6``), as
+the ``stack_meet`` case catches control survivor 96.
 
 =======================================  ===========================================================
 survivor                                 why no port shows it
@@ -405,9 +450,6 @@ stage-4 insert condition inverted        at stage 4, so a copy of its record lea
                                          without a job sees it, but mutants are simulated without
                                          assertions. The tile bench, which checks ``verdict_out`` in
                                          every cycle, catches this kind of fault at the tile.
-21: fill unit, ``!offset[8]`` of the     A set bit 8 makes the 9-bit offset at least 256, above every
-slot table compare stuck at 1            table size (at most 170), so the size compare is false
-                                         anyway. It is an equivalent mutant.
 29: stack macro 1, waiting read taken    It matters only while the macro's write queue holds a word.
 as valid in the wait-register update     With three rows macro 1 serves row 1 and the row-2 slots of
                                          odd context index, rows of opposite bus phases, so two
@@ -420,10 +462,8 @@ the ``verdict_out`` port of tile 1 of row 0, and a monitor of every tile's
 monitor. The sign-off command's bench rules keep a bench at the ports of its
 top (it may not reach inside ``dut``), and the mutant and gate-level runs
 simulate a flattened netlist of the top in which the tile ports are not named
-nets, so a monitor of them would not build there. Survivors 3, 8, 21 and 29
-change no tile port and no macro pin under the interface's rules. So for
-this draw the bar of 26 needs survivor 10, which the bench rules put out of
-the top bench's reach. The probe pairs
+nets, so a monitor of them would not build there. Survivors 3, 8 and 29
+change no tile port and no macro pin under the interface's rules. The probe pairs
 near the end of the ``edge`` case remain, because they catch the
 neighbouring fault in the same weight (an origin weight of 6 or 7 read as 8
 less), but they cannot catch survivor 3.

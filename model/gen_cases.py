@@ -421,14 +421,21 @@ WINDOW_EVENTS = [
 WINDOW_PITCH = 11
 WINDOW_FILLER_BASE = 230
 
+# Record events leave Q out, because a Q in the front end would block F by
+# itself, and send one ignored beat for each cycle of delay. With two pairs an
+# event, P moves two places on in the shear unit's five pair records, so it
+# takes each record once in every five events. Each F is offered after P has
+# left the receiver's queue and before it can leave the front end.
+RECORD_EVENTS = [(2, delay, "inside") for delay in (4, 8, 11) for _ in range(5)]
 
-def case_fill_window(rng):
-    case = TopCase("fill_window", "fills offered while a pair on the same table is still in the front end")
+
+def window_case(name, description, rng, events, second_pair=True):
+    case = TopCase(name, description)
     case.fill(fill_beats(mixed_table(rng, 2, 0.6), WINDOW_FILLER_BASE, ALL_ROWS))
-    for event in range(len(WINDOW_EVENTS)):
+    for event in range(len(events)):
         case.fill(fill_beats(mixed_table(rng, 2, 0.6), WINDOW_PITCH * event, 1 << event % ROWS))
     tag = 0xB00
-    for event, (beat, delay, where) in enumerate(WINDOW_EVENTS):
+    for event, (beat, delay, where) in enumerate(events):
         row = event % ROWS
         base = WINDOW_PITCH * event
         fill_rows = 1 << row if event % 2 else ALL_ROWS
@@ -447,13 +454,15 @@ def case_fill_window(rng):
             first = hit_request(rng, tag, 2, row_mask=1 << row, base=base, alpha=2.0)
             address = base - 1 if where == "below" else base + bitexact.TABLE_SIZE[2]
             beat_word = bitexact.encode_fill(rng.getrandbits(64), address, fill_rows)
-        second = hit_request(rng, tag + 1, 2, row_mask=1 << row, base=base, alpha=2.0)
+        pairs = [first]
+        if second_pair:
+            pairs.append(hit_request(rng, tag + 1, 2, row_mask=1 << row, base=base, alpha=2.0))
         other = hit_request(rng, tag + 2, 2, row_mask=1 << (row + 1) % ROWS, base=WINDOW_FILLER_BASE, alpha=2.0)
         tag += 3
         trigger = len(case.beats) + beat
-        pairs = [case.pair(first), case.pair(second)]
+        pairs = [case.pair(request) for request in pairs]
         case.pair(other)
-        case.send([bitexact.encode_ignored(2)] * max(0, delay - 4))
+        case.send([bitexact.encode_ignored(2)] * (max(0, delay - 4) if second_pair else delay))
         fill_index = len(case.fills_later)
         changed = 0
         for result in pairs:
@@ -463,9 +472,23 @@ def case_fill_window(rng):
                 changed += 1
         case.fill_at(beat_word, trigger, delay, pairs[0])
         _, address, _ = bitexact.decode_fill(beat_word)
-        case.notes.append("tags %04x %04x on row %d, table at word %d: fill of word %d %d cycles after beat %d is offered, %d of the two pairs change with it" % (
-            first.tag, second.tag, row, base, address, delay, beat, changed))
+        if second_pair:
+            case.notes.append("tags %04x %04x on row %d, table at word %d: fill of word %d %d cycles after beat %d is offered, %d of the two pairs change with it" % (
+                pairs[0].request.tag, pairs[1].request.tag, row, base, address, delay, beat, changed))
+        else:
+            case.notes.append("tag %04x on row %d, table at word %d: fill of word %d %d cycles after beat %d is offered" % (
+                pairs[0].request.tag, row, base, address, delay, beat))
     return case
+
+
+def case_fill_window(rng):
+    return window_case("fill_window", "fills offered while a pair on the same table is still in the front end",
+                       rng, WINDOW_EVENTS)
+
+
+def case_fill_records(rng):
+    return window_case("fill_records", "fills offered while a pair on the same table waits in each shear pair record",
+                       rng, RECORD_EVENTS, second_pair=False)
 
 
 def node_masks(context, level, read_word, base):
@@ -478,6 +501,36 @@ def node_masks(context, level, read_word, base):
     return masks
 
 
+def spill_profile(n, p, c):
+    """Level-1 node 0 keeps several children, nodes 1 and 3 one child and node 2 none."""
+    if n == 0 or (n == 1 and p == 0):
+        return "full"
+    if n == 1 and p == 2:
+        return "flat_zero"
+    return "full" if c == 0 else "flat_zero"
+
+
+def last_spill_profile(n, p, c):
+    """As spill_profile, but node 3 keeps no child."""
+    if n == 1 and p == 3:
+        return "flat_zero"
+    return spill_profile(n, p, c)
+
+
+def spill_request(rng, tag, row_mask, sram, node3_mask=0x1):
+    """A level-3 pair on a spill_profile table whose root keeps every child, so
+    that the push of node 1, and of node 3 if it keeps a child, spills node 0's
+    entry into the stack macro and the next pop reads it straight back."""
+    while True:
+        request = hit_request(rng, tag, 3, row_mask=row_mask, alpha=2.0)
+        masks = node_masks(bitexact.shear(request), 3, sram.__getitem__, 0)
+        if masks.get((0, 0)) != 0xF or bin(masks.get((1, 0), 0)).count("1") < 2:
+            continue
+        if masks.get((1, 1)) != 0x1 or masks.get((1, 2)) != 0x0 or masks.get((1, 3), 0) != node3_mask:
+            continue
+        return request
+
+
 def case_stack_wait(rng):
     """Row 0 walks full level-4 trees and writes stack macro 0 in many push
     cycles. Row 2 walks one pair at a time in its slot on macro 0. Its level-1
@@ -487,29 +540,39 @@ def case_stack_wait(rng):
     with no later push to cover a wrong read."""
     case = TopCase("stack_wait", "a read of stack macro 0 right behind a write that waits in its queue")
     case.fill(fill_beats(profile_table(rng, 4, "full"), 0, 0x1))
-
-    def profile(n, p, c):
-        if n == 0 or (n == 1 and p == 0):
-            return "full"
-        if n == 1 and p == 2:
-            return "flat_zero"
-        return "full" if c == 0 else "flat_zero"
-
-    case.fill(fill_beats(height_table(rng, 3, profile), 0, 0x4))
+    case.fill(fill_beats(height_table(rng, 3, spill_profile), 0, 0x4))
     for tag in range(8):
         result = case.pair(hit_request(rng, 0xC00 + tag, 4, row_mask=0x1, alpha=2.0, noise=0.0, normal=0.0))
         assert result.counts.surviving == result.counts.tested
-    tag = 0xC10
-    while tag < 0xC28:
-        request = hit_request(rng, tag, 3, row_mask=0x4, alpha=2.0)
-        masks = node_masks(bitexact.shear(request), 3, case.block.sram[2].__getitem__, 0)
-        if masks.get((0, 0)) != 0xF or bin(masks.get((1, 0), 0)).count("1") < 2:
-            continue
-        if masks.get((1, 1)) != 0x1 or masks.get((1, 2)) != 0x0 or masks.get((1, 3)) != 0x1:
-            continue
-        case.pair(request)
+    for tag in range(0xC10, 0xC28):
+        case.pair(spill_request(rng, tag, 0x4, case.block.sram[2]))
         case.send([bitexact.encode_ignored(2)] * 60)
-        tag += 1
+    return case
+
+
+# Ignored beats between the row-2 pair and the row-0 pair of a meet event. One
+# of them starts both walks in step, so the two rows spill in one cycle and
+# read back in the next.
+MEET_GAPS = list(range(6)) * 3
+
+
+def case_stack_meet(rng):
+    """Rows 0 and 2 each walk one spill pair at a time in their context 0, whose
+    slots both lie on stack macro 0. When the walks run in step, both rows spill
+    node 0's entry in one cycle, row 2's write waits in the macro's queue, and
+    in the next cycle row 0 reads its entry back while row 2's read waits
+    behind the queued write. Row 0's node 3 keeps no child, so no later push
+    of its slot would cover a lost read."""
+    case = TopCase("stack_meet", "rows 0 and 2 read stack macro 0 in one cycle, row 2 behind a queued write")
+    case.fill(fill_beats(height_table(rng, 3, last_spill_profile), 0, 0x1))
+    case.fill(fill_beats(height_table(rng, 3, spill_profile), 0, 0x4))
+    tag = 0xE00
+    for gap in MEET_GAPS:
+        case.pair(spill_request(rng, tag, 0x4, case.block.sram[2]))
+        case.send([bitexact.encode_ignored(2)] * gap)
+        case.pair(spill_request(rng, tag + 1, 0x1, case.block.sram[0], node3_mask=0x0))
+        case.send([bitexact.encode_ignored(2)] * 60)
+        tag += 2
     return case
 
 
@@ -1360,8 +1423,8 @@ def case_tile_threshold(rng):
 
 
 TOP_CASES = [
-    case_workload, case_all_survive, case_stack_wait, case_rows, case_fill_busy, case_fill_window, case_config,
-    case_invalid, case_edge, case_leafheavy, case_smoke, case_reset,
+    case_workload, case_all_survive, case_stack_wait, case_stack_meet, case_rows, case_fill_busy, case_fill_window,
+    case_fill_records, case_config, case_invalid, case_edge, case_leafheavy, case_smoke, case_reset,
 ]
 
 

@@ -26,6 +26,11 @@ module scu_tb;
   localparam int HOLD_MARGIN = 48;
   // one test per tile every two cycles, the sustained rate that the workload must show
   localparam int TESTS_PER_1000_MIN = 500;
+  // A pair whose beat 2 is taken at edge t sits in a shear pair record alone from
+  // t + 4 and can leave the front end from t + 15. A fill taken this many cycles
+  // after beat 2 has its compare made in that span.
+  localparam int RECORD_FIRST = 3;
+  localparam int RECORD_LAST = 13;
 
   // ports
   logic               clk;
@@ -144,6 +149,7 @@ module scu_tb;
   int fill2_trigger_cycle;
   int window_early;
   int window_front;
+  int window_record;
   int res_mode;
   int res_pct;
   int res_phase;
@@ -369,6 +375,10 @@ module scu_tb;
         $display("late fill %0d taken at cycle %0d, before the last beat of tag %04x", index, cycle, pair_tag[first_pair]);
       end else begin
         if (cycle - pair_taken_cycle[first_pair] <= 14) window_front++;
+        if (cycle - pair_taken_cycle[first_pair] >= RECORD_FIRST
+            && cycle - pair_taken_cycle[first_pair] <= RECORD_LAST) begin
+          window_record++;
+        end
         $display("late fill %0d taken at cycle %0d, %0d cycles after the last beat of tag %04x", index, cycle,
                  cycle - pair_taken_cycle[first_pair], pair_tag[first_pair]);
       end
@@ -1034,6 +1044,7 @@ module scu_tb;
     fill2_trigger_cycle = -1;
     window_early = 0;
     window_front = 0;
+    window_record = 0;
     fill2_total = 0;
     fill2_after = 0;
     res_mode = 0;
@@ -1126,6 +1137,17 @@ module scu_tb;
         $display("late fills: %0d before the last beat of their pair, %0d within 14 cycles after it",
                  window_early, window_front);
         if (window_early == 0 || window_front < 4) fail("too few late fills met a pair in the front end");
+
+        // then fills that meet a pair in each of the shear unit's pair records
+        next_case("fill_records");
+        load_late_fills(case_name);
+        window_record = 0;
+        build_stream(0);
+        run_case(0, 0, 0, 100);
+        final_checks(1'b1);
+        $display("late fills: %0d of %0d taken %0d to %0d cycles after the last beat of their pair",
+                 window_record, fill2_total, RECORD_FIRST, RECORD_LAST);
+        if (window_record != fill2_total) fail("a late fill missed the span in which its pair waits in a pair record");
       end
       "leafheavy": begin
         build_stream(0);
@@ -1141,6 +1163,12 @@ module scu_tb;
 
         // then single row-2 walks that read stack macro 0 right behind a queued write
         next_case("stack_wait");
+        build_stream(0);
+        run_case(0, 0, 0, 100);
+        final_checks(1'b1);
+
+        // then rows 0 and 2 reading stack macro 0 in one cycle, row 2 behind a queued write
+        next_case("stack_meet");
         build_stream(0);
         run_case(0, 0, 0, 100);
         final_checks(1'b1);
