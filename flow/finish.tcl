@@ -28,6 +28,19 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# A port's net takes the port's name. Under another name it is written as an
+# assign to the port, and OpenSTA's reader then leaves the port unconnected
+# inside a hierarchy: the flat timing check found no path through the tile's
+# assigned scan outputs (run checks-5).
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq $name || [llength [$net getBTerms]] != 1} continue
+    if {[$block findNet $name] ne "NULL"} continue
+    puts "RESULT net [$net getName] renamed $name, after its port"
+    $net rename $name
+}
+
 # A net with the name of an instance cannot stand in the netlist beside it
 # (Verilog has one name space for both): the top's clock delay stages
 # (flow/top/tile_clock.tcl) name each output net after its buffer, and the

@@ -45,3 +45,4 @@ top-route-3,holdenite_scu,6_place,0.1,0,n/a,n/a,n/a,10015.3,"whole rebuild on th
 top-route-3,holdenite_scu,7_cts,-26.3,-39,-1.6,n/a,n/a,10887.6,"trunks 0.16 um M7; tile pins 358.7 to 373.3 ps at SS (estimate); top registers 602.4 to 711.8 ps; hold buffers 7860 (5.3%)"
 top-route-3,holdenite_scu,8_grt,-4.1,-4,4.5,0,n/a,10902.7,"0 overflow in 8 minutes, trunk rule kept; SLVT 1332 (1.7%)"
 top-route-3,holdenite_scu,final,-24.4,-31,-7.2,0,33,10902.7,"detailed route ended after pass 6 at 12 threads (three runs stopped by the out-of-memory killer in pass 7); 33 router markers; tile pins 312.9 to 372.8 ps at SS routed; sign-off top_full_s5 fails slack, lvs (1 short), ir 6.98%, parasitics, electrical, structure, crossings, size, mutants"
+tile-r11,scu_tile,final,0.4,0,1.8,0,0,7403.0,"route and finish again on tile-r10 stages; port nets named after their ports (no assign); views byte-identical; sign-off tile_full_s6 SIGNOFF PASS"
