@@ -51,5 +51,20 @@ set_output_delay {*}$outside -min 0 [get_ports {hit_return_out*}]
 # rst_n is asynchronous and enters through the two-stage synchronizer. Its
 # delay to the first stage is bounded to keep that flop near the pin, and hold
 # is not checked because the synchronizer resolves a late or early edge.
+# Tile scan ports
+# Inside each tile the scan inputs reach only the SI pins of the chain flops,
+# which scan_en = 0 deselects. The sign-off equivalence check, made with
+# scan_en = 0 against RTL that never reads the tile's scan inputs, proves that
+# they change nothing in this mode. The timer still checks SI, and the tile's
+# timing view has no case analysis, so without this the scan hops and the
+# chain ends would be timed at the functional clock, against the shift mode's
+# hold buffers (setup -224 ps on scan_in[5] after global route, run
+# top-route-4). Their hold checks stay, so every endpoint keeps a constraint.
+set tiles [get_cells -filter "ref_name == scu_tile" *]
+set tile_scan_pins [concat [get_pins -of_objects $tiles -filter "name =~ scan_east_*"] \
+  [get_pins -of_objects $tiles -filter "name =~ scan_west_*"]]
+# no functional setup path through a tile scan port (above)
+set_false_path -setup -through $tile_scan_pins
+
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -14,8 +14,8 @@ Sizes
 -----
 
 The tile's outline is read from its abstract, and everything else follows
-from it. The figures below are those of run ``top-place-8`` (three rows,
-tile outline from the tile's database after its clock tree).
+from it. The figures below are those of run ``top-route-4`` (three rows,
+routed tile).
 
 =======================  ====================  ==========================================
 item                     size (um)             derivation
@@ -27,13 +27,22 @@ tile pitch               111.744               tile plus channel, 582 grid steps
 tile array               445.056 x 333.312     4 columns and ``ROWS`` rows, less one channel
 column                   70.080                365 grid steps, the east 1.920 kept free
 east margin              1.920                 scan turn and verdict ties of the last column
-strip                    15.168                die height less the array, first 1.920 kept free
-block outline            517.056 x 348.480     column + array + margin, array + strip
+strip                    15.168                die height less the array and band, first 1.920 kept free
+band                     4.992                 26 grid steps under the last row, last 1.920 kept free
+block outline            517.056 x 353.472     column + array + margin, band + array + strip
 =======================  ====================  ==========================================
 
 Tile (row ``r``, column ``c``) has its origin at x = 70.080 + 111.744 c and
-y = 111.744 (``ROWS`` - 1 - ``r``). For example tile (1, 2) sits at
-(293.568, 111.744). Row 0 touches the strip and the last row the south edge.
+y = 4.992 + 111.744 (``ROWS`` - 1 - ``r``). For example tile (1, 2) sits at
+(293.568, 116.736). Row 0 touches the strip and the last row the band, whose
+rows hold the output buffers of ``hit_return_out``. Without them the last
+row's tiles drove those ports through their own edge pins, so the ports had
+no buffer and no wire of the top (run ``top_full_s5``).
+
+The rows end at least one row height (0.27 um) inside the north and south
+edges. With rows up to the north edge, the via stacks on the strip's top rail
+touched the M5 pins of three ``hit_return_in`` bits, which LVS reported as a
+short to VDD (run ``top_full_s5``).
 
 The outline differs from the 380 x 350 um of the plan because the tile came
 out at 109.8 um rather than 82 um (its cell area is well above the planned
@@ -94,7 +103,7 @@ edge    layer  count   spacing              ports
 west    M6     4       0.256 um (4 tracks)  ``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` at the strip
 west    M6     470     0.256 um (4 tracks)  links and scan chains, centred on the array, 120 um long
 north   M5     512     tile pin pitch       ``hit_return_in``, above row 0's ``hit_in``
-south   M5     512     tile pin pitch       ``hit_return_out``, abutting the last row's ``hit_out``
+south   M5     512     tile pin pitch       ``hit_return_out``, below the last row's ``hit_out``
 ======  =====  ======  ===================  =============================================
 
 On the west edge the 474 pins take 9% of the 5,436 M6 tracks. M6 passes over
@@ -105,15 +114,23 @@ a macro. On the north and south edges each tile column carries 128 pins,
 Power
 -----
 
-The column and the strip have M1 and M2 rails. M7 straps (0.544 um, in
-pairs) run over the column every 10.752 um, and one pair runs in each channel
-and in the east margin. These are the only straps that reach the strip's
-rails east of the column, because a via stack from M2 anywhere over a tile
-column would cut the M5 wires of the pass-through bus. Each tile gets its own
-M7 straps, a quarter tile apart and clear of the clock trunk over the tile
-centre, which join the tile's M6 straps. The SRAMs' M4 supply bars join the
-column's M7 straps through stacked vias. M8 and M9 form a mesh of 1.6 um
-straps every 8.4 um over the whole block, fed from bumps on M9 every 50 um.
+The column, the strip and the band have M1 and M2 rails. M7 straps
+(0.544 um, in pairs) run over the column every 10.752 um, and one pair runs
+in each channel and in the east margin. Each tile gets its own M7 straps, an
+eighth of the tile apart and clear of the clock trunk over the tile centre,
+which join the tile's M6 straps. They run on over the strip and the band,
+where the grid drops via stacks from them to the rails, so a strip cell is
+at most about 7 um of rail from a stack. With the straps a quarter tile
+apart, the trunk drivers in the strip were 13.7 um from the nearest stack
+and the strip dropped 49 mV (run ``top_full_s5``). The SRAMs' M4 supply bars
+join the column's M7 straps through stacked vias. M8 and M9 form a mesh of
+1.6 um straps every 8.4 um over the whole block.
+
+The block is fed from bumps on M9, each rail's bumps 50.4 um apart across
+(six strap pitches) and 50 um apart up, and the two rails' bumps 22 um apart.
+Each bump is taken as a 20 um pad that lands on every M9 strap of its rail
+beneath it, and the drop analysis feeds it as three points on each of those
+straps. The analysis of run ``top_full_s5`` fed one point a bump.
 
 The static drop limit of 3% is shared between the levels: 1.0% (6.3 mV at
 0.63 V) inside the tile and 2.0% (12.6 mV) in the top. Each SRAM counts
@@ -124,16 +141,20 @@ Clock, reset and test signals
 
 The clock enters at the north end of the west edge and runs along the strip,
 where one driver per tile column feeds an M7 trunk that drops to each
-tile's central ``clk`` pin. The trunk is 0.16 um wide at 0.072 um spacing
-(the second width of the layer's table), which takes about four M7 tracks
-and fits a global-route cell; the 0.544 um rule of run ``top-route-2`` needed
-eleven, and the global router dropped it after fifty iterations (GRT-0273). The tiles' other central pins (``rst_n``,
+tile's central ``clk`` pin. The trunk is drawn at the default M7 rule.
+Extraction gives M7 its minimum-width resistance, 12.5 ohm/um, whatever the
+width, so a wider trunk gains nothing at sign-off. A 0.16 um rule at
+0.072 um spacing left one trunk's drop at a tile pin over the global
+router's capacity, and the router sent that trunk down a channel on M5, 420
+ps late (run ``top-route-4``). The tiles' other central pins (``rst_n``,
 ``scan_en``, ``scan_mode``) take the same route. The placement script puts
 one buffer per tile column and net in the strip, with its output pin at the
 x of the pins that it drives, so that the net drops on M7 straight onto the
 three tiles of the column and any jog lies in the strip. It holds the
-reset's last register in the strip at the array's centre line, because no
-buffer can stand over the tiles. Apart from these cells and the clock
+reset's last register at the strip's west end, beside the column's register
+tree. At the array's centre line its clock came over 220 um of strip and
+was the top's latest register, 128 ps after the tiles' reset registers at SS
+(run ``checks-5``). Apart from these cells and the clock
 strip's buffers, the strip east of the column is closed to the placer by a
 soft blockage (repair buffers may still be legalized there): run
 ``top-place-9`` had put 467 registers of the front unit there, up to 230 um

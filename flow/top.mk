@@ -39,6 +39,8 @@ TOP_MACRO_LIBS_FF = $(TILE_VIEW_DIR)/$(TILE)_FF.lib $(TOP_SRAM_LIBS)
 # height and left its product stage at -409 ps (runs top-retime-2, top-place-7)
 TOP_COLUMN ?= 70
 TOP_STRIP ?= 15
+# a south band below the last row, for the output port buffers of hit_return_out
+TOP_BAND ?= 4.992
 
 # placement
 TOP_PLACE_DENSITY ?= 0.60
@@ -58,28 +60,33 @@ TOP_SCAN_CLOCK_LEVELS ?= 2
 TOP_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 
 # clock: register tree in the column, strip repeaters, one trunk driver per tile column.
-# The trunk estimate is M7 at 0.16 um: the layer's 12.5 ohm/um scaled by
-# 0.032/0.16, and its minimum-width 0.147 fF/um with the area part scaled.
+# The trunk estimate is what extraction gave the routed trunk of run
+# top-route-3: the rules give M7 its minimum-width 12.5 ohm/um at any width,
+# and 0.103 fF/um at 0.16 um. With 2.51 ohm/um (the width scaled in) the
+# tree stage put the tile pins 14.6 ps apart, and extracted they were 59.9 ps
+# apart.
 TOP_CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 TOP_CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
 TOP_STRIP_BUFFER ?= BUFx12f_ASAP7_75t_L
 TOP_STRIP_REPEATER_PITCH ?= 90
 TOP_TRUNK_DRIVER ?= BUFx16f_ASAP7_75t_L
-TOP_TRUNK_RES = 2.51e-3
-TOP_TRUNK_CAP = 0.18
+TOP_TRUNK_RES = 12.53e-3
+TOP_TRUNK_CAP = 0.103
 TOP_CLOCK_BALANCE_BUFFER ?= BUFx2_ASAP7_75t_L
 TOP_CLOCK_SKEW_PS ?= 20
 
 # repair after the tree, at SS and FF
 TOP_REPAIR_CORNERS = SS FF
 TOP_SETUP_MARGIN ?= 0
-TOP_HOLD_MARGIN ?= 6
+# as in the tile: with 6 ps the routed top missed hold by 7.2 ps at FF (run top_full_s5)
+TOP_HOLD_MARGIN ?= 10
 TOP_HOLD_BUFFER_PERCENT ?= 20
 # electrical repair 5% below the Liberty slew limit, as in the tile
 TOP_SLEW_MARGIN ?= 5
-# The top's own logic misses by several hundred ps until its RTL is reworked,
-# so setup repair takes the worst path only (0% of the failing endpoints)
-TOP_SETUP_REPAIR_TNS ?= 0
+# Setup repair works on a fifth of the failing endpoints. With the worst path
+# alone (0%), global route left the reset's path to the far tile at -13.8 ps
+# (run top-route-4).
+TOP_SETUP_REPAIR_TNS ?= 20
 
 # routing and finish: signals up to M7, which is free over the tiles
 TOP_MAX_LAYER = M7
@@ -100,7 +107,7 @@ TOP_LIBS = $(foreach group,AO_$(TOP_SYNTH_VT)VT_SS_nldm_211120 INVBUF_$(TOP_SYNT
 
 TOP_ENV = TOP=$(TOP) OUT_DIR=$(TOP_DIR) REPORT_DIR=$(TOP_DIR)/reports FUNC_SDC=$(TOP_FUNC_SDC) \
 	PIN_ORDER=$(TOP_PINS) SYNTH_VT=$(TOP_SYNTH_VT) TRACK_GRID=$(TRACK_GRID) CHANNEL=$(TILE_CHANNEL) \
-	COLUMN=$(TOP_COLUMN) STRIP=$(TOP_STRIP) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	COLUMN=$(TOP_COLUMN) STRIP=$(TOP_STRIP) BAND=$(TOP_BAND) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	MACRO_LIBS_SS="$(TOP_MACRO_LIBS_SS)" MACRO_LIBS_TT="$(TOP_MACRO_LIBS_TT)" MACRO_LIBS_FF="$(TOP_MACRO_LIBS_FF)" \
 	SHIFT_SDC=$(TOP_SHIFT_SDC) SCAN_ENABLE=scan_en SCAN_ENABLE_BUFFER=$(TOP_SCAN_ENABLE_BUFFER) SCAN_ENABLE_FANOUT=$(TOP_SCAN_ENABLE_FANOUT) MAX_LAYER=$(TOP_MAX_LAYER) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
@@ -153,7 +160,7 @@ $(TOP_DIR)/1_scan.odb: $(TOP_DIR)/1_scan.stamp
 # floorplan: outline, tile array, SRAMs, rows and taps
 $(TOP_DIR)/2_floorplan.stamp: $(TOP_DIR)/1_scan.odb FORCE
 	@$(STAMP) $@ $< $(TILE_SETUP) flow/top/floorplan.tcl -- \
-	  grid=$(TRACK_GRID) channel=$(TILE_CHANNEL) column=$(TOP_COLUMN) strip=$(TOP_STRIP)
+	  grid=$(TRACK_GRID) channel=$(TILE_CHANNEL) column=$(TOP_COLUMN) strip=$(TOP_STRIP) band=$(TOP_BAND)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp
 	$(call openroad_stage,$(TOP_DIR),top/floorplan,2_floorplan,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/1_scan.odb OUTPUT_ODB=$@)
@@ -193,11 +200,13 @@ $(TOP_SCAN_LIST): $(TOP_DIR)/5_scan.odb
 
 # electrical repair and legal positions
 $(TOP_DIR)/6_place.stamp: $(TOP_DIR)/5_scan.odb FORCE
-	@$(STAMP) $@ $< $(TOP_MACRO_LIBS_SS) $(TILE_SETUP) flow/top/place.tcl flow/scan_enable_tree.tcl flow/report_place.tcl \
-	  $(TOP_FUNC_SDC) -- scan_enable=$(TOP_SCAN_ENABLE_BUFFER)/$(TOP_SCAN_ENABLE_FANOUT) slew_margin=$(TOP_SLEW_MARGIN)
+	@$(STAMP) $@ $< $(TOP_MACRO_LIBS_SS) $(TILE_SETUP) flow/top/place.tcl flow/top/port_buffers.tcl flow/scan_enable_tree.tcl \
+	  flow/report_place.tcl $(TOP_FUNC_SDC) -- scan_enable=$(TOP_SCAN_ENABLE_BUFFER)/$(TOP_SCAN_ENABLE_FANOUT) \
+	  slew_margin=$(TOP_SLEW_MARGIN) port_buffer=$(TOP_PORT_BUFFER)
 
 $(TOP_DIR)/6_place.odb: $(TOP_DIR)/6_place.stamp
-	$(call openroad_stage,$(TOP_DIR),top/place,6_place,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/5_scan.odb OUTPUT_ODB=$@)
+	$(call openroad_stage,$(TOP_DIR),top/place,6_place,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/5_scan.odb OUTPUT_ODB=$@ \
+	  PORT_BUFFER=$(TOP_PORT_BUFFER))
 
 # clock: register tree, strip and trunks, balance, then repair at SS and FF
 TOP_REPAIR_FILES = $(TILE_SETUP) flow/repair.tcl flow/report_stage.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
@@ -245,12 +254,17 @@ $(TOP_DIR)/8_grt.odb: $(TOP_DIR)/8_grt.stamp
 
 # detailed route. The router's stubborn-tiles passes (from the eighth pass,
 # number 7, on) took 30 GB at six threads and 46 GB at twelve on this top,
-# and the kernel stopped three runs (run top-route-3) with 33 markers left:
-# the route ends after pass 6 (the router's end pass counts inclusively), and
-# what it leaves stands in the report and at sign-off.
-TOP_DRT_END_ITER ?= 6
+# and the kernel stopped three runs (run top-route-3) with 33 markers left,
+# two of them beside other jobs. The route therefore runs at six threads
+# whatever THREADS says, so that it fits the machine's 47 GB alone and
+# repeats exactly, and ends after pass 10 (the end pass counts inclusively).
+TOP_ROUTE_THREADS = 6
+TOP_DRT_END_ITER ?= 10
 $(TOP_DIR)/9_route.stamp: $(TOP_DIR)/8_grt.odb FORCE
-	@$(STAMP) $@ $< $(TILE_SETUP) flow/detail_route.tcl -- layer=$(TOP_MAX_LAYER) end_iter=$(TOP_DRT_END_ITER)
+	@$(STAMP) $@ $< $(TILE_SETUP) flow/detail_route.tcl -- layer=$(TOP_MAX_LAYER) end_iter=$(TOP_DRT_END_ITER) \
+	  threads=$(TOP_ROUTE_THREADS)
+
+$(TOP_DIR)/9_route.odb: override THREADS = $(TOP_ROUTE_THREADS)
 
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/9_route.stamp
 	$(call openroad_stage,$(TOP_DIR),detail_route,9_route,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/8_grt.odb OUTPUT_ODB=$@ \

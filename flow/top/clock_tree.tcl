@@ -45,7 +45,8 @@ clock_tree_synthesis \
 
 # SRAMs on the nearest leaf of the register tree. A leaf behind a clock
 # gate does not qualify, so each candidate is traced back to the clock net
-# through buffers alone.
+# through buffers alone. Nor does a net that feeds only clock gates: row 0's
+# SRAM took one and was clocked 168 ps before the registers (run top-route-3).
 proc on_free_tree {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq $::clock_net} {
@@ -68,7 +69,8 @@ set leaves {}
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]] || ![on_free_tree $net]} continue
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match DFF* $master] || [string match SDF* $master])} {
       lappend leaves $net [centre_of [[[$net getFirstOutput] getInst] getBBox]]
       break
     }
@@ -197,15 +199,12 @@ proc split_columns {columns net level} {
 set trunks {}
 split_columns $column_x $net {}
 
-# Trunks: 0.16 um of M7 (the second width of the layer's table) at the
-# spacing that width needs, five times the minimum width's conductance. The
-# 0.544 um rule of run top-route-2 took eleven M7 tracks, more than a global
-# route cell holds, so the global router iterated until it dropped the rule
-# (GRT-0273) and the trunks would have been routed at minimum width.
-create_ndr -name clock_trunk -width {M7 0.16} -spacing {M7 0.072}
-foreach trunk $trunks {
-  assign_ndr -ndr clock_trunk -net [$trunk getName]
-}
+# Trunks at the default M7 rule. Extraction gives M7 its minimum-width
+# resistance at any width, so a wider rule buys nothing at sign-off. With
+# 0.16 um at 0.072 um spacing the global router found one trunk's drop at a
+# tile pin over capacity and sent the trunk down a channel on M5, 420 ps late
+# (run top-route-4); the 0.544 um rule of run top-route-2 was dropped by the
+# router (GRT-0273).
 puts "RESULT strip: [llength $strip_buffers] buffers, of them $hops repeaters and [llength $trunks] trunk drivers"
 
 detailed_placement

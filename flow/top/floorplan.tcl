@@ -11,6 +11,7 @@ set grid $::env(TRACK_GRID)
 set channel $::env(CHANNEL)
 set column $::env(COLUMN)
 set strip $::env(STRIP)
+set band $::env(BAND)
 set cols 4
 
 # A keep-out as wide as a channel around every macro, so the channels keep no rows
@@ -77,13 +78,19 @@ set array_h [expr {($rows - 1) * $pitch_y + $tile_h}]
 
 # The east margin carries the last tiles' scan turn and verdict ties
 set die_w [snap_up [expr {$array_x + $array_w + $channel}]]
-set die_h [snap_up [expr {$array_h + $strip}]]
+set band [snap_up $band]
+set die_h [snap_up [expr {$band + $array_h + $strip}]]
 
-# Rows start one row up, so that the first rail and its vias lie inside the die
-initialize_floorplan -die_area "0 0 $die_w $die_h" -core_area "0 0.27 $die_w $die_h" -site asap7sc7p5t
+# Rows start one row up and end at least one row below the top edge, so that
+# every rail and the via stacks on it lie clear of the edge pins. With rows up
+# to the edge, the M5 pins of three inputs touched the strip's top rail stacks
+# (LVS short, run top_full_s5).
+initialize_floorplan -die_area "0 0 $die_w $die_h" -core_area "0 0.27 $die_w [expr {$die_h - 0.27}]" \
+  -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-# Tiles, R0 on the grid, row 0 against the strip and the last row on the south edge
+# Tiles, R0 on the grid, row 0 against the strip and the last row on the
+# south band, which holds the output port buffers of the last row
 foreach tile $tiles {
   set indices [name_indices [$tile getName]]
   if {[llength $indices] >= 2} {
@@ -93,7 +100,7 @@ foreach tile $tiles {
     set col [expr {[lindex $indices 0] % $cols}]
   }
   set x [expr {$array_x + $col * $pitch_x}]
-  set y [expr {($rows - 1 - $row) * $pitch_y}]
+  set y [expr {$band + ($rows - 1 - $row) * $pitch_y}]
   place_at $tile $x $y R0
   set tile_at($row,$col) [$tile getName]
 }
@@ -111,7 +118,7 @@ set taken {}
 foreach regfile $regfiles {
   set index [lindex [name_indices [$regfile getName]] end]
   set upper [expr {min(2 * $index, $rows - 2)}]
-  set boundary [expr {($rows - 1 - $upper) * $pitch_y - ($pitch_y - $tile_h) / 2.0}]
+  set boundary [expr {$band + ($rows - 1 - $upper) * $pitch_y - ($pitch_y - $tile_h) / 2.0}]
   set height [expr {double([[$regfile getMaster] getHeight]) / $dbu}]
   set y [expr {round(($boundary - $height / 2.0) / $grid) * $grid}]
   place_at $regfile 0 $y MY
@@ -123,7 +130,7 @@ foreach regfile $regfiles {
 foreach ram [instances_of fakeram_256x64] {
   set row [lindex [name_indices [$ram getName]] end]
   set height [expr {double([[$ram getMaster] getHeight]) / $dbu}]
-  set low [expr {($rows - 1 - $row) * $pitch_y}]
+  set low [expr {$band + ($rows - 1 - $row) * $pitch_y}]
   set high [expr {$low + $tile_h}]
   foreach span $taken {
     lassign $span bottom top
@@ -141,15 +148,16 @@ foreach ram [instances_of fakeram_256x64] {
   place_at $ram 0 $y MY
 }
 
-# Rows only in the column and the strip: the halo covers the channels between tiles
+# Rows only in the column, the strip and the band: the halo covers the channels between tiles
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 4
 
 # Hard blockage over the tile array, its channels and the east margin
-create_blockage -region [list [expr {$array_x - $halo}] 0 $die_w [expr {$array_h + $halo}]]
+create_blockage -region [list [expr {$array_x - $halo}] [expr {$band - $halo}] $die_w [expr {$band + $array_h + $halo}]]
 
 puts [format "RESULT die %.3f x %.3f um, tile %.3f x %.3f um, pitch %.3f x %.3f um, channels %.3f x %.3f um, %d rows" \
   $die_w $die_h $tile_w $tile_h $pitch_x $pitch_y [expr {$pitch_x - $tile_w}] [expr {$pitch_y - $tile_h}] $rows]
-puts [format "RESULT column %.3f um, strip from y %.3f um" [expr {$array_x - $halo}] [expr {$array_h + $halo}]]
+puts [format "RESULT column %.3f um, strip from y %.3f um, band below y %.3f um" [expr {$array_x - $halo}] \
+  [expr {$band + $array_h + $halo}] [expr {$band - $halo}]]
 
 stage_done

@@ -136,7 +136,10 @@ dict for {key tiles} $loads {
 puts "RESULT strip drivers for the tiles' central pins: [dict size $loads]"
 
 # A register that feeds those drivers (the reset's last stage) stands in the
-# strip at the array's centre line, and so do the buffers or inverters between
+# strip at its west end, beside the column's register tree, and so do the
+# buffers or inverters between. At the array's centre line its clock came
+# over 220 um of strip and was the top's latest, 128 ps after the tiles'
+# reset registers at SS (runs top-route-3, checks-5).
 set strip_chains {}
 foreach inst [$block getInsts] {
   if {![string match strip_* [$inst getName]]} continue
@@ -160,7 +163,7 @@ foreach inst [$block getInsts] {
     if {$iterm eq ""} break
   }
 }
-set target [expr {([lindex [lsort -integer $tile_left] 0] + $strip_right) / 2}]
+set target [expr {[lindex [lsort -integer $tile_left] 0] - 8 * $dbu}]
 dict for {name chain} $strip_chains {
   foreach inst [lsort -unique $chain] {
     set row [strip_row_at $target]
@@ -185,6 +188,15 @@ set column_right [tcl::mathfunc::min {*}$tile_left]
 set strip_blockage [odb::dbBlockage_create $block $column_right $strip_y [$die xMax] [$die yMax]]
 $strip_blockage setSoft
 puts [format "RESULT strip east of x %.3f um closed to the placer" [expr {double($column_right) / $dbu}]]
+
+# The south band holds only the output port buffers, inserted after this
+set band_top [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "scu_tile" ? [[$inst getBBox] yMin] : [$die yMax]}
+}]]
+if {$band_top > 0} {
+  set band_blockage [odb::dbBlockage_create $block $column_right 0 [$die xMax] $band_top]
+  $band_blockage setSoft
+}
 
 # Global placement; rows exist only in the column and the strip
 global_placement -density $::env(PLACE_DENSITY) -timing_driven

@@ -50,10 +50,14 @@ add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: M7 straps onto the tile's M6 straps, clear of the clock trunk over the tile centre
+# Tiles: M7 straps onto the tile's M6 straps, clear of the clock trunk over
+# the tile centre. They run on over the strip and the band, where they take
+# the rails' via stacks. At a quarter of the tile's width, the strip's trunk
+# drivers stood 13.7 um from the nearest stack and their rails dropped 49 mV
+# (run top_full_s5), so they stand at an eighth.
 define_pdn_grid -name tiles -macro -cells scu_tile -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid tiles -layer M7 -width $strap -spacing $gap -pitch [expr {$tile_w / 4.0}] \
-  -offset [expr {$tile_w / 8.0}]
+add_pdn_stripe -grid tiles -layer M7 -width $strap -spacing $gap -pitch [expr {$tile_w / 8.0}] \
+  -offset [expr {$tile_w / 16.0}]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tiles -layers {M7 M8}
 

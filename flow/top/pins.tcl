@@ -60,15 +60,17 @@ proc expand {port} {
 
 # Tile origins by row and column, from the placed tiles
 set array_top 0
+set array_bottom $die_h
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "scu_tile"} continue
   set box [$inst getBBox]
   lappend tile_x [$box xMin]
   set array_top [expr {max($array_top, double([$box yMax]) / $dbu)}]
+  set array_bottom [expr {min($array_bottom, double([$box yMin]) / $dbu)}]
   lappend tile_boxes $box $inst
 }
 set tile_x [lsort -integer -unique $tile_x]
-set array_mid [expr {$array_top / 2.0}]
+set array_mid [expr {($array_top + $array_bottom) / 2.0}]
 
 proc tile_pin_x {inst pin_name} {
   global dbu
@@ -122,7 +124,7 @@ while {[gets $file line] >= 0} {
       set per_tile [expr {[llength $names] / $cols}]
       set width [[[ord::get_db_tech] findLayer $layer] getWidth]
       foreach {box inst} $tile_boxes {
-        set on_edge [expr {$edge eq "north" ? [$box yMax] == round($array_top * $dbu) : [$box yMin] == 0}]
+        set on_edge [expr {$edge eq "north" ? [$box yMax] == round($array_top * $dbu) : [$box yMin] == round($array_bottom * $dbu)}]
         if {!$on_edge} continue
         set col [lsearch $tile_x [$box xMin]]
         for {set i 0} {$i < $per_tile} {incr i} {

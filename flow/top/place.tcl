@@ -11,6 +11,9 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   repair_tie_fanout -separation 1 [get_lib_pins */$cell/$port]
 }
 
+source $::env(FLOW_DIR)/top/port_buffers.tcl
+buffer_macro_outputs $::env(PORT_BUFFER)
+
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
 buffer_scan_enable $::env(SCAN_ENABLE) $::env(SCAN_ENABLE_BUFFER) $::env(SCAN_ENABLE_FANOUT)
 estimate_parasitics -placement

@@ -60,9 +60,9 @@ proc register_mean {} {
 
 # Tile clock pin arrivals (s). The placement estimate takes the trunks, whose
 # loads are all macro pins, for signal nets and gives them the kit's average
-# signal wire, about thirteen times the resistance of 0.16 um of M7. Their
-# share is therefore timed again with the signal wire set to the wide M7
-# values (TRUNK_RES, TRUNK_CAP), and added to the arrival at their drivers.
+# signal wire. Their share is therefore timed again with the signal wire set
+# to the extracted M7 values (TRUNK_RES, TRUNK_CAP), and added to the arrival
+# at their drivers.
 proc tile_pin_arrivals {} {
   set block [ord::get_db_block]
   set trunks {}

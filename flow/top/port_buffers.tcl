@@ -1,0 +1,34 @@
+# A buffer on every output port that a macro pin drives directly. The last
+# row's tiles drive hit_return_out through their edge pins, and with no cell
+# between, the port had no wire of the top's own and no buffer (run
+# top_full_s5). The buffer is placed at the port, in the south band; the
+# caller legalizes.
+proc buffer_macro_outputs {buffer} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    set core [$block getCoreArea]
+    set inserted 0
+    foreach term [$block getBTerms] {
+        if {[$term getIoType] ne "OUTPUT"} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+
+        set name "port_buffer_[string map {[ _ ] _} [$term getName]]"
+        set inst [odb::dbInst_create $block $master $name]
+        set port_net [odb::dbNet_create $block ${name}_net]
+        $term disconnect
+        $term connect $port_net
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $port_net
+        lassign [$term getFirstPinLocation] found x y
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr inserted
+    }
+    puts "RESULT port buffers: $inserted output ports were driven by a macro pin"
+    return $inserted
+}
