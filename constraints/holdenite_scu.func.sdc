@@ -47,11 +47,7 @@ set_input_delay {*}$outside -min 0 [get_ports {hit_return_in*}]
 set_output_delay {*}$outside -max 450 [get_ports {hit_return_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {hit_return_out*}]
 
-# reset
-# rst_n is asynchronous and enters through the two-stage synchronizer. Its
-# delay to the first stage is bounded to keep that flop near the pin, and hold
-# is not checked because the synchronizer resolves a late or early edge.
-# Tile scan ports
+# tile scan ports
 # Inside each tile the scan inputs reach only the SI pins of the chain flops,
 # which scan_en = 0 deselects. The sign-off equivalence check, made with
 # scan_en = 0 against RTL that never reads the tile's scan inputs, proves that
@@ -66,5 +62,9 @@ set tile_scan_pins [concat [get_pins -of_objects $tiles -filter "name =~ scan_ea
 # no functional setup path through a tile scan port (above)
 set_false_path -setup -through $tile_scan_pins
 
+# reset
+# rst_n is asynchronous and enters through the two-stage synchronizer. Its
+# delay to the first stage is bounded to keep that flop near the pin, and hold
+# is not checked because the synchronizer resolves a late or early edge.
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

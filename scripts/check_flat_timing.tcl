@@ -128,6 +128,16 @@ if {$clock_tree ni {none tiles all}} {
 }
 set ::clock_tree_built [expr {$clock_tree eq "all"}]
 read_sdc $sdc
+
+# The shift SDC holds scan_en at 1, and OpenSTA passes no edge through a
+# clock gate whose test enable is held at 1, so every register behind a gate
+# lost its clock and the scan hops between tiles had no path (run checks-6).
+# As in the flow's shift hold repair, the enable is freed and its own paths
+# are left out.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+}
 if {$clock_tree eq "tiles"} {
     set roots {}
     foreach tile $tiles {

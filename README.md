@@ -19,22 +19,24 @@ is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Not signed off as a block. The tile is signed off: run tile-r10 (a whole
-rebuild with a slew margin, a hold margin of 10 ps and clock-leaf upsizing)
-routed clean and ends in SIGNOFF PASS in both modes (run tile_full_s5b, 26
+Not signed off as a block. The tile is signed off: run tile-r11 (the
+routed tile of run tile-r10, finished again so that every port's net keeps
+the port's name) ends in SIGNOFF PASS in both modes (run tile_full_s6, 26
 checks: DRC, LVS, routing, IR, equivalence, gate-level simulation, bench,
-coverage and mutants among them). The top (run top-route-3) is routed to GDS
-with 33 router markers left, because the router's stubborn-tiles pass ran
-the machine out of memory three times and the route now ends before it. Its
-first whole sign-off (run top_full_s5) passes bench, design, coverage,
-equivalence, RTL equivalence, gate-level simulation, placement, grid,
-macros, corners and power, and fails slack (-24.4 ps setup at SS on 2
-endpoints, -7.2 ps hold at FF on 17), LVS (one short of VDD to three
-hit_return_in nets), IR (6.9% against 2%), parasitics and electrical (the
-512 hit_return_out ports have no top wire or port buffer), structure,
-crossings, size and mutants. Scan shift passes through all 8 chains of the
-final netlists; flat timing and the skew across the hierarchy fail.
-Every known miss stands in
+coverage and mutants among them). The top (run top-route-4) is routed to
+GDS with 16 router markers left. Its whole sign-off (run top_full_s6) passes
+lock, design, bench, coverage, mutants (26 of 30, the bar), equivalence, RTL
+equivalence, gate-level simulation, grid, placement, power, corners,
+macros, sdc and constrained, and LVS, parasitics, structure and crossings on
+every item of their own. It fails slack (-16.9 ps setup at SS on 6
+endpoints, -1.5 ps hold at FF on 6), electrical (3 slew pins, 4 inputs
+without a port buffer), IR (7.97% against 2%, in the new south band, which
+no tile strap reaches), clocks (clock slew 118 ps at TT on 16 pins, one port
+register 75 ps from the mean), exceptions (fixed in the constraints since,
+run top_exc_s6) and size. Scan shift passes through all 8 chains of the
+final netlists; flat timing and the skew across the hierarchy fail, because
+flat timing puts the tiles' registers about 80 ps earlier than their timing
+views do. Every known miss stands in
 [signoff/pending](signoff/pending) with its figure. `ROWS` is 3 after trial
 synthesis (see [runs/rows-decision.rst](runs/rows-decision.rst)), so the
 block has twelve tiles and tests six subtriangles a cycle. The RTL is frozen
@@ -45,58 +47,65 @@ at commit b9749b9 (doc/spec.rst, "RTL freeze").
 | tile tests per 1000 cycles, sustained | at least 500 | 501 | top bench `workload`, run s3_mut_bench, commit 58b665e |
 | tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 482 over 240 pairs | run s3_mut_bench, commit 58b665e |
 | false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s3_mut_bench; `model.test_model` |
-| top bench | all pass | 15 of 15 items, 12 runs | run s3_mut_bench, commit 58b665e |
-| tile bench | all pass | 9 of 9 items, 6 runs | run tile_full_s5b, flow of commit ceb01ae, RTL b9749b9 |
-| coverage, lines and branches | at least 90% | top 1143/1143 and 391/391; tile 166/166 and 28/28 | runs s2_cov_top_merge (commit 0467636), tile_full_s5b |
-| mutants caught, top | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 | run s3_mut_top, commit 58b665e |
-| mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s5b |
+| top bench | all pass | 15 of 15 items, 12 runs | run top_full_s6, commit 2ce24ec |
+| tile bench | all pass | 9 of 9 items, 6 runs | run tile_full_s6 on tile-r11 |
+| coverage, lines and branches | at least 90% | top 1144/1144 and 391/391; tile 166/166 and 28/28 | runs top_cov_s6 and top_full_s6 (commit 2ce24ec), tile_full_s6 |
+| mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | runs top_mut_s6 and top_full_s6, commit 2ce24ec |
+| mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s6 |
 | four-state reset, no unknown control output | pass | tile and top pass | `make reset-x`, commit ec34dc0 |
-| scan shift through every chain | pass | tile: 4 chains of the final netlist; block: all 8 chains of the final netlists | `make scan-tile` on tile-r10; `make scan-block` on top-route-3 |
-| tile setup / hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | run tile_full_s5b on tile-r10 |
-| tile electrical and clock slew | Liberty and 60 ps at TT | 0 pins over; worst data pin 312.8 ps at SS (limit 320); clock pins at most 44.8 ps at TT | run tile_full_s5b |
-| tile DRC, LVS, routing | clean | DRC 0 (258 rules, the deck's 36-window sample), LVS pass (traced), 0 opens and shorts | run tile_full_s5b |
-| tile IR drop | at most 1% | 0.55% (VSS), 0.49% (VDD) | run tile_full_s5b |
+| scan shift through every chain | pass | tile: 4 chains of the final netlist; block: all 8 chains of the final netlists | `make scan-tile` on tile-r10; `make scan-block` on top-route-4 and tile-r11 (run checks-6) |
+| tile setup / hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | run tile_full_s6 on tile-r11 |
+| tile electrical and clock slew | Liberty and 60 ps at TT | 0 pins over; worst data pin 312.8 ps at SS (limit 320); clock pins at most 44.8 ps at TT | runs tile_full_s5b, tile_full_s6 |
+| tile DRC, LVS, routing | clean | DRC 0 (the deck's 36-window sample), LVS pass (traced), 0 opens and shorts | run tile_full_s6 |
+| tile IR drop | at most 1% | 0.55% (VSS), 0.49% (VDD) | runs tile_full_s5b, tile_full_s6 |
 | tile skew inside the tile | 30 ps | 43.4 ps at SS routed (port registers within 20.8 ps of the mean, limit 50) | run tile-r10 final reports; tile_full_s5b |
 | tile cells | at most 54,000 | 42,807 placed and routed | run tile-r10 |
-| tile utilization | 58% start | 58.0% start, 64.0% final | run tile-r10 (stage reports; own check `check-utilization` stops on the top's missing final database) |
-| tile hold-buffer area | under 8% | 2.96% | own check `check-hold-share` on tile-r10 |
-| SLVT share | at most 35% | tile 1.8%, top 1.68%, whole block 1.82% of 592,916 cells | own check `check-slvt`, run checks-5 (tile-r10, top-route-3) |
-| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run checks-5 |
-| facing-pin offsets | 0 | 0 over 52 facing groups, routed top | run checks-5 |
-| pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits, final netlists | run checks-5 |
-| top setup / hold, routed | 0 | setup -24.4 ps at SS (2 endpoints), hold -7.2 ps at FF (17), -0.7 ps at TT (1); global route -4.1 / +4.5 ps | run top_full_s5 on top-route-3 |
-| top global route overflow | 0 | 0, in 8 minutes (58 in top-route-2) | run top-route-3 |
+| tile utilization | 58% start | 58.0% start, 64.0% final | own check `check-utilization`, run checks-6 on tile-r11 |
+| tile hold-buffer area | under 8% | 2.96% | own check `check-hold-share`, run checks-6 on tile-r11 |
+| SLVT share | at most 35% | tile 1.84%, top 1.02%, whole block 1.73% of 594,899 cells | own check `check-slvt`, run checks-6 (tile-r11, top-route-4) |
+| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run checks-6 |
+| facing-pin offsets | 0 | 0 over 52 facing groups, routed top | run checks-6 |
+| pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits, final netlists | run checks-6 |
+| top setup / hold, routed | 0 | setup -16.9 ps at SS (6 endpoints, `context_half_reg` into row 2's dispatcher), hold -1.5 ps at FF (6); global route -1.0 / +4.2 ps | run top_full_s6 on top-route-4 |
+| top global route overflow | 0 | 0 after extra iterations | run top-route-4 |
 | top cells (own), synthesized | at most 48,000 | 68,772; no scheme at the pair rate found below about 52,000 | runs top-syn-2 (commit 07e25eb), top-size-1 |
-| top clock tree | tile pins within 20 ps | tile pins 358.7 to 373.3 ps (14.6 ps); top registers 602.4 to 711.8 ps, the latest being the tiles' reset register in the strip; tile registers 626.6 ps, top mean 628.2 ps at SS | run top-route-3 (7_tree) |
-| top detailed route, GDS, whole sign-off | as the limits say | routed with 33 router markers (31 scan-enable wires against VSS on M3 in the column, 2 on M6 over a tile); GDS written; sign-off fails slack, LVS (one short), IR 6.98%, parasitics, electrical, structure, crossings, size, mutants | runs top-route-3, top_full_s5 |
-| flat timing of the block | 0 at SS and FF, both modes | setup -24.4 ps and hold -36.6 ps at SS, hold -14.8 ps at FF (tile verdict_out into the top's collector); shift-mode scan hops between tiles not timed | own check `check-flat-timing`, run checks-5 |
-| skew across the hierarchy | at most 100 ps | 128.4 ps at SS on rst_n into the tiles; 99.4 ps at FF | run checks-5 |
+| top clock tree | tile pins within 20 ps a row | routed at SS: tile pins 300.6 to 362.7 ps (20.5 ps within a row, 62.1 ps from row 0 to row 2 on the trunk); top registers 568.4 to 672.8 ps, mean 593.1 ps against the tiles' 588.3 ps; two SRAM clock pins 105 and 111 ps late; clock slew 118 ps at TT on 16 pins (limit 60) | runs top-route-4, top_full_s6 |
+| top detailed route, GDS, whole sign-off | as the limits say | routed with 16 router markers (8 scan-enable wires against the column's strap stacks on M3, 8 port wires against the band's bottom-rail stacks on M5); GDS written; LVS passes; sign-off fails slack, electrical, IR, clocks, exceptions and size | runs top-route-4, top_full_s6 |
+| top IR drop | at most 2% | 7.97% (VDD), 7.74% (VSS), worst in the south band of port buffers | run top_full_s6 |
+| flat timing of the block | 0 at SS and FF, both modes | setup -16.9 ps at SS; hold -47.6 ps at SS and -14.7 ps at FF on tile `verdict_out` into the top's collector (rows 1 and 2, column 0) | own check `check-flat-timing`, run checks-6 |
+| skew across the hierarchy | at most 100 ps | 121 to 140 ps at SS on `rst_n` into the tiles, 123 ps on `operand_in` of tile r0c0; passes at FF | run checks-6 |
 
 ![Routed tile, run tile-r10](runs/scu_tile_route.png)
 
-![Routed top, run top-route-3](runs/holdenite_scu_route.png)
+![Routed top, run top-route-4](runs/holdenite_scu_route.png)
 
 Run tile-r10 rebuilt the tile from an empty build folder in about 70 minutes
-(54 of them in detailed route) and closed its last three misses of run
-tile_full_s4b without an ECO: electrical repair now keeps 5% under the slew
-limit, the hold margin is 10 ps (the pass-through inputs lose about 8 ps
-between global route and extraction), and leaf clock drivers over 55 ps at
-SS go one size up after the tree. The ECO stage stays scripted but off: a
-trial on the routed tile showed that the detailed router keeps no wires that
-it reads from a database in a new session (7,514 untouched nets broken after
-its first pass, run tile-r10), so an ECO costs a full detailed route.
-Run top-route-3 gave the clock trunks a 0.16 um rule that fits a global-route
-cell, which took the top's global route from 58 to 8 minutes with the rule
-kept. `make signoff` has not been run end to end yet. Flat timing of the
-block and the skew across the hierarchy wait for the routed top.
+(54 of them in detailed route) and closed its last misses without an ECO.
+The ECO stage stays scripted but off: a trial on the routed tile showed
+that the detailed router keeps no wires that it reads from a database in a
+new session (7,514 untouched nets broken after its first pass, run
+tile-r10), so an ECO costs a full detailed route, about 100 minutes for the
+top at six threads. Run top-route-4 took the top's misses of run
+top_full_s5 one by one (see [runs/top-route-4.rst](runs/top-route-4.rst)):
+a south band of output port buffers, rows clear of the die edges (the LVS
+short), denser tile straps over the strip, a trunk estimate at the extracted
+values and trunks at the default rule, SRAM clock pins on register leaves
+only, the reset's strip register beside the column, and a false setup path
+through the tile scan ports in the functional mode. Its detailed route ran
+at six threads alone on the machine through the router's stubborn-tiles
+passes without running out of memory. `make signoff` has not been run end
+to end yet.
 
-The main open work, in order: the top's clock (tile pins spread 59.9 ps
-routed against 14.6 ps estimated, and the reset register in the strip late),
-which sets flat hold and the skew across the hierarchy; the LVS short and the
-router's 33 markers; the top's grid (6.9% drop); port buffers and wires on
-the hit_return_out ports; the constant outputs, unread inputs and the reset
-crossing on the final netlist; the untimed shift-mode scan hops in flat
-timing; the top's cell count (run top-size-1); `make signoff` end to end.
+The main open work, in order: M7 straps or stacks for the south band's
+rails (IR), and rows one more row clear of the south edge (8 router
+markers); clock-slew upsizing and closer leaves in the top's tree (clock
+slew, port-register skew, the two late SRAM pins); input port buffers on
+the four inputs that drive logic directly; the -16.9 ps setup and -1.5 ps
+hold misses; the gap of about 80 ps between the tiles' registers in flat
+timing and in their timing views, which sets the flat hold miss into the
+collector and the skew on `rst_n`; the scan-enable wires by the column's
+strap stacks; the top's cell count (run top-size-1); `make signoff` end to
+end.
 
 ## Use
 
