@@ -46,3 +46,7 @@ top-route-3,holdenite_scu,7_cts,-26.3,-39,-1.6,n/a,n/a,10887.6,"trunks 0.16 um M
 top-route-3,holdenite_scu,8_grt,-4.1,-4,4.5,0,n/a,10902.7,"0 overflow in 8 minutes, trunk rule kept; SLVT 1332 (1.7%)"
 top-route-3,holdenite_scu,final,-24.4,-31,-7.2,0,33,10902.7,"detailed route ended after pass 6 at 12 threads (three runs stopped by the out-of-memory killer in pass 7); 33 router markers; tile pins 312.9 to 372.8 ps at SS routed; sign-off top_full_s5 fails slack, lvs (1 short), ir 6.98%, parasitics, electrical, structure, crossings, size, mutants"
 tile-r11,scu_tile,final,0.4,0,1.8,0,0,7403.0,"route and finish again on tile-r10 stages; port nets named after their ports (no assign); views byte-identical; sign-off tile_full_s6 SIGNOFF PASS"
+top-route-4,holdenite_scu,6_place,0.6,0,n/a,n/a,n/a,10077.9,"south band of 514 port buffers; rows clear of the edges; tile straps an eighth apart; 36.5% of the column and strip rows"
+top-route-4,holdenite_scu,7_cts,-11.3,-22,6.4,n/a,n/a,10967.4,"trunk estimate at extracted M7 values, default trunk rule; tile pins 362.6 to 405.2 ps at SS (estimate); top registers 611.9 to 720.8 ps; hold buffers 8827 (5.9%)"
+top-route-4,holdenite_scu,8_grt,-1.0,-1,4.2,0,n/a,11026.1,"0 overflow after extra iterations; setup repair on a fifth of failing endpoints; tile scan ports false for functional setup"
+top-route-4,holdenite_scu,final,-16.9,-49,-1.5,0,16,11026.1,"detailed route at 6 threads ending after pass 10, 6111 s; 16 router markers; tile pins 300.6 to 362.7 ps at SS routed; sign-off top_full_s6: LVS, parasitics, structure, crossings pass; slack, electrical, IR 7.97%, clocks, exceptions, size fail"
