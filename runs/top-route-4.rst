@@ -137,7 +137,17 @@ go once nothing fails under it; those rows are removed. Open:
 - exceptions: the reset's two exceptions lost their comment, which the new
   tile-scan block had been put between; the comment stands above them again
   (checked with ``--only exceptions``, run ``top_exc_s6``);
-- size: 63,032 cells against 48,000, unchanged.
+- size: 63,032 cells against 48,000, unchanged;
+- routing: the 16 router markers;
+- drc: 54,424 markers of V6.S.1-2-3 (V6 spacing of 45 nm) in the power
+  grid's via arrays, first in the column, on the deck's 375 of 1,872
+  windows; the top's M2-to-M7 and M7-to-M8 connections have no
+  ``-cut_pitch`` (the tile grid's M6-to-M7 connection has one).
+
+Levels and record also failed only on their stale pending rows, now
+removed. The run took 61 minutes at ``-j 10``, 18 of them in DRC::
+
+   SIGNOFF FAIL holdenite_scu (not signed off): 16 passed; failed: structure, crossings, lvs, parasitics, exceptions, levels, record; open: size, routing, ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 Checks (run ``checks-6``)
 -------------------------
