@@ -135,8 +135,8 @@ go once nothing fails under it; those rows are removed. Open:
   ``u_front.u_request_rx.expected_beat[1]_reg``; the top's tree stage has no
   clock-slew upsizing;
 - exceptions: the reset's two exceptions lost their comment, which the new
-  tile-scan block had been put between; the comment stands above them again
-  (checked with ``--only exceptions``, run ``top_exc_s6``);
+  tile-scan block had been put between; with the comment above them again
+  ``--only exceptions`` passes (run ``top_exc_s6``);
 - size: 63,032 cells against 48,000, unchanged;
 - routing: the 16 router markers;
 - drc: 54,424 markers of V6.S.1-2-3 (V6 spacing of 45 nm) in the power
@@ -160,7 +160,10 @@ column 0, into the top's collector; setup -16.9 ps at SS (the same paths as
 above). In the shift mode the scan hops between tiles had no timed path;
 the cause is OpenSTA's handling of a clock gate whose test enable is held at
 1 (no edge passes), so the check now frees ``scan_en`` in the shift mode as
-the flow's shift hold repair does. The skew check fails at SS on ``rst_n``:
+the flow's shift hold repair does. Run again so (all four sessions), the
+scan hops are timed and pass in the shift mode at SS and FF, and the shift
+mode shows the same hold miss as the functional one (its D paths are timed
+too once the enable is free). The skew check fails at SS on ``rst_n``:
 the tiles' reset registers arrive 121 to 140 ps before the strip register
 in flat timing, although the timing views put the tiles' registers within
 5 ps of the top's. In flat timing the tiles' registers are about 80 ps

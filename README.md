@@ -35,8 +35,8 @@ failed only on its stale pending row, since removed). It fails slack
 new south band, which no tile strap reaches), clocks (clock slew 118 ps at
 TT on 16 pins, one port register 75 ps from the mean), routing (the 16
 router markers), DRC (54,424 V6 spacing markers in the power grid's via
-arrays), exceptions (the reset's two exceptions lost their comment; fixed
-in the constraints since) and size. Scan shift passes through all 8 chains of the
+arrays), exceptions (the reset's two exceptions had lost their comment;
+with it restored the check passes, run top_exc_s6) and size. Scan shift passes through all 8 chains of the
 final netlists; flat timing and the skew across the hierarchy fail, because
 flat timing puts the tiles' registers about 80 ps earlier than their timing
 views do. Every known miss stands in
@@ -73,9 +73,9 @@ at commit b9749b9 (doc/spec.rst, "RTL freeze").
 | top global route overflow | 0 | 0 after extra iterations | run top-route-4 |
 | top cells (own), synthesized | at most 48,000 | 68,772; no scheme at the pair rate found below about 52,000 | runs top-syn-2 (commit 07e25eb), top-size-1 |
 | top clock tree | tile pins within 20 ps a row | routed at SS: tile pins 300.6 to 362.7 ps (20.5 ps within a row, 62.1 ps from row 0 to row 2 on the trunk); top registers 568.4 to 672.8 ps, mean 593.1 ps against the tiles' 588.3 ps; two SRAM clock pins 105 and 111 ps late; clock slew 118 ps at TT on 16 pins (limit 60) | runs top-route-4, top_full_s6 |
-| top detailed route, GDS, whole sign-off | as the limits say | routed with 16 router markers (8 scan-enable wires against the column's strap stacks on M3, 8 port wires against the band's bottom-rail stacks on M5); GDS written; LVS passes; DRC 54,424 V6 spacing markers in the grid's via arrays (375 of 1,872 windows); sign-off fails slack, electrical, IR, clocks, routing, DRC, exceptions and size | runs top-route-4, top_full_s6 |
+| top detailed route, GDS, whole sign-off | as the limits say | routed with 16 router markers (8 scan-enable wires against the column's strap stacks on M3, 8 port wires against the band's bottom-rail stacks on M5); GDS written; LVS passes; DRC 54,424 V6 spacing markers in the grid's via arrays (375 of 1,872 windows); sign-off fails slack, electrical, IR, clocks, routing, DRC, exceptions (passes since, run top_exc_s6) and size | runs top-route-4, top_full_s6, top_exc_s6 |
 | top IR drop | at most 2% | 7.97% (VDD), 7.74% (VSS), worst in the south band of port buffers | run top_full_s6 |
-| flat timing of the block | 0 at SS and FF, both modes | setup -16.9 ps at SS; hold -47.6 ps at SS and -14.7 ps at FF on tile `verdict_out` into the top's collector (rows 1 and 2, column 0) | own check `check-flat-timing`, run checks-6 |
+| flat timing of the block | 0 at SS and FF, both modes | setup -16.9 ps at SS; hold -47.6 ps at SS and -14.7 ps at FF on tile `verdict_out` into the top's collector (rows 1 and 2, column 0), both modes; scan hops between tiles now timed in the shift mode and passing | own check `check-flat-timing`, run checks-6 (shift mode run again after the check change) |
 | skew across the hierarchy | at most 100 ps | 121 to 140 ps at SS on `rst_n` into the tiles, 123 ps on `operand_in` of tile r0c0; passes at FF | run checks-6 |
 
 ![Routed tile, run tile-r10](runs/scu_tile_route.png)
