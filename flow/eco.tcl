@@ -38,6 +38,13 @@ puts [format "RESULT eco before: setup WNS %.1f ps, hold WNS %.1f ps" [expr {$se
 
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_LAYER) $::env(ROUTE_ADJUSTMENT)
+# the guard layer of the global route stage, where the level has one
+# (flow/global_route.tcl)
+if {[info exists ::env(GRT_GUARD_LAYER)] && $::env(GRT_GUARD_LAYER) ne ""} {
+    set guard $::env(GRT_GUARD_LAYER)
+    set_routing_layers -signal M2-$guard -clock M4-$guard
+    set_global_routing_layer_adjustment $guard 1.0
+}
 global_route -start_incremental
 set clocks 0
 if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
@@ -93,7 +100,13 @@ dict for {name net} $nets {
 puts "RESULT eco: wires of [dict size $nets] nets destroyed"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/9_eco_congestion.rpt
 
-detailed_route \
+set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+# DRT_END_ITER, where set, ends the router as in the stage before it
+set end_iter {}
+if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+    set end_iter [list -droute_end_iter $::env(DRT_END_ITER)]
+}
+detailed_route {*}$end_iter \
     -output_drc $::env(REPORT_DIR)/9_eco_drc.rpt \
     -drc_report_iter_step 1 \
     -verbose 1

@@ -281,12 +281,34 @@ $(TOP_DIR)/9_route.odb: $(TOP_DIR)/9_route.stamp
 	$(call openroad_stage,$(TOP_DIR),detail_route,9_route,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/8_grt.odb OUTPUT_ODB=$@ \
 	  DRT_END_ITER=$(TOP_DRT_END_ITER))
 
+# timing ECO on the routed database, with TOP_ECO=1 (flow/eco.tcl): repair on
+# the extracted parasitics, legalize only new and resized cells, reroute the
+# nets on them. The margins stand for sign-off's extraction only, since the
+# ECO's own parasitics are extracted.
+TOP_ECO ?= 0
+TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN ?= 5
+$(TOP_DIR)/9_eco.stamp: $(TOP_DIR)/9_route.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/port_buffers.tcl $(TOP_REPAIR_FILES) -- $(TOP_REPAIR_SETTINGS) \
+	  adjustment=$(TOP_ROUTE_ADJUSTMENT) port_buffer=$(TOP_PORT_BUFFER) end_iter=$(TOP_DRT_END_ITER) \
+	  threads=$(TOP_ROUTE_THREADS) eco_setup=$(TOP_ECO_SETUP_MARGIN) eco_hold=$(TOP_ECO_HOLD_MARGIN) \
+	  guard=$(TOP_GRT_GUARD_LAYER)
+
+$(TOP_DIR)/9_eco.odb: override THREADS = $(TOP_ROUTE_THREADS)
+
+$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_eco.stamp
+	$(call openroad_stage,$(TOP_DIR),eco,9_eco,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/9_route.odb OUTPUT_ODB=$@ \
+	  CORNERS="$(TOP_REPAIR_CORNERS)" PORT_BUFFER=$(TOP_PORT_BUFFER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
+	  SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) GRT_GUARD_LAYER=$(TOP_GRT_GUARD_LAYER))
+
+TOP_ROUTED = $(TOP_DIR)/$(if $(filter 1,$(TOP_ECO)),9_eco,9_route).odb
+
 # fill, final database, netlist and parasitics, under the names that sign-off reads
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/9_route.odb FORCE
+$(TOP_DIR)/final.stamp: $(TOP_ROUTED) FORCE
 	@$(STAMP) $@ $< $(TILE_SETUP) flow/finish.tcl -- "fill=$(TOP_FILL_CELLS)" "corners=$(TOP_CORNERS)"
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(call openroad_stage,$(TOP_DIR),finish,final,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/9_route.odb OUTPUT_ODB=$@ \
+	$(call openroad_stage,$(TOP_DIR),finish,final,$(TOP_ENV) INPUT_ODB=$(TOP_ROUTED) OUTPUT_ODB=$@ \
 	  FILL_CELLS="$(TOP_FILL_CELLS)" SPEF_CORNERS="$(TOP_CORNERS)")
 
 # GDS: the kit's cells and the tile's layout merged in. The SRAMs have no layout in the kit.

@@ -47,9 +47,55 @@ add_pdn_stripe -grid top -layer M7 -width $strap -spacing $gap -pitch $pitch_x -
   -number_of_straps $channel_pairs
 
 set die_w [expr {double([[$block getDieArea] xMax]) / $dbu}]
-set run_start ""
-set run_count 0
-set column_runs {}
+
+# Tile pins on the north and south edges (hit_in, hit_out on M5) drop
+# straight to the ports and to the facing row. A pair over a tile column puts
+# a via stack on every strip and band rail, and a stack's M5 pad (0.504 um)
+# on a pin's track is a short that the router cannot mend: 36 of run
+# top-route-5's 76 markers were hit_return_in wires against the strip's
+# stacks. Such a pair therefore moves to the nearest place where each strap
+# clears every edge pin's track by the deck's wide-metal spacing on M5
+# (0.072 um from the pad, which stands 0.02 um inside the strap) plus a
+# little: one pin then passes between the two straps of the pair.
+set edge_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "scu_tile"} {
+    continue
+  }
+  set inst_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMax] >= [$inst_box yMax] || [$box yMin] <= [$inst_box yMin]} {
+      lappend edge_pins [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+  }
+}
+set edge_pins [lsort -unique -real -index 0 $edge_pins]
+puts "RESULT tile edge pins kept clear of M7 pairs: [llength $edge_pins]"
+set pin_clearance 0.075
+
+# offset is the centre of the pair's first strap
+proc pair_clear {offset} {
+  upvar strap strap gap gap edge_pins edge_pins pin_clearance clearance
+  set left [expr {$offset - $strap / 2.0}]
+  foreach {low high} [list $left [expr {$left + $strap}] [expr {$left + $strap + $gap}] \
+                        [expr {$left + 2 * $strap + $gap}]] {
+    foreach pin $edge_pins {
+      if {[lindex $pin 1] + $clearance > $low && [lindex $pin 0] - $clearance < $high} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set column_pairs {}
+set moved 0
+set dropped 0
 for {set k 0} {$column_offset + $k * $column_pitch + $strap + $gap + $strap / 2.0 < $die_w} {incr k} {
   set x [expr {$column_offset + $k * $column_pitch}]
   set clear 1
@@ -59,25 +105,36 @@ for {set k 0} {$column_offset + $k * $column_pitch + $strap + $gap + $strap / 2.
       set clear 0
     }
   }
-  if {$clear} {
-    if {$run_start eq ""} {
-      set run_start $x
-    }
-    incr run_count
-  } elseif {$run_start ne ""} {
-    lappend column_runs $run_start $run_count
-    set run_start ""
-    set run_count 0
+  if {!$clear} {
+    continue
   }
+  if {![pair_clear $x]} {
+    set found ""
+    for {set step 1} {$step <= 500 && $found eq ""} {incr step} {
+      foreach sign {1 -1} {
+        set candidate [expr {round(($x + $sign * $step * 0.004) * 1000) / 1000.0}]
+        if {[pair_clear $candidate]} {
+          set found $candidate
+          break
+        }
+      }
+    }
+    if {$found eq ""} {
+      puts [format "WARNING no clear place for the M7 pair at x %.3f um: left out" $x]
+      incr dropped
+      continue
+    }
+    set x $found
+    incr moved
+  }
+  lappend column_pairs $x
 }
-if {$run_start ne ""} {
-  lappend column_runs $run_start $run_count
+foreach x $column_pairs {
+  add_pdn_stripe -grid top -layer M7 -width $strap -spacing $gap -pitch $column_pitch -offset $x \
+    -number_of_straps 1
 }
-foreach {start count} $column_runs {
-  add_pdn_stripe -grid top -layer M7 -width $strap -spacing $gap -pitch $column_pitch -offset $start \
-    -number_of_straps $count
-  puts [format "RESULT M7 pairs from x %.3f um: %d" $start $count]
-}
+puts [format "RESULT M7 pairs outside the channels: %d, %d of them moved clear of tile edge pins, %d left out" \
+  [llength $column_pairs] $moved $dropped]
 
 # M8 and M9 at the deck's widest (2 um) with 1 um between the rails: with
 # 1.6 um straps 8.4 um apart the tiles' supply pins read 13.7 mV of drop
