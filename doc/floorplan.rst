@@ -131,7 +131,14 @@ stack. With pairs only over the column and in the channels, 111.7 um apart,
 a band cell midway between two channels dropped 55.8 mV and a strip cell
 43.4 mV (run ``top_full_s6``). One pair also runs in each channel and in the
 east margin, whose short rails have no other strap, and a 10.752 um pair
-that would stand within 1.5 um of a channel pair is left out. Each tile gets
+that would stand within 1.5 um of a channel pair is left out. A pair over a
+tile column moves to the nearest place (at most 0.56 um away) where both
+straps clear the M5 track of every tile pin on the north and south edges
+(``hit_in``, ``hit_out``, and so the facing ports) by the deck's
+wide-metal spacing of 72 nm from the stack's 0.504 um M5 pad, so that one
+pin's wire passes between the pair's two straps: on a pin's track, the
+strip's stacks shorted 36 ``hit_return_in`` wires that drop on M5 from the
+north pins (run ``top-route-5``). Each tile gets
 its own M7 straps, an eighth of the tile apart and clear of the clock trunk
 over the tile centre, which join the tile's M6 straps and end at the tile's
 halo. The SRAMs' M4 supply bars join the M7 straps over the column through
