@@ -94,7 +94,7 @@ run gave, and "open" where it has not run yet.
      - The tile's minimum input delay allows for the skew, the OCV on both
        non-common latencies and 6 ps for flat timing.
      - flat timing script at FF
-     - on the routed block (run checks-6 on top-route-4 and tile-r11) every tile-to-tile path passes, hold at least +109.3 ps at FF; the top's collector misses hold from ``verdict_out`` of rows 1 and 2 in column 0 (-14.7 ps at FF, -47.6 ps at SS), because flat timing puts the tiles' registers about 80 ps earlier than their timing views do: open
+     - on the routed block with the tiles' side of every boundary net spliced into the top's SPEF (run checks-8 on top-route-6 and tile-r11) every tile-boundary path passes hold at FF in both modes, at least +64.9 ps (``r0c0.operand_in`` from the top) and at least +73.1 ps tile to tile; the collector's -14.7 ps of run checks-6 was sta dropping the tiles' side of those nets. Flat hold still misses by -7.1 ps at FF inside the top (write data into stack register file 0), as in sign-off: open
    * - 11
      - Eight tests a cycle need six jobs per pair, which level-1 and
        level-2 pairs and sparse level-4 pairs never reach.
@@ -109,7 +109,7 @@ run gave, and "open" where it has not run yet.
      - Tile size and channel are multiples of 0.192 um, and the tiles sit
        on the top's track grid.
      - facing-pin offset script
-     - 52 facing groups at zero offset on one layer and 17 channels of 1.920 um on the routed top (channel check, run checks-6 on top-route-4)
+     - 52 facing groups at zero offset on one layer and 17 channels of 1.920 um on the routed top (channel check, run checks-8 on top-route-6)
    * - 13
      - Saturating ``tmax = 100`` to just under the format's range rejected a
        child whose corners lie at ``z = 1.8`` while the ray hits it near

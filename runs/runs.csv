@@ -52,3 +52,5 @@ top-route-4,holdenite_scu,8_grt,-1.0,-1,4.2,0,n/a,11026.1,"0 overflow after extr
 top-route-4,holdenite_scu,final,-16.9,-49,-1.5,0,16,11026.1,"detailed route at 6 threads ending after pass 10, 6111 s; 16 router markers; tile pins 300.6 to 362.7 ps at SS routed; sign-off top_full_s6: LVS, parasitics, structure, crossings pass; slack, electrical, IR 7.97%, clocks, exceptions, size fail"
 top-route-5,holdenite_scu,8_grt,13.0,0,14.3,0,n/a,11171.1,"M7 pairs across the block, M8/M9 2 um, V6 cut pitch 80 nm, SRAM clock buffers, 337 input port buffers, margins 15 ps; hold buffers 11527 (7.5%)"
 top-route-5,holdenite_scu,final,-3.0,-9,-7.1,0,76,11171.1,"route killed in pass 9 at 41 GB, run again ending after pass 8 (76 markers, 36 in the strip between hit_return_in and the new strip stacks); flow reports only, no sign-off run"
+top-route-6,holdenite_scu,final,-5.2,-26,-7.1,0,65,11171.1,"M7 pairs clear of the tiles' edge pin tracks (stages to 8_grt as top-route-5); 65 router markers, none left in the strip; sign-off top_full_s8b fails slack, lvs (2 shorts), routing, ir 2.04%, drc (21 V7.AUX.1), clocks, size; electrical passes"
+top-route-7,holdenite_scu,8_grt,14.3,0,13.8,0,n/a,11280.4,"two-cut rail stacks, pairs clear of the central pins, SRAM straps, M8 offset, twinned clock leaf drivers, reset synchronizer in the column; tree skew 102.1 ps at SS; hold buffers 12686 (8.2%); not yet routed"

@@ -39,6 +39,33 @@ the way of the ``hit_return_in`` wires, which drop on M5 straight from the
 north pins to the tiles' ``hit_in`` pins. The strip pairs over the tile
 columns have to stand in the gaps between those pins, or be left out there.
 
-Not run on this layout: ``signoff`` (so IR, DRC, clocks and LVS of the new
-grid are not judged), the project's checks, the route picture. The layout
-picture in the README is still that of run ``top-route-4``.
+Sign-off run ``top_full_s8a`` (``signoff run`` in full at -j 8, 75
+minutes, on this layout and the tile views of run ``tile-r11``): SIGNOFF
+FAIL, 22 groups passed; failed lvs and electrical, open size, routing, ir,
+drc, slack and clocks.
+
+- electrical passes on every item (it failed only on its stale pending
+  row): the 337 input port buffers and the clock-slew upsizing took the 3
+  slew pins and the 4 inputs without a buffer of run ``top_full_s6``.
+- drc: no V6 spacing marker is left (54,424 before); on the 375 sampled
+  windows, 14 M5.S.2 and 2 M5.AUX.3 markers at the strip's top rail beside
+  the ``hit_return_in`` pins, and 21 V7.AUX.1 (a via outside M7) at
+  (77.45, 226.54 um), where row 1's tile straps end 26 nm into an M8 VDD
+  rail.
+- ir: VDD passes; VSS 2.04% (14.3 mV) at stack register file 1 (4.18,
+  115.632 um), whose M4 bars reach the column's stacks only at its west end.
+  The worst point of run ``top_full_s6`` (7.97%, in the band) is gone.
+- lvs: 2 shorts (VSS and VDD with column nets on M3, the router's markers).
+- routing: the router's markers (M5 in the strip against ``hit_return_in``,
+  M3 in the column by the strap stacks, M7 between tile column 2's clock
+  trunk and a pair's VSS strap in the channels).
+- slack: setup -3.0 ps at SS on 4 endpoints (``hit_return_in[384]`` into
+  row 0's tile 3, three hold buffers in the path), hold -7.1 ps at FF in
+  both modes on 7 endpoints (stack register file 0's write data; its clock
+  pin comes 55 ps after the top's register mean at FF).
+- clocks: clock slew 66.4 ps at TT on 5 pins (the shear unit's gated
+  registers, on BUFx12 leaf drivers that the flow could not upsize), and
+  port skew 83.4 ps at SS on the reset synchronizer's stages, which the
+  placer put beside ``rst_n`` at the column's north-west corner, on a leaf
+  of their own at the end of 147 um of clock wire.
+- size: 63,032 cells against 48,000, as before.

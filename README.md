@@ -23,32 +23,34 @@ Not signed off as a block. The tile is signed off: run tile-r11 (the
 routed tile of run tile-r10, finished again so that every port's net keeps
 the port's name) ends in SIGNOFF PASS in both modes (run tile_full_s6, 26
 checks: DRC, LVS, routing, IR, equivalence, gate-level simulation, bench,
-coverage and mutants among them). The top (run top-route-4) is routed to
-GDS with 16 router markers left. Its whole sign-off (run top_full_s6, 61
-minutes) passes lock, design, bench, coverage, mutants (26 of 30, the bar),
-equivalence, RTL equivalence, gate-level simulation, grid, placement, power,
-corners, macros, sdc, constrained and goals, and LVS, parasitics,
-structure, crossings, levels and record on every item of their own (each
-failed only on its stale pending row, since removed). It fails slack
-(-16.9 ps setup at SS on 6 endpoints, -1.5 ps hold at FF on 6), electrical
-(3 slew pins, 4 inputs without a port buffer), IR (7.97% against 2%, in the
-new south band, which no tile strap reaches), clocks (clock slew 118 ps at
-TT on 16 pins, one port register 75 ps from the mean), routing (the 16
-router markers), DRC (54,424 V6 spacing markers in the power grid's via
-arrays), exceptions (the reset's two exceptions had lost their comment;
-with it restored the check passes, run top_exc_s6) and size. Scan shift passes through all 8 chains of the
-final netlists. Flat timing now splices the tiles' side of every boundary
-net into the top's SPEF (`scripts/flat_spef.py`): sta had dropped it, which
-was the 80 ps gap seen before. On the same layouts (run checks-7a) the skew
-across the hierarchy passes (at most 97.2 ps), every tile-to-tile path
-passes, and flat timing fails only on row 0's `hit_in` from
-`hit_return_in` (setup -12.3 to -30.4 ps at SS) and the top's own -1.5 ps
-hold. Run top-route-5 takes the grid, clock, port-buffer and margin fixes
-for the misses of top_full_s6 and is routed to GDS with 76 router markers
-(36 of them from the new strip stacks against `hit_return_in`), setup
--3.0 ps at SS and hold -7.1 ps at FF in the flow's reports; it has not been
-signed off (see [runs/top-route-5.rst](runs/top-route-5.rst)); the figures
-below are still those of top-route-4. Every known miss stands in
+coverage and mutants among them). The top's latest routed layout is run
+top-route-6 (commit 75d7ff9), routed to GDS with 65 router markers. Its
+whole sign-off (run top_full_s8b, 72 minutes) passes 21 groups, among them
+lock, design, bench, coverage, mutants, equivalence, RTL equivalence,
+gate-level simulation, grid, placement, power, corners, macros, sdc,
+constrained, exceptions, parasitics, structure, crossings and levels, and
+electrical on every item of its own (it failed only on its stale pending
+row, since removed). It fails slack (setup -5.2 ps at SS on
+`hit_return_in` into row 0's tiles, hold -7.1 ps at FF on an SRAM's write
+data), LVS (2 shorts on M3 at the rails' via stacks), routing (64 markers
+and 20 shorts: 36 on M3 at the column's via stacks, the rest where the
+tiles' central nets drop on M7 beside a strap pair), IR (VSS 2.04% at a
+register file, against 2%), DRC (21 V7.AUX.1 markers where the tiles'
+straps end 26 nm into an M8 rail; the 54,424 V6 markers are gone), clocks
+(clock slew 66.5 ps at TT on 5 pins, port skew 83.5 ps on the reset
+synchronizer) and size. The flow at commit 94bfa64 answers the slack-free
+part of these misses (two-cut rail stacks, straps clear of the tiles'
+central pins, SRAM straps, M8 rails clear of the tile rows' edges, twinned
+clock leaf drivers, the reset synchronizer in the column); its run
+top-route-7 has reached global route (0 overflow, setup +14.3 ps, hold
++13.8 ps) and is not yet routed or signed off (see
+[runs/top-route-7.rst](runs/top-route-7.rst)). Scan shift passes through
+all 8 chains of the final netlists. Flat timing splices the tiles' side of
+every boundary net into the top's SPEF (`scripts/flat_spef.py`). On
+top-route-6 (run checks-8) the skew across the hierarchy passes (at most
+95.2 ps), every tile-to-tile path passes, and flat timing fails on row 0's
+`hit_in` from `hit_return_in` (setup -16.9 to -31.9 ps at SS) and the
+top's own -7.1 ps hold. Every known miss stands in
 [signoff/pending](signoff/pending) with its figure. `ROWS` is 3 after trial
 synthesis (see [runs/rows-decision.rst](runs/rows-decision.rst)), so the
 block has twelve tiles and tests six subtriangles a cycle. The RTL is frozen
@@ -65,7 +67,7 @@ at commit b9749b9 (doc/spec.rst, "RTL freeze").
 | mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | runs top_mut_s6 and top_full_s6, commit 2ce24ec |
 | mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s6 |
 | four-state reset, no unknown control output | pass | tile and top pass | `make reset-x`, commit ec34dc0 |
-| scan shift through every chain | pass | tile: 4 chains of the final netlist; block: all 8 chains of the final netlists | `make scan-tile` on tile-r10; `make scan-block` on top-route-4 and tile-r11 (run checks-6) |
+| scan shift through every chain | pass | tile: 4 chains of the final netlist; block: all 8 chains of the final netlists | `make scan-tile` on tile-r10; `make scan-block` on top-route-6 and tile-r11 |
 | tile setup / hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | run tile_full_s6 on tile-r11 |
 | tile electrical and clock slew | Liberty and 60 ps at TT | 0 pins over; worst data pin 312.8 ps at SS (limit 320); clock pins at most 44.8 ps at TT | runs tile_full_s5b, tile_full_s6 |
 | tile DRC, LVS, routing | clean | DRC 0 (the deck's 36-window sample), LVS pass (traced), 0 opens and shorts | run tile_full_s6 |
@@ -74,22 +76,22 @@ at commit b9749b9 (doc/spec.rst, "RTL freeze").
 | tile cells | at most 54,000 | 42,807 placed and routed | run tile-r10 |
 | tile utilization | 58% start | 58.0% start, 64.0% final | own check `check-utilization`, run checks-6 on tile-r11 |
 | tile hold-buffer area | under 8% | 2.96% | own check `check-hold-share`, run checks-6 on tile-r11 |
-| SLVT share | at most 35% | tile 1.84%, top 1.02%, whole block 1.73% of 594,899 cells | own check `check-slvt`, run checks-6 (tile-r11, top-route-4) |
-| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run checks-6 |
-| facing-pin offsets | 0 | 0 over 52 facing groups, routed top | run checks-6 |
-| pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits, final netlists | run checks-6 |
-| top setup / hold, routed | 0 | setup -16.9 ps at SS (6 endpoints, `context_half_reg` into row 2's dispatcher), hold -1.5 ps at FF (6); global route -1.0 / +4.2 ps | run top_full_s6 on top-route-4 |
-| top global route overflow | 0 | 0 after extra iterations | run top-route-4 |
+| SLVT share | at most 35% | tile 1.84%, top 1.32%, whole block 1.77% of 596,969 cells | own check `check-slvt`, runs checks-6 (tile) and checks-8 (top-route-6) |
+| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run checks-8 |
+| facing-pin offsets | 0 | 0 over 52 facing groups, routed top | run checks-8 |
+| pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits, final netlists | run checks-8 |
+| top setup / hold, routed | 0 | setup -5.2 ps at SS (10 endpoints, `hit_return_in` into row 0's tiles 2 and 3), hold -7.1 ps at FF in both modes (7 endpoints, write data of stack register file 0); global route +13.0 / +14.3 ps | run top_full_s8b on top-route-6, commit 75d7ff9 |
+| top global route overflow | 0 | 0 | runs top-route-6, top-route-7 |
 | top cells (own), synthesized | at most 48,000 | 68,772; no scheme at the pair rate found below about 52,000 | runs top-syn-2 (commit 07e25eb), top-size-1 |
-| top clock tree | tile pins within 20 ps a row | routed at SS: tile pins 300.6 to 362.7 ps (20.5 ps within a row, 62.1 ps from row 0 to row 2 on the trunk); top registers 568.4 to 672.8 ps, mean 593.1 ps against the tiles' 588.3 ps; two SRAM clock pins 105 and 111 ps late; clock slew 118 ps at TT on 16 pins (limit 60) | runs top-route-4, top_full_s6 |
-| top detailed route, GDS, whole sign-off | as the limits say | routed with 16 router markers (8 scan-enable wires against the column's strap stacks on M3, 8 port wires against the band's bottom-rail stacks on M5); GDS written; LVS passes; DRC 54,424 V6 spacing markers in the grid's via arrays (375 of 1,872 windows); sign-off fails slack, electrical, IR, clocks, routing, DRC, exceptions (passes since, run top_exc_s6) and size | runs top-route-4, top_full_s6, top_exc_s6 |
-| top IR drop | at most 2% | 7.97% (VDD), 7.74% (VSS), worst in the south band of port buffers | run top_full_s6 |
-| flat timing of the block | 0 at SS and FF, both modes | setup -30.4 ps at SS (func) on row 0's `hit_in` from `hit_return_in`; hold -1.5 ps at FF (the top's dispatcher); tile to tile at least +436.8 ps setup at SS and +71.8 ps hold at FF | own check `check-flat-timing` with the spliced SPEF, run checks-7a on top-route-4 and tile-r11, commit 4536c69 |
-| skew across the hierarchy | at most 100 ps | 97.2 ps at SS (`rst_n` into tile r0c3), 93.9 ps at FF | run checks-7a |
+| top clock tree | tile pins within 20 ps a row | routed at SS: tile pins 307.6 to 372.6 ps (19.4 ps within a row); top registers 568.4 to 688.7 ps, mean 601.0 ps against the tiles' 594.9 ps; SRAM clock pins +1.1 to +101.2 ps from the mean; clock slew 66.5 ps at TT on 5 pins (limit 60); port skew 83.5 ps at SS on the reset synchronizer (limit 50) | runs top-route-6, top_full_s8b |
+| top detailed route, GDS, whole sign-off | as the limits say | routed with 65 router markers; GDS written; sign-off passes 21 groups and fails slack, LVS (2 shorts), routing (64 markers, 20 shorts), IR, DRC (21 V7.AUX.1), clocks and size | runs top-route-6, top_full_s8b |
+| top IR drop | at most 2% | VDD passes; VSS 2.04% (14.3 mV) at stack register file 1 | run top_full_s8b |
+| flat timing of the block | 0 at SS and FF, both modes | setup -31.9 ps at SS (func) on row 0's `hit_in` from `hit_return_in`; hold -7.1 ps at FF (the top's write data into an SRAM); tile to tile at least +434.8 ps setup at SS and +73.1 ps hold at FF | own check `check-flat-timing` with the spliced SPEF, run checks-8 on top-route-6 and tile-r11 |
+| skew across the hierarchy | at most 100 ps | 94.5 ps at SS (`rst_n` into tile r0c3), 95.2 ps at FF | run checks-8 |
 
 ![Routed tile, run tile-r10](runs/scu_tile_route.png)
 
-![Routed top, run top-route-4](runs/holdenite_scu_route.png)
+![Routed top, run top-route-6](runs/holdenite_scu_route.png)
 
 Run tile-r10 rebuilt the tile from an empty build folder in about 70 minutes
 (54 of them in detailed route) and closed its last misses without an ECO.
@@ -108,23 +110,22 @@ at six threads alone on the machine through the router's stubborn-tiles
 passes without running out of memory. `make signoff` has not been run end
 to end yet.
 
-The main open work after run top-route-5, in order: the strip's new M7
-pairs over the tile columns placed in the gaps between the `hit_return_in`
-pins or left out there (36 markers), then a whole `signoff` of the top to
-judge the new grid (IR, V6 DRC), the SRAM clock buffers and the input port
-buffers; the column's M3 markers by the strap stacks; the setup -3.0 and
-hold -7.1 ps; row 0's `hit_in` setup in flat timing. The list of run
-top-route-4 was: a -cut_pitch on the top grid's M2-to-M7 and
-M7-to-M8 connections (V6 spacing, DRC); M7 straps or stacks for the south band's
-rails (IR), and rows one more row clear of the south edge (8 router
-markers); clock-slew upsizing and closer leaves in the top's tree (clock
-slew, port-register skew, the two late SRAM pins); input port buffers on
-the four inputs that drive logic directly; the -16.9 ps setup and -1.5 ps
-hold misses; the gap of about 80 ps between the tiles' registers in flat
-timing and in their timing views, which sets the flat hold miss into the
-collector and the skew on `rst_n`; the scan-enable wires by the column's
-strap stacks; the top's cell count (run top-size-1); `make signoff` end to
-end.
+The top has an ECO stage of the same kind (`TOP_ECO=1`, off by default,
+`flow/eco.tcl` with the global route's guard layer); it has not been run on
+the top.
+
+The main open work after run top-route-6, in order: the detailed route of
+run top-route-7 and a whole `signoff` of it, to judge the two-cut rail
+stacks (the column's 36 M3 markers and the 2 LVS shorts), the pairs clear
+of the tiles' central pins (the M5 to M7 markers of tile columns 2 and 3),
+the SRAM straps (IR), the M8 offset (V7.AUX.1), the twinned leaf drivers
+(clock slew) and the reset synchronizer's place (port skew); then the
+setup -5.2 ps and hold -7.1 ps misses (the ECO stage, or a hold budget at
+the SRAMs' write pins, whose clocks come up to 101 ps after the top's
+register mean); row 0's `hit_in` setup in flat timing (-31.9 ps, a budget
+of the `hit_return` pass-through between the top's input ports, the top's
+hold buffers and the tile's); the top's cell count (run top-size-1);
+`make signoff` end to end.
 
 ## Use
 
