@@ -227,11 +227,12 @@ TOP_CLOCK_ENV = CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
 
 $(TOP_DIR)/7_tree.stamp: $(TOP_DIR)/6_place.odb FORCE
 	@$(STAMP) $@ $< $(TOP_MACRO_LIBS_FF) $(TILE_SETUP) flow/top/cts.tcl flow/top/clock_tree.tcl flow/top/tile_clock.tcl \
-	  flow/clock_report.tcl $(TOP_FUNC_SDC) -- "corners=$(TOP_REPAIR_CORNERS)" $(subst ",,$(TOP_CLOCK_ENV))
+	  flow/top/clock_split.tcl flow/clock_report.tcl $(TOP_FUNC_SDC) -- "corners=$(TOP_REPAIR_CORNERS)" \
+	  $(subst ",,$(TOP_CLOCK_ENV)) clock_slew=$(TOP_CLOCK_SLEW_PS)
 
 $(TOP_DIR)/7_tree.odb: $(TOP_DIR)/7_tree.stamp
 	$(call openroad_stage,$(TOP_DIR),top/cts,7_tree,$(TOP_ENV) $(TOP_CLOCK_ENV) INPUT_ODB=$(TOP_DIR)/6_place.odb \
-	  OUTPUT_ODB=$@ CORNERS="$(TOP_REPAIR_CORNERS)")
+	  OUTPUT_ODB=$@ CORNERS="$(TOP_REPAIR_CORNERS)" CLOCK_SLEW_PS=$(TOP_CLOCK_SLEW_PS))
 
 # scan chains in clock arrival order, then repair at SS and FF
 $(TOP_DIR)/7_cts.stamp: $(TOP_DIR)/7_tree.odb $(TOP_SCAN_LIST) FORCE

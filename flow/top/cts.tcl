@@ -18,6 +18,12 @@ read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 report_clock_tree 7_cts_tree
 
+# leaf drivers at the largest size that still give a slow clock edge
+source $::env(FLOW_DIR)/top/clock_split.tcl
+if {[split_slow_leaves $::env(CLOCK_SLEW_PS) $::env(CLOCK_BUFFERS)]} {
+  estimate_parasitics -placement
+}
+
 # The top's registers among themselves, then against the tiles' registers
 set skew_goal [expr {$::env(CLOCK_SKEW_PS) * 1e-12}]
 advance_late_gates [expr {$skew_goal / 2}] 3

@@ -178,6 +178,93 @@ dict for {name chain} $strip_chains {
   puts "RESULT $name and [expr {[llength [lsort -unique $chain]] - 1}] cells after it placed in the strip"
 }
 
+# The reset synchronizer's two stages stand in the middle of the column,
+# among the register tree's leaves. Left to the placer, they sat beside the
+# rst_n pin at the column's north-west corner, where no other register is:
+# the tree gave them a leaf of their own at the end of 147 um of clock wire,
+# and as port registers they came 83.4 ps after the registers' mean at SS
+# against sign-off's 50 ps (run top_full_s8a). rst_n itself has 500 ps to
+# the first stage (set_max_delay), and the second stage's output is
+# registered again in the strip before the tiles.
+proc column_row_at {x y} {
+  global block
+  set found ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x || [$box xMax] < $x + 5000} continue
+    if {$found eq "" || abs([$box yMin] - $y) < abs([[$found getBBox] yMin] - $y)} {
+      set found $row
+    }
+  }
+  return $found
+}
+proc single_input_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+set first_stages {}
+foreach iterm [[$block findNet rst_n] getITerms] {
+  if {[[[$iterm getInst] getMaster] isSequential] && [$iterm isInputSignal]} {
+    lappend first_stages [$iterm getInst]
+  }
+}
+set synchronizer {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential]} continue
+  set data [$inst findITerm D]
+  if {$data eq "NULL"} continue
+  set source [single_input_driver $data]
+  for {set step 0} {$step < 3 && $source ne "" && $source ni $first_stages} {incr step} {
+    if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]} {
+      set source ""
+      break
+    }
+    set inputs [lmap term [$source getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $inputs] != 1} {
+      set source ""
+      break
+    }
+    set source [single_input_driver [lindex $inputs 0]]
+  }
+  if {$source ne "" && $source in $first_stages} {
+    lappend synchronizer $source $inst
+  }
+}
+set synchronizer [lsort -unique $synchronizer]
+if {[llength $synchronizer] != 2} {
+  error "reset synchronizer: found [lmap inst $synchronizer {$inst getName}], not two stages"
+}
+set column_middle_x [expr {[tcl::mathfunc::min {*}$tile_left] / 2}]
+set column_middle_y [expr {[[$block getDieArea] yMax] / 2}]
+set row [column_row_at $column_middle_x $column_middle_y]
+set row_y [[$row getBBox] yMin]
+set step [[$row getSite] getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ne "NONE" && [$box yMin] == $row_y} {
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+}
+dict set occupied $row_y $taken
+set x [expr {[[$row getBBox] xMin] + round(($column_middle_x - [[$row getBBox] xMin]) / double($step)) * $step}]
+foreach inst $synchronizer {
+  set x [clear_site $row $x [[$inst getMaster] getWidth]]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  puts [format "RESULT reset synchronizer stage %s placed at (%.3f, %.3f) um" [$inst getName] \
+    [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]]
+  set x [expr {$x + [[$inst getMaster] getWidth] + 4 * $step}]
+}
+
 # The strip east of the column holds only the cells placed above. A soft
 # blockage keeps the placer's own cells out of it: run top-place-9 put 467
 # registers of the front unit there, up to 230 um from the column's clock

@@ -157,10 +157,52 @@ add_pdn_stripe -grid tiles -layer M7 -width $strap -spacing $gap -pitch [expr {$
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tiles -layers {M7 M8}
 
-# SRAMs: their M4 supply bars meet the column's M7 straps by stacked vias
-define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE \
-  -grid_over_boundary
-add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.08 0.08}
+# SRAMs: their M4 supply bars meet the column's M7 straps by stacked vias,
+# and by M7 pairs of their own, 2.688 um apart, that join M8. With only
+# the column's pairs (10.752 um apart, one of them over the west end of each
+# SRAM), a register file's M4 bars carried its current up to 7 um to the
+# stacks and read 14.3 mV (2.04%) of drop on VSS (run top_full_s8a). The
+# SRAMs' own pairs keep 0.3 um from the column's pairs and 1.2 um from the
+# SRAM's east edge. Pdngen takes a macro grid's offsets from the macro's
+# origin, so each SRAM master gets a grid of its own, and every instance of
+# a master must stand at the same x.
+set memory_pitch 2.688
+foreach master {fakeram_256x64 fakeregfile_128x64} {
+  set xs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend xs [expr {double([[$inst getBBox] xMin]) / $dbu}]
+      set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    }
+  }
+  if {[llength [lsort -unique -real $xs]] != 1} {
+    error "pdn: the $master instances stand at x [lsort -unique -real $xs], not at one x"
+  }
+  set macro_x [lindex $xs 0]
+  set offsets {}
+  for {set offset 3.0} {$offset + $strap / 2.0 + $gap + $strap <= $width - 1.2} \
+    {set offset [expr {$offset + $memory_pitch}]} {
+    set low [expr {$macro_x + $offset - $strap / 2.0 - 0.3}]
+    set high [expr {$macro_x + $offset + $strap / 2.0 + $gap + $strap + 0.3}]
+    set clear 1
+    foreach x $column_pairs {
+      if {$x - $strap / 2.0 < $high && $x + $strap / 2.0 + $gap + $strap > $low} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend offsets $offset
+    }
+  }
+  define_pdn_grid -name memories_$master -macro -cells $master -voltage_domains CORE -grid_over_boundary
+  foreach offset $offsets {
+    add_pdn_stripe -grid memories_$master -layer M7 -width $strap -spacing $gap -pitch $memory_pitch \
+      -offset $offset -number_of_straps 1
+  }
+  add_pdn_connect -grid memories_$master -layers {M4 M7} -cut_pitch {0.08 0.08}
+  add_pdn_connect -grid memories_$master -layers {M7 M8}
+  puts [format "RESULT %s: M7 pairs of its own at %s um from its west edge" $master $offsets]
+}
 
 pdngen
 
