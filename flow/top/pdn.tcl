@@ -65,17 +65,23 @@ foreach inst [$block getInsts] {
   set inst_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set box [$iterm getBBox]
     if {[$box yMax] >= [$inst_box yMax] || [$box yMin] <= [$inst_box yMin]} {
       lappend edge_pins [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    } elseif {[$box xMin] > [$inst_box xMin] && [$box xMax] < [$inst_box xMax]} {
+      # a central pin (clk, rst_n, scan_en, scan_mode): its net drops on M7
+      # from the strip through the channels, so the pairs keep 0.25 um more
+      # from it. The clock trunk of tile column 2 ran 0.2 um from a pair's
+      # VSS strap in the channels (4 M7 markers, run top_full_s8a).
+      lappend edge_pins [list [expr {double([$box xMin]) / $dbu - 0.25}] [expr {double([$box xMax]) / $dbu + 0.25}]]
     }
   }
 }
 set edge_pins [lsort -unique -real -index 0 $edge_pins]
-puts "RESULT tile edge pins kept clear of M7 pairs: [llength $edge_pins]"
+puts "RESULT tile edge and central pins kept clear of M7 pairs: [llength $edge_pins]"
 set pin_clearance 0.075
 
 # offset is the centre of the pair's first strap
@@ -110,7 +116,7 @@ for {set k 0} {$column_offset + $k * $column_pitch + $strap + $gap + $strap / 2.
   }
   if {![pair_clear $x]} {
     set found ""
-    for {set step 1} {$step <= 500 && $found eq ""} {incr step} {
+    for {set step 1} {$step <= 1500 && $found eq ""} {incr step} {
       foreach sign {1 -1} {
         set candidate [expr {round(($x + $sign * $step * 0.004) * 1000) / 1000.0}]
         if {[pair_clear $candidate]} {
