@@ -145,7 +145,13 @@ puts [format "RESULT M7 pairs outside the channels: %d, %d of them moved clear o
 # M8 and M9 at the deck's widest (2 um) with 1 um between the rails: with
 # 1.6 um straps 8.4 um apart the tiles' supply pins read 13.7 mV of drop
 # (run top_full_s6), at the top's limit
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+# M8's rails stand with every edge at least 0.33 um from the ends of the
+# tiles' M7 straps (the tile rows' edges): with the VSS centres at 2.54 um
+# (offsets count from the core's corner, 0.54 um up), row 1's straps ended
+# 26 nm into a VDD rail, and the vias there stood outside M7 (21 markers of
+# V7.AUX.1 on the sampled windows, run top_full_s8a). The bump points lie on
+# M9 and do not move.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.61
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
