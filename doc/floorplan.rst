@@ -132,23 +132,33 @@ a band cell midway between two channels dropped 55.8 mV and a strip cell
 43.4 mV (run ``top_full_s6``). One pair also runs in each channel and in the
 east margin, whose short rails have no other strap, and a 10.752 um pair
 that would stand within 1.5 um of a channel pair is left out. A pair over a
-tile column moves to the nearest place (at most 0.56 um away) where both
-straps clear the M5 track of every tile pin on the north and south edges
-(``hit_in``, ``hit_out``, and so the facing ports) by the deck's
-wide-metal spacing of 72 nm from the stack's 0.504 um M5 pad, so that one
-pin's wire passes between the pair's two straps: on a pin's track, the
-strip's stacks shorted 36 ``hit_return_in`` wires that drop on M5 from the
-north pins (run ``top-route-5``). Each tile gets
+tile column moves to the nearest place where both straps clear the M5
+track of every tile pin on the north and south edges (``hit_in``,
+``hit_out``, and so the facing ports) by the deck's wide-metal spacing of
+72 nm from the stack's 0.504 um M5 pad, so that one pin's wire passes
+between the pair's two straps: on a pin's track, the strip's stacks
+shorted 36 ``hit_return_in`` wires that drop on M5 from the north pins (run
+``top-route-5``). The pairs also keep 0.25 um more from the tiles' central
+pins (``clk``, ``rst_n``, ``scan_en``, ``scan_mode``), whose nets drop on
+M7 from the strip through the channels: tile column 2's clock trunk ran
+beside a pair's VSS strap there (4 M7 markers, run ``top_full_s8a``). Each
+tile gets
 its own M7 straps, an eighth of the tile apart and clear of the clock trunk
 over the tile centre, which join the tile's M6 straps and end at the tile's
 halo. The SRAMs' M4 supply bars join the M7 straps over the column through
-stacked vias. The via arrays from the rails and from the SRAM bars to M7
+stacked vias, and M7 pairs of their own, 2.688 um apart, 0.3 um clear of
+the column's pairs and 1.2 um clear of the SRAM's east edge, which also
+join M8: with the column's pairs alone, one of them over each SRAM's west
+end, a register file's bars carried its current up to 7 um and read
+14.3 mV (2.04%) of drop on VSS (run ``top_full_s8a``). The via arrays from the rails and from the SRAM bars to M7
 have their cuts 80 nm apart: pdngen's default arrays put the V6 cuts 34 nm
 apart against the deck's 45 nm (54,424 markers, run ``top_full_s6``). M8 and
 M9 form a mesh over the whole block of 2 um straps, the deck's widest, 1 um
 apart (a 6 um pitch for the pair); with 1.6 um straps every 8.4 um the
 tiles' supply pins read 13.7 mV of drop (run ``top_full_s6``), at the top's
-limit.
+limit. Every edge of an M8 rail stands at least 0.33 um from the tile rows'
+edges, where the tiles' M7 straps end: one row's straps ended 26 nm into a
+rail, and the vias there stood outside M7 (V7.AUX.1, run ``top_full_s8a``).
 
 The block is fed from bumps on M9, each rail's bumps 50.4 um apart across
 and 50 um apart up, and the two rails' bumps 22 um apart.
@@ -208,7 +218,17 @@ macro 0's two clock pins, 18 um from the leaf's driver, gave that leaf's
 registers 118 ps of clock slew at TT (limit 60 ps) and one port register
 75 ps of skew (run ``top_full_s6``). Leaf drivers whose register clock pins
 see more than 50 ps of slew at SS after the tree go one size up, as in the
-tile. The tree builder hangs each clock gate
+tile. A leaf driver that is already the largest clock buffer gets a twin on
+the same input net, which takes the half of its sinks further from it: the
+shear unit's gated registers, on BUFx12 drivers spread over up to 100 um,
+read 66.4 ps at TT (run ``top_full_s8a``), and on the tree of that layout
+the twins take the pins over 50 ps at SS from 27 to 2. The reset
+synchronizer's two stages stand in the middle of the column, among the
+tree's leaves: left to the placer, they sat beside ``rst_n`` at the
+column's north-west corner, where no other register is, on a leaf of their
+own at the end of 147 um of clock wire, and as port registers they came
+83.4 ps after the registers' mean at SS (limit 50 ps, run
+``top_full_s8a``). ``rst_n`` has 500 ps to the first stage. The tree builder hangs each clock gate
 at the depth of a free register, so the gate's own delay and its subtree
 come on top: on the tree of run ``top-route-2`` the front unit's gated
 groups came 10 to 90 ps after the free registers. The tree stage therefore
