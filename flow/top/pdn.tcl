@@ -156,8 +156,13 @@ add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.
 
 add_pdn_connect -grid top -layers {M1 M2}
 # Via arrays 80 nm apart: the default arrays put the V6 cuts 34 nm apart
-# against the deck's 45 nm (54,424 markers, run top_full_s6)
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
+# against the deck's 45 nm (54,424 markers, run top_full_s6). Two cuts
+# across: a stack as wide as the strap (seven cuts, 0.5 um pads on M3 to M5)
+# closed 14 M3 tracks at every rail it crossed, and the router left 32 M3
+# markers at such pads in the column (run top_full_s8a). The stacks' V5
+# layer has one cut either way, and the column's cells dropped at most
+# 5.5 mV of the top's 14 mV there.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
