@@ -152,7 +152,12 @@ join M8: with the column's pairs alone, one of them over each SRAM's west
 end, a register file's bars carried its current up to 7 um and read
 14.3 mV (2.04%) of drop on VSS (run ``top_full_s8a``). The via arrays from the rails and from the SRAM bars to M7
 have their cuts 80 nm apart: pdngen's default arrays put the V6 cuts 34 nm
-apart against the deck's 45 nm (54,424 markers, run ``top_full_s6``). M8 and
+apart against the deck's 45 nm (54,424 markers, run ``top_full_s6``).
+The rails' stacks are two cuts across: as wide as the strap, their 0.5 um
+pads on M3 to M5 closed 14 M3 tracks at every rail that they crossed, and
+the router left 32 M3 markers at such pads in the column (run
+``top_full_s8a``), where the cells dropped at most 5.5 mV; the stacks' V5
+layer has one cut either way. M8 and
 M9 form a mesh over the whole block of 2 um straps, the deck's widest, 1 um
 apart (a 6 um pitch for the pair); with 1.6 um straps every 8.4 um the
 tiles' supply pins read 13.7 mV of drop (run ``top_full_s6``), at the top's
