@@ -65,17 +65,23 @@ foreach inst [$block getInsts] {
   set inst_box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set box [$iterm getBBox]
     if {[$box yMax] >= [$inst_box yMax] || [$box yMin] <= [$inst_box yMin]} {
       lappend edge_pins [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    } elseif {[$box xMin] > [$inst_box xMin] && [$box xMax] < [$inst_box xMax]} {
+      # a central pin (clk, rst_n, scan_en, scan_mode): its net drops on M7
+      # from the strip through the channels, so the pairs keep 0.25 um more
+      # from it. The clock trunk of tile column 2 ran 0.2 um from a pair's
+      # VSS strap in the channels (4 M7 markers, run top_full_s8a).
+      lappend edge_pins [list [expr {double([$box xMin]) / $dbu - 0.25}] [expr {double([$box xMax]) / $dbu + 0.25}]]
     }
   }
 }
 set edge_pins [lsort -unique -real -index 0 $edge_pins]
-puts "RESULT tile edge pins kept clear of M7 pairs: [llength $edge_pins]"
+puts "RESULT tile edge and central pins kept clear of M7 pairs: [llength $edge_pins]"
 set pin_clearance 0.075
 
 # offset is the centre of the pair's first strap
@@ -110,7 +116,7 @@ for {set k 0} {$column_offset + $k * $column_pitch + $strap + $gap + $strap / 2.
   }
   if {![pair_clear $x]} {
     set found ""
-    for {set step 1} {$step <= 500 && $found eq ""} {incr step} {
+    for {set step 1} {$step <= 1500 && $found eq ""} {incr step} {
       foreach sign {1 -1} {
         set candidate [expr {round(($x + $sign * $step * 0.004) * 1000) / 1000.0}]
         if {[pair_clear $candidate]} {
@@ -139,13 +145,24 @@ puts [format "RESULT M7 pairs outside the channels: %d, %d of them moved clear o
 # M8 and M9 at the deck's widest (2 um) with 1 um between the rails: with
 # 1.6 um straps 8.4 um apart the tiles' supply pins read 13.7 mV of drop
 # (run top_full_s6), at the top's limit
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+# M8's rails stand with every edge at least 0.33 um from the ends of the
+# tiles' M7 straps (the tile rows' edges): with the VSS centres at 2.54 um
+# (offsets count from the core's corner, 0.54 um up), row 1's straps ended
+# 26 nm into a VDD rail, and the vias there stood outside M7 (21 markers of
+# V7.AUX.1 on the sampled windows, run top_full_s8a). The bump points lie on
+# M9 and do not move.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.61
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 # Via arrays 80 nm apart: the default arrays put the V6 cuts 34 nm apart
-# against the deck's 45 nm (54,424 markers, run top_full_s6)
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
+# against the deck's 45 nm (54,424 markers, run top_full_s6). Two cuts
+# across: a stack as wide as the strap (seven cuts, 0.5 um pads on M3 to M5)
+# closed 14 M3 tracks at every rail it crossed, and the router left 32 M3
+# markers at such pads in the column (run top_full_s8a). The stacks' V5
+# layer has one cut either way, and the column's cells dropped at most
+# 5.5 mV of the top's 14 mV there.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -157,10 +174,52 @@ add_pdn_stripe -grid tiles -layer M7 -width $strap -spacing $gap -pitch [expr {$
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tiles -layers {M7 M8}
 
-# SRAMs: their M4 supply bars meet the column's M7 straps by stacked vias
-define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_128x64} -voltage_domains CORE \
-  -grid_over_boundary
-add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.08 0.08}
+# SRAMs: their M4 supply bars meet the column's M7 straps by stacked vias,
+# and by M7 pairs of their own, 2.688 um apart, that join M8. With only
+# the column's pairs (10.752 um apart, one of them over the west end of each
+# SRAM), a register file's M4 bars carried its current up to 7 um to the
+# stacks and read 14.3 mV (2.04%) of drop on VSS (run top_full_s8a). The
+# SRAMs' own pairs keep 0.3 um from the column's pairs and 1.2 um from the
+# SRAM's east edge. Pdngen takes a macro grid's offsets from the macro's
+# origin, so each SRAM master gets a grid of its own, and every instance of
+# a master must stand at the same x.
+set memory_pitch 2.688
+foreach master {fakeram_256x64 fakeregfile_128x64} {
+  set xs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend xs [expr {double([[$inst getBBox] xMin]) / $dbu}]
+      set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    }
+  }
+  if {[llength [lsort -unique -real $xs]] != 1} {
+    error "pdn: the $master instances stand at x [lsort -unique -real $xs], not at one x"
+  }
+  set macro_x [lindex $xs 0]
+  set offsets {}
+  for {set offset 3.0} {$offset + $strap / 2.0 + $gap + $strap <= $width - 1.2} \
+    {set offset [expr {$offset + $memory_pitch}]} {
+    set low [expr {$macro_x + $offset - $strap / 2.0 - 0.3}]
+    set high [expr {$macro_x + $offset + $strap / 2.0 + $gap + $strap + 0.3}]
+    set clear 1
+    foreach x $column_pairs {
+      if {$x - $strap / 2.0 < $high && $x + $strap / 2.0 + $gap + $strap > $low} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend offsets $offset
+    }
+  }
+  define_pdn_grid -name memories_$master -macro -cells $master -voltage_domains CORE -grid_over_boundary
+  foreach offset $offsets {
+    add_pdn_stripe -grid memories_$master -layer M7 -width $strap -spacing $gap -pitch $memory_pitch \
+      -offset $offset -number_of_straps 1
+  }
+  add_pdn_connect -grid memories_$master -layers {M4 M7} -cut_pitch {0.08 0.08}
+  add_pdn_connect -grid memories_$master -layers {M7 M8}
+  puts [format "RESULT %s: M7 pairs of its own at %s um from its west edge" $master $offsets]
+}
 
 pdngen
 
