@@ -304,12 +304,36 @@ $(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_eco.stamp
 
 TOP_ROUTED = $(TOP_DIR)/$(if $(filter 1,$(TOP_ECO)),9_eco,9_route).odb
 
+# threshold-voltage ECO on the routed database, on by default (TOP_VT_ECO=0
+# leaves it out; flow/top/vt_eco.tcl): swaps between the R, L and SL
+# flavours of one footprint for the last setup and hold misses, so no wire
+# changes. The functional session makes the swaps; a shift session of its
+# own undoes any that the shift mode does not bear.
+TOP_VT_ECO ?= 1
+TOP_VT_SETUP_MARGIN ?= 5
+TOP_VT_HOLD_MARGIN ?= 5
+TOP_VT_MAX_SWAPS ?= 2000
+TOP_VT_ENV = $(TOP_ENV) CORNERS="$(TOP_REPAIR_CORNERS)" VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) \
+	VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) VT_MAX_SWAPS=$(TOP_VT_MAX_SWAPS)
+$(TOP_DIR)/9_vt.stamp: $(TOP_ROUTED) FORCE
+	@$(STAMP) $@ $< flow/top/vt_eco.tcl $(TOP_REPAIR_FILES) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) -- \
+	  "corners=$(TOP_REPAIR_CORNERS)" setup=$(TOP_VT_SETUP_MARGIN) hold=$(TOP_VT_HOLD_MARGIN) \
+	  swaps=$(TOP_VT_MAX_SWAPS)
+
+$(TOP_DIR)/9_vt.odb: $(TOP_DIR)/9_vt.stamp
+	$(call openroad_stage,$(TOP_DIR),top/vt_eco,9_vt_func,$(TOP_VT_ENV) VT_MODE=func \
+	  INPUT_ODB=$(TOP_ROUTED) OUTPUT_ODB=$(TOP_DIR)/9_vt_func.odb)
+	$(call openroad_stage,$(TOP_DIR),top/vt_eco,9_vt,$(TOP_VT_ENV) VT_MODE=shift \
+	  VT_SWAPS=$(TOP_DIR)/9_vt_func.swaps INPUT_ODB=$(TOP_DIR)/9_vt_func.odb OUTPUT_ODB=$@)
+
+TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_VT_ECO)),$(TOP_DIR)/9_vt.odb,$(TOP_ROUTED))
+
 # fill, final database, netlist and parasitics, under the names that sign-off reads
-$(TOP_DIR)/final.stamp: $(TOP_ROUTED) FORCE
+$(TOP_DIR)/final.stamp: $(TOP_FINAL_INPUT) FORCE
 	@$(STAMP) $@ $< $(TILE_SETUP) flow/finish.tcl -- "fill=$(TOP_FILL_CELLS)" "corners=$(TOP_CORNERS)"
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(call openroad_stage,$(TOP_DIR),finish,final,$(TOP_ENV) INPUT_ODB=$(TOP_ROUTED) OUTPUT_ODB=$@ \
+	$(call openroad_stage,$(TOP_DIR),finish,final,$(TOP_ENV) INPUT_ODB=$(TOP_FINAL_INPUT) OUTPUT_ODB=$@ \
 	  FILL_CELLS="$(TOP_FILL_CELLS)" SPEF_CORNERS="$(TOP_CORNERS)")
 
 # GDS: the kit's cells and the tile's layout merged in. The SRAMs have no layout in the kit.
@@ -398,7 +422,7 @@ runs/$(TOP)_route.png: $(TOP_DIR)/final.odb flow/top/image.tcl
 
 top-clean:
 	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.stamp $(TOP_DIR)/synth.v $(TOP_DIR)/abc.constr \
-	  $(TOP_DIR)/*.def $(TOP_DIR)/*.gds $(TOP_DIR)/*.spef $(TOP_DIR)/final.v $(TOP_DIR)/scan_chains*.txt \
+	  $(TOP_DIR)/*.def $(TOP_DIR)/*.gds $(TOP_DIR)/*.spef $(TOP_DIR)/final.v $(TOP_DIR)/scan_chains*.txt $(TOP_DIR)/*.swaps \
 	  $(TOP_DIR)/views $(TOP_DIR)/logs $(TOP_DIR)/reports
 
 clean:: top-clean
