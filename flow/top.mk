@@ -316,15 +316,23 @@ TOP_VT_MAX_SWAPS ?= 2000
 TOP_VT_ENV = $(TOP_ENV) CORNERS="$(TOP_REPAIR_CORNERS)" VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) \
 	VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) VT_MAX_SWAPS=$(TOP_VT_MAX_SWAPS)
 $(TOP_DIR)/9_vt.stamp: $(TOP_ROUTED) FORCE
-	@$(STAMP) $@ $< flow/top/vt_eco.tcl $(TOP_REPAIR_FILES) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) -- \
-	  "corners=$(TOP_REPAIR_CORNERS)" setup=$(TOP_VT_SETUP_MARGIN) hold=$(TOP_VT_HOLD_MARGIN) \
+	@$(STAMP) $@ $< flow/top/vt_eco.tcl flow/finish.tcl $(TOP_REPAIR_FILES) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) -- \
+	  "corners=$(TOP_REPAIR_CORNERS)" "fill=$(TOP_FILL_CELLS)" setup=$(TOP_VT_SETUP_MARGIN) hold=$(TOP_VT_HOLD_MARGIN) \
 	  swaps=$(TOP_VT_MAX_SWAPS)
 
+# The ECO reads a finished copy of the routed database (nets named after
+# their ports, as flow/finish.tcl leaves them) and its SPEF; the final
+# stage then finishes the swapped database again.
+TOP_VT_SPEF = $(TOP_DIR)/9_vt_in.SS.spef
+TOP_VT_SPEF_LIST = $(foreach corner,$(TOP_REPAIR_CORNERS),$(corner) $(TOP_VT_SPEF))
 $(TOP_DIR)/9_vt.odb: $(TOP_DIR)/9_vt.stamp
+	$(call openroad_stage,$(TOP_DIR),finish,9_vt_in,$(TOP_ENV) INPUT_ODB=$(TOP_ROUTED) \
+	  OUTPUT_ODB=$(TOP_DIR)/9_vt_in.odb FILL_CELLS="$(TOP_FILL_CELLS)" SPEF_CORNERS=SS)
 	$(call openroad_stage,$(TOP_DIR),top/vt_eco,9_vt_func,$(TOP_VT_ENV) VT_MODE=func \
-	  INPUT_ODB=$(TOP_ROUTED) OUTPUT_ODB=$(TOP_DIR)/9_vt_func.odb)
+	  VT_SPEF="$(TOP_VT_SPEF_LIST)" INPUT_ODB=$(TOP_DIR)/9_vt_in.odb OUTPUT_ODB=$(TOP_DIR)/9_vt_func.odb)
 	$(call openroad_stage,$(TOP_DIR),top/vt_eco,9_vt,$(TOP_VT_ENV) VT_MODE=shift \
-	  VT_SWAPS=$(TOP_DIR)/9_vt_func.swaps INPUT_ODB=$(TOP_DIR)/9_vt_func.odb OUTPUT_ODB=$@)
+	  VT_SPEF="$(TOP_VT_SPEF_LIST)" VT_SWAPS=$(TOP_DIR)/9_vt_func.swaps \
+	  INPUT_ODB=$(TOP_DIR)/9_vt_func.odb OUTPUT_ODB=$@)
 
 TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_VT_ECO)),$(TOP_DIR)/9_vt.odb,$(TOP_ROUTED))
 

@@ -12,24 +12,20 @@
 # that the shift mode does not bear. A database with no miss is written back
 # unchanged.
 #
-# Slacks come from the routed wires: extracted here (SPEF of every corner
-# loaded, CORNERS = SS FF), or read from VT_SPEF (a list of corner and file
-# pairs) for a trial on a database whose parasitics are already written.
+# Slacks come from the routed wires, read from VT_SPEF (a list of corner
+# and file pairs, CORNERS = SS FF).
 source $::env(FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-if {[info exists ::env(VT_SPEF)] && $::env(VT_SPEF) ne ""} {
-    foreach {corner file} $::env(VT_SPEF) {
-        read_spef -corner $corner $file
-    }
-} else {
-    set spef [file rootname $::env(OUTPUT_ODB)]_extracted.spef
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
+# The parasitics are those of the finish stage (flow/finish.tcl) run on the
+# routed database first. Before it renames the nets that still carry a
+# port's name, the SPEF puts their wires on the ports' nets: on the routed
+# database of run top-route-7, SPEF written and read without those renames
+# gave setup -101.6 ps at SS and hold -61.6 ps at FF, against -0.0 and
+# -3.0 ps on its finished copy.
+foreach {corner file} $::env(VT_SPEF) {
+    read_spef -corner $corner $file
 }
 set ::clock_tree_built 1
 set setup_corner [lindex $::env(CORNERS) 0]
