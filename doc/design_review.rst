@@ -94,7 +94,7 @@ run gave, and "open" where it has not run yet.
      - The tile's minimum input delay allows for the skew, the OCV on both
        non-common latencies and 6 ps for flat timing.
      - flat timing script at FF
-     - on the routed block with the tiles' side of every boundary net spliced into the top's SPEF (run checks-8 on top-route-6 and tile-r11) every tile-boundary path passes hold at FF in both modes, at least +64.9 ps (``r0c0.operand_in`` from the top) and at least +73.1 ps tile to tile; the collector's -14.7 ps of run checks-6 was sta dropping the tiles' side of those nets. Flat hold still misses by -7.1 ps at FF inside the top (write data into stack register file 0), as in sign-off: open
+     - on the routed block with the tiles' side of every boundary net spliced into the top's SPEF (run checks-9 on top-route-7 and tile-r11) every tile-boundary path passes hold at FF in both modes, at least +65.9 ps (``r0c0.operand_in`` from the top) and at least +75.4 ps tile to tile; the collector's -14.7 ps of run checks-6 was sta dropping the tiles' side of those nets. The top's own hold, -7.1 ps at FF in run checks-8, passes after the threshold-voltage ECO (+3.88 ps in sign-off run top_full_s9a): closed for hold; flat setup on row 0's ``hit_in`` stays open (signoff/pending, flat_timing)
    * - 11
      - Eight tests a cycle need six jobs per pair, which level-1 and
        level-2 pairs and sparse level-4 pairs never reach.
@@ -109,7 +109,7 @@ run gave, and "open" where it has not run yet.
      - Tile size and channel are multiples of 0.192 um, and the tiles sit
        on the top's track grid.
      - facing-pin offset script
-     - 52 facing groups at zero offset on one layer and 17 channels of 1.920 um on the routed top (channel check, run checks-8 on top-route-6)
+     - 52 facing groups at zero offset on one layer and 17 channels of 1.920 um on the routed top (channel check, runs checks-8 on top-route-6 and checks-9 on top-route-7)
    * - 13
      - Saturating ``tmax = 100`` to just under the format's range rejected a
        child whose corners lie at ``z = 1.8`` while the ray hits it near

@@ -289,6 +289,40 @@ is therefore exactly ``ROWS`` cycles (three) for every bit. With 500 ps of
 input delay and 450 ps of output delay, the top's share of each path is a
 few picoseconds of wire.
 
+Timing ECO
+----------
+
+After detailed routing the top goes through a threshold-voltage ECO
+(``flow/top/vt_eco.tcl``, ``TOP_VT_ECO=1`` by default). The kit's R, L and
+SL flavours of a cell share one footprint and one set of pin shapes, so a
+swap between them changes no wire and moves no cell. A hold miss at FF
+takes a slower flavour on its data path (the launching register and the
+capturing one included) wherever setup at SS keeps 5 ps; a setup miss at
+SS takes a faster one wherever hold at FF keeps 5 ps. A swap stays only if
+it improves its endpoint by more than 0.1 ps and every data pin of its cell
+stays within the margins. Clock-tree cells, SRAMs and tiles are left alone,
+except a driver of SRAM clock pins alone, which may take a faster flavour
+for a hold miss into its SRAMs. A second session reads the shift mode's
+constraints alone and undoes any swap that the shift mode does not bear.
+
+The ECO reads a finished copy of the routed database (``flow/finish.tcl``:
+fill, and the nets that still carry a port's name renamed) and its SPEF.
+Written from the unfinished database, the SPEF put those nets' wires on the
+ports' nets: the routed top of run ``top-route-7`` then read setup -101.6 ps
+at SS and hold -61.6 ps at FF, against -0.0 and -3.0 ps on its finished
+copy. The first ECO pass on those figures made 1,350 swaps and was thrown
+away. The full ECO stage (``TOP_ECO=1``, ``flow/eco.tcl``) still extracts
+and reads its SPEF from the unfinished database in one session, so its
+slacks are wrong in the same way; it is off and has not been run on the top.
+
+On run ``top-route-7`` the ECO made 28 swaps: 24 hold buffers on paths
+from the input ports (``hit_return_in`` and ``fill_data``) from R to L for
+setup, and for hold one register from L to R and three gates one flavour
+slower. Setup went from -0.0 to +5.3 ps at SS and
+hold from -3.0 to +3.9 ps at FF (the last, at the address of row 0's hit
+RAM, whose clock pin comes 108.9 ps after the registers' mean at SS, found
+no swap that kept setup); the shift session undid none.
+
 Placed results
 --------------
 

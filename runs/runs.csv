@@ -54,3 +54,4 @@ top-route-5,holdenite_scu,8_grt,13.0,0,14.3,0,n/a,11171.1,"M7 pairs across the b
 top-route-5,holdenite_scu,final,-3.0,-9,-7.1,0,76,11171.1,"route killed in pass 9 at 41 GB, run again ending after pass 8 (76 markers, 36 in the strip between hit_return_in and the new strip stacks); flow reports only, no sign-off run"
 top-route-6,holdenite_scu,final,-5.2,-26,-7.1,0,65,11171.1,"M7 pairs clear of the tiles' edge pin tracks (stages to 8_grt as top-route-5); 65 router markers, none left in the strip; sign-off top_full_s8b fails slack, lvs (2 shorts), routing, ir 2.04%, drc (21 V7.AUX.1), clocks, size; electrical passes"
 top-route-7,holdenite_scu,8_grt,14.3,0,13.8,0,n/a,11280.4,"two-cut rail stacks, pairs clear of the central pins, SRAM straps, M8 offset, twinned clock leaf drivers, reset synchronizer in the column; tree skew 102.1 ps at SS; hold buffers 12686 (8.2%); not yet routed"
+top-route-7,holdenite_scu,final,6.4,0,3.9,0,0,11283.7,"detailed route at 6 threads, 0 router markers after its 3rd optimization pass, 5149 s; Vt ECO 28 swaps (setup -0.0 to +5.3, hold -3.0 to +3.9 at the ECO); sign-off top_full_s9a: slack, lvs, routing, ir (1.65%), drc pass; clocks (port skew 55.9 ps on one register, slew 65.3 ps on 2 pins) and size open"

@@ -24,33 +24,31 @@ routed tile of run tile-r10, finished again so that every port's net keeps
 the port's name) ends in SIGNOFF PASS in both modes (run tile_full_s6, 26
 checks: DRC, LVS, routing, IR, equivalence, gate-level simulation, bench,
 coverage and mutants among them). The top's latest routed layout is run
-top-route-6 (commit 75d7ff9), routed to GDS with 65 router markers. Its
-whole sign-off (run top_full_s8b, 72 minutes) passes 21 groups, among them
-lock, design, bench, coverage, mutants, equivalence, RTL equivalence,
-gate-level simulation, grid, placement, power, corners, macros, sdc,
-constrained, exceptions, parasitics, structure, crossings and levels, and
-electrical on every item of its own (it failed only on its stale pending
-row, since removed). It fails slack (setup -5.2 ps at SS on
-`hit_return_in` into row 0's tiles, hold -7.1 ps at FF on an SRAM's write
-data), LVS (2 shorts on M3 at the rails' via stacks), routing (64 markers
-and 20 shorts: 36 on M3 at the column's via stacks, the rest where the
-tiles' central nets drop on M7 beside a strap pair), IR (VSS 2.04% at a
-register file, against 2%), DRC (21 V7.AUX.1 markers where the tiles'
-straps end 26 nm into an M8 rail; the 54,424 V6 markers are gone), clocks
-(clock slew 66.5 ps at TT on 5 pins, port skew 83.5 ps on the reset
-synchronizer) and size. The flow at commit 94bfa64 answers the slack-free
-part of these misses (two-cut rail stacks, straps clear of the tiles'
-central pins, SRAM straps, M8 rails clear of the tile rows' edges, twinned
-clock leaf drivers, the reset synchronizer in the column); its run
-top-route-7 has reached global route (0 overflow, setup +14.3 ps, hold
-+13.8 ps) and is not yet routed or signed off (see
+top-route-7 (route at commit 7f7d6bf, threshold-voltage ECO and finish at
+commit 540d916): 0 router markers, GDS written. Its whole sign-off (run
+top_full_s9a, 64 minutes) passes every item of slack (setup +6.35 ps at
+SS, hold +3.88 ps at FF, both modes), LVS (0 shorts, 0 opens), routing (0
+violations), IR (1.65% against 2%), DRC (0 judged markers on the deck's
+sampled windows) and electrical, and 22 groups in all; those five groups
+failed only on their stale pending rows, since removed. Two groups stay
+open: clocks (port skew 55.9 ps against 50 on one of 1,790 port
+registers, on a leaf fed over a clock net of 5.3 kohm; clock slew 65.3 ps
+at TT against 60 on 2 of 10,344 pins) and size (63,032 cells against
+48,000). Its verdict line reads SIGNOFF FAIL because of the stale rows.
+With them removed, every item that failed in that run stands in
+signoff/pending; no run has been made with the new list. The ECO that closed
+slack swaps cells between the kit's R, L and SL flavours of one footprint
+on the routed database, so no wire changes (`flow/top/vt_eco.tcl`, see
+[doc/floorplan.rst](doc/floorplan.rst), "Timing ECO", and
 [runs/top-route-7.rst](runs/top-route-7.rst)). Scan shift passes through
 all 8 chains of the final netlists. Flat timing splices the tiles' side of
 every boundary net into the top's SPEF (`scripts/flat_spef.py`). On
-top-route-6 (run checks-8) the skew across the hierarchy passes (at most
-95.2 ps), every tile-to-tile path passes, and flat timing fails on row 0's
-`hit_in` from `hit_return_in` (setup -16.9 to -31.9 ps at SS) and the
-top's own -7.1 ps hold. Every known miss stands in
+top-route-7 (run checks-9) every tile-to-tile path and every hold passes;
+flat timing fails setup on row 0's `hit_in` from `hit_return_in` (-15.3
+to -31.5 ps at SS), 27 ps of it from the reference of the input delay (the
+mean clock arrival over the whole block's registers in flat timing, the
+top's registers in the top's own); the skew across the hierarchy fails at
+103.2 ps at FF against 100 (95.2 ps in run checks-8). Every known miss stands in
 [signoff/pending](signoff/pending) with its figure. `ROWS` is 3 after trial
 synthesis (see [runs/rows-decision.rst](runs/rows-decision.rst)), so the
 block has twelve tiles and tests six subtriangles a cycle. The RTL is frozen
@@ -67,7 +65,7 @@ at commit b9749b9 (doc/spec.rst, "RTL freeze").
 | mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | runs top_mut_s6 and top_full_s6, commit 2ce24ec |
 | mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s6 |
 | four-state reset, no unknown control output | pass | tile and top pass | `make reset-x`, commit ec34dc0 |
-| scan shift through every chain | pass | tile: 4 chains of the final netlist; block: all 8 chains of the final netlists | `make scan-tile` on tile-r10; `make scan-block` on top-route-6 and tile-r11 |
+| scan shift through every chain | pass | tile: 4 chains of the final netlist; block: all 8 chains of the final netlists | `make scan-tile` on tile-r10; `make scan-block` on top-route-7 and tile-r11 |
 | tile setup / hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | run tile_full_s6 on tile-r11 |
 | tile electrical and clock slew | Liberty and 60 ps at TT | 0 pins over; worst data pin 312.8 ps at SS (limit 320); clock pins at most 44.8 ps at TT | runs tile_full_s5b, tile_full_s6 |
 | tile DRC, LVS, routing | clean | DRC 0 (the deck's 36-window sample), LVS pass (traced), 0 opens and shorts | run tile_full_s6 |
@@ -76,22 +74,22 @@ at commit b9749b9 (doc/spec.rst, "RTL freeze").
 | tile cells | at most 54,000 | 42,807 placed and routed | run tile-r10 |
 | tile utilization | 58% start | 58.0% start, 64.0% final | own check `check-utilization`, run checks-6 on tile-r11 |
 | tile hold-buffer area | under 8% | 2.96% | own check `check-hold-share`, run checks-6 on tile-r11 |
-| SLVT share | at most 35% | tile 1.84%, top 1.32%, whole block 1.77% of 596,969 cells | own check `check-slvt`, runs checks-6 (tile) and checks-8 (top-route-6) |
-| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run checks-8 |
-| facing-pin offsets | 0 | 0 over 52 facing groups, routed top | run checks-8 |
-| pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits, final netlists | run checks-8 |
-| top setup / hold, routed | 0 | setup -5.2 ps at SS (10 endpoints, `hit_return_in` into row 0's tiles 2 and 3), hold -7.1 ps at FF in both modes (7 endpoints, write data of stack register file 0); global route +13.0 / +14.3 ps | run top_full_s8b on top-route-6, commit 75d7ff9 |
+| SLVT share | at most 35% | tile 1.84%, top 1.55%, whole block 1.80% of 598,301 cells | own check `check-slvt`, runs checks-6 (tile) and checks-9 (top-route-7) |
+| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run checks-9 |
+| facing-pin offsets | 0 | 0 over 52 facing groups, routed top | run checks-9 |
+| pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits, final netlists | run checks-9 |
+| top setup / hold, routed | 0 | setup +6.35 ps at SS, hold +3.88 ps at FF in both modes, after the threshold-voltage ECO (28 swaps; -0.0 and -3.0 ps before it) | run top_full_s9a on top-route-7, commit 540d916 |
 | top global route overflow | 0 | 0 | runs top-route-6, top-route-7 |
 | top cells (own), synthesized | at most 48,000 | 68,772; no scheme at the pair rate found below about 52,000 | runs top-syn-2 (commit 07e25eb), top-size-1 |
-| top clock tree | tile pins within 20 ps a row | routed at SS: tile pins 307.6 to 372.6 ps (19.4 ps within a row); top registers 568.4 to 688.7 ps, mean 601.0 ps against the tiles' 594.9 ps; SRAM clock pins +1.1 to +101.2 ps from the mean; clock slew 66.5 ps at TT on 5 pins (limit 60); port skew 83.5 ps at SS on the reset synchronizer (limit 50) | runs top-route-6, top_full_s8b |
-| top detailed route, GDS, whole sign-off | as the limits say | routed with 65 router markers; GDS written; sign-off passes 21 groups and fails slack, LVS (2 shorts), routing (64 markers, 20 shorts), IR, DRC (21 V7.AUX.1), clocks and size | runs top-route-6, top_full_s8b |
-| top IR drop | at most 2% | VDD passes; VSS 2.04% (14.3 mV) at stack register file 1 | run top_full_s8b |
-| flat timing of the block | 0 at SS and FF, both modes | setup -31.9 ps at SS (func) on row 0's `hit_in` from `hit_return_in`; hold -7.1 ps at FF (the top's write data into an SRAM); tile to tile at least +434.8 ps setup at SS and +73.1 ps hold at FF | own check `check-flat-timing` with the spliced SPEF, run checks-8 on top-route-6 and tile-r11 |
-| skew across the hierarchy | at most 100 ps | 94.5 ps at SS (`rst_n` into tile r0c3), 95.2 ps at FF | run checks-8 |
+| top clock tree | tile pins within 20 ps a row | routed at SS: tile pins 304.8 to 375.5 ps (25.1 ps within the worst row, over the 20 ps budget); top registers 567.0 to 681.6 ps, mean 590.8 ps against the tiles' 595.0 ps; SRAM clock pins +6.3 to +108.9 ps from the mean; clock slew 65.3 ps at TT on 2 pins (limit 60); port skew 55.9 ps at SS on one register (limit 50) | runs top-route-7, top_full_s9a |
+| top detailed route, GDS, whole sign-off | as the limits say | routed with 0 router markers; GDS written; sign-off passes every item of slack, LVS, routing, IR, DRC and electrical (22 groups), and leaves clocks and size open | runs top-route-7, top_full_s9a |
+| top IR drop | at most 2% | VDD 1.63% (11.4 mV), VSS 1.65% (11.5 mV) | run top_full_s9a |
+| flat timing of the block | 0 at SS and FF, both modes | setup -31.5 ps at SS (func) on row 0's `hit_in` from `hit_return_in` (27 ps of it the input delay's reference); every hold passes (at least +65.9 ps top to tile at FF); tile to tile at least +428.1 ps setup at SS and +75.4 ps hold at FF | own check `check-flat-timing` with the spliced SPEF, run checks-9 on top-route-7 and tile-r11 |
+| skew across the hierarchy | at most 100 ps | 103.2 ps at FF (r2c0's `verdict_out` into the top), 100.0 ps at SS (`rst_n` into tile r0c3) | run checks-9 |
 
 ![Routed tile, run tile-r10](runs/scu_tile_route.png)
 
-![Routed top, run top-route-6](runs/holdenite_scu_route.png)
+![Routed top, run top-route-7](runs/holdenite_scu_route.png)
 
 Run tile-r10 rebuilt the tile from an empty build folder in about 70 minutes
 (54 of them in detailed route) and closed its last misses without an ECO.
@@ -112,20 +110,20 @@ to end yet.
 
 The top has an ECO stage of the same kind (`TOP_ECO=1`, off by default,
 `flow/eco.tcl` with the global route's guard layer); it has not been run on
-the top.
+the top, and it reads SPEF of the unfinished routed database, which puts
+the wires of nets that still carry a port's name on the ports' nets (setup
+-101.6 ps read where the finished copy gives -0.0 ps, run top-route-7): its
+slacks are wrong until it reads a finished copy, as the threshold-voltage
+ECO (`TOP_VT_ECO=1`, on by default) does.
 
-The main open work after run top-route-6, in order: the detailed route of
-run top-route-7 and a whole `signoff` of it, to judge the two-cut rail
-stacks (the column's 36 M3 markers and the 2 LVS shorts), the pairs clear
-of the tiles' central pins (the M5 to M7 markers of tile columns 2 and 3),
-the SRAM straps (IR), the M8 offset (V7.AUX.1), the twinned leaf drivers
-(clock slew) and the reset synchronizer's place (port skew); then the
-setup -5.2 ps and hold -7.1 ps misses (the ECO stage, or a hold budget at
-the SRAMs' write pins, whose clocks come up to 101 ps after the top's
-register mean); row 0's `hit_in` setup in flat timing (-31.9 ps, a budget
-of the `hit_return` pass-through between the top's input ports, the top's
-hold buffers and the tile's); the top's cell count (run top-size-1);
-`make signoff` end to end.
+The main open work after run top-route-7, in order: the clock misses
+(the leaf feed `clknet_5_21_0_clk_regs`, 5.3 kohm of extracted wire,
+which makes one port register 55.9 ps late and row 0's hit RAM 108.9 ps
+late; the shear unit's two clock pins at 65.3 ps of slew, which need a
+change before routing, since their drivers' faster flavour gains only
+2.6 ps); the skew across the hierarchy (103.2 ps at FF); row 0's `hit_in`
+setup in flat timing (-31.5 ps, mostly the reference of the input delay);
+the top's cell count (run top-size-1); `make signoff` end to end.
 
 ## Use
 
