@@ -14,13 +14,15 @@ set corner $::env(CORNERS)
 report_clock_tree $stage
 
 set block [ord::get_db_block]
-set table [read_insertion $::env(TILE_INSERTION)]
+set table [read_insertion $::env(TILE_INSERTION) late]
+set midpoint_table [read_insertion $::env(TILE_INSERTION) midpoint]
 
 # Tile pins, grouped by the row (y) and the column (x) of the tile, and the
 # tiles' registers at each pin's slew
 set rows {}
 set times {}
 set registers {}
+set midpoints {}
 set report [open $::env(REPORT_DIR)/${stage}_tiles.txt w]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "scu_tile"} continue
@@ -28,6 +30,7 @@ foreach inst [$block getInsts] {
   set time [clock_arrival $pin]
   set slew [get_property -object_type pin [sta::get_full_name [sta::find_pin $pin]] slew_max_rise]
   set register [expr {$time + [tile_insertion $table $slew]}]
+  lappend midpoints [expr {[lindex [dict values [corner_midpoints $pin]] 0] + [tile_insertion $midpoint_table $slew]}]
   lappend times $time
   lappend registers $register
   dict lappend rows [[$inst getBBox] yMin] $time
@@ -50,11 +53,16 @@ set tile_registers [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}
 set register_low [tcl::mathfunc::min {*}$registers]
 set register_high [tcl::mathfunc::max {*}$registers]
 set top_registers [register_mean]
+set tile_midpoint [mean_of $midpoints]
+set top_midpoint [lindex [dict values [register_midpoints]] 0]
 puts [format "RESULT %s tile clock pins at %s: %.1f to %.1f ps, skew %.1f ps, worst row %.1f ps" \
   $stage $corner [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {($high - $low) * 1e12}] [expr {$worst_row * 1e12}]]
 puts [format "RESULT %s registers at %s: tiles %.1f ps (%.1f to %.1f by tile), top %.1f ps, difference %.1f ps" \
   $stage $corner [expr {$tile_registers * 1e12}] [expr {$register_low * 1e12}] [expr {$register_high * 1e12}] \
   [expr {$top_registers * 1e12}] [expr {($tile_registers - $top_registers) * 1e12}]]
+# the measure of the input delay's reference, as the tree stage balances it
+puts [format "RESULT %s register midpoints at %s: tiles %.1f ps, top %.1f ps, difference %.1f ps" \
+  $stage $corner [expr {$tile_midpoint * 1e12}] [expr {$top_midpoint * 1e12}] [expr {($tile_midpoint - $top_midpoint) * 1e12}]]
 
 # SRAM clock pins against the top's registers
 foreach inst [$block getInsts] {

@@ -4,9 +4,7 @@
 # them by some picoseconds; a swap changes no wire.
 
 source $::env(FLOW_DIR)/top/tile_clock.tcl
-foreach corner $::env(CORNERS) {
-    set ::insertion_tables($corner) [read_insertion $::env(TILE_INSERTION_DIR)/9_insertion_$corner.txt]
-}
+read_insertion_tables
 
 # Each feed's key at each corner: its tiles' mean pin arrival plus half of
 # what the pin's slew adds inside the tile, as the tree stage tunes them

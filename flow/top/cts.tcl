@@ -4,9 +4,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/top/tile_clock.tcl
-foreach corner $::env(CORNERS) {
-  set ::insertion_tables($corner) [read_insertion $::env(TILE_INSERTION_DIR)/9_insertion_$corner.txt]
-}
+read_insertion_tables
 
 read_constraints $::env(FUNC_SDC)
 set_parasitic_estimates

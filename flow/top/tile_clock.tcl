@@ -2,20 +2,33 @@
 
 # A tile's mean register insertion (s) at one corner for the slew (ps) at its
 # clock pin, interpolated in the table of the tile's own final timing
-# (flow/tile_insertion.tcl)
-proc read_insertion {file} {
+# (flow/tile_insertion.tcl): its latest arrival (column late), or the
+# midpoint of its earliest and latest (column midpoint)
+proc read_insertion {file {column late}} {
+  set index [dict get {late 1 midpoint 2} $column]
   set table {}
   set handle [open $file]
   foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*([0-9.]+)\s+([0-9.]+)\s*$} $line -> slew mean]} {
-      lappend table [list $slew $mean]
+    if {[regexp {^\s*#} $line] || [string trim $line] eq ""} continue
+    if {![regexp {^\s*([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s*$} $line -> slew late midpoint]} {
+      error "$file: unparsed line '$line'"
     }
+    lappend table [list $slew [lindex [list $slew $late $midpoint] $index]]
   }
   close $handle
   if {[llength $table] < 2} {
     error "$file gives no insertion table"
   }
   return $table
+}
+
+# Both tables of each corner that CORNERS names, from TILE_INSERTION_DIR
+proc read_insertion_tables {} {
+  foreach corner $::env(CORNERS) {
+    set file $::env(TILE_INSERTION_DIR)/9_insertion_$corner.txt
+    set ::insertion_tables($corner) [read_insertion $file late]
+    set ::midpoint_tables($corner) [read_insertion $file midpoint]
+  }
 }
 
 proc tile_insertion {table slew} {
@@ -41,6 +54,19 @@ proc clock_arrival {pin_name} {
     error "no clock arrival at $pin_name"
   }
   return [$path arrival]
+}
+
+# Midpoint of the earliest and latest rising clock arrival (s) at a pin at
+# each corner loaded: the measure of the port budgets' reference (the SDC
+# helpers' mean clock arrival), which flat timing also takes
+proc corner_midpoints {pin_name} {
+  sta::find_timing_cmd 0
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex rise]
+  if {[dict size $arrivals] != 1} {
+    error "[dict size $arrivals] clocks at $pin_name"
+  }
+  return [lindex [dict values $arrivals] 0]
 }
 
 # Latest rising clock arrival (s) at a pin at each corner loaded, as the
@@ -70,6 +96,31 @@ proc register_means {} {
       dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0) + $time}]
     }
     incr count
+  }
+  return [dict map {corner sum} $sums {expr {$sum / $count}}]
+}
+
+# Mean midpoint arrival (s) at the top's own registers, by corner
+proc register_midpoints {} {
+  sta::find_timing_cmd 0
+  set sums {}
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set arrivals [::clock_arrival::at_vertex $vertex $edge]
+    if {[dict size $arrivals] != 1} {
+      error "[dict size $arrivals] clocks at [sta::get_full_name $pin]"
+    }
+    dict for {corner time} [lindex [dict values $arrivals] 0] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0) + $time}]
+    }
+    incr count
+  }
+  if {!$count} {
+    error "no clock arrival at the top's registers"
   }
   return [dict map {corner sum} $sums {expr {$sum / $count}}]
 }
@@ -126,7 +177,8 @@ proc tile_pin_arrivals {} {
     if {[[$inst getMaster] getName] eq "scu_tile"} {
       set pin "[$inst getName]/clk"
       dict set pins [$inst getName] [list [clock_arrival $pin] [corner_arrivals $pin] \
-        [get_property -object_type pin [sta::get_full_name [sta::find_pin $pin]] slew_max_rise]]
+        [get_property -object_type pin [sta::get_full_name [sta::find_pin $pin]] slew_max_rise] \
+        [corner_midpoints $pin]]
     }
   }
   if {![info exists ::extracted]} {
@@ -225,24 +277,31 @@ proc report_tile_feeds {} {
 }
 
 # Tile registers (pins plus the tile's insertion at the pin's slew) less the
-# top's registers (s), by corner
+# top's registers (s), by corner, on midpoints of the earliest and latest
+# arrival: the measure that the port budgets' reference takes, over every
+# register of the block in flat timing and over the top's own in the top's
+# timing. On the latest arrival the tiles' registers came out 3.6 ps before
+# the top's at SS and FF in run top-route-8, and 6.6 and 5.5 ps before on
+# midpoints, since a tile's earliest arrival lies further below its latest
+# than the top's does (a midpoint of 92% of the latest inside the tile,
+# about 95% at the top).
 proc tile_gaps {} {
   set sums {}
   set pins [tile_pin_arrivals]
   dict for {tile pin} $pins {
-    lassign $pin arrival corners slew
-    dict for {corner time} $corners {
-      set register [expr {$time + [tile_insertion $::insertion_tables($corner) $slew]}]
+    lassign $pin arrival corners slew midpoints
+    dict for {corner time} $midpoints {
+      set register [expr {$time + [tile_insertion $::midpoint_tables($corner) $slew]}]
       dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0) + $register}]
     }
   }
-  set top [register_means]
+  set top [register_midpoints]
   set gaps {}
   set line "RESULT tile balance:"
   dict for {corner sum} $sums {
     set tiles [expr {$sum / [dict size $pins]}]
     dict set gaps $corner [expr {$tiles - [dict get $top $corner]}]
-    append line [format " %s tile registers %.1f ps, top registers %.1f ps;" $corner \
+    append line [format " %s tile registers %.1f ps, top registers %.1f ps (midpoints);" $corner \
       [expr {$tiles * 1e12}] [expr {[dict get $top $corner] * 1e12}]]
   }
   puts $line
