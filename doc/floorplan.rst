@@ -252,6 +252,13 @@ on the first tree of this layout. The register tree's root is therefore fed
 from a tap on the strip's spine, whose wire back along the strip to the root
 gives the corner-free part, and delay buffers at the root give the part that
 scales. Each round of the tree stage solves both from the gaps at SS and FF.
+The gaps are taken on the measure of the input delay's reference: for each
+register the midpoint of its earliest and latest clock arrival, the tiles'
+as the pin's midpoint plus the midpoint column of the tile's insertion
+table. The latest arrival alone is not the same balance, since a tile
+register's midpoint is 92% of its latest and a top register's about 94%: on
+run ``top-route-8``, balanced to 3.6 ps on the latest arrival, flat timing
+read the reference 7.0 ps apart at SS (run ``reference-1``).
 In run ``top-route-8`` the tap stands 311 um east of the root with two delay
 buffers, and the gap is 1.5 ps at SS and -1.6 ps at FF on the estimate. The tap also gives
 the top's registers and the tiles a common clock path down to the first

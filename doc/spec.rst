@@ -255,7 +255,13 @@ Port timing
 A tile-to-tile path runs from a register of one tile to its output pin,
 across a 1.92 um channel, and from the neighbour's input pin to its
 register. Both sides are timed against the mean register clock arrival of
-their own tile. We give the output side 150 ps and the input side 450 ps, so
+their own tile. That mean, the input delay's reference, is taken over the
+level's registers, each at the midpoint of its earliest and latest clock
+arrival, as the sign-off command's SDC helpers take it: over the tile's
+registers in the tile's timing, over the top's own registers in the top's
+timing on the tile views, and over every register of the block in flat
+timing, where the two must agree within 5 ps (the top floorplan, "Clock,
+reset and test signals"). We give the output side 150 ps and the input side 450 ps, so
 the two take 600 ps of the 1000 ps cycle. The input side is the longer one
 because it carries the hold buffers of the path.
 
