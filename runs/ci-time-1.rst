@@ -19,3 +19,8 @@ local run, not the CI machine's, so the two times are not measured alike.
 
 A second local run, on a clean clone of commit ``1620cb4``, took 602 s,
 again beside other work (the top's sign-off).
+
+On CI itself, the landing of commit ``bca480b`` (the same ``make test`` as
+``1620cb4``; the commits between changed only README and runs/) passed in
+540 s, against 879 s for ``efbe81c`` before the change and the 20 minutes
+aimed at.
