@@ -67,6 +67,29 @@ proc balance_gap {} {
     return [tcl::mathfunc::max {*}[lmap gap [dict values $gaps] {expr {abs($gap)}}]]
 }
 
+# Clock buffers below the delay chain at the root of the register tree, to
+# the depth given: the chain's own cells are left to the name match
+proc register_tree_top {net depth} {
+    set cells {}
+    if {$net eq "NULL" || $depth <= 0} {
+        return $cells
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set next $depth
+        if {![regexp {^clock_delay_[0-9]+$} [$inst getName]]} {
+            lappend cells $inst
+            incr next -1
+        }
+        set cells [concat $cells [register_tree_top [$output getNet] $next]]
+    }
+    return $cells
+}
+
 proc trim_clocks {} {
     set feeds {}
     set balance {}
@@ -78,8 +101,15 @@ proc trim_clocks {} {
             lappend balance $inst
         }
     }
+    # and the register tree's top levels below the delay chain, whose swaps
+    # move most of the top's registers together: in run make-signoff-2 the
+    # routed feed read 6.1 kohm against 5.1 in run top-route-8, the top's
+    # registers came 30.9 ps after the tiles' at SS, and the delay chain and
+    # the tap alone, all at the fastest flavour, left 7.8 ps at FF
+    set balance [concat $balance [register_tree_top [$::block findNet clock_register_feed] 3]]
     lassign [trim $feeds feed_spread 8] before after
     puts [format "RESULT clock trim: tile feeds within %.1f ps, %.1f ps before" [expr {$after * 1e12}] [expr {$before * 1e12}]]
-    lassign [trim $balance balance_gap 4] before after
+    puts "RESULT clock trim: balance cells [lsort [lmap inst $balance {$inst getName}]]"
+    lassign [trim $balance balance_gap 10] before after
     puts [format "RESULT clock trim: top registers within %.1f ps of the tiles', %.1f ps before" [expr {$after * 1e12}] [expr {$before * 1e12}]]
 }

@@ -265,6 +265,78 @@ proc worst {} {
                 [expr {[sta::worst_slack_cmd min] * 1e12}] $::hold_corner]
 }
 
+# Slew over the Liberty limit after routing: the net's driver takes a faster
+# flavour, which changes no wire, as long as every pin of it keeps the hold
+# margin. On the routed database of run make-signoff-2, four INVx1 of row 0's
+# operand bus drove 100 um of wire to the first tile at 321 to 346 ps
+# against 320 at SS. What a swap cannot mend is printed and stays a miss.
+proc slew_violators {corner} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -corner $corner -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+            lappend pins [list $pin $slack]
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "unparsed slew report line: $line"
+        }
+    }
+    return $pins
+}
+proc slew_slack {pin corner} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -corner $corner -violators
+    set text [sta::redirect_string_end]
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> name limit slew slack]
+            && $name eq $pin} {
+            return $slack
+        }
+    }
+    return 0
+}
+proc mend_slew {corner margin} {
+    set count 0
+    foreach violator [slew_violators $corner] {
+        lassign $violator pin_name slack
+        set pin [sta::find_pin $pin_name]
+        set net [$pin net]
+        if {$net eq "NULL" || $net eq ""} {
+            puts "RESULT vt eco: slew at $pin_name still [format %.1f $slack] ps over (no net)"
+            continue
+        }
+        set driver ""
+        foreach load [get_pins -of_objects [get_nets [get_full_name $net]] -filter "direction == output"] {
+            set driver [db_inst [get_full_name [get_cells -of_objects $load]]]
+        }
+        while {$slack < 0 && $driver ne "" && $driver ne "NULL" && [may_swap $driver]} {
+            set target [swap_target $driver 1]
+            if {$target eq "NULL"} break
+            set old [$driver getMaster]
+            $driver swapMaster $target
+            set now [slew_slack $pin_name $corner]
+            if {$now > $slack && [cell_slack $driver min] >= $margin} {
+                set name [$driver getName]
+                if {![dict exists $::swapped $name]} {
+                    dict set ::swapped $name [$old getName]
+                }
+                puts [format "RESULT vt eco: slew at %s %.1f -> %.1f ps of slack, %s to %s" \
+                          $pin_name $slack $now $name [$target getName]]
+                set slack $now
+                incr count
+            } else {
+                $driver swapMaster $old
+                break
+            }
+        }
+        if {$slack < 0} {
+            puts [format "RESULT vt eco: slew at %s still %.1f ps over the limit" $pin_name [expr {-$slack}]]
+        }
+    }
+    return $count
+}
+
 set list_file [file rootname $::env(OUTPUT_ODB)].swaps
 if {$::env(VT_MODE) eq "func"} {
     read_constraints $::env(FUNC_SDC)
@@ -276,7 +348,8 @@ if {$::env(VT_MODE) eq "func"} {
     set hold_swaps [mend min $hold_corner $hold_margin max $setup_margin -1]
     set setup_swaps [mend max $setup_corner $setup_margin min $hold_margin 1]
     set clock_swaps [mend_macro_clocks $hold_corner $hold_margin]
-    puts "RESULT vt eco: $hold_swaps swaps for hold, $setup_swaps for setup, $clock_swaps SRAM clock drivers"
+    set slew_swaps [mend_slew $setup_corner $hold_margin]
+    puts "RESULT vt eco: $hold_swaps swaps for hold, $setup_swaps for setup, $clock_swaps SRAM clock drivers, $slew_swaps for slew"
     puts "RESULT vt eco after, func: [worst]"
 } else {
     # The shift mode in a session of its own (constraints read after the
