@@ -170,7 +170,7 @@ run gave, and "open" where it has not run yet.
        from the gaps at SS and FF together.
      - tree stage, final clock report at SS, TT and FF, flat timing's
        reference check
-     - routed (run top-route-8, after its clock trim): the top's registers 3.6 ps after the tiles' at SS and FF and 4.6 ps at TT; flat timing reads the references 7.0 ps (SS) and 5.8 ps (FF) apart against 5 (run checks-10): open
+     - routed (run top-route-8, after its clock trim): the top's registers 3.6 ps after the tiles' at SS and FF and 4.6 ps at TT; flat timing reads the references 7.0 ps (SS) and 5.8 ps (FF) apart against 5 (run checks-10); run make-signoff-2, balanced on midpoints (row 25): 5.5 ps before the tiles' at SS, 6.8 ps after them at FF, 2.1 ps at TT (final clock reports), see row 26: open
    * - 18
      - The pins' slew differs with the row (27, 84 and 189 ps at SS for rows
        0, 1 and 2), and the tile's clock tree is slower behind a slow edge,
@@ -182,7 +182,7 @@ run gave, and "open" where it has not run yet.
        pin's arrival plus half of the slew's part, and the top's balance
        and the final clock check use the table.
      - tree stage, final clock report
-     - routed (run top-route-8): pins within 26.4 ps at SS and 20.1 ps at FF, registers within 28.9 and 20.5 ps; the shared drop of rows 1 and 2 sets the spread: open against the 20 ps budget between tile pins
+     - routed (run top-route-8): pins within 26.4 ps at SS and 20.1 ps at FF, registers within 28.9 and 20.5 ps; run make-signoff-2: pins within 22.3 ps at SS and 21.1 ps at FF; the shared drop of rows 1 and 2 sets the spread: open against the 20 ps budget between tile pins
    * - 19
      - The feeds were tuned at SS only, and a row-0 feed's cells see slow
        edges after 159 um of strip wire, so the rows matched within 0.3 ps
@@ -190,7 +190,7 @@ run gave, and "open" where it has not run yet.
      - moderate
      - The spreads are reported at SS and FF; no change to the feeds.
      - tree stage, final clock report at FF
-     - routed: 20.1 ps at FF, 26.4 ps at SS (run top-route-8): open
+     - routed: 20.1 ps at FF, 26.4 ps at SS (run top-route-8); 21.1 ps at FF, 22.3 ps at SS (run make-signoff-2): open
    * - 20
      - The matching rests on per-um values that were not measured for this
        layout. Routed M7 nets with neighbours extract at up to 0.206 fF/um
@@ -224,7 +224,7 @@ run gave, and "open" where it has not run yet.
      - None in run top-route-8; the offsets are reported against the
        port skew and hold figures.
      - final clock report
-     - -10.2 to +39.5 ps at SS (+6.3 to +108.9 ps before), row 0's hit RAM latest; every hold into the SRAMs passes (run top-route-8)
+     - -10.2 to +39.5 ps at SS (+6.3 to +108.9 ps before), row 0's hit RAM latest; every hold into the SRAMs passes (run top-route-8); hit RAMs -7.1 to +55.2 ps at SS in run make-signoff-2, whose sign-off passes clocks and slack
    * - 23
      - The tree builder makes no leaf clusters in the gated groups' small
        trees: 75 of 744 leaf nets span more than 25 um, up to 70 um.
@@ -242,3 +242,33 @@ run gave, and "open" where it has not run yet.
        first spine repeater; flat timing measures the rest.
      - flat timing at FF
      - every hold of the block passes at FF, worst +2.8 ps inside tile r2c0 (run checks-10)
+   * - 25
+     - Found by flat timing's reference check (run checks-10). The tree
+       stage and the clock trim balanced the latest clock arrival, while the
+       port budgets' reference takes each register's midpoint of earliest
+       and latest arrival. Inside the tile the midpoint is 92% of the
+       latest and at the top about 94%, so a balance of the latest arrival
+       leaves the tiles' midpoints about 3 ps early at SS.
+     - moderate
+     - The tile's insertion table gains a midpoint column, and the tree
+       stage, the clock trim and the final clock report balance and report
+       midpoints (run reference-1).
+     - final clock report, flat timing's reference check
+     - tree stage of run make-signoff-2: 0.7 ps at SS and 1.0 ps at FF on the estimate; routed, see row 26: open
+   * - 26
+     - Found on the routed database of run make-signoff-2. The register
+       tree's feed from the strip tap, 294 um east of the root, routed on M5
+       (about 420 um) with a little M6, where run top-route-8's ran on M6
+       and M7: it extracts at 6.1 kohm against 5.1 kohm, and the top's
+       registers came 30.9 ps after the tiles' at SS and 19.5 ps at FF. The
+       clock trim's flavour swaps change SS about 1.7 times as much as FF,
+       so they cannot remove a gap that is mostly wire; and the threshold-
+       voltage ECO reads the SS parasitics at FF too.
+     - serious
+     - Not fixed in this layout: the trim also takes the register tree's
+       top three levels (run make-signoff-2), which leaves 5.5 ps at SS and
+       6.8 ps at FF. To do: keep the feed on M6 and M7 in global routing
+       as the other clock nets above the leaves, and give the ECO each
+       corner's own parasitics.
+     - final clock report, flat timing's reference check
+     - open

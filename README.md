@@ -10,7 +10,7 @@ subtriangles a cycle, each rejecting a child whose six prism corners lie on
 one side of the ray or outside its t interval, and the surviving leaves
 leave on a 64-bit result link.
 
-![Routed block, top column and tile array, run top-route-8](runs/holdenite_scu_route.png)
+![Routed block, top column and tile array, run make-signoff-2](runs/holdenite_scu_route.png)
 
 ## Targets
 
@@ -19,17 +19,17 @@ and the commit of that run, or of the RTL that it built.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| tile tests per 1000 cycles, sustained | at least 500 | 500 exact (rows 2,500 jobs each over cycles 701 to 5,700) | `make throughput`, run throughput-1, RTL of commit 687a548 |
-| tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 480 exact (rows 500, 495, 446) | `make throughput`, run throughput-1, RTL of commit 687a548 |
+| tile tests per 1000 cycles, sustained | at least 500 | 500 exact (rows 2,500 jobs each over cycles 701 to 5,700); the sign-off bench gives its goal no figure (open) | `make throughput`, runs throughput-1 (RTL of commit 687a548) and make-signoff-2 |
+| tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 480 exact (rows 500, 495, 446) | `make throughput`, runs throughput-1 (RTL of commit 687a548) and make-signoff-2 |
 | false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s3_mut_bench (commit 58b665e) and `model.test_model` |
 | top bench | all pass | 15 of 15 items in 12 runs | run top_full_s6, commit 2ce24ec |
 | tile bench | all pass | 9 of 9 items in 6 runs | run tile_full_s6 on tile-r11, RTL of commit b9749b9 |
 | coverage, lines and branches | at least 90% | top 1144/1144 and 391/391, tile 166/166 and 28/28 | runs top_cov_s6 and top_full_s6 (commit 2ce24ec), run tile_full_s6 (RTL of commit b9749b9) |
 | mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | runs top_mut_s6 and top_full_s6, commit 2ce24ec |
 | mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s6, RTL of commit b9749b9 |
-| four-state reset, no unknown control output | pass | tile and top pass | `make reset-x` at commit ec34dc0 |
-| scan shift through every chain | pass | tile 4 chains of the final netlist, block all 8 chains of the final netlists | `make scan-tile` on run tile-r10 (commit ceb01ae), `make scan-block` on runs top-route-8 (commit 4fb32ac) and tile-r11 |
-| tile setup and hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | run tile_full_s6 on tile-r11, RTL of commit b9749b9 |
+| four-state reset, no unknown control output | pass | tile and top pass | `make reset-x`, run make-signoff-2, commit 0e3ca9d |
+| scan shift through every chain | pass | tile 4 of 4 chains, block 8 of 8 chains of the final netlists | `make scan-tile`, `make scan-block`, run make-signoff-2, commit 0e3ca9d |
+| tile setup and hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | run tile_full_s6 on tile-r11 (RTL of commit b9749b9); the same layout rebuilt and signed off again in run make-signoff-2 (commit 0e3ca9d) |
 | tile electrical and clock slew | Liberty and 60 ps at TT | 0 pins over. Worst data pin 312.8 ps at SS (limit 320), clock pins at most 44.8 ps at TT | runs tile_full_s5b (on tile-r10, commit ceb01ae) and tile_full_s6 |
 | tile DRC, LVS, routing | clean | DRC 0 on the deck's 36-window sample, LVS passes (traced), 0 opens and shorts | run tile_full_s6, RTL of commit b9749b9 |
 | tile IR drop | at most 1% | 0.55% (VSS), 0.49% (VDD) | runs tile_full_s5b (on tile-r10, commit ceb01ae) and tile_full_s6 |
@@ -37,66 +37,56 @@ and the commit of that run, or of the RTL that it built.
 | tile cells | at most 54,000 | 42,807 placed and routed | run tile-r10, commit ceb01ae |
 | tile utilization | 58% start | 58.0% at the start, 64.0% final | own check `check-utilization`, run checks-6 on tile-r11 |
 | tile hold-buffer area | under 8% | 2.96% | own check `check-hold-share`, run checks-6 on tile-r11 |
-| SLVT share | at most 35% | tile 1.84%, top 1.88%, whole block 1.85% of 591,104 cells | own check `check-slvt`, runs checks-6 (tile) and checks-10 (top-route-8, commit 4fb32ac) |
-| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run checks-10, commit 4fb32ac; every channel listed by `make array-report` |
-| facing-pin offsets | 0 | 0 over 52 facing groups (4,361 pin pairs), routed top | run checks-10 and `make array-report`, commit 4fb32ac |
-| pass-through latency of `hit_return` | at most 5, equal for all bits | 3 on all 512 bits, final netlists | run checks-10 and `make array-report` (every bit listed), commit 4fb32ac |
-| top setup and hold slack, routed | 0 | flow reports: setup +5.7 ps at SS, hold +5.1 ps at FF (func), +6.6 ps (shift), after the clock trim and 17 timing swaps; sign-off slack passes (36 of 36 items) | run top-route-8 (commit 4fb32ac), run top_full_s10a |
-| top global route overflow | 0 | 0 | runs top-route-7 (commit 94bfa64) and top-route-8 (commit 035689a) |
+| SLVT share | at most 35% | tile 1.84%, top 0.99%, whole block 1.73% of 591,384 cells | own check `check-slvt`, run make-signoff-2, commit 0e3ca9d |
+| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run make-signoff-2, commit 0e3ca9d; every channel listed by `make array-report` |
+| facing-pin offsets | 0 | 0 on the routed top | own check `check-channels`, run make-signoff-2, commit 0e3ca9d |
+| pass-through latency of `hit_return` | at most 5, equal for all bits | passes on all 512 bits of the final netlists | own check `check-pass-through`, run make-signoff-2, commit 0e3ca9d (every bit listed by `make array-report`) |
+| top setup and hold slack, routed | 0 | sign-off: setup +18.76 ps at SS, hold +4.76 ps at FF (func and shift); 36 of 36 slack items | run make-signoff-2, commit 0e3ca9d, sign-off top_record |
+| top global route overflow | 0 | 0 | run make-signoff-2, commit 0e3ca9d |
 | top cells (own), synthesized | at most 96,000 (1.5 x 64,000) | 68,185 | run top_size_s10 (signoff size check), commit f864d1b |
-| top clock tree | tile pins within 20 ps | Routed. Tile pins 401.9 to 428.2 ps at SS (26.4 ps, over the 20 ps budget) and 287.2 to 307.3 ps at FF (20.1 ps), 7.3 ps within the worst row. The top's registers 3.6 ps after the tiles' at SS and FF, 4.6 ps at TT. SRAM clock pins -10.2 to +39.5 ps from the mean at SS. Port skew and clock slew pass in sign-off | runs top-route-8 (commit 4fb32ac) and top_full_s10a |
-| top detailed route, GDS, whole sign-off | as the limits say | Routed with 0 router markers, GDS written. Sign-off passes 26 groups: slack (setup +5.74 ps, hold +5.09 ps), LVS, routing, DRC (0 judged markers), IR, equivalence, gate-level simulation, bench, coverage and mutants among them, and every clock item; it fails electrical (512 unbuffered `hit_return_in` ports) and clocks only on a stale row of the open list since removed; goals open | run top-route-8 (commit 4fb32ac), run top_full_s10a |
-| top IR drop | at most 2% | VDD 1.63% (11.4 mV), VSS 1.65% (11.5 mV) | run top_full_s10a, commit 4fb32ac |
-| flat timing of the block | 0 at SS and FF, both modes | Every path passes: setup at least +5.7 ps at SS, hold at least +2.8 ps at FF; row 0's `hit_in` from the port +43.6 ps at SS (-31.5 ps before). The input delay's reference (every register against the top's own) 7.0 ps apart at SS and 5.8 ps at FF, against 5 | own check `check-flat-timing`, run checks-10 on top-route-8 and tile-r11, commit 4fb32ac |
-| skew across the hierarchy | at most 100 ps | 82.0 ps at SS, 67.5 ps at FF | run checks-10, commit 4fb32ac |
+| top clock tree | tile pins within 20 ps | Routed. Tile pins 378.2 to 400.5 ps at SS (22.3 ps, over the 20 ps budget) and 267.6 to 288.8 ps at FF (21.1 ps), worst row 5.3 ps at SS. Top registers on midpoints 5.5 ps before the tiles' at SS and 6.8 ps after them at FF. Port skew 29.4 ps and clock slew 41.2 ps pass in sign-off | run make-signoff-2, commit 0e3ca9d (final clock reports), sign-off top_record |
+| top detailed route, GDS, whole sign-off | as the limits say | Routed with 0 router markers, GDS written. Whole sign-off top_record: 27 groups pass (slack, electrical, clocks, LVS, routing, DRC with 0 judged markers, IR, equivalence, gate-level simulation, bench, coverage, mutants among them), SIGNOFF OPEN on the throughput goal | run make-signoff-2, commit 0e3ca9d, sign-off top_record |
+| top IR drop | at most 2% | 1.65% (11.5 mV) | sign-off top_record, run make-signoff-2, commit 0e3ca9d |
+| flat timing of the block | 0 at SS and FF, both modes | Every path passes: setup at least +18.8 ps at SS, hold at least +2.8 ps at FF; row 0's `hit_in` from the ports +27.4 ps at SS. The input delay's reference (every register against the top's own, midpoints) 4.0 ps apart at SS and 7.0 ps at FF, against 5: fails at FF | own check `check-flat-timing`, run make-signoff-2, commit 0e3ca9d |
+| skew across the hierarchy | at most 100 ps | 58.7 ps at SS, 58.5 ps at FF | own check `check-flat-timing`, run make-signoff-2, commit 0e3ca9d |
 
 ## Status
 
-The tile is signed off. Run tile-r11, the routed tile of run tile-r10
-finished again so that every port's net keeps the port's name, gives
-SIGNOFF PASS in both modes in run tile_full_s6. Its 26 checks include DRC,
+The tile is signed off. Its layout, rebuilt from an empty build folder in
+`make signoff` (run make-signoff-2, commit 0e3ca9d) with views identical to
+those of run tile-r11, gives SIGNOFF PASS in its sign-off (27 groups, DRC,
 LVS, routing, IR, equivalence, gate-level simulation, bench, coverage and
-mutants.
+mutants among them) and under the release bars (run tile_release).
 
-The block is not signed off. Its latest layout is run top-route-8 (tree to
-route at commit 035689a, clock trim, threshold-voltage ECO and finish at
-commit 4fb32ac), with the clock distribution of the
-[top floorplan](doc/floorplan.rst), "Clock, reset and test signals": two
-feeds a tile column whose strip wire makes up the rows' drops, the register
-tree fed from the strip and balanced to the tiles at SS and FF together,
-and a clock trim by flavour swaps on the routed database. Its whole
-sign-off, run top_full_s10a, passes clocks (port skew and clock slew),
-slack, LVS, IR, equivalence, gate-level simulation, bench, coverage and
-mutants among its 26 passing groups, with DRC and routing; its verdict
-reads SIGNOFF FAIL on electrical (below) and on a pending row of clocks
-that no longer had a miss under it, since removed, so with the current list
-the electrical and goals items stay open. See
-[runs/top-route-8.rst](runs/top-route-8.rst). `make signoff` has not been
-run from end to end; the tile's part of it, rebuilt from an empty build
-folder at commit 498b8c0, gave views identical to those of run tile-r11.
+The block is not signed off. `make signoff` ran from an empty build folder
+to the end (run make-signoff-2, record in
+[runs/make-signoff-2.rst](runs/make-signoff-2.rst), with the stages that
+later invocations reused and each stage's wall time). Its top sign-off
+failed only on two records, an open-items row with nothing left under it
+(the port buffers, now routed) and a wire length 4.3% off the previous
+layout's record; both are updated, and the sign-off top_record on the same
+database passes 27 groups and ends SIGNOFF OPEN on the throughput goal.
+Every own step passes except flat timing at FF. Open, each in
+`signoff/pending` with its figure:
 
-These items stay open, each in `signoff/pending` with its figure:
-
-- The 512 `hit_return_in` ports drive row 0's `hit_in` pins with no buffer
-  between (sign-off electrical, `port_buffers`). Hold buffers had stood in
-  for port buffers on those nets until the balanced clock made them
-  unneeded. The placement stage now buffers them (commit 150aebe), but
-  no layout has been routed with that change.
-- Flat timing (run checks-10) passes every setup and hold path at SS and FF
-  in both modes, but the reference of the input delay, the mean clock
-  arrival over every register in flat timing and over the top's registers
-  in the top's own timing, differs by 7.0 ps at SS and 5.8 ps at FF against
-  5 ps.
+- Flat timing passes every setup and hold path at SS and FF in both modes,
+  and the skew across the hierarchy (58.7 ps), but the input delay's
+  reference is 7.0 ps apart at FF against 5 (4.0 ps at SS). The top's
+  registers are balanced to the tiles on the reference's own measure since
+  commit e28f385 (run [reference-1](runs/reference-1.rst)); in this layout
+  the register tree's feed routed on M5 at 6.1 kohm, and the clock trim
+  left 6.8 ps at FF. To do: hold that feed to M6 and M7 in global routing,
+  and give the ECO each corner's parasitics.
 - The sign-off bench may not look inside the design, so it prints its
   throughput only as an estimate and gives the throughput goal no figure.
-  `make throughput` counts exactly instead and gives 500 (run throughput-1).
+  `make throughput` counts exactly instead and gives 500.
 
-The tile pins lie within 26.4 ps at SS and 20.1 ps at FF, over the 20 ps
-budget between tile pins, because rows 1 and 2 share one drop; the skew
-across the hierarchy passes at 82.0 ps. The integration notes list one more
-open item, found by `make handoff-check` on run top-route-7: the timing
-models leave out the OCV derate, so their inputs read up to 15.0 ps more
-setup slack and 34.4 ps more hold slack than the block's own run.
+Also open, outside the list: the tile pins lie within 22.3 ps at SS and
+21.1 ps at FF, over the 20 ps budget between tile pins, because rows 1 and
+2 share one drop; and the timing models leave out the OCV derate (see the
+integration notes).
+
+Release 1.0 is described in [the release note](doc/release.rst).
 
 `ROWS` is 3 after trial synthesis (see the record
 [Row count after trial synthesis](runs/rows-decision.rst)), and the RTL is
