@@ -9,10 +9,11 @@ four east of a column of logic and SRAMs on the west edge. The chip sees the
 request, fill and result links and the scan ports on the west edge, and the
 512-bit ``hit_return`` bus, which crosses the block from north to south.
 
-The tile is signed off (run ``tile_full_s6``), but the block is not yet.
-The views below come from the routed top of run ``top-route-7`` and the
-routed tile of run ``tile-r11``, and the items that are still open are
-listed at the end. Port formats and ordering rules are in the interface
+The tile is signed off (run ``tile_full_s6``, and again in ``make signoff``,
+run ``make-signoff-2``), but the block is not yet. The views below come from
+run ``make-signoff-2`` (commit ``0e3ca9d``), whose tile is the layout of run
+``tile-r11`` rebuilt from an empty build folder, and the items that are
+still open are listed at the end. Port formats and ordering rules are in the interface
 document, and the function is in the specification.
 
 Hand-off views
@@ -54,11 +55,10 @@ the result with the port paths of the level's own final reports.
 between tiles, the offset of every pair of facing pins and the latency of
 every ``hit_return`` bit.
 
-For these notes ``make handoff`` was run on the final databases of runs
-``top-route-7`` and ``tile-r11`` in a build folder of its own. It wrote the
-existing views again byte for byte and added the two netlists with supply
-pins. ``make handoff-check`` and ``make array-report`` were run on those
-views and databases. Nothing was checked on the SRAMs' own views, and no
+For these notes ``make handoff``, ``make handoff-check`` and ``make
+array-report`` were run in the build folder of run ``make-signoff-2`` after
+``make signoff`` had built the views (record ``handoff-2``; the manifest
+with each file's size and SHA-256 is ``runs/handoff-manifest-1.txt``). Nothing was checked on the SRAMs' own views, and no
 timing model of the shift mode was written.
 
 Outline and layers
@@ -176,8 +176,8 @@ pitches, and the channels are 1.920 um wide. A tile pin on one of its own
 tracks is then on a track of the top, and the east pin of one tile and the
 west pin of its neighbour share that track across the channel, as do a
 ``hit_out`` pin and the ``hit_in`` pin below it. On the routed top
-(``make array-report`` on run ``top-route-7``) all 17 channels are 1.920 um
-wide and all 4,361 facing pin pairs in 52 groups have an offset of 0.000 um,
+(``make array-report`` on run ``make-signoff-2``) all 17 channels are 1.920 um
+wide and all 4,361 facing pin pairs have an offset of 0.000 um,
 the top's ``hit_return`` pins to the tiles included.
 
 Clock
@@ -187,26 +187,27 @@ Clock
 runs along the clock strip to two feeds for each tile column, one for row 0
 and one for rows 1 and 2, which drop on M7 onto the tiles' central ``clk``
 pins, and to a tap that feeds the top's register tree in the column. The
-figures below are those of the routed top of run ``top-route-8`` (the
+figures below are those of the routed top of run ``make-signoff-2`` (the
 final clock reports, one corner a session on the extracted SPEF). They
 count from the edge at the ``clk`` pin and include the buffer that the
 constraints put on every input.
 
 ============================================  ================  ================  ================
-run ``top-route-8``                           SS                TT                FF
+run ``make-signoff-2``                        SS                TT                FF
 ============================================  ================  ================  ================
-top's registers, mean (ps)                    691.2             547.5             464.7
-top's registers, earliest to latest (ps)      667.2 to 760.4    527.1 to 613.0    446.9 to 527.9
-tile ``clk`` pins (ps)                        401.9 to 428.2    327.8 to 350.6    287.2 to 307.3
-tiles' registers, mean (ps)                   687.6             542.9             461.1
+top's registers, mean of latest (ps)          652.0             519.4             445.0
+top's registers, earliest to latest (ps)      635.1 to 711.6    504.5 to 573.5    430.4 to 495.7
+tile ``clk`` pins (ps)                        378.2 to 400.5    306.7 to 328.0    267.6 to 288.8
+tiles' registers, mean of latest (ps)         661.6             520.1             440.4
+top's registers, mean of midpoints (ps)       611.3             487.9             418.7
+tiles' registers, mean of midpoints (ps)      616.8             485.7             411.9
 ============================================  ================  ================  ================
 
 The tiles' registers are the pins' arrival plus the tile's own register
-insertion at each pin's slew. The port budget reference was measured by
-``make handoff-check`` on run ``top-route-7`` only (591.2 ps for setup and
-512.4 ps for hold at SS, 23.9 and 21.6 ps of it the buffer on ``clk``); it
-has not been measured on run ``top-route-8``, whose registers sit about
-100 ps later.
+insertion at each pin's slew. A midpoint is the mean of a register's
+earliest and latest arrival, the measure of the input delay's reference.
+``make handoff-check`` on run ``make-signoff-2`` read the setup reference
+as 650.7 ps at SS, 518.6 ps at TT and 444.6 ps at FF.
 
 The port budgets below count from the clock of the block's own register
 nearest the mean arrival of the top's registers (``at_mean_arrival``, which the
@@ -223,10 +224,10 @@ models' pin load. Note that the clock tree figures in the timing model's
 ``clk`` pin are not the register mean and should not be used to balance the
 chip's tree.
 
-The skew limit across the hierarchy is 100 ps. In run ``top-route-8`` the
-tile pins lie within 26.4 ps at SS (20.1 ps at FF), over the 20 ps budget
-between tile pins, and the skew across the hierarchy is 82.0 ps at SS and
-67.5 ps at FF (run ``checks-10``).
+The skew limit across the hierarchy is 100 ps. In run ``make-signoff-2``
+the tile pins lie within 22.3 ps at SS (21.1 ps at FF), over the 20 ps
+budget between tile pins, and the skew across the hierarchy is 58.7 ps at
+SS and 58.5 ps at FF (its flat timing check).
 
 Port budgets
 ------------
@@ -260,9 +261,8 @@ test controls            ``scan_en``, ``scan_mode`` in        held at 0         
 bounded without clock latency, to keep that flop near the pin, and it has no
 hold check. In the functional mode the scan hops through the tiles have no
 setup check, because ``scan_en`` at 0 deselects every scan input. In run
-``top-route-8`` the top's flow reports close with +5.7 ps of setup slack at
-SS and +5.1 ps of hold slack at FF in the functional mode (+6.6 ps in
-shift).
+``make-signoff-2`` the top's sign-off reads +18.8 ps of setup slack at SS
+and +4.8 ps of hold slack at FF in both modes.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -287,19 +287,19 @@ ports                                           arcs in the models
 ==============================================  ================================================
 
 The arc of ``rst_n`` counts from the ``clk`` pin, while the block bounds the
-pin-to-flop delay without clock latency, so it reads 308 to 511 ps more
-slack than the block's own run. The chip should treat ``rst_n`` as an
+pin-to-flop delay without clock latency, so it reads 437 to 635 ps more
+slack than the block's own run (run ``make-signoff-2``). The chip should treat ``rst_n`` as an
 asynchronous input.
 
 ``write_timing_model`` ignores the OCV derates, so the models are written
 from the nominal delays. A chip session that derates cells by 5% derates the
 clock-to-output arcs again, which is right, but not the internal paths behind
 a setup or hold arc. Against the block's own run the models therefore read
-more slack on inputs, 11.9 to 15.0 ps for setup at ``hit_return_in`` and
-17.4 to 34.4 ps for hold at ``req_data``, and the tile's models 13.0 to
-14.6 ps for hold at ``hit_in`` and ``operand_in`` (``make handoff-check`` on
-the views of runs ``top-route-7`` and ``tile-r11``). Outputs agree within
-6.2 ps. Until the models carry the OCV, input checks on the models need that
+more slack on inputs, 13.3 to 15.8 ps for setup at ``hit_return_in`` at TT
+and FF, and the tile's models 13.0 to 14.6 ps for hold at ``hit_in`` and
+``operand_in`` at FF (``make handoff-check`` on the views of run
+``make-signoff-2``; on run ``top-route-7`` the block's models also read up
+to 34.4 ps more hold slack at ``req_data``). Outputs agree within 8.8 ps. Until the models carry the OCV, input checks on the models need that
 much margin, or flat timing.
 
 Reset
@@ -324,8 +324,8 @@ The block has full scan with eight chains. In the shift mode ``scan_en`` and
 ``scan_mode`` are both 1 and ``clk`` runs at 100 MHz. Neither control is
 registered anywhere in the block, because a register on a chain would drive
 them from shifted data. In the functional mode both are held at 0. The
-chains of the final netlists of runs ``top-route-7`` and ``tile-r11`` shift
-as listed (``make scan-block``):
+chains of the final netlists of run ``make-signoff-2`` shift as listed
+(``make scan-block``):
 
 =======  ==============  ===================================================  ======  =============
 chain    ports           path                                                 flops   inversion
@@ -385,7 +385,7 @@ row    register of bit ``128c + i``                      input
 2      ``g_row[2].g_tile[c].u_tile/hit_out[i]_reg``      row 1's ``hit_out[i]``
 =====  ================================================  ===============================
 
-On the final netlists of runs ``top-route-7`` and ``tile-r11`` every one of
+On the final netlists of run ``make-signoff-2`` every one of
 the 512 bits passes exactly these three registers (``make array-report``,
 one line a bit), within the limit of five cycles and the same for every bit.
 
@@ -434,27 +434,29 @@ top        0 judged markers on 375 of 1,872 windows, and 351,298  0 shorts, 0 of
 Open items
 ----------
 
-The block is not signed off. The items below stand in the project's list of
-open items with their figures, except the last two, which come from the
-clock reports and the hand-off check. ``make signoff`` has not been run end
-to end.
+The block is not signed off. ``make signoff`` ran from an empty build
+folder to the end in run ``make-signoff-2``: the tile gives SIGNOFF PASS,
+the block's sign-off passes 27 groups and stays open on the throughput
+goal, and the project's flat timing check fails at FF on the reference.
+The first two items below stand in the project's list of open items with
+their figures; the last two come from the clock reports and the hand-off
+check.
 
 =============================  ============================================================  =========================
 item                           figure                                                        run
 =============================  ============================================================  =========================
-port buffers                   the 512 ``hit_return_in`` ports drive row 0's ``hit_in``      ``top_full_s10a``
-                               pins with no buffer between
-input delay reference          flat timing's reference (every register) 7.0 ps (SS) and      ``checks-10``
-                               5.8 ps (FF) before the top's own, against 5 ps
-throughput goal                the exact count (500) cannot feed the sign-off bench          ``throughput-1``
-tile pins                      26.4 ps apart at SS and 20.1 ps at FF, against the 20 ps      ``top-route-8``
+input delay reference          flat timing's reference (every register) 7.0 ps before the     ``make-signoff-2``
+                               top's own at FF, against 5 ps (4.0 ps after it at SS)
+throughput goal                the exact count (500) cannot feed the sign-off bench          ``make-signoff-2``
+tile pins                      22.3 ps apart at SS and 21.1 ps at FF, against the 20 ps      ``make-signoff-2``
                                budget between tile pins
-OCV in the timing models       inputs read up to 15.0 ps more setup slack and 34.4 ps more   ``make handoff-check`` on
-                               hold slack than the block's own run                           ``top-route-7``
+OCV in the timing models       inputs read up to 15.8 ps more setup slack and 14.6 ps more   ``handoff-2``
+                               hold slack than the level's own run
 =============================  ============================================================  =========================
 
 The reference miss matters to the chip directly. In flat timing the port
-budgets count from the mean of all the block's registers, 640.9 ps at SS,
-where the top's own timing counts from the top's registers, 647.9 ps (both
+budgets count from the mean of all the block's registers, 411.8 ps at FF,
+where the top's own timing counts from the top's registers, 418.7 ps (both
 as the timer takes the mean of early and late arrivals). A chip that clocks
-its launch registers to the top's figure is 7 ps early against flat timing.
+its launch registers to the top's figure is 7 ps late against flat timing
+at FF.

@@ -23,16 +23,16 @@ Each level's LEF and Liberty read in a session of one corner, every port
 timed against the level's budgets and compared with the port paths of the
 level's own final reports (tolerance 5 ps):
 
-===============  ========  ===================  =======
-session          compared  worst difference     verdict
-===============  ========  ===================  =======
-scu_tile SS      5         -6.2 ps              PASS
-scu_tile TT      5         -2.7 ps              PASS
-scu_tile FF      10        +14.6 ps (hold)      FAIL
-holdenite_scu SS 2         -8.8 ps              PASS
-holdenite_scu TT 6         +15.8 ps (setup)     FAIL
-holdenite_scu FF 6         +13.4 ps (setup)     FAIL
-===============  ========  ===================  =======
+================  ========  ===================  =======
+session           compared  worst difference     verdict
+================  ========  ===================  =======
+scu_tile SS       5         -6.2 ps              PASS
+scu_tile TT       5         -2.7 ps              PASS
+scu_tile FF       10        +14.6 ps (hold)      FAIL
+holdenite_scu SS  2         -8.8 ps              PASS
+holdenite_scu TT  6         +15.8 ps (setup)     FAIL
+holdenite_scu FF  6         +13.4 ps (setup)     FAIL
+================  ========  ===================  =======
 
 A positive difference is slack that the model reads above the level's own
 run. The misses are those found on run ``top-route-7``: the tile's models

@@ -7,23 +7,23 @@ stage is keyed by the content of its inputs, so a later invocation reuses
 whatever an earlier one finished with the same inputs. The run took four
 invocations:
 
-==  ==========  ===============================================================
-#   commit      what it ran
-==  ==========  ===============================================================
-0   ``498b8c0`` run ``make-signoff-1`` (previous session): the tile from
-                synthesis to views; stopped as the top's flow began
-1   ``bca480b`` ``make tile-gds tile-reports tile-views`` and the top through
-                ``9_names``: the tile's insertion tables, the top's synthesis
-                and stages 1_scan to 6_place; stopped at the start of 7_tree
-                once the midpoint balance (run ``reference-1``) was ready
-2   ``e28f385`` ``make signoff``: new insertion tables (the midpoint column),
-                the tile's sign-off, the top from 7_tree to the final reports;
-                stopped when the final report at SS showed four max-slew
-                misses (below)
-3   ``0e3ca9d`` ``make signoff``: the top from the threshold-voltage ECO
-                (9_vt) on, the tile's sign-off again, the top's sign-off and
-                every own check
-==  ==========  ===============================================================
+==  ============  ===============================================================
+#   commit        what it ran
+==  ============  ===============================================================
+0   ``498b8c0``   run ``make-signoff-1`` (earlier): the tile from
+                  synthesis to views; stopped as the top's flow began
+1   ``bca480b``   ``make tile-gds tile-reports tile-views`` and the top through
+                  ``9_names``: the tile's insertion tables, the top's synthesis
+                  and stages 1_scan to 6_place; stopped at the start of 7_tree
+                  once the midpoint balance (run ``reference-1``) was ready
+2   ``e28f385``   ``make signoff``: new insertion tables (the midpoint column),
+                  the tile's sign-off, the top from 7_tree to the final reports;
+                  stopped when the final report at SS showed four max-slew
+                  misses (below)
+3   ``0e3ca9d``   ``make signoff``: the top from the threshold-voltage ECO
+                  (9_vt) on, the tile's sign-off again, the top's sign-off and
+                  every own check
+==  ============  ===============================================================
 
 Invocation 3 found every earlier stage's stamp equal to its inputs and
 reused them: the tile's stages (from invocation 0; its insertion tables from
