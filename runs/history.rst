@@ -2,7 +2,7 @@ History of the top's layout
 ===========================
 
 The top's layout reached its present form over the runs below, from the
-first synthesis to run ``top-route-7``, the last complete layout. Each run
+first synthesis to run ``make-signoff-2``, the last complete layout. Each run
 has a record of its own with the tool's lines and the full figures, so the
 table gives only what a run tried and what it gave. Figures up to run
 ``top-route-2`` rest on placement or global-route estimates of the wires,
@@ -112,6 +112,20 @@ Runs
      - 0 router markers. Setup +6.4 ps at SS and hold +3.9 ps at FF after 28
        swaps. Sign-off ``top_full_s9a`` passed 22 groups and left clocks and
        size open.
+   * - ``top-route-8``
+     - Two feeds a tile column, the register tree fed from a strip tap and
+       balanced to the tiles at SS and FF, clock nets above the leaves on M6
+       and M7, a clock trim on the routed database.
+     - 0 router markers. Setup +5.7 ps at SS, hold +5.1 ps at FF; tile pins
+       within 26.4 ps at SS. Sign-off ``top_full_s10a`` passed 26 groups and
+       failed electrical on 512 unbuffered ``hit_return_in`` ports.
+   * - ``make-signoff-2``
+     - ``make signoff`` from an empty build folder: buffers on the 512
+       ``hit_return_in`` ports, the balance on midpoints, max-slew swaps in
+       the ECO.
+     - 0 router markers. Sign-off setup +18.8 ps at SS, hold +4.8 ps at FF;
+       tile pins within 22.3 ps at SS. Sign-off ``top_record`` passed 27
+       groups, goals open; flat timing's reference -7.0 ps at FF.
 
 .. image:: holdenite_scu_place.png
    :alt: Placed block, top column and tile array, run top-place-8
