@@ -24,3 +24,7 @@ On CI itself, the landing of commit ``bca480b`` (the same ``make test`` as
 ``1620cb4``; the commits between changed only README and runs/) passed in
 540 s, against 879 s for ``efbe81c`` before the change and the 20 minutes
 aimed at.
+
+A local run on a clean clone of commit ``1f24272`` (the flow of run
+``make-signoff-2``) with an empty HOME took 660 s beside the top's release
+sign-off, ending in ``make test: all steps passed``.
