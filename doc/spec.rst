@@ -257,7 +257,7 @@ across a 1.92 um channel, and from the neighbour's input pin to its
 register. Both sides are timed against the mean register clock arrival of
 their own tile. That mean, the input delay's reference, is taken over the
 level's registers, each at the midpoint of its earliest and latest clock
-arrival, as the sign-off command's SDC helpers take it: over the tile's
+arrival, as the sign-off command's SDC procedures take it: over the tile's
 registers in the tile's timing, over the top's own registers in the top's
 timing on the tile views, and over every register of the block in flat
 timing, where the two must agree within 5 ps (the top floorplan, "Clock,

@@ -68,11 +68,11 @@ Verdicts
 at 11:31, after every step had run.
 
 The tile's sign-off (``build/signoff/tile_full``), run beside the top's
-flow::
+flow (the lock item, N/A in this build clone, is left out of both
+excerpts)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     N/A   macros       the layout holds no macro
     PASS  placement    4 of 4 items passed, 24 s
@@ -111,7 +111,6 @@ this run::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  size         2 of 2 items passed, 30 s
     N/A   antenna      the kit has no antenna rules
     PASS  design       14 of 14 items passed, 75 s
