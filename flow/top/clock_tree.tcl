@@ -264,9 +264,17 @@ split_columns $column_x $net {}
 # of its own for each row, the global router took the row-1 drops of three
 # columns down the channels to the tiles' edges (the tree of run
 # top-route-8, first attempt). The strip's clock nets run at twice the
-# spacing on M4 to M7: coupling along the spine left columns 0 and 1 about
-# 20 ps behind 2 and 3 (run top-route-7).
-create_ndr -name clock_strip -spacing {M4:M7 *2}
+# spacing on M4, M5 and M7: coupling along the spine left columns 0 and 1
+# about 20 ps behind 2 and 3 (run top-route-7). On M6, which carries their
+# horizontal runs, the spacing is 0.048 um, one and a half times the
+# layer's: the grid's via stacks from M2 to M7 leave an M6 pad 0.054 um
+# tall on every rail under every M7 strap, and at 0.064 um a track must lie
+# within 0.028 um of the middle between two rails to pass them. The
+# router's track did not, so the register feed dipped to M4 under 28 pads
+# (118 vias) and extracted at 6.1 kohm against 5.1 (run make-signoff-2,
+# and the spine and column nets likewise). At 0.048 um every rail pitch
+# holds at least one track that passes the pads.
+create_ndr -name clock_strip -spacing {M4:M5 *2 M6 0.048 M7 *2}
 set tile_feeds {}
 foreach x $column_x {
   set direction [expr {$x < $centre_x ? 1 : -1}]

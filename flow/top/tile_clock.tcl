@@ -84,22 +84,6 @@ proc corner_arrivals {pin_name} {
   return $times
 }
 
-# Mean clock arrival (s) at the top's own registers, by corner
-proc register_means {} {
-  sta::find_timing_cmd 0
-  set sums {}
-  set count 0
-  foreach pin [sta::all_registers -clock_pins] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-      set corner [lindex $key 1]
-      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0) + $time}]
-    }
-    incr count
-  }
-  return [dict map {corner sum} $sums {expr {$sum / $count}}]
-}
-
 # Mean midpoint arrival (s) at the top's own registers, by corner
 proc register_midpoints {} {
   sta::find_timing_cmd 0
