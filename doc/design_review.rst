@@ -257,18 +257,23 @@ run gave, and "open" where it has not run yet.
      - tree stage of run make-signoff-2: 0.7 ps at SS and 1.0 ps at FF on the estimate; routed, see row 26: open
    * - 26
      - Found on the routed database of run make-signoff-2. The register
-       tree's feed from the strip tap, 294 um east of the root, routed on M5
-       (about 420 um) with a little M6, where run top-route-8's ran on M6
-       and M7: it extracts at 6.1 kohm against 5.1 kohm, and the top's
-       registers came 30.9 ps after the tiles' at SS and 19.5 ps at FF. The
-       clock trim's flavour swaps change SS about 1.7 times as much as FF,
-       so they cannot remove a gap that is mostly wire; and the threshold-
-       voltage ECO reads the SS parasitics at FF too.
+       tree's feed from the strip tap, 294 um east of the root, extracts at
+       6.1 kohm against 5.1 kohm in run top-route-8, and the top's
+       registers came 30.9 ps after the tiles' at SS and 19.5 ps at FF. Its
+       routed DEF shows 284 um of M6 and 72 um of M7 with 28 dips from M6
+       to M4 (56 VIA45, 62 VIA56): the M6 track lay 0.041 um from the
+       grid's via pads (0.054 um tall, on every rail under every M7 strap),
+       where the strip's rule asked twice the layer's spacing, 0.064 um.
+       The spine and column nets dipped too. The clock trim's flavour swaps
+       change SS about 1.7 times as much as FF, so they cannot remove a gap
+       that is mostly wire. (An earlier text of this row said that the feed
+       ran on M5 and that the ECO's reading of the SS parasitics at FF was
+       a cause; ASAP7 has one set of extraction rules, and the SPEF files
+       of SS and FF differ only in their date line.)
      - serious
-     - Not fixed in this layout: the trim also takes the register tree's
-       top three levels (run make-signoff-2), which leaves 5.5 ps at SS and
-       6.8 ps at FF. To do: keep the feed on M6 and M7 in global routing
-       as the other clock nets above the leaves, and give the ECO each
-       corner's own parasitics.
+     - The strip's rule takes 0.048 um on M6 (commit 2f367b8): at that
+       spacing every rail pitch of 0.27 um holds an M6 track that passes
+       the pads, where at 0.064 um a track must lie within 0.028 um of the
+       middle between two rails. Judged on the routed run after it.
      - final clock report, flat timing's reference check
      - open

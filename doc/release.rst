@@ -68,7 +68,8 @@ item                           figure                                           
 =============================  ==============================================================  ==========================
 input delay reference          flat timing's mean clock arrival over every register is         ``make-signoff-2``
                                7.0 ps before the top's own at FF, against 5 ps (4.0 ps at
-                               SS passes); the routed register feed ran on M5 at 6.1 kohm
+                               SS passes); the routed register feed dipped under 28 via
+                               pads and extracted at 6.1 kohm
 throughput goal                the sign-off bench may not reach inside the design, so the      ``make-signoff-2``
                                goal ``bench_tile_tests_per_1000_cycles`` has no figure; the
                                exact count of ``make throughput`` is 500 (480 leaf-heavy)

@@ -210,18 +210,26 @@ IR drop (sign-off)                     1.65%               1.65%
 port skew, clock slew (sign-off)       passes              29.4 ps, 41.2 ps
 =====================================  ==================  ==================
 
-The routed register feed ran on M5 this time (about 420 um of M5 and 70 um
-of M6, where run ``top-route-8``'s took M6 and M7), so the top's registers
-came 30.9 ps after the tiles' at SS and 19.5 ps at FF before the clock
-trim (midpoints). The trim's flavour swaps move SS about 1.7 times as much
-as FF, and the delay chain and the tap were all at SL after four swaps;
-with the register tree's top three levels as knobs too (commit
+The routed register feed came out at 6.1 kohm against 5.1 kohm in run
+``top-route-8`` and about 4.6 kohm at the tree stage's 12.5 ohm per um over its 367 um, so the top's
+registers came 30.9 ps after the tiles' at SS and 19.5 ps at FF before the
+clock trim (midpoints). The trim's flavour swaps move SS about 1.7 times as
+much as FF, and the delay chain and the tap were all at SL after four
+swaps; with the register tree's top three levels as knobs too (commit
 ``0e3ca9d``) the trim ended at 5.5 ps at SS and 6.8 ps at FF on the final
-clock reports. The ECO session also reads the SS parasitics at FF. Flat
-timing then reads the reference -7.0 ps at FF. The fixes, not made in this
-layout, are to hold the feed to M6 and M7 in global routing as the other
-clock nets above the leaves, and to give the ECO each corner's own SPEF
-(design review, rows 25 and 26).
+clock reports. Flat timing then reads the reference -7.0 ps at FF.
+
+Correction, read later from this run's routed DEF: an earlier version of
+this record said that the feed ran on M5. It ran 284 um on M6 and 72 um on
+M7, but dipped from M6 to M4 under 28 of the grid's via pads (56
+``VIA45``, 62 ``VIA56``): its M6 track lay 0.041 um from the pads, where
+the strip's rule asked 0.064 um. Run ``top-route-8``'s feed, on another
+track, dipped 5 times. The spine and column nets dipped as well
+(``clock_strip_spine_4_net``: 45 ``VIA45``). The record also named the ECO's
+reading of the SS parasitics at FF as a cause: ASAP7 has one set of
+extraction rules, and this run's SPEF files at SS and FF differ only in
+their date line, so that is no cause. The fix is the strip rule's M6
+spacing of 0.048 um (commit ``2f367b8``; design review, row 26).
 
 Max slew. The final report at SS of invocation 2 listed four ``INVx1`` of
 row 0's operand bus at 321.2 to 345.5 ps against the Liberty limit of

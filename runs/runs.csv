@@ -58,5 +58,5 @@ top-route-7,holdenite_scu,final,6.4,0,3.9,0,0,11283.7,"detailed route at 6 threa
 top-route-8,holdenite_scu,8_grt,14.6,0,13.4,0,n/a,10686.8,"two feeds a tile column tuned on pin plus half the slew's insertion, register tree fed from a strip tap and balanced at SS and FF, clock nets above the leaves on M6 and M7; tree skew 54.6 ps at SS; hold buffers 6534 (4.5%)"
 top-route-8,holdenite_scu,final,5.7,0,5.1,0,0,10686.8,"detailed route 5241 s at 6 threads, 0 router markers; clock trim 6 swaps and 17 timing swaps; tile pins within 26.4 ps at SS and 20.1 ps at FF; top registers 3.6 ps from the tiles'; sign-off top_full_s10a: clocks pass, electrical fails on 512 unbuffered hit_return_in ports"
 make-signoff-2,holdenite_scu,8_grt,11.7,0,11.2,0,n/a,10705.8,"make signoff from an empty build folder; tree balanced to the tiles on midpoints (0.7 ps at SS, 1.0 ps at FF on the estimate); 512 hit_return_in port buffers; hold buffers 6293 (4.3%)"
-make-signoff-2,holdenite_scu,final,18.8,0,4.8,0,0,10709.1,"detailed route 4455 s at 6 threads, 0 router markers; ECO: clock trim (register feed on M5 at 6.1 kohm left 5.5 ps at SS and 6.8 ps at FF on midpoints), 4 max-slew swaps; tile pins within 22.3 ps at SS and 21.1 ps at FF; sign-off top_record: 27 groups pass, goals open; flat reference -7.0 ps at FF"
+make-signoff-2,holdenite_scu,final,18.8,0,4.8,0,0,10709.1,"detailed route 4455 s at 6 threads, 0 router markers; ECO: clock trim (register feed dipping under 28 via pads at 6.1 kohm left 5.5 ps at SS and 6.8 ps at FF on midpoints), 4 max-slew swaps; tile pins within 22.3 ps at SS and 21.1 ps at FF; sign-off top_record: 27 groups pass, goals open; flat reference -7.0 ps at FF"
 make-signoff-2,scu_tile,final,0.4,0,1.8,0,0,7403.0,"tile rebuilt from an empty build folder (views identical to tile-r11); sign-off SIGNOFF PASS twice, release bars SIGNOFF PASS (tile_release)"

@@ -74,9 +74,10 @@ Every own step passes except flat timing at FF. Open, each in
   reference is 7.0 ps apart at FF against 5 (4.0 ps at SS). The top's
   registers are balanced to the tiles on the reference's own measure since
   commit e28f385 (run [reference-1](runs/reference-1.rst)); in this layout
-  the register tree's feed routed on M5 at 6.1 kohm, and the clock trim
-  left 6.8 ps at FF. To do: hold that feed to M6 and M7 in global routing,
-  and give the ECO each corner's parasitics.
+  the register tree's feed dipped from M6 to M4 under 28 of the grid's via
+  pads and extracted at 6.1 kohm, and the clock trim left 6.8 ps at FF. The
+  strip's M6 spacing is now 0.048 um (commit 2f367b8), which every rail
+  pitch can pass; not yet judged on a routed run.
 - The sign-off bench may not look inside the design, so it prints its
   throughput only as an estimate and gives the throughput goal no figure.
   `make throughput` counts exactly instead and gives 500.
