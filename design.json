@@ -23,6 +23,7 @@
     "rtl/scu_stack_ram.sv",
     "rtl/scu_t_convert.sv",
     "rtl/scu_verdict_collector.sv",
+    "rtl/scu_job_counter.sv",
     "rtl/scu_clock_gate.sv",
     "rtl/scu_context_store.sv",
     "rtl/scu_corner_builder.sv",

@@ -33,9 +33,9 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# west links and the scan ports beside them
+# west links, the job counter and the scan ports beside them
 set link_inputs [get_ports {req_valid req_data* fill_valid fill_data* res_ready scan_in*}]
-set link_outputs [get_ports {req_ready fill_ready res_valid res_data* scan_out*}]
+set link_outputs [get_ports {req_ready fill_ready res_valid res_data* job_count* scan_out*}]
 set_input_delay {*}$outside -max 400 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 400 $link_outputs

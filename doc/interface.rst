@@ -24,6 +24,7 @@ port                 dir   width       edge     meaning
 ``res_valid``        out   1           west     result link: beat offered
 ``res_ready``        in    1           west     result link: beat taken
 ``res_data``         out   64          west     result beat, two records
+``job_count``        out   16          west     jobs that entered the tile array, modulo 2^16
 ``hit_return_in``    in    512         north    pass-through bus, bits 128c+127:128c over tile column c
 ``hit_return_out``   out   512         south    the same bits, ``ROWS`` cycles later
 ``scan_en``          in    1           west     scan shift enable
@@ -201,6 +202,34 @@ record, after all of its leaves records. The leaves records of one pair come
 in no fixed order, and the records of different pairs interleave freely.
 ``res_valid`` is low in reset. A stalled ``res_ready`` stops new dispatch
 but never the tile array, so no record is ever lost.
+
+Job counter
+-----------
+
+``job_count`` counts the jobs that enter the tile array: the beats on column
+0's ``operand_in`` of any row that are valid and of kind 0 (job), which is
+cycle ``T`` of the specification's job timing. It is the output of a
+register, so a beat in cycle ``T`` is counted in the value that
+``job_count`` shows from the rising edge that ends cycle ``T``. It counts
+modulo 2^16 and has no other input than the beats. While the internal reset
+is active it is 0, so it is 0 at most five cycles after ``rst_n`` falls, and
+it counts from the first cycle after the reset.
+
+Every job of a walk enters the array exactly once, one job for each node that
+the walk expands. So once every pair taken whole since the reset has ended,
+``job_count`` is the sum of the jobs of their walks, modulo 2^16, and pairs
+that are rejected or dropped add nothing.
+
+A job is one test in each of its row's ``COLS`` tiles, and a row dispatches
+at most one job every two cycles. Over a window of ``W`` cycles (``W`` even)
+the number of tests per tile per 1000 cycles is therefore
+
+    floor(1000 * (job_count at the end - job_count at the start, modulo 2^16) / (ROWS * W))
+
+which is at most 500, for a window of at most 43,690 cycles with three rows
+(the count grows by at most ``ROWS * W / 2``). The block has no other use
+for the count: it is an output for throughput measurement, as a performance
+counter that the chip may read or leave open.
 
 Reset
 -----

@@ -410,6 +410,9 @@ stack                  top entry of every slot in flops, lower entries in two
 fill unit              fill register, busy-table check, SRAM writes
 result queue           one bank per row and a rejected-record register,
                        two records a beat on ``res_data``
+job counter            counts the job beats on column 0's operand bus of
+                       every row, modulo 2^16, on ``job_count``
+                       (Holdenite-SCU interface, Job counter)
 =====================  =======================================================
 
 Job timing

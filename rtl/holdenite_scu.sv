@@ -17,6 +17,8 @@ module holdenite_scu
   input  logic                res_ready,
   output logic [RES_W-1:0]    res_data,
 
+  output logic [JOB_COUNT_W-1:0] job_count,
+
   input  logic [HIT_W-1:0]    hit_return_in,
   output logic [HIT_W-1:0]    hit_return_out,
 
@@ -399,6 +401,23 @@ module holdenite_scu
       );
     end
   end
+
+  // jobs entering the array, for the throughput count
+  logic [ROWS-1:0] first_valid;
+  logic [ROWS-1:0] first_kind;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_first
+    assign first_valid[r] = operand_bus[r][0][OP_VALID];
+    assign first_kind[r] = operand_bus[r][0][OP_KIND];
+  end
+
+  scu_job_counter u_job_counter (
+    .clk        (clk),
+    .rst        (rst),
+    .beat_valid (first_valid),
+    .beat_kind  (first_kind),
+    .job_count  (job_count)
+  );
 
   // the top's own chains are stitched after synthesis
   assign scan_out[SCAN_W-1 -: 2] = 2'b00;

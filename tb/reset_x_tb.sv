@@ -20,6 +20,7 @@ module reset_x_tb;
   logic               res_valid;
   logic               res_ready;
   logic [RES_W-1:0]   res_data;
+  logic [JOB_COUNT_W-1:0] job_count;
   logic [HIT_W-1:0]   hit_return_in;
   logic [HIT_W-1:0]   hit_return_out;
   logic               scan_en;
@@ -39,6 +40,7 @@ module reset_x_tb;
     .res_valid      (res_valid),
     .res_ready      (res_ready),
     .res_data       (res_data),
+    .job_count      (job_count),
     .hit_return_in  (hit_return_in),
     .hit_return_out (hit_return_out),
     .scan_en        (scan_en),
@@ -89,6 +91,7 @@ module reset_x_tb;
     if ($isunknown(req_ready)) fail($sformatf("req_ready is %b", req_ready));
     if ($isunknown(fill_ready)) fail($sformatf("fill_ready is %b", fill_ready));
     if ($isunknown(res_valid)) fail($sformatf("res_valid is %b", res_valid));
+    if ($isunknown(job_count)) fail($sformatf("job_count is %b", job_count));
     for (int t = 0; t < TILES; t++) begin
       if ($isunknown(tile_verdict[t * VERDICT_W +: VERDICT_W]))
         fail($sformatf("tile %0d,%0d verdict_out is %b", t / COLS, t % COLS, tile_verdict[t * VERDICT_W +: VERDICT_W]));
@@ -101,6 +104,7 @@ module reset_x_tb;
     if (req_ready !== 1'b0) fail($sformatf("req_ready is %b in reset", req_ready));
     if (fill_ready !== 1'b0) fail($sformatf("fill_ready is %b in reset", fill_ready));
     if (res_valid !== 1'b0) fail($sformatf("res_valid is %b in reset", res_valid));
+    if (job_count !== '0) fail($sformatf("job_count is %h in reset", job_count));
   endtask
 
   // Inputs change and outputs are sampled at the falling edge, half a cycle

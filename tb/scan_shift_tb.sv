@@ -24,6 +24,7 @@ module scan_shift_tb;
     .res_valid      (),
     .res_ready      (1'b0),
     .res_data       (),
+    .job_count      (),
     .hit_return_in  ('0),
     .hit_return_out (),
     .scan_en        (1'b1),
