@@ -1,6 +1,10 @@
 // Holdenite-SCU top: links, slots, stacks, row dispatch and collection, and the tile array
 module holdenite_scu
   import scu_pkg::*;
+#(
+  // width of the job counter's port
+  parameter int JOB_COUNT_W = 16
+)
 (
   input  logic                clk,
   input  logic                rst_n,
@@ -411,7 +415,9 @@ module holdenite_scu
     assign first_kind[r] = operand_bus[r][0][OP_KIND];
   end
 
-  scu_job_counter u_job_counter (
+  scu_job_counter #(
+    .COUNT_W    (JOB_COUNT_W)
+  ) u_job_counter (
     .clk        (clk),
     .rst        (rst),
     .beat_valid (first_valid),

@@ -1,18 +1,21 @@
-// Job counter: job beats entering the first tile of every row, modulo 2^JOB_COUNT_W
+// Job counter: job beats entering the first tile of every row, modulo 2^COUNT_W
 module scu_job_counter
   import scu_pkg::*;
+#(
+  parameter int COUNT_W = 16
+)
 (
   input  logic                   clk,
   input  logic                   rst,
   // the valid and kind bits of each row's beat on column 0's operand bus
   input  logic [ROWS-1:0]        beat_valid,
   input  logic [ROWS-1:0]        beat_kind,
-  output logic [JOB_COUNT_W-1:0] job_count
+  output logic [COUNT_W-1:0]     job_count
 );
 
-  logic [ROWS-1:0]        job_beat;
+  logic [ROWS-1:0]           job_beat;
   logic [$clog2(ROWS+1)-1:0] jobs_now;
-  logic [JOB_COUNT_W-1:0] count;
+  logic [COUNT_W-1:0]        count;
 
   assign job_beat = beat_valid & ~beat_kind;
 
@@ -28,7 +31,7 @@ module scu_job_counter
       count <= '0;
     end
     else begin
-      count <= count + JOB_COUNT_W'(jobs_now);
+      count <= count + COUNT_W'(jobs_now);
     end
   end
 

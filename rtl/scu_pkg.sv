@@ -14,8 +14,6 @@ package scu_pkg;
   localparam int RES_W = 64;
   localparam int HIT_W = 128 * COLS;
   localparam int SCAN_W = 2 * ROWS + 2;
-  // the job counter's port: job beats entering the rows' first tiles, modulo 2^16
-  localparam int JOB_COUNT_W = 16;
 
   // operand bus, shared by job and context beats
   localparam int OP_W = 248;

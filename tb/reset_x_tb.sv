@@ -20,7 +20,7 @@ module reset_x_tb;
   logic               res_valid;
   logic               res_ready;
   logic [RES_W-1:0]   res_data;
-  logic [JOB_COUNT_W-1:0] job_count;
+  logic [15:0]        job_count;
   logic [HIT_W-1:0]   hit_return_in;
   logic [HIT_W-1:0]   hit_return_out;
   logic               scan_en;
