@@ -132,7 +132,7 @@ edge   layer  place        ports, in order
 =====  =====  ===========  ============================================================
 west   M6     ``north``    ``clk rst_n scan_en scan_mode``
 west   M6     ``middle``   ``req_valid req_ready req_data fill_valid fill_ready fill_data
-                           res_valid res_ready res_data scan_in scan_out``
+                           res_valid res_ready res_data job_count scan_in scan_out``
 north  M5     ``hit_in``   ``hit_return_in``
 south  M5     ``hit_out``  ``hit_return_out``
 =====  =====  ===========  ============================================================
@@ -248,6 +248,7 @@ fill link                ``fill_valid``, ``fill_data`` in     400 ps max, 0 min 
                          ``fill_ready`` out                   400 ps max, 0 min     4000 ps max, 0 min
 result link              ``res_ready`` in                     400 ps max, 0 min     4000 ps max, 0 min
                          ``res_valid``, ``res_data`` out      400 ps max, 0 min     4000 ps max, 0 min
+job counter              ``job_count`` out                    400 ps max, 0 min     4000 ps max, 0 min
 scan                     ``scan_in`` in                       400 ps max, 0 min     4000 ps max, 0 min
                          ``scan_out`` out                     400 ps max, 0 min     4000 ps max, 0 min
 pass-through bus         ``hit_return_in`` in                 500 ps max, 0 min     4000 ps max, 0 min

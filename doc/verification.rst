@@ -7,9 +7,10 @@ specification and the interface document. ``scu_tb`` drives the top,
 with the bit-exact reference model. ``scu_tile_tb`` drives one ``scu_tile``
 as each of the four columns of a row would see it, and is the bench for the
 tile's own gate-level runs and mutants. Neither bench looks inside the
-design, and every check that they make is made at the ports. The sustained
-rate is counted inside the block, at the first tile of each row, by a
-simulation of our own beside ``scu_tb`` (see Figures).
+design, and every check that they make is made at the ports. ``scu_tb``
+counts the sustained rate exactly from the ``job_count`` port, and a
+simulation of our own beside it counts the same jobs at the first tile of
+each row as a cross-check (see Figures).
 
 The vectors come from the reference model. ``model/gen_cases.py`` writes
 each case into ``tests/cases/<case>/`` and the benches read them with
@@ -58,6 +59,11 @@ fill at full rate                           ``fill_ready`` high in the cycle aft
                                             taken and has not ended
 requests held behind a waiting fill         ``req_ready`` low while a fill beat waits for a pair
                                             (see below)
+job counter in reset                        ``job_count`` 0 from the sixth edge after ``rst_n``
+                                            falls until it rises
+jobs of ended walks                         ``job_count`` equal to the jobs of the pairs ended
+                                            since the reset, modulo 2^16, at every edge with no
+                                            pair open (see below)
 ==========================================  ===================================================
 
 The bench counts a pair as busy from the edge that takes its beat 2 until
@@ -70,6 +76,19 @@ notes the pairs that the beat names. It fails only if the end record of one
 of them arrives more than 48 cycles later with ``res_ready`` high all the
 time, which the result queue would have delivered long before.
 
+The job counter is held against the model's job count of each pair. Every
+job of a walk enters the array exactly once (Holdenite-SCU interface, Job counter),
+so the bench adds a pair's jobs when its end record arrives and starts again
+from 0 when a reset ends. Pairs cut by a reset, rejected pairs, which have
+no jobs, and dropped beats add nothing. At every edge at which no pair that
+the bench saw taken whole since the reset is still open, ``job_count`` must
+equal that sum modulo 2^16. The last job of a pair enters column 0 at least
+14 cycles before its end record can be queued (specification, Job timing),
+so the value read at that edge already holds it. A mismatch is reported
+once per reset, and so is a nonzero ``job_count`` in reset. A run fails if
+it never compares a nonzero sum. An ``rst_n`` pulse with ``scan_mode`` high
+resets nothing, so the sum is kept across it.
+
 Runs
 ~~~~
 
@@ -80,9 +99,9 @@ run                case          what it checks                                 
 =================  ============  ====================================================  =====================
 ``workload``       workload      240 level-4 pairs, requests offered in every cycle,   exit criterion 2,
                                  ``res_ready`` high; prints the false rejects, the     review 11
-                                 survival rate and an estimate of the throughput,
-                                 and fails when the estimate is below 500 tests per
-                                 tile per 1000 cycles
+                                 survival rate and the throughput counted from
+                                 ``job_count``, and fails when it is below 500 tests
+                                 per tile per 1000 cycles
 ``all_survive``    all_survive,  every child survives on all rows, so every job of     review 1 and 4
                    stack_wait,   a slot pushes a stack entry and leaf jobs fill the
                    stack_meet    result link; then reads of stack macro 0 right
@@ -110,8 +129,9 @@ run                case          what it checks                                 
                                  a negative power of two, and shear products whose
                                  final adder carries from bit 10 to bit 62
 ``leafheavy``      leafheavy     240 level-3 pairs whose level-2 nodes all survive,    result queue,
-                                 requests offered in every cycle; prints an estimate   review 1
-                                 of the throughput under leaf traffic
+                                 requests offered in every cycle; prints the           review 1
+                                 throughput under leaf traffic, counted from
+                                 ``job_count`` and recorded with no limit
 ``smoke``          smoke         eight small pairs on all rows                         bring-up
 ``reset``          reset         resets from a random start, idle, in traffic, after   reset, review 8
                                  each beat of a pair, with the sink stalled; 16
@@ -218,52 +238,95 @@ stops the run.
 Figures
 ~~~~~~~
 
-The sustained rate is counted where the array takes its work.
-``tb/array_count.sv`` is compiled beside ``scu_tb`` as a second top level
-and reads the operand port of each row's first tile,
+The sustained rate is counted from ``job_count``, which counts the job
+beats that enter column 0 of any row (Holdenite-SCU interface, Job counter). A job
+is one test in each of the row's four tiles, so a row's jobs per 1000 cycles
+are its tests per tile per 1000 cycles, and a row can take at most one job
+every two cycles. Over a window of ``W`` cycles the figure is
+
+    N = floor(1000 * delta / (ROWS * W))
+
+where ``delta`` is the growth of ``job_count`` over the window, modulo
+2^16. It cannot exceed 500, and a window in which every row takes a job in
+every one of its bus cycles gives exactly 500.
+
+The window is fixed before the run. It opens 500 cycles after the first
+request beat is taken, so that the 32 slots have taken their first pairs and
+the start of the first walks is left out. It lasts 5000 cycles in the
+``workload`` run and 2500 in the ``leafheavy`` run. Both lengths are even,
+so every row has the same number of bus cycles in the window, and both
+windows close before the last request beat of the case is taken. A beat in
+cycle ``T`` shows in ``job_count`` from the edge that ends ``T``, so the
+bench reads the port at the window's first edge and again ``W`` edges later.
+The two readings then hold exactly the beats of the window's ``W`` edges.
+
+The bench prints ``FIGURE tile_tests_per_1000_cycles`` in the ``workload``
+run and ``FIGURE leafheavy_tile_tests_per_1000_cycles`` in the ``leafheavy``
+run. The sign-off command takes them as ``bench_tile_tests_per_1000_cycles``,
+the specification's goal, and ``bench_leafheavy_tile_tests_per_1000_cycles``.
+Either run fails when ``req_valid`` or ``rst_n`` is low in any cycle of the
+window, when ``delta`` is above ``ROWS * W / 2`` (more jobs than the rows
+have bus cycles), and when the run ends before the window closes. The
+``workload`` run also fails when ``N`` is below 500. The ``leafheavy`` figure
+is recorded with no limit, because the specification sets none.
+
+Run ``hb_bench`` (the sign-off command with ``--only design,bench``) gave
+these figures, with the estimate described below beside them:
+
+=============  ==================  ===============  =====  ======  ========  ====================
+run            window              ``job_count``    jobs   figure  estimate  limit
+=============  ==================  ===============  =====  ======  ========  ====================
+``workload``   cycles 701 to 5700  026c to 1fb8     7500   500     501       at least 500, pass
+``leafheavy``  cycles 573 to 3072  026c to 1082     3606   480     482       none, recorded
+=============  ==================  ===============  =====  ======  ========  ====================
+
+In both windows a request beat was offered in every cycle. The ``workload``
+run also prints ``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` at
+the edges that open and close its window (700.5 and 5700.5 ns), which can
+bound the activity window for power.
+
+The bench still prints the estimate that it gave before the port existed, as
+``ESTIMATE tile_tests_per_1000_cycles`` and ``ESTIMATE
+leafheavy_tile_tests_per_1000_cycles``, and judges nothing on it. The
+estimate takes a window between the 10th end record and the last end record
+that arrives before the last request beat is taken, and credits each pair
+with its jobs in proportion to the share of its expected records delivered:
+
+    E = round(1000 * 4 * jobs credited in the window / (ROWS * COLS * window cycles))
+
+Because the pairs in flight at either end of its window are credited only in
+proportion, it can come out above 500.
+
+Count at the array
+~~~~~~~~~~~~~~~~~~
+
+``tb/array_count.sv`` counts the same jobs where the array takes them. It is
+compiled beside ``scu_tb`` as a second top level and reads the operand port
+of each row's first tile,
 ``scu_tb.dut.g_row[r].g_tile[0].u_tile.operand_in``, by hierarchical
-reference. In every cycle of a fixed window it counts the beats on that port
-that are valid and of kind 0, which are the jobs entering the row. A job is
-one test in each of the row's four tiles, so a row's jobs per 1000 cycles are
-its tests per tile per 1000 cycles, and a row can take at most one job every
-two cycles. The figure is
-
-    N = floor(1000 * jobs of all rows / (ROWS * window cycles))
-
-so it cannot exceed 500, and a row that takes a job in every one of its bus
-cycles gives exactly 500.
-
-The window is fixed before the run, from the request stream. It opens 500
-cycles after the first request beat is taken, so that the 32 slots have
-taken their first pairs and the start of the first walks is left out. It
-lasts 5000 cycles in the ``workload`` run and 2500 in the ``leafheavy`` run.
-Both lengths are even, so every row has the same number of bus cycles in the
-window, and both windows close before the last request beat of the case is
-taken. The count also checks that ``req_valid`` is high in every cycle of the
-window, so the block is offered work throughout. It fails when a row takes
-more jobs than it has bus cycles, when the run ends before the window closes,
-and, in the ``workload`` run only, when ``N`` is below 500. The ``leafheavy``
-figure is recorded with no limit, because the specification sets none.
+reference. Over the bench's window it counts the beats on that port that are
+valid and of kind 0, row by row, and holds their sum against the growth of
+``job_count`` over the same window, printing both and failing on a
+mismatch. It applies the bench's rules too (a beat offered in every cycle of
+the window, no row above its bus cycles, the run ending after the window,
+and 500 in ``workload``).
 
 ``make throughput`` builds the bench with the count and runs both cases (see
 Throughput run below). It fails unless each run prints its figure line, a
-``PASS`` line of the count and ``BENCH PASS``. Run ``throughput-1`` gave
-these figures on the RTL of commit 687a548:
+``PASS`` line of the count and ``BENCH PASS``. The bench and the count both
+print the figure line, so it appears twice in each log. Run
+``throughput-3`` gave these counts:
 
-=============  ============  ==========  =====  =====  =====  ======  =================  ==================
-run            window        bus cycles  row 0  row 1  row 2  figure  limit              last request beat
-                             per row
-=============  ============  ==========  =====  =====  =====  ======  =================  ==================
-``workload``   cycles 701    2500        2500   2500   2500   500     at least 500,      cycle 6458
-               to 5700                                                pass
-``leafheavy``  cycles 573    1250        1250   1239   1117   480     none, recorded     cycle 3356
-               to 3072
-=============  ============  ==========  =====  =====  =====  ======  =================  ==================
+=============  ==================  ==========  =====  =====  =====  ===============  ======
+run            window              bus cycles  row 0  row 1  row 2  ``job_count``    figure
+                                   per row                          growth
+=============  ==================  ==========  =====  =====  =====  ===============  ======
+``workload``   cycles 701 to 5700  2500        2500   2500   2500   7500             500
+``leafheavy``  cycles 573 to 3072  1250        1250   1239   1117   3606             480
+=============  ==================  ==========  =====  =====  =====  ===============  ======
 
-The row columns give jobs in the window. The figures are printed as
-``FIGURE tile_tests_per_1000_cycles`` and
-``FIGURE leafheavy_tile_tests_per_1000_cycles``. In both windows a request
-beat was offered in every cycle.
+The rows' sum and the port agree in both runs. The last request beats were
+taken at cycles 6458 and 3356.
 
 Rows 1 and 2 lose bus cycles under leaf traffic because their slots run
 empty. The slot manager gives each new pair to the lowest row of its mask
@@ -280,13 +343,56 @@ the dispatchers and the slot manager taken with a monitor kept outside the
 repository, which also showed 154 of the 183 intervals between pairs taken
 in the window at 4 to 6 cycles. No RTL was changed for this.
 
-The count was seen to fail on a copy of the row dispatcher outside the
-repository whose row-2 round-robin compare loses bit 2 of its pointer, the
-fault of mutant 6 in run ``top_mut_s6``. ``make throughput`` with that copy
-(``THROUGHPUT_REPLACE``, run ``throughput-fail-1``) exits non-zero with
-``RESULT throughput FAIL: 499 tests per tile per 1000 cycles``. ``make
-throughput-fail`` makes the same copy under ``build/sim/throughput_fail/``
-and passes only if the count fails on it (run ``throughput-fail-2``).
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+Each of the new checks was seen to fail on a bad input. The faulty job
+counters are copies of the design file made outside the repository and built
+in its place with the bench, one Verilator build each, and all twelve runs
+of the sign-off bench were run on each. The bench copy with request gaps
+differs only in that its ``workload`` run offers requests with a gap in 2%
+of the cycles. None of these copies is kept.
+
+==================================  ====================================  ===============================================
+bad input                           runs that fail                        first failing line
+==================================  ====================================  ===============================================
+counter without its reset           ``reset``, ``all_survive``,           ``in reset: job_count 0047, not 0`` and, 20
+                                    ``fill_busy``                         cycles later, ``job_count 0047, but the pairs
+                                                                          ended since the reset have 0 jobs`` (``reset``)
+bit 0 of ``job_count`` stuck at 0   ``rows``, ``fill_busy``, ``config``,  ``job_count 0110, but the pairs ended since the
+                                    ``invalid``, ``reset``,               reset have 273 jobs (0111 modulo 2^16)``
+                                    ``res_stall``                         (``rows``)
+at most one job counted a cycle     every run but ``smoke`` and           ``job_count 1a57, but the pairs ended since the
+                                    ``reset``                             reset have 10060 jobs`` and ``333 tests per tile
+                                                                          per 1000 cycles, below 500`` (``workload``)
+context beats counted as jobs       all twelve                            ``7846 jobs in the window, more than the 7500
+                                                                          bus cycles of its rows`` (``workload``)
+requests with gaps in the window    ``workload``                          ``the request link offered no beat in 10 cycles
+                                                                          of the window``
+``+test=workload +case=leafheavy``  that run                              ``the run ended 3206 cycles into the counting
+                                                                          window of 5000``
+row-2 round-robin fault             ``workload`` of ``make                ``499 tests per tile per 1000 cycles, below 500``
+                                    throughput-fail``
+at most one job counted a cycle     ``workload`` and ``leafheavy`` of     ``job_count grew by 5000 in the window, but the
+                                    ``make throughput``                   rows took 7500 jobs``
+==================================  ====================================  ===============================================
+
+The counter without its reset passes every run without a reset after
+traffic, because Verilator starts every register at 0. The runs that apply a
+reset after pairs have walked (``reset``, and ``all_survive`` and
+``fill_busy`` between their cases) catch it. With bit 0 stuck, the sums of
+``workload`` (10060), ``leafheavy`` (5040), ``edge`` (2456) and ``smoke`` (32)
+are even, and so are both window readings, so those runs pass. The last
+row of the table is the counter that counts at most one job a cycle under
+``make throughput``, where the count at the array fails it as well as the
+bench.
+
+``make throughput-fail`` makes a copy of the row dispatcher under
+``build/sim/throughput_fail/`` whose row-2 round-robin compares lose bit 2
+of the pointer, the fault of mutant 6 (see Mutants) in every compare of the
+row, and passes only if the count fails on it. In run ``throughput-fail-3``
+the count and the bench's own figure both gave 499, and the bench failed its
+``workload`` run:
 
 =============  =====  =====  =====  ======  ========  ==========================
 run            row 0  row 1  row 2  figure  estimate  result
@@ -298,53 +404,20 @@ run            row 0  row 1  row 2  figure  estimate  result
 The faulty copy gives 498 in the ``leafheavy`` run, more than the RTL. This
 was not looked into further.
 
-The sign-off bench no longer measures the rate. Its ``workload`` and
-``leafheavy`` runs print ``ESTIMATE tile_tests_per_1000_cycles`` and
-``ESTIMATE leafheavy_tile_tests_per_1000_cycles``. For the estimate a window
-is taken between the 10th end record and the last end record that arrives
-before the last request beat is taken, and each pair is credited with its
-jobs in proportion to the share of its expected records delivered, because
-counting only the pairs that end inside the window is biased by the 32 pairs
-in flight at each end of it:
+For this change we ran the sign-off command's design and bench checks (run
+``hb_bench``), its coverage and mutant checks (run ``hb_cov``), ``make
+throughput`` (run ``throughput-3``) and ``make throughput-fail`` (run
+``throughput-fail-3``). The twelve bench runs took 2.6 s together in run
+``hb_bench``, well within the command's 40 s. The gate-level runs, which need
+netlists synthesized with the counter, and the four-state reset run were not
+run again.
 
-    E = round(1000 * 4 * jobs credited in the window / (ROWS * COLS * window cycles))
-
-The estimates are 501 and 482 (run ``signoff-bench-2``), where the count
-gives 500 and 480. The sign-off command reads only ``FIGURE`` lines, so it
-gets no throughput figure from the bench, and the specification's goal on
-``bench_tile_tests_per_1000_cycles`` finds no figure in a sign-off run (run
-``signoff-goals-1``). The count of ``make throughput`` stands in for it.
-
-=================================  ======================================  ==================================
-check                              sign-off bench (every run)              ``make throughput``
-=================================  ======================================  ==================================
-records against the model, port    every run                               the ``workload`` and ``leafheavy``
-rules, false rejects                                                       runs, which must end in
-                                                                           ``BENCH PASS``
-throughput figure                  none, ``ESTIMATE`` lines only           ``FIGURE`` lines from the count
-sustained rate of at least 500     ``workload`` fails when the estimate    ``workload`` fails when the count
-                                   is below 500                            is below 500
-leaf-heavy rate                    printed, not judged                     printed and recorded, no limit
-gate-level runs and mutants        yes                                     no, RTL only
-=================================  ======================================  ==================================
-
-The bench's rule on its estimate is kept because it is the only thing that
-catches mutant 6 of run ``top_mut_s6``, and that draw is at the bar of 26 of
-30. On every run so far the estimate and the count agree on the side of 500
-(501 and 500 on the RTL, 499 and 499 on the faulty copy). The rate of record
-is the count. If the two ever disagree, the estimate's rule is the one to
-change. Run ``signoff-bench-2`` passed the design and bench checks with
-these changes (the bench reaches nowhere inside ``dut``). Coverage, mutants
-and the gate-level runs were not run again after them.
-
-The ``workload`` run also prints ``FIGURE window_start_ns`` and ``FIGURE
-window_end_ns`` from the estimate's window (1178 and 6452 ns), which can
-bound the activity window for power. ``FIGURE false_rejects`` counts the
-leaves of the exact model (per tag, parent path and child bit) that are
-missing from the leaves records received, over every pair that ended. Every
-run prints it, and a nonzero count fails the run. It was 0 in every run of
-``signoff-bench-2``. The survival rate is printed from the case's counts
-(0.574 in ``workload``, 0.680 in ``leafheavy``).
+``FIGURE false_rejects`` counts the leaves of the exact model (per tag,
+parent path and child bit) that are missing from the leaves records
+received, over every pair that ended. Every run prints it, and a nonzero
+count fails the run. It was 0 in every run of ``hb_bench``. The survival
+rate is printed from the case's counts (0.574 in ``workload``, 0.680 in
+``leafheavy``).
 
 Tile bench
 ----------
@@ -445,11 +518,14 @@ together, on the RTL, with each module's instances counted once. The bar is
 =====  ========================  ============  ==========  ==========
 level  bench                     lines         branches    run
 =====  ========================  ============  ==========  ==========
-top    ``scu_tb``, 12 runs       1143 of 1143  391 of 391  s2_cov_top_merge
+top    ``scu_tb``, 12 runs       1153 of 1153  393 of 393  ``hb_cov``
 tile   ``scu_tile_tb``, 6 runs   165 of 165    28 of 28    s2-cov_tile
 =====  ========================  ============  ==========  ==========
 
-The top's figure is from the retimed RTL. On the RTL before the retiming it was 1066 of 1066 lines and 359 of 359 branches (run s2-cov_top3). Before the ``stack_wait`` and ``edge`` additions the top stood at 1061 of
+The top's figure is from the RTL with the job counter and the bench with
+its checks on ``job_count``. Before the counter the top stood at 1143 of
+1143 lines and 391 of 391 branches (run s2_cov_top_merge), on the retimed
+RTL. On the RTL before the retiming it was 1066 of 1066 lines and 359 of 359 branches (run s2-cov_top3). Before the ``stack_wait`` and ``edge`` additions the top stood at 1061 of
 1066 lines and 357 of 359 branches (run s2-cov_top). The two branches left
 were the read of stack macro 0 that waits behind a queued write, and the
 ceiling of a positive ``tmax`` that carries into bit 23 of the code, which
@@ -464,9 +540,18 @@ control logic, and the benches must catch 26 and 14 of them.
 =====  ==================  ==================  ==========
 level  all modules         control logic       run
 =====  ==================  ==================  ==========
-top    26 of 30            17 of 20            top_mut_s6
+top    26 of 30            17 of 20            ``hb_cov``
 tile   30 of 30            19 of 20            s2-mut_tile
 =====  ==================  ==================  ==========
+
+The job counter moved two mutants of the top's draw over all modules. In
+run ``hb_cov`` mutant 21 inverts bit 9 of the counter's register, and the
+``smoke`` run catches it because ``job_count`` is not 0 in reset. Mutant 29
+now lies in the prism unit of row 2, tile 3, and the ``edge`` run catches
+it. The survivors are 3, 6, 8 and 10 over all modules and 94, 102 and 103
+in control logic. Control mutant 96 is caught by ``all_survive``. Run
+``top_mut_s6`` before it caught 26 of 30 and 17 of 20 as well, with
+survivor 29 in stack macro 1 and mutant 6 caught.
 
 The top's draw changed with the retimed top RTL. Survivor 11 of run
 s2_mut_top_merge cleared bit 6 of V1.y's exponent in the receiver's V1 group
@@ -517,6 +602,10 @@ of corner 1 stuck at 0                   whose middle digit is zero: the mutant 
                                          the next term, so every sum stays the same for every code
                                          (checked over every weight from 0 to 16). It is an
                                          equivalent mutant.
+6: row 2 dispatcher, bit 2 of the        Row 2 serves some of its slots in another order, which the
+round-robin pointer stuck at 0 in one    interface leaves free. Every record still matches, and row 2
+compare ``SLOT_W'(j) > pointer``         still takes a job in every bus cycle of the ``workload``
+                                         window, so the count stays at 500 (see below).
 8: clock gate of half 0 of context 2     The half is written at the falling edge inside the cycle of
 in row 2, tile 0, clock inverted         its context beat, half a cycle early, with the same data.
                                          Only a read of that half in the same cycle could see it,
@@ -531,9 +620,9 @@ stage-4 insert condition inverted        at stage 4, so a copy of its record lea
                                          without a job sees it, but mutants are simulated without
                                          assertions. The tile bench, which checks ``verdict_out`` in
                                          every cycle, catches this kind of fault at the tile.
-29: stack macro 1, waiting read taken    It matters only while the macro's write queue holds a word.
-as valid in the wait-register update     With three rows macro 1 serves row 1 and the row-2 slots of
-                                         odd context index, rows of opposite bus phases, so two
+29 (run ``top_mut_s6``): stack macro     It matters only while the macro's write queue holds a word.
+1, waiting read taken as valid in the    With three rows macro 1 serves row 1 and the row-2 slots of
+wait-register update                     odd context index, rows of opposite bus phases, so two
                                          writes never meet in one cycle and the queue stays empty.
 =======================================  ===========================================================
 
@@ -544,7 +633,8 @@ monitor. The sign-off command's bench rules keep a bench at the ports of its
 top (it may not reach inside ``dut``), and the mutant and gate-level runs
 simulate a flattened netlist of the top in which the tile ports are not named
 nets, so a monitor of them would not build there. Survivors 3, 8 and 29
-change no tile port and no macro pin under the interface's rules. The probe pairs
+change no tile port and no macro pin under the interface's rules, and
+survivor 6 changes only an order that the interface leaves free. The probe pairs
 near the end of the ``edge`` case remain, because they catch the
 neighbouring fault in the same weight (an origin weight of 6 or 7 read as 8
 less), but they cannot catch survivor 3.
@@ -553,11 +643,19 @@ In the draw before the retiming, survivor 5 of run s2-mut_top2 cleared bit 2 of 
 in its compare. Row 2 then served some slots again before the ones above
 them. The interface leaves that order free, but it costs the workload about
 1% of its tests (486 against 491 tests per tile per 1000 cycles over the
-whole run) and brings the bench's estimate to 499, so the ``workload`` run
-fails. The same fault is mutant 6 of run ``top_mut_s6``, caught in the same
-way, and the count at the array gives 499 on it (see Figures). The bench
-catches it only because its estimate reads 501 on the RTL, one above the
-bar, so a change of the case or of the estimate's window could hide it again.
+whole run). The same fault is mutant 6 of runs ``top_mut_s6`` and
+``hb_cov``. Yosys builds one compare per slot, and the mutant clears the bit
+in one of them. Run ``top_mut_s6`` caught it only through the bench's rule
+on its estimate, which read 499 against 501 on the RTL. That rule is gone,
+the count reads 500 on the mutant, and it survives in run ``hb_cov``.
+Copies of the dispatcher outside the repository that clear the bit in one
+compare of row 2 at a time gave a count of 493 for the compares of slots 4
+and 6, which fails the ``workload`` run, and 500 for the other nine, whose
+estimates ranged from 498 to 502. The estimate therefore moves by a few
+tests with the order of service alone, while the count stays at 500. The
+copy of ``make throughput-fail`` clears the bit in every compare of row 2,
+which costs row 2 five jobs in the window, and the bench fails it with 499
+(see Figures).
 
 The four control survivors of run s3_mut_top change timing only.
 Survivors 94 and 96 are in stack macro 0: a waiting read that a push has
@@ -569,7 +667,7 @@ the repository, gave the same records and the same figures in the
 ``workload``, ``all_survive``, ``leafheavy`` and ``rows`` runs. Survivors
 102 and 103 let a slot of row 1 take a refill as soon as it asks, which is
 right on macro 1, whose reads are never delayed with three rows, so not even
-the macro's pins change.
+the macro's pins change. Run ``hb_cov`` leaves 94, 102 and 103.
 
 Assumptions and gaps
 --------------------
@@ -593,6 +691,11 @@ The following are not covered by these benches:
 - faults inside a tile that show only at its own ports inside the top, such
   as a second copy of a verdict record outside the row's bus phase, which
   the tile bench covers at the tile
+- bits 14 and 15 of ``job_count`` and its wrap at 2^16. The largest value
+  compared is 10060 in ``workload``, so either bit stuck at 0 passes, while
+  a bit stuck at 1 fails the check in reset. The sum is compared only while
+  no pair is open, which in ``workload`` and ``leafheavy`` is the drain at
+  the end, and the window covers the count in between
 - the four-row build, because ``ROWS`` is 3 after trial synthesis and every
   run uses the package's value
 - four-state behaviour after reset, which the project's Icarus run covers
@@ -603,7 +706,8 @@ Reset, scan and throughput simulations
 Three short runs of our own sit beside the benches. The four-state reset run
 shows that the reset alone makes every control output known, the scan shift
 run shows that every chain of the netlists shifts as the chain list says,
-and the throughput run counts the sustained rate at the array. ``make
+and the throughput run counts the jobs at the array and holds them against
+``job_count``. ``make
 reset-x``, ``make scan-tile``, ``make scan-block`` and ``make throughput``
 run them, and ``make reset-x-fail``, ``make scan-fail`` and ``make
 throughput-fail`` show each check failing on a bad input. Logs go to
@@ -688,7 +792,9 @@ gate-level and mutant runs do not keep, so it runs on the RTL only.
 ``THROUGHPUT_REPLACE`` names files that stand in for the design files of the
 same name. The build takes about 40 s with ``SIM_THREADS=4``, and each run
 under a second. The window, the figures and the rules are given under
-Figures.
+Figures and Count at the array. Since the bench counts the rate of record
+from ``job_count`` itself, this run is a cross-check of the port against the
+array and is not needed for the sign-off figure.
 
 Scan shift run
 ~~~~~~~~~~~~~~

@@ -119,9 +119,10 @@ scan-fail: $(SCAN_CELLS)
 	@echo "RESULT scan-fail PASS: the broken chain failed its check"
 
 # Sustained rate: scu_tb with tb/array_count.sv as a second top, which counts
-# the jobs entering each row's first tile. Icarus 13 cannot elaborate the
-# bench's associative arrays, so Verilator builds it. THROUGHPUT_REPLACE names
-# files that stand in for the design files of the same name.
+# the jobs entering each row's first tile and holds them against job_count.
+# Icarus 13 cannot elaborate the bench's associative arrays, so Verilator
+# builds it. THROUGHPUT_REPLACE names files that stand in for the design
+# files of the same name.
 THROUGHPUT_DIR = $(SIM_DIR)/throughput
 THROUGHPUT_REPLACE ?=
 THROUGHPUT_RTL = $(foreach file,$(SIM_TOP_RTL),$(or $(filter %/$(notdir $(file)),$(THROUGHPUT_REPLACE)),$(file)))
@@ -147,7 +148,8 @@ throughput:
 	  run=$${entry%%:*}; figure=$${entry##*:}; log=$(THROUGHPUT_DIR)/$$run.log; \
 	  $(THROUGHPUT_DIR)/obj/sim +test=$$run +period_ns=1 > $$log 2>&1; \
 	  echo "$$run:"; \
-	  grep -h -e '^array count' -e '^  row ' -e '^  request link' -e '^ERROR' -e '^ESTIMATE' $$log | head -n 16; \
+	  grep -h -e '^array count' -e '^  row ' -e '^  request link' -e '^  job_count' -e '^counting window' -e '^ERROR' \
+	    -e '^ESTIMATE' $$log | head -n 20; \
 	  grep -h -e "^FIGURE $$figure " $$log || { echo "RESULT throughput FAIL: $$run gave no figure line"; status=1; }; \
 	  grep -h '^RESULT throughput' $$log || { echo "RESULT throughput FAIL: $$run gave no result line"; status=1; }; \
 	  grep -q '^RESULT throughput PASS' $$log || status=1; \

@@ -27,6 +27,8 @@ module array_count;
   int    taken_beats;
   int    row_jobs [ROWS];
   bit    reported;
+  logic [15:0] port_start;
+  logic [15:0] port_end;
 
   // job beats on column 0's operand port
   logic [ROWS-1:0] job_entering;
@@ -66,7 +68,8 @@ module array_count;
     endcase
   end
 
-  // count at every edge, as the bench does
+  // Count at every edge, as the bench does. A beat at the window's last edge
+  // shows in job_count one edge later, where the port is read again.
   always @(posedge scu_tb.clk) begin
     cycle++;
     if (scu_tb.rst_n && scu_tb.req_valid && scu_tb.req_ready) begin
@@ -74,12 +77,19 @@ module array_count;
       last_beat = cycle;
     end
     if (window_length > 0 && !reported && first_beat >= 0 && cycle >= first_beat + WINDOW_START) begin
-      if (window_first < 0) window_first = cycle;
-      window_cycles++;
-      if (scu_tb.req_valid) offered_cycles++;
-      if (scu_tb.rst_n && scu_tb.req_valid && scu_tb.req_ready) taken_beats++;
-      for (int r = 0; r < ROWS; r++) row_jobs[r] += int'(job_entering[r]);
-      if (window_cycles == window_length) report();
+      if (window_first < 0) begin
+        window_first = cycle;
+        port_start = scu_tb.job_count;
+      end
+      if (window_cycles == window_length) begin
+        port_end = scu_tb.job_count;
+        report();
+      end else begin
+        window_cycles++;
+        if (scu_tb.req_valid) offered_cycles++;
+        if (scu_tb.rst_n && scu_tb.req_valid && scu_tb.req_ready) taken_beats++;
+        for (int r = 0; r < ROWS; r++) row_jobs[r] += int'(job_entering[r]);
+      end
     end
   end
 
@@ -87,7 +97,10 @@ module array_count;
   task automatic report();
     int total;
     int figure;
+    logic [15:0] port_jobs;
     bit passed;
+    bit rate_low;
+    string reason;
     reported = 1'b1;
     passed = 1'b1;
     total = 0;
@@ -104,16 +117,26 @@ module array_count;
     end
     $display("  request link: a beat offered in %0d of %0d cycles, %0d beats taken", offered_cycles,
              window_length, taken_beats);
+
+    // the rows' jobs against the job_count port
+    port_jobs = port_end - port_start;
+    $display("  job_count: %04x at cycle %0d and %04x at cycle %0d, %0d jobs against %0d in the rows", port_start,
+             window_first, port_end, window_first + window_length, port_jobs, total);
+    if (port_jobs != 16'(total)) begin
+      $display("ERROR job_count grew by %0d in the window, but the rows took %0d jobs", port_jobs, total);
+      passed = 1'b0;
+    end
     if (offered_cycles != window_length) begin
       $display("ERROR the request link offered no beat in %0d cycles of the window", window_length - offered_cycles);
       passed = 1'b0;
     end
     figure = 1000 * total / (ROWS * window_length);
     $display("FIGURE %s %0d", figure_name, figure);
-    if (has_limit && figure < TESTS_PER_1000_MIN) passed = 1'b0;
-    if (!passed) begin
-      $display("RESULT throughput FAIL: %0d tests per tile per 1000 cycles%s", figure,
-               has_limit ? $sformatf(", at least %0d needed", TESTS_PER_1000_MIN) : "");
+    rate_low = has_limit && figure < TESTS_PER_1000_MIN;
+    if (rate_low || !passed) begin
+      reason = rate_low ? $sformatf(", at least %0d needed", TESTS_PER_1000_MIN) : "";
+      if (!passed) reason = {reason, ", with the errors above"};
+      $display("RESULT throughput FAIL: %0d tests per tile per 1000 cycles%s", figure, reason);
     end else if (has_limit) begin
       $display("RESULT throughput PASS: %0d tests per tile per 1000 cycles, at least %0d needed", figure,
                TESTS_PER_1000_MIN);

@@ -24,9 +24,15 @@ module scu_tb;
   // A fill may pass once the end records of its pairs are queued, which the bench
   // sees later. With res_ready high the queue empties within this many cycles.
   localparam int HOLD_MARGIN = 48;
-  // One test per tile every two cycles, held against the bench's estimate only.
-  // The rate of record is counted at the array, outside this bench.
+  // one test per tile every two cycles
   localparam int TESTS_PER_1000_MIN = 500;
+  // The counting window opens this many cycles after the first request beat is
+  // taken and is fixed before the run. Both lengths are even, so every row gets
+  // the same number of bus cycles, and both close before the case's last
+  // request beat is taken.
+  localparam int WINDOW_START = 500;
+  localparam int WORKLOAD_WINDOW = 5000;
+  localparam int LEAFHEAVY_WINDOW = 2500;
   // A pair whose beat 2 is taken at edge t sits in a shear pair record alone from
   // t + 4 and can leave the front end from t + 15. A fill taken this many cycles
   // after beat 2 has its compare made in that span.
@@ -51,6 +57,7 @@ module scu_tb;
   logic               scan_mode;
   logic [SCAN_W-1:0]  scan_in;
   logic [SCAN_W-1:0]  scan_out;
+  logic [15:0]        job_count;
 
   holdenite_scu dut (
     .clk            (clk),
@@ -64,6 +71,7 @@ module scu_tb;
     .res_valid      (res_valid),
     .res_ready      (res_ready),
     .res_data       (res_data),
+    .job_count      (job_count),
     .hit_return_in  (hit_return_in),
     .hit_return_out (hit_return_out),
     .scan_en        (scan_en),
@@ -182,6 +190,23 @@ module scu_tb;
   int throughput;
   logic [HIT_W-1:0] hit_history [8];
   int hit_known;
+
+  // jobs of the pairs ended since the last reset
+  int ended_jobs;
+  int job_count_compares;
+  bit job_count_failed;
+  bit reset_count_failed;
+
+  // counting window on job_count
+  int window_length;
+  int window_first;
+  int window_edges;
+  int window_idle;
+  bit window_closed;
+  logic [15:0] window_start_count;
+  logic [15:0] window_end_count;
+  realtime window_start_time;
+  realtime window_end_time;
 
   // error reporting
   task automatic fail(string message);
@@ -494,6 +519,7 @@ module scu_tb;
                        tag, pair_count[g] - pair_matched[g]));
       end
       pair_done[g] = 1'b1;
+      ended_jobs += pair_jobs[g];
       end_pair[end_total] = g;
       end_cycle[end_total] = cycle;
       end_progress[end_total] = progress_jobs;
@@ -552,12 +578,16 @@ module scu_tb;
     end
     frame_expected = 0;
     row_enable_seen = 4'hF;
+    ended_jobs = 0;
+    job_count_failed = 1'b0;
+    reset_count_failed = 1'b0;
   endtask
 
   // cycle-by-cycle monitor and senders
   always @(posedge clk) begin
     int next_req;
     int next_fill;
+    int open_now;
     bit fill_taken;
     logic [FILL_W-1:0] fill_beat;
 
@@ -566,9 +596,10 @@ module scu_tb;
       fail($sformatf("watchdog: %0d cycles", cycle));
       finish_run();
     end
-    if (checking && (pairs_open() > 0 || req_index < req_stop || (fill2_armed && fill2_index < fill2_total)) && cycle - last_transfer_cycle > QUIET_LIMIT) begin
+    open_now = checking ? pairs_open() : 0;
+    if (checking && (open_now > 0 || req_index < req_stop || (fill2_armed && fill2_index < fill2_total)) && cycle - last_transfer_cycle > QUIET_LIMIT) begin
       fail($sformatf("watchdog: no transfer for %0d cycles, %0d pairs open, %0d of %0d beats sent",
-                     QUIET_LIMIT, pairs_open(), req_index, req_stop));
+                     QUIET_LIMIT, open_now, req_index, req_stop));
       for (int g = 0; g < pair_total; g++) begin
         if (pair_taken[g] && !pair_done[g] && !pair_lost[g]) begin
           $display("  open: tag %04x taken at cycle %0d, %0d of %0d records", pair_tag[g], pair_taken_cycle[g],
@@ -586,6 +617,10 @@ module scu_tb;
         checking = 1'b1;
         if (req_ready || fill_ready || res_valid) begin
           fail($sformatf("in reset: req_ready %b fill_ready %b res_valid %b", req_ready, fill_ready, res_valid));
+        end
+        if (job_count !== 16'd0 && !reset_count_failed) begin
+          fail($sformatf("in reset: job_count %04x, not 0", job_count));
+          reset_count_failed = 1'b1;
         end
       end
       ports_up = 1'b0;
@@ -612,6 +647,17 @@ module scu_tb;
     fill_taken = 1'b0;
     fill_beat = fill_data;
     if (checking && (rst_n || scan_mode)) begin
+      // Job counter against the ended walks. With no pair open since the last
+      // edge, every job of the pairs taken since the reset has entered the array.
+      if (open_now == 0) begin
+        if (ended_jobs > 0) job_count_compares++;
+        if (job_count !== 16'(ended_jobs) && !job_count_failed) begin
+          fail($sformatf("job_count %04x, but the pairs ended since the reset have %0d jobs (%04x modulo 2^16)",
+                         job_count, ended_jobs, 16'(ended_jobs)));
+          job_count_failed = 1'b1;
+        end
+      end
+
       // request link
       if (req_valid && req_ready) begin
         request_taken(req_data);
@@ -664,6 +710,25 @@ module scu_tb;
         last_fill_beat = fill_beat;
       end else if (fill_ready) begin
         expect_fill_ready = ports_up;
+      end
+    end
+
+    // Counting window, the same edges as the count at the array. The value read at
+    // an edge holds the beats of the edges before it, so job_count is read at the
+    // window's first edge and at the edge after its last.
+    if (window_length > 0 && !window_closed && first_req_cycle >= 0 && cycle >= first_req_cycle + WINDOW_START) begin
+      if (window_edges == 0) begin
+        window_first = cycle;
+        window_start_count = job_count;
+        window_start_time = $realtime;
+      end
+      if (window_edges == window_length) begin
+        window_end_count = job_count;
+        window_end_time = $realtime;
+        window_closed = 1'b1;
+      end else begin
+        if (!req_valid || !rst_n) window_idle++;
+        window_edges++;
       end
     end
     req_index <= next_req;
@@ -829,6 +894,9 @@ module scu_tb;
         end
       end
     end
+    $display("job_count %04x, %0d jobs of the pairs ended since the reset, compared in %0d cycles", job_count,
+             ended_jobs, job_count_compares);
+    if (job_count_compares == 0) fail("job_count was never compared with the jobs of ended pairs");
     $display("FIGURE false_rejects %0d", leaves_missing);
     if (leaves_missing > 0) fail($sformatf("%0d leaves of the exact model were rejected", leaves_missing));
     $display("records %0d received of %0d expected, %0d pairs ended, %0d lost to reset, %0d not taken",
@@ -836,9 +904,9 @@ module scu_tb;
     $display("survival rate %0d/%0d = %0.3f", sizes[6], sizes[5], real'(sizes[6]) / real'(sizes[5]));
   endtask
 
-  // Estimated throughput, between two end records that arrive while request beats are still
-  // taken. The pairs still walking at either end of the window would skew a count of whole
-  // pairs, so each pair is credited with its jobs in proportion to its records delivered.
+  // Estimated throughput from the result link, printed beside the count. The pairs still
+  // walking at either end of its window would skew a count of whole pairs, so each pair is
+  // credited with its jobs in proportion to its records delivered.
   task automatic throughput_estimate(string estimate_name);
     int first;
     int last;
@@ -861,7 +929,6 @@ module scu_tb;
     window = last < 0 ? 0 : end_cycle[last] - end_cycle[first];
     if (window < 500) begin
       $display("no saturated window: %0d end records, last request beat at cycle %0d", end_total, last_req_cycle);
-      if (estimate_name != "") fail("the run gave no saturated window of 500 cycles");
       return;
     end
     whole_jobs = 0;
@@ -877,9 +944,38 @@ module scu_tb;
     if (estimate_name != "") begin
       $display("ESTIMATE %s %0d", estimate_name, throughput);
     end
-    if (estimate_name == "tile_tests_per_1000_cycles") begin
-      $display("FIGURE window_start_ns %0.1f", end_cycle[first] * period_ns);
-      $display("FIGURE window_end_ns %0.1f", end_cycle[last] * period_ns);
+  endtask
+
+  // Tests per tile per 1000 cycles from job_count over the window, rounded down, so a
+  // row that takes a job in every bus cycle gives 500 and never more
+  task automatic throughput_count(string figure_name, bit judged);
+    logic [15:0] difference;
+    int jobs;
+    int figure;
+    if (!window_closed) begin
+      fail($sformatf("the run ended %0d cycles into the counting window of %0d (first request beat at cycle %0d)",
+                     window_edges, window_length, first_req_cycle));
+      return;
+    end
+    difference = window_end_count - window_start_count;
+    jobs = int'(difference);
+    figure = 1000 * jobs / (ROWS * window_length);
+    $display("counting window: cycles %0d to %0d, %0d cycles after the first request beat at cycle %0d",
+             window_first, window_first + window_length - 1, WINDOW_START, first_req_cycle);
+    $display("  job_count %04x to %04x, %0d jobs in %0d bus cycles of each of %0d rows", window_start_count,
+             window_end_count, jobs, window_length / 2, ROWS);
+    $display("FIGURE %s %0d", figure_name, figure);
+    if (figure_name == "tile_tests_per_1000_cycles") begin
+      $display("FIGURE window_start_ns %0.1f", window_start_time);
+      $display("FIGURE window_end_ns %0.1f", window_end_time);
+    end
+    if (window_idle > 0) fail($sformatf("the request link offered no beat in %0d cycles of the window", window_idle));
+    if (jobs > ROWS * window_length / 2) begin
+      fail($sformatf("%0d jobs in the window, more than the %0d bus cycles of its rows", jobs,
+                     ROWS * window_length / 2));
+    end
+    if (judged && figure < TESTS_PER_1000_MIN) begin
+      fail($sformatf("%0d tests per tile per 1000 cycles, below %0d", figure, TESTS_PER_1000_MIN));
     end
   endtask
 
@@ -901,6 +997,7 @@ module scu_tb;
     progress_jobs = 0.0;
     first_req_cycle = -1;
     fill_wait_cycles = 0;
+    job_count_compares = 0;
   endtask
 
   // one pass over a case: fill the tables, then send every request
@@ -1077,6 +1174,18 @@ module scu_tb;
     throughput = 0;
     end_total = 0;
     hit_known = 0;
+    ended_jobs = 0;
+    job_count_compares = 0;
+    job_count_failed = 1'b0;
+    reset_count_failed = 1'b0;
+    window_first = -1;
+    window_edges = 0;
+    window_idle = 0;
+    window_closed = 1'b0;
+    window_start_count = '0;
+    window_end_count = '0;
+    window_start_time = 0;
+    window_end_time = 0;
     random_inputs = 1'b0;
     rewrite_once = 1'b0;
     offered_source = 0;
@@ -1091,6 +1200,11 @@ module scu_tb;
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
+    case (test_name)
+      "workload": window_length = WORKLOAD_WINDOW;
+      "leafheavy": window_length = LEAFHEAVY_WINDOW;
+      default: window_length = 0;
+    endcase
     $display("test %s on case %s, seed %0d, period %0.3f ns", test_name, case_name, seed, period_ns);
     load_case(case_name);
 
@@ -1117,10 +1231,7 @@ module scu_tb;
         run_case(0, 0, 0, 100);
         final_checks(1'b1);
         throughput_estimate("tile_tests_per_1000_cycles");
-        if (throughput < TESTS_PER_1000_MIN) begin
-          fail($sformatf("estimated rate %0d tests per tile per 1000 cycles, below %0d", throughput,
-                         TESTS_PER_1000_MIN));
-        end
+        throughput_count("tile_tests_per_1000_cycles", 1'b1);
       end
       "fill_busy": begin
         build_stream(0);
@@ -1155,6 +1266,7 @@ module scu_tb;
         run_case(0, 0, 0, 100);
         final_checks(1'b1);
         throughput_estimate("leafheavy_tile_tests_per_1000_cycles");
+        throughput_count("leafheavy_tile_tests_per_1000_cycles", 1'b0);
       end
       "all_survive": begin
         build_stream(0);
