@@ -33,22 +33,21 @@ level              sign-off                                        release bars 
 =================  ==============================================  =============================================
 ``scu_tile``       SIGNOFF PASS, 27 groups, in ``make signoff``'s  SIGNOFF PASS (run ``tile_release``)
                    own run (twice)
-``holdenite_scu``  ``make signoff``'s own run: SIGNOFF FAIL on     not finished: run ``top_release``
+``holdenite_scu``  ``make signoff``'s own run: SIGNOFF FAIL on     SIGNOFF FAIL, 28 groups pass, goals fail
                    two records since corrected (an open-items row
                    with nothing under it, and the wire length
                    against the previous layout's record). Run
                    ``top_record`` on the same database with the
-                   corrected list: SIGNOFF OPEN, 27 groups pass,
-                   goals open
+                   corrected list: SIGNOFF OPEN, 27 groups pass,   (run ``top_release``, finished after this
+                   goals open                                      release was tagged)
 =================  ==============================================  =============================================
 
 The release bars on the block (``signoff run signoff/holdenite_scu.toml
---release``, run ``top_release``) were started on the same database after
-``top_record`` and had passed every group up to routing (LVS, slack,
-electrical, clocks, IR and the rest) when this note was written, with DRC
-still running; its verdict is not known here. Under the release bars an
-open item fails, so with the throughput goal open the block cannot pass
-them in this release.
+--release``, run ``top_release``) ran on the same database after
+``top_record`` and finished after the tag, in 87 minutes at six threads.
+Every group passed, DRC and the record among them, except the goals: the
+throughput goal had no figure in this release, and under the release bars
+an open item fails. The excerpt is in ``runs/top-release-1.txt``.
 
 The project's own checks in the same run: the four-state reset runs, the
 exact throughput count (500 tests per tile per 1000 cycles), scan shift

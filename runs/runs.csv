@@ -60,3 +60,6 @@ top-route-8,holdenite_scu,final,5.7,0,5.1,0,0,10686.8,"detailed route 5241 s at 
 make-signoff-2,holdenite_scu,8_grt,11.7,0,11.2,0,n/a,10705.8,"make signoff from an empty build folder; tree balanced to the tiles on midpoints (0.7 ps at SS, 1.0 ps at FF on the estimate); 512 hit_return_in port buffers; hold buffers 6293 (4.3%)"
 make-signoff-2,holdenite_scu,final,18.8,0,4.8,0,0,10709.1,"detailed route 4455 s at 6 threads, 0 router markers; ECO: clock trim (register feed dipping under 28 via pads at 6.1 kohm left 5.5 ps at SS and 6.8 ps at FF on midpoints), 4 max-slew swaps; tile pins within 22.3 ps at SS and 21.1 ps at FF; sign-off top_record: 27 groups pass, goals open; flat reference -7.0 ps at FF"
 make-signoff-2,scu_tile,final,0.4,0,1.8,0,0,7403.0,"tile rebuilt from an empty build folder (views identical to tile-r11); sign-off SIGNOFF PASS twice, release bars SIGNOFF PASS (tile_release)"
+top_release,holdenite_scu,signoff,18.8,0,4.8,0,0,10709.1,"release bars (signoff run --release) on the final database of make-signoff-2: SIGNOFF FAIL, 28 groups pass (DRC 0 judged, record 18 of 18), goals fail (throughput goal without a figure); 87 min at 6 threads; runs/top-release-1.txt"
+hb_bench,holdenite_scu,bench,n/a,n/a,n/a,n/a,n/a,n/a,"sign-off --only design,bench on the RTL of the job counter (commit 7fffecf): 12 runs BENCH PASS, FIGURE tile_tests_per_1000_cycles 500 (job_count 026c to 1fb8, 7500 jobs over cycles 701 to 5700), leafheavy 480; estimate 501 and 482 printed only"
+hb_cov,holdenite_scu,bench,n/a,n/a,n/a,n/a,n/a,n/a,"sign-off --only coverage,mutants on the same RTL: lines 1153 of 1153, branches 393 of 393; mutants 26 of 30 (survivors 3, 6, 8, 10) and control 17 of 20 (94, 102, 103)"
