@@ -23,6 +23,13 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# The job counter's port sits beside the result link and takes the links'
+# budget in functional mode
+[[timing.port]]
+name = ["job_count*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
 # SRAMs: typical-only Liberty and no layout in the kit, so timing through them is an estimate
 [[macro]]
 name = "fakeram_256x64"
