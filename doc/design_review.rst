@@ -276,4 +276,23 @@ run gave, and "open" where it has not run yet.
        the pads, where at 0.064 um a track must lie within 0.028 um of the
        middle between two rails. Judged on the routed run after it.
      - final clock report, flat timing's reference check
+     - not fixed (run make-signoff-3): the router kept the same track, 0.041
+       um from the pads, so the feed dipped 30 times and extracted at 6.16
+       kohm; only the layer's own spacing (0.032 um) passes there. The
+       trim left -7.5 ps at FF on the flat reference: open
+   * - 27
+     - Found on run make-signoff-3. The tree builder gave the top's free
+       register tree 116.2 ps of skew at SS on the estimate, against 67.2
+       ps on run make-signoff-2's placement, which differs only by the job
+       counter's 16 registers and west pins about 2 um away. The tree stage
+       balances clock gates and gated groups, but not the free tree's
+       leaves, and has no bound on the top's own skew, so 89.1 ps were left
+       and the routed top read 130.9 ps; a port register of the request
+       link then came 74.6 ps after the port registers' mean (sign-off
+       port skew, limit 50).
+     - serious
+     - To do: a bound on the top's own skew at the tree stage, and
+       balancing of the free tree's leaves, late leaves advanced and early
+       ones delayed, before the tiles are balanced to the top.
+     - tree stage's clock report, sign-off port skew
      - open

@@ -10,10 +10,11 @@ request, fill and result links and the scan ports on the west edge, and the
 512-bit ``hit_return`` bus, which crosses the block from north to south.
 
 The tile is signed off (run ``tile_full_s6``, and again in ``make signoff``,
-run ``make-signoff-2``), but the block is not yet. The views below come from
-run ``make-signoff-2`` (commit ``0e3ca9d``), whose tile is the layout of run
-``tile-r11`` rebuilt from an empty build folder, and the items that are
-still open are listed at the end. Port formats and ordering rules are in the interface
+runs ``make-signoff-2`` and ``make-signoff-3``), but the block is not yet.
+The views below come from run ``make-signoff-3`` (commit ``11dd87e``, the
+first layout with the job counter), whose tile views are byte for byte those
+of run ``make-signoff-2``, the layout of run ``tile-r11`` rebuilt from an
+empty build folder. The items that are still open are listed at the end. Port formats and ordering rules are in the interface
 document, and the function is in the specification.
 
 Hand-off views
@@ -56,9 +57,10 @@ between tiles, the offset of every pair of facing pins and the latency of
 every ``hit_return`` bit.
 
 For these notes ``make handoff``, ``make handoff-check`` and ``make
-array-report`` were run in the build folder of run ``make-signoff-2`` after
-``make signoff`` had built the views (record ``handoff-2``; the manifest
-with each file's size and SHA-256 is ``runs/handoff-manifest-1.txt``). Nothing was checked on the SRAMs' own views, and no
+array-report`` were run in the build folder of run ``make-signoff-3`` after
+``make signoff`` had built the views (record ``make-signoff-3``; the
+manifest with each file's size and SHA-256 is
+``runs/handoff-manifest-2.txt``). Nothing was checked on the SRAMs' own views, and no
 timing model of the shift mode was written.
 
 Outline and layers
@@ -91,10 +93,11 @@ ports                                           edge   layer  count  place (um)
 ==============================================  =====  =====  =====  ======================================
 ``clk``, ``rst_n``, ``scan_en``,                west   M6     4      y 346.256 down to 345.488, beside the
 ``scan_mode``                                                        clock strip
-``req_valid``, ``req_ready``, ``req_data``      west   M6     258    y 231.696 down to 165.904
-``fill_valid``, ``fill_ready``, ``fill_data``   west   M6     130    y 165.648 down to 132.624
-``res_valid``, ``res_ready``, ``res_data``      west   M6     66     y 132.368 down to 115.728
-``scan_in``, ``scan_out``                       west   M6     16     y 115.472 down to 111.632
+``req_valid``, ``req_ready``, ``req_data``      west   M6     258    y 233.744 down to 167.952
+``fill_valid``, ``fill_ready``, ``fill_data``   west   M6     130    y 167.696 down to 134.672
+``res_valid``, ``res_ready``, ``res_data``      west   M6     66     y 134.416 down to 117.776
+``job_count``                                   west   M6     16     y 117.520 down to 113.680
+``scan_in``, ``scan_out``                       west   M6     16     y 113.424 down to 109.584
 ``hit_return_in``                               north  M5     512    x 71.772 to 513.612
 ``hit_return_out``                              south  M5     512    x 71.772 to 513.612
 ==============================================  =====  =====  =====  ======================================
@@ -176,7 +179,7 @@ pitches, and the channels are 1.920 um wide. A tile pin on one of its own
 tracks is then on a track of the top, and the east pin of one tile and the
 west pin of its neighbour share that track across the channel, as do a
 ``hit_out`` pin and the ``hit_in`` pin below it. On the routed top
-(``make array-report`` on run ``make-signoff-2``) all 17 channels are 1.920 um
+(``make array-report`` on run ``make-signoff-3``) all 17 channels are 1.920 um
 wide and all 4,361 facing pin pairs have an offset of 0.000 um,
 the top's ``hit_return`` pins to the tiles included.
 
@@ -187,27 +190,28 @@ Clock
 runs along the clock strip to two feeds for each tile column, one for row 0
 and one for rows 1 and 2, which drop on M7 onto the tiles' central ``clk``
 pins, and to a tap that feeds the top's register tree in the column. The
-figures below are those of the routed top of run ``make-signoff-2`` (the
+figures below are those of the routed top of run ``make-signoff-3`` (the
 final clock reports, one corner a session on the extracted SPEF). They
 count from the edge at the ``clk`` pin and include the buffer that the
 constraints put on every input.
 
 ============================================  ================  ================  ================
-run ``make-signoff-2``                        SS                TT                FF
+run ``make-signoff-3``                        SS                TT                FF
 ============================================  ================  ================  ================
-top's registers, mean of latest (ps)          652.0             519.4             445.0
-top's registers, earliest to latest (ps)      635.1 to 711.6    504.5 to 573.5    430.4 to 495.7
-tile ``clk`` pins (ps)                        378.2 to 400.5    306.7 to 328.0    267.6 to 288.8
-tiles' registers, mean of latest (ps)         661.6             520.1             440.4
-top's registers, mean of midpoints (ps)       611.3             487.9             418.7
-tiles' registers, mean of midpoints (ps)      616.8             485.7             411.9
+top's registers, mean of latest (ps)          678.3             541.9             465.3
+top's registers, earliest to latest (ps)      639.4 to 770.3    510.0 to 621.7    437.8 to 537.7
+tile ``clk`` pins (ps)                        404.5 to 428.5    327.5 to 349.1    285.1 to 305.8
+tiles' registers, mean of latest (ps)         687.7             542.1             459.8
+top's registers, mean of midpoints (ps)       635.8             509.0             437.7
+tiles' registers, mean of midpoints (ps)      641.5             506.6             430.3
 ============================================  ================  ================  ================
 
 The tiles' registers are the pins' arrival plus the tile's own register
 insertion at each pin's slew. A midpoint is the mean of a register's
 earliest and latest arrival, the measure of the input delay's reference.
-``make handoff-check`` on run ``make-signoff-2`` read the setup reference
-as 650.7 ps at SS, 518.6 ps at TT and 444.6 ps at FF.
+``make handoff-check`` on run ``make-signoff-3`` read the setup reference
+as 542.3 ps at TT and 465.7 ps at FF. Its SS session compared one port
+only, ``rst_n``, so it gave no reference at SS.
 
 The port budgets below count from the clock of the block's own register
 nearest the mean arrival of the top's registers (``at_mean_arrival``, which the
@@ -224,10 +228,12 @@ models' pin load. Note that the clock tree figures in the timing model's
 ``clk`` pin are not the register mean and should not be used to balance the
 chip's tree.
 
-The skew limit across the hierarchy is 100 ps. In run ``make-signoff-2``
-the tile pins lie within 22.3 ps at SS (21.1 ps at FF), over the 20 ps
-budget between tile pins, and the skew across the hierarchy is 58.7 ps at
-SS and 58.5 ps at FF (its flat timing check).
+The skew limit across the hierarchy is 100 ps. In run ``make-signoff-3``
+the tile pins lie within 24.0 ps at SS (20.7 ps at FF), over the 20 ps
+budget between tile pins, and the skew across the hierarchy is 90.4 ps at
+SS and 79.9 ps at FF (its flat timing check), against 58.7 and 58.5 ps in
+run ``make-signoff-2``, because the top's own register tree came out
+wider (see the open items).
 
 Port budgets
 ------------
@@ -288,19 +294,20 @@ ports                                           arcs in the models
 ==============================================  ================================================
 
 The arc of ``rst_n`` counts from the ``clk`` pin, while the block bounds the
-pin-to-flop delay without clock latency, so it reads 437 to 635 ps more
-slack than the block's own run (run ``make-signoff-2``). The chip should treat ``rst_n`` as an
+pin-to-flop delay without clock latency, so it reads 443 to 643 ps more
+slack than the block's own run (run ``make-signoff-3``). The chip should treat ``rst_n`` as an
 asynchronous input.
 
 ``write_timing_model`` ignores the OCV derates, so the models are written
 from the nominal delays. A chip session that derates cells by 5% derates the
 clock-to-output arcs again, which is right, but not the internal paths behind
 a setup or hold arc. Against the block's own run the models therefore read
-more slack on inputs, 13.3 to 15.8 ps for setup at ``hit_return_in`` at TT
-and FF, and the tile's models 13.0 to 14.6 ps for hold at ``hit_in`` and
-``operand_in`` at FF (``make handoff-check`` on the views of run
-``make-signoff-2``; on run ``top-route-7`` the block's models also read up
-to 34.4 ps more hold slack at ``req_data``). Outputs agree within 8.8 ps. Until the models carry the OCV, input checks on the models need that
+more slack on inputs, 14.2 to 16.7 ps for setup at ``hit_return_in`` at TT
+and FF, 38.7 ps for setup at ``res_ready`` at TT and 29.2 ps for hold at
+``scan_in[7]`` at FF, and the tile's models up to 14.6 ps for hold at FF
+(``make handoff-check`` on the views of run ``make-signoff-3``; on run
+``top-route-7`` the block's models also read up to 34.4 ps more hold slack
+at ``req_data``). Outputs agree within 6.2 ps. Until the models carry the OCV, input checks on the models need that
 much margin, or flat timing.
 
 Reset
@@ -325,7 +332,7 @@ The block has full scan with eight chains. In the shift mode ``scan_en`` and
 ``scan_mode`` are both 1 and ``clk`` runs at 100 MHz. Neither control is
 registered anywhere in the block, because a register on a chain would drive
 them from shifted data. In the functional mode both are held at 0. The
-chains of the final netlists of run ``make-signoff-2`` shift as listed
+chains of the final netlists of run ``make-signoff-3`` shift as listed
 (``make scan-block``):
 
 =======  ==============  ===================================================  ======  =============
@@ -337,7 +344,7 @@ chain    ports           path                                                 fl
          ``scan_in[3]``
 4, 5     ``scan_in[4]``  row 2, likewise                                      16,500  non-inverting
          ``scan_in[5]``
-6, 7     ``scan_in[6]``  the top's own registers                              5,172   non-inverting
+6, 7     ``scan_in[6]``  the top's own registers                              5,180   non-inverting
          ``scan_in[7]``
 =======  ==============  ===================================================  ======  =============
 
@@ -386,7 +393,7 @@ row    register of bit ``128c + i``                      input
 2      ``g_row[2].g_tile[c].u_tile/hit_out[i]_reg``      row 1's ``hit_out[i]``
 =====  ================================================  ===============================
 
-On the final netlists of run ``make-signoff-2`` every one of
+On the final netlists of run ``make-signoff-3`` every one of
 the 512 bits passes exactly these three registers (``make array-report``,
 one line a bit), within the limit of five cycles and the same for every bit.
 
@@ -435,29 +442,33 @@ top        0 judged markers on 375 of 1,872 windows, and 351,298  0 shorts, 0 of
 Open items
 ----------
 
-The block is not signed off. ``make signoff`` ran from an empty build
-folder to the end in run ``make-signoff-2``: the tile gives SIGNOFF PASS,
-the block's sign-off passes 27 groups and stays open on the throughput
-goal, and the project's flat timing check fails at FF on the reference.
-The first two items below stand in the project's list of open items with
-their figures; the last two come from the clock reports and the hand-off
-check.
+The block is not signed off. In run ``make-signoff-3`` the tile gives
+SIGNOFF PASS, and the block's sign-off (``top_record``) passes slack,
+electrical, LVS, IR, the bench with its throughput goal and the rest, but
+fails the port skew and one routing marker; the project's flat timing check
+fails at FF. The first three items below stand in the project's list of
+open items with their figures; the last two come from the clock reports and
+the hand-off check.
 
 =============================  ============================================================  =========================
 item                           figure                                                        run
 =============================  ============================================================  =========================
-input delay reference          flat timing's reference (every register) 7.0 ps before the     ``make-signoff-2``
-                               top's own at FF, against 5 ps (4.0 ps after it at SS)
-throughput goal                the exact count (500) cannot feed the sign-off bench          ``make-signoff-2``
-tile pins                      22.3 ps apart at SS and 21.1 ps at FF, against the 20 ps      ``make-signoff-2``
+port skew                      a port register of the request link 74.6 ps after the port    ``make-signoff-3``
+                               registers' mean at SS, against 50 ps (the top's own tree
+                               spreads 130.9 ps at SS)
+routing marker                 one end-of-line keep-out on M4 near the west pins             ``make-signoff-3``
+flat timing                    hold -8.1 ps at FF on a scan input of row 1's dispatcher;     ``make-signoff-3``
+                               the reference (every register) 7.5 ps before the top's own
+                               at FF, against 5 ps (4.1 ps after it at SS)
+tile pins                      24.0 ps apart at SS and 20.7 ps at FF, against the 20 ps      ``make-signoff-3``
                                budget between tile pins
-OCV in the timing models       inputs read up to 15.8 ps more setup slack and 14.6 ps more   ``handoff-2``
+OCV in the timing models       inputs read up to 38.7 ps more setup slack and 29.2 ps more   ``make-signoff-3``
                                hold slack than the level's own run
 =============================  ============================================================  =========================
 
 The reference miss matters to the chip directly. In flat timing the port
-budgets count from the mean of all the block's registers, 411.8 ps at FF,
-where the top's own timing counts from the top's registers, 418.7 ps (both
+budgets count from the mean of all the block's registers, 430.2 ps at FF,
+where the top's own timing counts from the top's registers, 437.7 ps (both
 as the timer takes the mean of early and late arrivals). A chip that clocks
-its launch registers to the top's figure is 7 ps late against flat timing
+its launch registers to the top's figure is 7.5 ps late against flat timing
 at FF.

@@ -63,3 +63,7 @@ make-signoff-2,scu_tile,final,0.4,0,1.8,0,0,7403.0,"tile rebuilt from an empty b
 top_release,holdenite_scu,signoff,18.8,0,4.8,0,0,10709.1,"release bars (signoff run --release) on the final database of make-signoff-2: SIGNOFF FAIL, 28 groups pass (DRC 0 judged, record 18 of 18), goals fail (throughput goal without a figure); 87 min at 6 threads; runs/top-release-1.txt"
 hb_bench,holdenite_scu,bench,n/a,n/a,n/a,n/a,n/a,n/a,"sign-off --only design,bench on the RTL of the job counter (commit 7fffecf): 12 runs BENCH PASS, FIGURE tile_tests_per_1000_cycles 500 (job_count 026c to 1fb8, 7500 jobs over cycles 701 to 5700), leafheavy 480; estimate 501 and 482 printed only"
 hb_cov,holdenite_scu,bench,n/a,n/a,n/a,n/a,n/a,n/a,"sign-off --only coverage,mutants on the same RTL: lines 1153 of 1153, branches 393 of 393; mutants 26 of 30 (survivors 3, 6, 8, 10) and control 17 of 20 (94, 102, 103)"
+strip-rule-1,holdenite_scu,9_route,11.7,0,11.2,0,n/a,10705.8,"make signoff in a clone at commit 2f367b8 (strip rule M6 spacing 0.048 um, no job counter), reusing make-signoff-2 through 6_place; 7_tree and 8_grt as make-signoff-2 on the estimate; detailed route killed by the kernel for lack of memory in its first optimization iteration while a second top route (make-signoff-3) ran beside it (about 27 GB each of 47 GB); not rerun, make-signoff-3 carries the same rule"
+make-signoff-3,holdenite_scu,8_grt,14.3,0,9.9,0,n/a,10698.9,"make signoff at commit 11dd87e (job counter, strip's M6 spacing 0.048 um), top from synthesis, the tile reused from make-signoff-2's stages; tree builder 116.2 ps of top skew at SS, 89.1 ps after balancing; tile balance -0.2 ps at SS and 0.3 ps at FF on the estimate"
+make-signoff-3,holdenite_scu,final,11.2,0,0.0,0,1,10698.9,"detailed route 5282 s at 6 threads, 1 router marker (Lef58EolKeepOut, M4); feed dipped 30 times again (6.16 kohm); clock trim 24.0 to 7.0 ps; 193 timing swaps; sign-off top_record: slack 36/36 and bench goal 500 pass, port skew 74.6 ps and the marker fail; flat timing fails at FF (reference -7.5 ps, hold -8.1 ps)"
+make-signoff-3,scu_tile,final,0.4,0,1.8,0,0,7403.0,"tile stages reused from make-signoff-2 (views identical by checksum); sign-off SIGNOFF PASS"

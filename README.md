@@ -10,7 +10,7 @@ subtriangles a cycle, each rejecting a child whose six prism corners lie on
 one side of the ray or outside its t interval, and the surviving leaves
 leave on a 64-bit result link.
 
-![Routed block, top column and tile array, run make-signoff-2](runs/holdenite_scu_route.png)
+![Routed block, top column and tile array, run make-signoff-3](runs/holdenite_scu_route.png)
 
 ## Targets
 
@@ -19,16 +19,16 @@ and the commit of that run, or of the RTL that it built.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| tile tests per 1000 cycles, sustained | at least 500 | 500 exact (rows 2,500 jobs each over cycles 701 to 5,700); the sign-off bench gives its goal no figure (open) | `make throughput`, runs throughput-1 (RTL of commit 687a548) and make-signoff-2 |
-| tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 480 exact (rows 500, 495, 446) | `make throughput`, runs throughput-1 (RTL of commit 687a548) and make-signoff-2 |
+| tile tests per 1000 cycles, sustained | at least 500 | 500 exact, counted by the sign-off bench from the `job_count` port (7,500 jobs over cycles 701 to 5,700); the count at the first tiles agrees | sign-off bench, run hb_bench (RTL of commit 7fffecf) and sign-off top_record; `make throughput`, run make-signoff-3 |
+| tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 480 exact (rows 500, 495, 446) | sign-off bench, run hb_bench (RTL of commit 7fffecf); `make throughput`, run make-signoff-3 |
 | false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s3_mut_bench (commit 58b665e) and `model.test_model` |
-| top bench | all pass | 15 of 15 items in 12 runs | run top_full_s6, commit 2ce24ec |
+| top bench | all pass | 15 of 15 items in 12 runs | sign-off top_record, run make-signoff-3 (commit 11dd87e with the bench of 7fffecf) |
 | tile bench | all pass | 9 of 9 items in 6 runs | run tile_full_s6 on tile-r11, RTL of commit b9749b9 |
-| coverage, lines and branches | at least 90% | top 1144/1144 and 391/391, tile 166/166 and 28/28 | runs top_cov_s6 and top_full_s6 (commit 2ce24ec), run tile_full_s6 (RTL of commit b9749b9) |
-| mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | runs top_mut_s6 and top_full_s6, commit 2ce24ec |
+| coverage, lines and branches | at least 90% | top 1153/1153 and 393/393, tile 166/166 and 28/28 | run hb_cov (RTL of commit 7fffecf), run tile_full_s6 (RTL of commit b9749b9) |
+| mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (survivors traced in the verification plan) | run hb_cov (RTL of commit 7fffecf) |
 | mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s6, RTL of commit b9749b9 |
-| four-state reset, no unknown control output | pass | tile and top pass | `make reset-x`, run make-signoff-2, commit 0e3ca9d |
-| scan shift through every chain | pass | tile 4 of 4 chains, block 8 of 8 chains of the final netlists | `make scan-tile`, `make scan-block`, run make-signoff-2, commit 0e3ca9d |
+| four-state reset, no unknown control output | pass | tile and top pass, `job_count` included | `make reset-x`, run make-signoff-3, commit 11dd87e |
+| scan shift through every chain | pass | tile 4 of 4 chains, block 8 of 8 chains of the final netlists | `make scan-tile`, `make scan-block`, run make-signoff-3, commit 11dd87e |
 | tile setup and hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | run tile_full_s6 on tile-r11 (RTL of commit b9749b9); the same layout rebuilt and signed off again in run make-signoff-2 (commit 0e3ca9d) |
 | tile electrical and clock slew | Liberty and 60 ps at TT | 0 pins over. Worst data pin 312.8 ps at SS (limit 320), clock pins at most 44.8 ps at TT | runs tile_full_s5b (on tile-r10, commit ceb01ae) and tile_full_s6 |
 | tile DRC, LVS, routing | clean | DRC 0 on the deck's 36-window sample, LVS passes (traced), 0 opens and shorts | run tile_full_s6, RTL of commit b9749b9 |
@@ -37,18 +37,18 @@ and the commit of that run, or of the RTL that it built.
 | tile cells | at most 54,000 | 42,807 placed and routed | run tile-r10, commit ceb01ae |
 | tile utilization | 58% start | 58.0% at the start, 64.0% final | own check `check-utilization`, run checks-6 on tile-r11 |
 | tile hold-buffer area | under 8% | 2.96% | own check `check-hold-share`, run checks-6 on tile-r11 |
-| SLVT share | at most 35% | tile 1.84%, top 0.99%, whole block 1.73% of 591,384 cells | own check `check-slvt`, run make-signoff-2, commit 0e3ca9d |
-| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run make-signoff-2, commit 0e3ca9d; every channel listed by `make array-report` |
-| facing-pin offsets | 0 | 0 on the routed top | own check `check-channels`, run make-signoff-2, commit 0e3ca9d |
-| pass-through latency of `hit_return` | at most 5, equal for all bits | passes on all 512 bits of the final netlists | own check `check-pass-through`, run make-signoff-2, commit 0e3ca9d (every bit listed by `make array-report`) |
+| SLVT share | at most 35% | tile 1.84%, top 1.40%, whole block 1.78% of 591,369 cells | own check `check-slvt`, run make-signoff-3, commit 11dd87e |
+| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run make-signoff-3, commit 11dd87e; every channel listed by `make array-report` |
+| facing-pin offsets | 0 | 0 on the routed top | own check `check-channels`, run make-signoff-3, commit 11dd87e |
+| pass-through latency of `hit_return` | at most 5, equal for all bits | passes on all 512 bits of the final netlists | own check `check-pass-through`, run make-signoff-3, commit 11dd87e (every bit listed by `make array-report`) |
 | top setup and hold slack, routed | 0 | sign-off: setup +18.76 ps at SS, hold +4.76 ps at FF (func and shift); 36 of 36 slack items | run make-signoff-2, commit 0e3ca9d, sign-off top_record |
 | top global route overflow | 0 | 0 | run make-signoff-2, commit 0e3ca9d |
 | top cells (own), synthesized | at most 96,000 (1.5 x 64,000) | 68,185 | run top_size_s10 (signoff size check), commit f864d1b |
 | top clock tree | tile pins within 20 ps | Routed. Tile pins 378.2 to 400.5 ps at SS (22.3 ps, over the 20 ps budget) and 267.6 to 288.8 ps at FF (21.1 ps), worst row 5.3 ps at SS. Top registers on midpoints 5.5 ps before the tiles' at SS and 6.8 ps after them at FF. Port skew 29.4 ps and clock slew 41.2 ps pass in sign-off | run make-signoff-2, commit 0e3ca9d (final clock reports), sign-off top_record |
 | top detailed route, GDS, whole sign-off | as the limits say | Routed with 0 router markers, GDS written. Whole sign-off top_record: 27 groups pass (slack, electrical, clocks, LVS, routing, DRC with 0 judged markers, IR, equivalence, gate-level simulation, bench, coverage, mutants among them), SIGNOFF OPEN on the throughput goal | run make-signoff-2, commit 0e3ca9d, sign-off top_record |
 | top IR drop | at most 2% | 1.65% (11.5 mV) | sign-off top_record, run make-signoff-2, commit 0e3ca9d |
-| flat timing of the block | 0 at SS and FF, both modes | Every path passes: setup at least +18.8 ps at SS, hold at least +2.8 ps at FF; row 0's `hit_in` from the ports +27.4 ps at SS. The input delay's reference (every register against the top's own, midpoints) 4.0 ps apart at SS and 7.0 ps at FF, against 5: fails at FF | own check `check-flat-timing`, run make-signoff-2, commit 0e3ca9d |
-| skew across the hierarchy | at most 100 ps | 58.7 ps at SS, 58.5 ps at FF | own check `check-flat-timing`, run make-signoff-2, commit 0e3ca9d |
+| flat timing of the block | 0 at SS and FF, both modes | SS passes in both modes (row 0's `hit_in` from the ports +20.9 ps). FF fails: hold -8.1 ps at `g_row[1].u_dispatcher.operand[183]_reg/SI`, and the input delay's reference (every register against the top's own, midpoints) -7.5 ps against 5 (4.1 ps at SS). Run make-signoff-2, without the counter, passed every path and read -7.0 ps | own check `check-flat-timing`, run make-signoff-3, commit 11dd87e |
+| skew across the hierarchy | at most 100 ps | 90.4 ps at SS, 79.9 ps at FF (58.7 and 58.5 ps in run make-signoff-2) | own check `check-flat-timing`, run make-signoff-3, commit 11dd87e |
 
 ## Status
 
