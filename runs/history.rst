@@ -2,7 +2,7 @@ History of the top's layout
 ===========================
 
 The top's layout reached its present form over the runs below, from the
-first synthesis to run ``make-signoff-2``, the last complete layout. Each run
+first synthesis to run ``make-signoff-3``, the last complete layout. Each run
 has a record of its own with the tool's lines and the full figures, so the
 table gives only what a run tried and what it gave. Figures up to run
 ``top-route-2`` rest on placement or global-route estimates of the wires,
@@ -126,6 +126,13 @@ Runs
      - 0 router markers. Sign-off setup +18.8 ps at SS, hold +4.8 ps at FF;
        tile pins within 22.3 ps at SS. Sign-off ``top_record`` passed 27
        groups, goals open; flat timing's reference -7.0 ps at FF.
+   * - ``make-signoff-3``
+     - The job counter (``job_count``) from synthesis, and the strip's M6
+       spacing at 0.048 um.
+     - 1 router marker. Sign-off setup +11.2 ps at SS, hold 0.0 ps at FF;
+       the throughput goal passes (500), port skew 74.6 ps fails on a top
+       tree that the tree builder left at 116.2 ps; flat timing's reference
+       -7.5 ps and hold -8.1 ps at FF.
 
 .. image:: holdenite_scu_place.png
    :alt: Placed block, top column and tile array, run top-place-8

@@ -41,12 +41,12 @@ and the commit of that run, or of the RTL that it built.
 | channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run make-signoff-3, commit 11dd87e; every channel listed by `make array-report` |
 | facing-pin offsets | 0 | 0 on the routed top | own check `check-channels`, run make-signoff-3, commit 11dd87e |
 | pass-through latency of `hit_return` | at most 5, equal for all bits | passes on all 512 bits of the final netlists | own check `check-pass-through`, run make-signoff-3, commit 11dd87e (every bit listed by `make array-report`) |
-| top setup and hold slack, routed | 0 | sign-off: setup +18.76 ps at SS, hold +4.76 ps at FF (func and shift); 36 of 36 slack items | run make-signoff-2, commit 0e3ca9d, sign-off top_record |
-| top global route overflow | 0 | 0 | run make-signoff-2, commit 0e3ca9d |
-| top cells (own), synthesized | at most 96,000 (1.5 x 64,000) | 68,185 | run top_size_s10 (signoff size check), commit f864d1b |
-| top clock tree | tile pins within 20 ps | Routed. Tile pins 378.2 to 400.5 ps at SS (22.3 ps, over the 20 ps budget) and 267.6 to 288.8 ps at FF (21.1 ps), worst row 5.3 ps at SS. Top registers on midpoints 5.5 ps before the tiles' at SS and 6.8 ps after them at FF. Port skew 29.4 ps and clock slew 41.2 ps pass in sign-off | run make-signoff-2, commit 0e3ca9d (final clock reports), sign-off top_record |
-| top detailed route, GDS, whole sign-off | as the limits say | Routed with 0 router markers, GDS written. Whole sign-off top_record: 27 groups pass (slack, electrical, clocks, LVS, routing, DRC with 0 judged markers, IR, equivalence, gate-level simulation, bench, coverage, mutants among them), SIGNOFF OPEN on the throughput goal | run make-signoff-2, commit 0e3ca9d, sign-off top_record |
-| top IR drop | at most 2% | 1.65% (11.5 mV) | sign-off top_record, run make-signoff-2, commit 0e3ca9d |
+| top setup and hold slack, routed | 0 | sign-off: setup +11.18 ps at SS, hold 0.0 ps at FF (func and shift); 36 of 36 slack items | run make-signoff-3, commit 11dd87e, sign-off top_record |
+| top global route overflow | 0 | 0 | run make-signoff-3, commit 11dd87e |
+| top cells (own), synthesized | at most 96,000 (1.5 x 64,000) | 68,469 | sign-off top_record (size check), run make-signoff-3, commit 11dd87e |
+| top clock tree | tile pins within 20 ps | Routed. Tile pins 404.5 to 428.5 ps at SS (24.0 ps, over the 20 ps budget) and 285.1 to 305.8 ps at FF (20.7 ps). Top registers on midpoints 5.6 ps before the tiles' at SS and 7.4 ps after them at FF. The top's own registers spread 130.9 ps at SS (76.5 ps in run make-signoff-2), and the sign-off's port skew fails: 74.6 ps against 50. Clock slew 36.7 ps passes | run make-signoff-3, commit 11dd87e (final clock reports), sign-off top_record |
+| top detailed route, GDS, whole sign-off | as the limits say | Routed with 1 router marker (an end-of-line keep-out on M4), GDS written. Whole sign-off top_record: 26 groups pass (slack, electrical, LVS, DRC with 0 judged markers, IR, equivalence, gate-level simulation, bench, coverage, mutants and the goals among them); SIGNOFF FAIL on clocks (port skew) and routing (the one marker) | run make-signoff-3, commit 11dd87e, sign-off top_record |
+| top IR drop | at most 2% | 1.65% (11.5 mV) | sign-off top_record, run make-signoff-3, commit 11dd87e |
 | flat timing of the block | 0 at SS and FF, both modes | SS passes in both modes (row 0's `hit_in` from the ports +20.9 ps). FF fails: hold -8.1 ps at `g_row[1].u_dispatcher.operand[183]_reg/SI`, and the input delay's reference (every register against the top's own, midpoints) -7.5 ps against 5 (4.1 ps at SS). Run make-signoff-2, without the counter, passed every path and read -7.0 ps | own check `check-flat-timing`, run make-signoff-3, commit 11dd87e |
 | skew across the hierarchy | at most 100 ps | 90.4 ps at SS, 79.9 ps at FF (58.7 and 58.5 ps in run make-signoff-2) | own check `check-flat-timing`, run make-signoff-3, commit 11dd87e |
 
@@ -56,34 +56,36 @@ The tile is signed off. Its layout, rebuilt from an empty build folder in
 `make signoff` (run make-signoff-2, commit 0e3ca9d) with views identical to
 those of run tile-r11, gives SIGNOFF PASS in its sign-off (27 groups, DRC,
 LVS, routing, IR, equivalence, gate-level simulation, bench, coverage and
-mutants among them) and under the release bars (run tile_release).
+mutants among them), under the release bars (run tile_release), and again
+in run make-signoff-3.
 
-The block is not signed off. `make signoff` ran from an empty build folder
-to the end (run make-signoff-2, record in
-[runs/make-signoff-2.rst](runs/make-signoff-2.rst), with the stages that
-later invocations reused and each stage's wall time). Its top sign-off
-failed only on two records, an open-items row with nothing left under it
-(the port buffers, now routed) and a wire length 4.3% off the previous
-layout's record; both are updated, and the sign-off top_record on the same
-database passes 27 groups and ends SIGNOFF OPEN on the throughput goal.
-Every own step passes except flat timing at FF. Open, each in
-`signoff/pending` with its figure:
+The block is not signed off. The design now has a job counter port,
+`job_count`, from which the sign-off bench counts the throughput exactly,
+so the throughput goal has its figure (500) and passes. Its first layout,
+run make-signoff-3 (record in [runs/make-signoff-3.rst](runs/make-signoff-3.rst),
+commit 11dd87e), passes 26 groups of its sign-off top_record, the goals
+among them, and fails two, each now in `signoff/pending` with its figure:
 
-- Flat timing passes every setup and hold path at SS and FF in both modes,
-  and the skew across the hierarchy (58.7 ps), but the input delay's
-  reference is 7.0 ps apart at FF against 5 (4.0 ps at SS). The top's
-  registers are balanced to the tiles on the reference's own measure since
-  commit e28f385 (run [reference-1](runs/reference-1.rst)); in this layout
-  the register tree's feed dipped from M6 to M4 under 28 of the grid's via
-  pads and extracted at 6.1 kohm, and the clock trim left 6.8 ps at FF. The
-  strip's M6 spacing is now 0.048 um (commit 2f367b8), which every rail
-  pitch can pass; not yet judged on a routed run.
-- The sign-off bench may not look inside the design, so it prints its
-  throughput only as an estimate and gives the throughput goal no figure.
-  `make throughput` counts exactly instead and gives 500.
+- Port skew: a port register of the request link comes 74.6 ps after the
+  port registers' mean at SS, against 50. The tree builder gave the top's
+  own register tree 116.2 ps of skew on this placement (67.2 ps on run
+  make-signoff-2's), and the tree stage balances clock gates but neither
+  bounds the top's skew nor balances the free tree's leaves.
+- Routing: one router marker, an end-of-line keep-out on M4 near the west
+  pins, left after the detailed route's eighth pass.
 
-Also open, outside the list: the tile pins lie within 22.3 ps at SS and
-21.1 ps at FF, over the 20 ps budget between tile pins, because rows 1 and
+Flat timing fails at FF: hold -8.1 ps on a scan input of row 1's
+dispatcher, and the input delay's reference -7.5 ps against 5 (4.1 ps at
+SS). The register tree's feed still dips from M6 to M4 under 30 of the
+grid's via pads (6.16 kohm against an estimate of about 4.6): the router
+keeps a track 0.041 um from the pads, which the strip's M6 rule of 0.048 um
+(commit 2f367b8) does not pass. Every other own step passes. The previous
+layout, run make-signoff-2 (no counter), passed every sign-off group except
+the then figureless throughput goal, and failed only the flat reference
+(-7.0 ps at FF).
+
+Also open, outside the list: the tile pins lie within 24.0 ps at SS and
+20.7 ps at FF, over the 20 ps budget between tile pins, because rows 1 and
 2 share one drop; and the timing models leave out the OCV derate (see the
 integration notes).
 
