@@ -28,3 +28,9 @@ aimed at.
 A local run on a clean clone of commit ``1f24272`` (the flow of run
 ``make-signoff-2``) with an empty HOME took 660 s beside the top's release
 sign-off, ending in ``make test: all steps passed``.
+
+The landing of commit ``65eaef1`` passed on CI in 529 s. With the job
+counter and the bench's count from it, a local run on a clean clone of
+commit ``24092ac`` with an empty HOME took 515 s at eight threads, ending
+in ``make test: all steps passed``. A run at four threads on commit
+``4685d11``, beside a top route and sign-off, took 731 s.
