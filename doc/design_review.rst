@@ -182,7 +182,7 @@ run gave, and "open" where it has not run yet.
        pin's arrival plus half of the slew's part, and the top's balance
        and the final clock check use the table.
      - tree stage, final clock report
-     - routed (run top-route-8): pins within 26.4 ps at SS and 20.1 ps at FF, registers within 28.9 and 20.5 ps; run make-signoff-2: pins within 22.3 ps at SS and 21.1 ps at FF; the shared drop of rows 1 and 2 sets the spread. Run make-signoff-5: pins within 58.4 ps at SS and 51.4 ps at FF, rows 1 and 2 within 18.5 ps, row 0's long strip feeds about 25 ps later than their estimate; registers within 32.2 ps by tile: open against the 20 ps budget between tile pins
+     - routed (run top-route-8): pins within 26.4 ps at SS and 20.1 ps at FF, registers within 28.9 and 20.5 ps; run make-signoff-2: pins within 22.3 ps at SS and 21.1 ps at FF; the shared drop of rows 1 and 2 sets the spread. Run make-signoff-5: pins within 58.4 ps at SS and 51.4 ps at FF, rows 1 and 2 within 18.5 ps, row 0's long strip feeds about 25 ps later than their estimate, because they run on M4 (20 to 28 ohm/um extracted) where the tuning takes M6's 12.2 (record feed-route-1); registers within 32.2 ps by tile: open against the 20 ps budget between tile pins
    * - 19
      - The feeds were tuned at SS only, and a row-0 feed's cells see slow
        edges after 159 um of strip wire, so the rows matched within 0.3 ps
@@ -286,8 +286,9 @@ run gave, and "open" where it has not run yet.
        track, but one row-0 tile feed dipped 40 times and column net 11 39
        times, and the tile pins spread 74.9 ps at SS. Fix: an M6 keep-out
        over the strip within 0.067 um of every rail for the detailed route
-       (commit 693625e). Run make-signoff-5: the strip nets dipped at most
-       11 times, the flat reference reads -0.8 ps at SS and -1.1 ps at FF
+       (commit 693625e). Run make-signoff-5: the strip's long runs left M6
+       for M4, where the row-0 feeds extract at 20 to 28 ohm/um (record
+       feed-route-1), the flat reference reads -0.8 ps at SS and -1.1 ps at FF
        (closed), but the row-0 feeds still came about 25 ps later than
        their estimate and the tile pins spread 58.4 ps at SS (open, see row
        18), and the route left 23 markers against the keep-out, which goes

@@ -23,10 +23,11 @@ stage        s       stage        s
 Route and strip
 ---------------
 
-The keep-out did what it was for on the long runs: the strip's clock nets
-dipped from M6 to M4 at most 11 times (``clock_strip_spine_1``, 22
-``VIA45``), against 40 for a tile feed and 39 for a column net in run
-``make-signoff-4``. But the route ended its eighth pass with 23 markers, all
+The strip's clock nets show at most 22 ``VIA45`` a net
+(``clock_strip_spine_1``), against 40 dips for a tile feed and 39 for a
+column net in run ``make-signoff-4``, which this record first read as the
+keep-out doing its work. It did not: the long runs left M6 altogether and
+run on M4 (record ``feed-route-1``). And the route ended its eighth pass with 23 markers, all
 between the keep-out and the M6 via pads of nets that drop from the strip
 to the tiles (the tile clock drops, the reset and scan distribution of each
 column, three tile port nets)::
@@ -66,16 +67,16 @@ The tile pins now spread by row rather than inside a row: row 0 reads 474.6
 to 494.2 ps at SS, rows 1 and 2 435.8 to 454.3 ps. The tree stage puts row 0
 about 21 ps after row 1 by design (half of what the pin's slew adds inside
 the tile), and the routed row-0 feeds, which run 196 um along the strip on
-M6 against 22 um for rows 1 and 2, came about 25 ps later again than their
+M4 against 22 um for rows 1 and 2 (first read here as M6; record
+``feed-route-1``), came about 25 ps later again than their
 estimate. The trim left the feeds 38.2 ps apart (63.5 ps before it). The
 SS parasitics show why: the four row-0 feeds extract at 4.0, 4.0, 5.6 and
-5.5 kohm for about 196 um of M6, 20 to 28 ohm per um, where the tuning
+5.5 kohm for about 196 um of M4, 20 to 28 ohm per um, where the tuning
 assumes 12.2 (2.4 kohm), and the register feed at 6.9 kohm. Of the 93
 resistors of the feed of row 0, column 2, 43 lie between 30 and 50 ohm,
-which is the size of a via rather than of a wire piece, so the feeds still
-change layer or track many times. Reading those routes, and then the
-strip's M6 value in the tree stage's tuning or a tuning on the global
-route's parasitics, is the next step for the pins.
+which is the size of a via rather than of a wire piece: the feed steps
+one track over on M3 about every 4 um. Record ``feed-route-1`` reads
+these routes: no strip clock net of this layout runs on M6.
 
 Timing at the final stage: setup +8.9 ps at SS, hold +6.0 ps at FF in
 functional mode and +6.4 ps in shift mode; the threshold-voltage ECO made 3

@@ -73,3 +73,4 @@ mut6-1,holdenite_scu,bench,n/a,n/a,n/a,n/a,n/a,n/a,"search for a bench case that
 make-signoff-4,holdenite_scu,final,9.5,0,5.1,0,0,10718.6,"top from 7_tree at commit 355d849 (leaf balance, strip at M6's own spacing), reusing make-signoff-3 through 6_place; tree-stage top skew 62.5 ps at SS; route 0 markers; routed top registers 102.2 ps at SS; one tile feed dipped 40 times (pads take 0.072 um as wide shapes), tile pins 74.9 ps at SS; sign-off clocks group only (ms4_clocks): port skew 52.1 ps at SS, 1 of 1802 over"
 make-signoff-5,holdenite_scu,final,8.9,0,6.0,0,23,10718.6,"top from 8_keepout at commit 87373f8 (M6 keep-out over the strip across its full width, port registers' clock trim), reusing make-signoff-4 through 8_grt; route 5910 s with 23 markers against the keep-out (taken out before the final database); strip nets dip at most 11 times; tile pins 58.4 ps at SS (row 0 late); top registers 94.4 ps at SS; port trim 58.3 to 49.0 ps; own checks all pass (flat reference -0.8/-1.1 ps, skew across the hierarchy 79.9/77.1 ps); sign-off top_record5 with --record"
 top_full5,holdenite_scu,signoff,8.9,0,6.0,0,0,10722,"sign-off of make-signoff-5's final database (commit 87373f8) with the empty pending list, comparing top_record5's figures: SIGNOFF PASS, 29 groups, 2439 s at 12 cores"
+feed-route-1,holdenite_scu,final,n/a,n/a,n/a,n/a,n/a,n/a,"reading of make-signoff-5's routed strip clock nets (DEF and SS SPEF, nothing rerun): no strip net runs on M6; the row-0 tile feeds run 185 to 196 um on M4 (4.0 and 4.0 kohm straight, 5.6 and 5.5 kohm with a track step about every 4 um) against the tuning's 2.4 kohm at M6's 12.2 ohm/um, the cause of row 0's lateness; register feed 6.93 kohm on M4 and M5"

@@ -1,0 +1,77 @@
+feed-route-1: the strip's clock nets as routed in run make-signoff-5
+====================================================================
+
+A reading of the routed strip clock nets of run ``make-signoff-5``'s final
+database: the DEF that the flow writes beside it (``final.def``), the SS
+SPEF of the final stage (``final.SS.spef``), and the keep-out script of that
+run (``flow/top/strip_keepout.tcl``). Nothing was routed or changed for it.
+The DEF was read with a short script outside the repository that sums the
+length of every routed segment by layer and counts the vias of each net;
+the SPEF with one that sums every resistor of the net.
+
+What the nets are made of
+-------------------------
+
+===========================  =====================================  =================  ==========
+net                          routed length by layer (um)            vias               SPEF, SS
+===========================  =====================================  =================  ==========
+tile feed, row 0, column 0   M4 196.0, M3 1.3, M2 1.2, M5 0.3       VIA34 12           4.01 kohm
+tile feed, row 0, column 1   M4 188.8, M2 8.4, M3 1.2               VIA34 10           4.01 kohm
+tile feed, row 0, column 2   M4 185.4, M3 12.5, M2 10.4, M5 1.3     VIA34 62, VIA45 10 5.57 kohm
+tile feed, row 0, column 3   M4 196.2, M3 7.3, M5 0.4               VIA34 92, VIA45 6  5.54 kohm
+tile feeds, row 1            M4 20.6 to 21.7                        VIA34 2 to 10      0.49 to 0.65 kohm
+register feed                M4 289.8, M5 59.8, M7 14.0, M6 0.6     VIA34 10, VIA45 6  6.93 kohm
+column nets (4)              M4 179.6 to 194.0                      VIA34 17 to 60
+strip spine (4), split (2)   M4 52.3 to 211.7                       VIA34 3 to 86
+tile drops, row 0            M7 55.1 to 56.1                                           0.84 to 0.92 kohm
+tile drops, row 1            M7 278.6 to 281.8                                         3.68 to 3.78 kohm
+===========================  =====================================  =================  ==========
+
+No strip clock net runs on M6 in this layout. Every long run of the strip
+is on M4, and in two of the four row-0 feeds it steps one track over on M3
+about every 4 um (62 and 92 ``VIA34``). The run record of
+``make-signoff-5`` first read these feeds as M6; they are M4.
+
+What it does to the tile pins
+-----------------------------
+
+The tree stage tunes the taps with the strip at 12.2 ohm/um, the figure for
+M6 (``TOP_STRIP_RES``). The row-0 feeds extract at 20.4 ohm/um where they
+run straight (columns 0 and 1: M4 alone, whose strip nets read 18.9 ohm/um
+in run ``top-route-7``) and 28 ohm/um with the steps (columns 2 and 3),
+against the 2.4 kohm that the tuning assumes for 196 um. That is 1.6 to 3.2
+kohm more on the longest feeds, and it is the row-0 lateness of run
+``make-signoff-5`` (row 0 about 25 ps after its estimate; tile pins 58.4 ps
+at SS against 20). Row 1's feeds are 21 um long, so the same error costs
+them little. The M7 drops extract at 13.4 ohm/um, near the 12.9 that the
+tuning assumes for them. The register feed, 6.93 kohm, is the block's
+highest clock-net resistance in this layout, for the same reason.
+
+Why the strip left M6
+---------------------
+
+In run ``make-signoff-4`` the same nets ran on M6 and dipped under the
+grid's via pads. Run ``make-signoff-5`` blocked M6 within 0.067 um of every
+rail over the strip for the detailed route, with the blockage's effective
+width set to M6's minimum so that the layer's 0.032 um of spacing applies
+from it. If the router holds the blockage to the wide-shape spacing of its
+real height (0.134 um, so 0.072 um of spacing), a wire's centre must stand
+0.155 um from a rail, and no M6 track between two rails 0.27 um apart is
+left. That would send every strip net to M4, as seen, and would explain
+the route's 23 markers against the blockage at the M6 pads of nets that
+drop from the strip. This is a reading of the outcome, not a test: the
+router's spacing lookup was not traced.
+
+What would close it (not yet run)
+---------------------------------
+
+- Match the nearer rows with cells rather than with wire: repeat the row-0
+  feeds (the spine's repeaters stand every 90 um already) so that each
+  wire piece's RC is small against the cells' delays, and tune the taps on
+  cell delay. Extraction's layer and step count then move the pins by a few
+  ps rather than by 25.
+- Or tune the feeds on the layer that they get (M4 at its extracted value),
+  which leaves the steps of some feeds as an error of up to 1.5 kohm.
+- Or give the strip M6 tracks that the router uses: a keep-out made of
+  pieces at M6's width, or no grid via stack to the strip's rails under
+  its long runs, judged against the IR figures.
