@@ -74,3 +74,30 @@ make-signoff-4,holdenite_scu,final,9.5,0,5.1,0,0,10718.6,"top from 7_tree at com
 make-signoff-5,holdenite_scu,final,8.9,0,6.0,0,23,10718.6,"top from 8_keepout at commit 87373f8 (M6 keep-out over the strip across its full width, port registers' clock trim), reusing make-signoff-4 through 8_grt; route 5910 s with 23 markers against the keep-out (taken out before the final database); strip nets dip at most 11 times; tile pins 58.4 ps at SS (row 0 late); top registers 94.4 ps at SS; port trim 58.3 to 49.0 ps; own checks all pass (flat reference -0.8/-1.1 ps, skew across the hierarchy 79.9/77.1 ps); sign-off top_record5 with --record"
 top_full5,holdenite_scu,signoff,8.9,0,6.0,0,0,10722,"sign-off of make-signoff-5's final database (commit 87373f8) with the empty pending list, comparing top_record5's figures: SIGNOFF PASS, 29 groups, 2439 s at 12 cores"
 feed-route-1,holdenite_scu,final,n/a,n/a,n/a,n/a,n/a,n/a,"reading of make-signoff-5's routed strip clock nets (DEF and SS SPEF, nothing rerun): no strip net runs on M6; the row-0 tile feeds run 185 to 196 um on M4 (4.0 and 4.0 kohm straight, 5.6 and 5.5 kohm with a track step about every 4 um) against the tuning's 2.4 kohm at M6's 12.2 ohm/um, the cause of row 0's lateness; register feed 6.93 kohm on M4 and M5"
+checks-5,both,checks,-24.4,n/a,-36.6,n/a,n/a,n/a,"make checks on run top-route-3: hold share, SLVT share (top 1.68%, whole block 1.82% of 592,916 cells), utilization (column 53.9%), channels and facing pins (52 groups at zero offset) and pass-through latency (3 on all 512 bits) pass; flat timing fails at SS (setup -24.4 ps, hold -36.6 ps on tile verdict_out into the top's collector in rows 1 and 2 of column 0) and at FF (hold -14.8 ps on the same path), finds no timed path on the scan hops between tiles in the shift mode (44 a corner), and skew across the hierarchy reads 128.4 ps at SS on rst_n from the strip's reset register into the tiles against 100 ps (99.4 ps at FF). Described in the record of run top-route-3, section Sign-off and the project's checks."
+checks-6,both,checks,-16.9,n/a,-47.6,n/a,n/a,n/a,"make checks and make scan-block on runs top-route-4 and tile-r11: scan shift passes through all 8 chains; hold-buffer share (tile 2.96%), SLVT, utilization (tile 58.0% at the start, 64.0% final), channels and facing pins and pass-through latency pass; flat timing fails (hold -47.6 ps at SS and -14.7 ps at FF on verdict_out of rows 1 and 2, column 0, into the top's collector; setup -16.9 ps at SS) and skew across the hierarchy fails at SS on rst_n (the tiles' reset registers 121 to 140 ps before the strip register); the scan hops, untimed in the shift mode at first, are timed and pass at SS and FF once the check frees scan_en in that mode. Described in the record of run top-route-4, section Checks (run checks-6), and in Holdenite-SCU verification, section Layout and timing checks."
+checks-cts-1,both,checks,n/a,n/a,n/a,n/a,n/a,n/a,"Database checks on the tile after its clock tree and hold repair and on the placed top, with the tile's floorplan database of the same flow run: hold buffers fail (5,970 cells, 435.2 of 7,566.4 um2, 5.75% of the tile's cell area; failed because that clock-tree log holds no hold-repair line), SLVT share (tile 2.48%, top 0.00%, block 2.16%), utilization (tile 57.9% at the floorplan, 65.5% after the tree, top column 61.9%, strip 66.4%), channels and pins (17 channels of 1.920 um, 52 facing groups at offset 0) and pass-through (3 registers on each of the 512 bits) pass; also the first run of six deliberate faults, each check failing on its fault (e.g. hold buffers 14.32% with hold_heavy). Described in Holdenite-SCU verification, section Layout and timing checks, subsections Results and Failing on purpose."
+checks-cts-2,both,checks,-946.4,n/a,n/a,n/a,n/a,n/a,"Flat timing on the tile after its clock tree and the placed top, on stand-ins with placement estimates, SS and func only: fails (tile-to-tile hold operand -50.8 ps, verdict -8.6 ps, hit -52.5 ps, scan_* -94.0 ps; top to tile hold -607.2 ps on hit_return_in; tile to top setup -268.2 ps on the scan outputs; whole block setup -946.4 ps in the shear unit); clock skew fails as tile to tile only (at most 23.3 ps), with every tile register about 540 ps after the tile's clk pin, a difference not yet explained; also the first run of the late_tile_clock fault (skew 136.3 ps against 0.7 ps without it). Described in Holdenite-SCU verification, section Layout and timing checks, subsections Results and Failing on purpose."
+checks-place-0,both,checks,n/a,n/a,n/a,n/a,n/a,n/a,"Flat timing with the slow_boundary fault (the driver of operand_in[5] of tile (0, 1) made 100 times slower) on the placed tile of run tile-r05 and the placed top of run top-place-5, ideal clocks: FAIL, r0c1.operand_in<-r0c0.operand_out setup slack -987.1 ps (758.3 ps without the fault). Described in Holdenite-SCU verification, section Layout and timing checks, subsection Failing on purpose."
+s1_top_bench3,holdenite_scu,bench,n/a,n/a,n/a,n/a,n/a,n/a,"Top bench at ROWS = 3: all 12 runs pass, bench_tile_tests_per_1000_cycles=501, bench_false_rejects=0. Described in Row count after trial synthesis."
+s2-cov_top,holdenite_scu,coverage,n/a,n/a,n/a,n/a,n/a,n/a,"Coverage of the top before the stack_wait and edge additions: 1061 of 1066 lines and 357 of 359 branches; the two branches left were the read of stack macro 0 that waits behind a queued write and the ceiling of a positive tmax that carries into bit 23 of the code. Described in Holdenite-SCU verification, section Coverage."
+s2-cov_top3,holdenite_scu,coverage,n/a,n/a,n/a,n/a,n/a,n/a,"Coverage of the top on the RTL before the retiming: 1066 of 1066 lines and 359 of 359 branches. Described in Holdenite-SCU verification, section Coverage."
+s2-e3_mut_top,holdenite_scu,mutants,n/a,n/a,n/a,n/a,n/a,n/a,"Mutant run on the top: survivor 4 held propagate_bits[344] of the final adder of vector 1's position product at one (the level-2 group propagate of bits 9 to 6), which clears about half of some products that end in a long run of ones; the carry-run pairs at the end of the edge case (tags 07df to 07e2) catch it in run s3_mut_top. Described in Holdenite-SCU verification, section Mutants."
+s2-mut_top2,holdenite_scu,mutants,n/a,n/a,n/a,n/a,n/a,n/a,"Mutant run on the top in the draw before the retiming: survivor 5 cleared bit 2 of the row-2 round-robin pointer in its compare, so row 2 served some slots again before the ones above them, an order the interface leaves free; the same fault is mutant 6 of runs top_mut_s6 and hb_cov. Described in Holdenite-SCU verification, section Mutants."
+s2_cov_top_merge,holdenite_scu,coverage,n/a,n/a,n/a,n/a,n/a,n/a,"Coverage of the top on the retimed RTL, before the job counter: 1143 of 1143 lines and 391 of 391 branches. Described in Holdenite-SCU verification, section Coverage."
+s2_top_bench_merge,holdenite_scu,bench,n/a,n/a,n/a,n/a,n/a,n/a,"Top bench: all_survive, rows, fill_busy (with its fill_window phase) and reset pass; workload gives 501 at survival 0.574; leafheavy passes and prints 482 tests per tile per 1000 cycles over 240 pairs. Cited in the Design review, rows 1, 2, 3, 8, 11, 14 and 15."
+s3_mut_bench,holdenite_scu,bench,n/a,n/a,n/a,n/a,n/a,n/a,"Sign-off bench at commit 58b665e: 0 false rejects in every bench run; the bench's port-side figure gave 501 tile tests per 1000 cycles on the sustained workload and 482 over 240 pairs of leaf-heavy walks, a figure the bench now prints as an estimate only. Described in Holdenite-SCU, section Targets, and in History of the top's layout, section Figures that have since changed."
+s3_mut_top,holdenite_scu,mutants,n/a,n/a,n/a,n/a,n/a,n/a,"Mutant run on the top: the first two carry-run pairs at the end of the edge case catch survivor 4 of run s2-e3_mut_top, and otherwise the run caught the same mutants as s2-e3_mut_top; survivor 21 was taken for an equivalent mutant of the slot table compare (the fill_records case catches it in run top_mut_s6), and the four control survivors (94, 96, 102, 103) change timing only. Described in Holdenite-SCU verification, section Mutants."
+throughput-3,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"make throughput (the bench with the count at the array) for the job counter: workload 500 (rows 2500, 2500, 2500 jobs over cycles 701 to 5700, job_count growth 7500) and leafheavy 480 (rows 1250, 1239, 1117 over cycles 573 to 3072, growth 3606); the rows' sum and the port agree in both runs, whose last request beats were taken at cycles 6458 and 3356. Described in Holdenite-SCU verification, section Count at the array."
+throughput-diag-1,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"Trace of the dispatchers and the slot manager in the leafheavy window, taken with a monitor kept outside the repository: of the 144 bus cycles lost (11 in row 1, 133 in row 2), 143 fall in cycles in which the row has a free slot and no slot with work and one is a row-2 leaf job held back for a result-queue reservation; 154 of the 183 intervals between pairs taken in the window lie at 4 to 6 cycles; no RTL changed. Described in Holdenite-SCU verification, section Count at the array, and in the record of run throughput-1."
+throughput-fail-3,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"make throughput-fail on a copy of the row dispatcher whose row-2 round-robin compares lose bit 2 of the pointer (the fault of mutant 6 in every compare of the row): workload rows 2500, 2500, 2495, figure 499 (estimate 499), the count and the bench fail; leafheavy rows 1250, 1238, 1247, figure 498 (estimate 497), recorded, bench passes. Described in Holdenite-SCU verification, section Checks seen failing."
+tile_full_s3b,scu_tile,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"Sign-off with --record on the final database of run tile-r08, a repeat of sign-off run tile_full_s3 with the corrected shift SDC; the record gives one outcome for the two: every physical check passes (DRC 0 of 258 rules, LVS traced, IR 0.54% against 1%, port register skew 25.3 ps against 50 ps, power 24.84 mW at TT), slack open (setup -1.5 ps at SS on hit_out[8], hold -1.4 ps at SS and -3.0 ps at FF on 15 endpoints) and electrical open (three scan outputs on the QN net of their chain's last register). Described in the record of run tile-r08, section Sign-off."
+tile_full_s4b,scu_tile,signoff,3.0,n/a,-1.8,n/a,n/a,n/a,"Sign-off with --record at -j 8 on the final database of run tile-r09 after the netlist fix of operand_out[0] (sign-off tile_full_s4 had failed structure and both equivalence checks): SIGNOFF FAIL, 23 passed; failed clocks (clock slew 62.4 ps at TT against 60 ps on 1 of 8250 pins), open slack (hold -0.001794 ns at FF, hit_in[0] to hit_out[0]_reg/D, 2 of 16530 endpoints) and electrical (10 pins over 0.32 ns at SS, worst 0.3232 ns), the same three in the shift mode; setup +3.0 ps at SS, power 24.98 mW; DRC, LVS (traced), routing, IR, equivalence, gate-level simulation, bench, coverage and mutants pass. Described in the record of run tile-r09, section Sign-off."
+tile_full_s5,scu_tile,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"Sign-off with --record at -j 8 on the final database of run tile-r10: every check passed but slack, electrical and clocks, which failed on their pending rows alone (""nothing fails under the pending row""); with those three rows taken out, the same command (run tile_full_s5b) gave SIGNOFF PASS. Described in the record of run tile-r10, section Sign-off."
+top_exc_s6,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"Sign-off with --only exceptions after the reset's two exceptions got their comment above them again (sign-off run top_full_s6 failed exceptions because the tile-scan block stood between them): passes. Described in the record of run top-route-4, section Sign-off (run top_full_s6)."
+top_full_s5,holdenite_scu,signoff,-24.4,n/a,-7.2,n/a,n/a,n/a,"Sign-off with --record at -j 8 on the routed top of run top-route-3 with the routed tile views: fails slack (setup -24.4 ps at SS on 2 of 25,787 endpoints, hold -7.2 ps at FF on 17 and -0.7 ps at TT on one), lvs (one short, VDD to hit_return_in[19], [32] and [45]), ir (6.85% VDD, 6.98% VSS against 2%), parasitics and electrical (the 512 hit_return_out ports with no top wire and no port buffer), structure (4 constant outputs, 53 unread inputs), crossings (rst_n), size (63,032 cells against 48,000) and mutants (25 of 30 against 85%); bench, design, coverage, equivalence, RTL equivalence, gate-level simulation, placement, grid, macros, corners and power pass; the run was still in DRC when its record was written. Described in the record of run top-route-3, section Sign-off and the project's checks."
+top_full_s6,holdenite_scu,signoff,-16.9,n/a,-1.5,n/a,54424,n/a,"Sign-off with --record at -j 10 on the routed top of run top-route-4, 61 minutes (18 in DRC): SIGNOFF FAIL, 16 passed, bench 15 of 15, coverage 1144/1144 lines and 391/391 branches, mutants 26 of 30 and 17 of 20 among them; structure, crossings, lvs, parasitics, levels and record fail only on stale pending rows, exceptions on a lost comment; open size (63,032 cells against 48,000), routing (16 router markers), ir (7.97% VDD, 7.74% VSS, worst in the south band), drc (54,424 V6.S.1-2-3 markers in the grid's via arrays), slack (setup -16.9 ps at SS on 6 endpoints, hold -1.5 ps at FF on 6), clocks (clock slew 118.4 ps at TT on 16 pins, port registers up to 74.6 ps from the mean) and electrical (3 data pins over the slew limit, 4 inputs with no port buffer). Described in the record of run top-route-4, section Sign-off (run top_full_s6)."
+top_full_s8a,holdenite_scu,signoff,-3.0,n/a,-7.1,n/a,n/a,n/a,"Sign-off in full at -j 8, 75 minutes, on the layout of run top-route-5 with the tile views of run tile-r11: SIGNOFF FAIL, 22 groups passed; failed lvs (2 shorts, VSS and VDD with column nets on M3) and electrical (only its stale pending row); open size (63,032 cells against 48,000), routing, ir (VSS 2.04%, 14.3 mV, at stack register file 1), drc (14 M5.S.2 and 2 M5.AUX.3 at the strip's top rail, 21 V7.AUX.1 where row 1's tile straps end in an M8 VDD rail; no V6 spacing marker left), slack (setup -3.0 ps at SS on 4 endpoints, hold -7.1 ps at FF on 7) and clocks (clock slew 66.4 ps at TT on 5 pins, port skew 83.4 ps at SS on the reset synchronizer). Described in the record of run top-route-5 and in Holdenite-SCU top floorplan, sections Power and Clock, reset and test signals."
+top_full_s8b,holdenite_scu,signoff,-5.2,n/a,-7.1,n/a,21,n/a,"Sign-off with --record in full at -j 8, 72 minutes, on the layout of run top-route-6: SIGNOFF FAIL, 21 groups passed; failed lvs (2 shorts, VDD and VSS with column nets on M3) and electrical (only its stale pending row); open size, routing (64 rule markers and 20 shorts), ir (VSS 2.04% at stack register file 1), drc (21 V7.AUX.1 markers only), slack (setup -5.2 ps at SS on 10 endpoints, hold -7.1 ps at FF on 7) and clocks (clock slew 66.5 ps at TT on 5 pins, port skew 83.5 ps at SS on the reset synchronizer). Described in the record of run top-route-6."
+top_record,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"The name stands for two sign-offs with --record: on the final database of run make-signoff-2, after the open-items row of the port buffers was removed, SIGNOFF OPEN with 27 groups passed and the goals open (the bench's throughput goal had no figure); on the final database of run make-signoff-3, 3,817 s, SIGNOFF FAIL with 26 passed, clocks failing (port skew 74.6 ps at SS against 50 ps, 7 of 1804 port registers) and routing failing (one Lef58EolKeepOut marker on M4), setup +11.18 ps, hold 0.0 ps, IR drop 1.65% and bench_tile_tests_per_1000_cycles 500 passing its goal. Described in the records of run make-signoff-2 (section Verdicts) and run make-signoff-3 (section Top sign-off), and in Holdenite-SCU release 1.0, section Verdicts."
+top_size_s10,holdenite_scu,size,n/a,n/a,n/a,n/a,n/a,n/a,"Count of the top's synthesized cells at commit f864d1b, after the specification's limit was corrected to 64,000 cells: 68,185 cells against 96,000. Described in History of the top's layout, section Figures that have since changed."
