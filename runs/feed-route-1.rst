@@ -3,11 +3,13 @@ feed-route-1: the strip's clock nets as routed in run make-signoff-5
 
 A reading of the routed strip clock nets of run ``make-signoff-5``'s final
 database: the DEF that the flow writes beside it (``final.def``), the SS
-SPEF of the final stage (``final.SS.spef``), and the keep-out script of that
-run (``flow/top/strip_keepout.tcl``). Nothing was routed or changed for it.
-The DEF was read with a short script outside the repository that sums the
-length of every routed segment by layer and counts the vias of each net;
-the SPEF with one that sums every resistor of the net.
+SPEF of the final stage (``final.SS.spef``), the database before its
+detailed route (``8_keepout.odb``: guides, blockages and M6 tracks), and
+the keep-out script of that run (``flow/top/strip_keepout.tcl``). Nothing
+was routed or changed for it. Short scripts outside the repository summed
+the length of every routed segment and guide by layer, counted the vias
+of each net, summed every resistor of the net in the SPEF, and measured
+each M6 track's distance to the blockages.
 
 What the nets are made of
 -------------------------
@@ -50,17 +52,24 @@ highest clock-net resistance in this layout, for the same reason.
 Why the strip left M6
 ---------------------
 
-In run ``make-signoff-4`` the same nets ran on M6 and dipped under the
-grid's via pads. Run ``make-signoff-5`` blocked M6 within 0.067 um of every
-rail over the strip for the detailed route, with the blockage's effective
-width set to M6's minimum so that the layer's 0.032 um of spacing applies
-from it. If the router holds the blockage to the wide-shape spacing of its
-real height (0.134 um, so 0.072 um of spacing), a wire's centre must stand
-0.155 um from a rail, and no M6 track between two rails 0.27 um apart is
-left. That would send every strip net to M4, as seen, and would explain
-the route's 23 markers against the blockage at the M6 pads of nets that
-drop from the strip. This is a reading of the outcome, not a test: the
-router's spacing lookup was not traced.
+The global route had put every one of these nets on M6: the database
+before the detailed route (``8_keepout``) holds guides of 197 um on M6 for
+each row-0 feed, 291 um for the register feed, 195 um for column net 00
+and 235 um for spine net 1, and none on M4. The detailed route took them
+all to M4. In run ``make-signoff-4`` the same nets ran on M6 and dipped
+under the grid's via pads. Run ``make-signoff-5`` blocked M6 within 0.067
+um of every rail over the strip for the detailed route: 56 blockages
+0.134 um tall, each with its effective width set to M6's minimum (0.032
+um, read back from the database) so that the layer's 0.032 um of spacing
+applies from it. Of the 234 M6 tracks between the first and the last
+blockage, 34 have their centre 0.048 um or more from every blockage, so a
+wire of minimum width on them keeps 0.032 um from it; none keeps 0.072 um,
+the wide-shape spacing that a shape 0.134 um tall takes under M6's spacing
+table. No long run of the strip took any of the 34. That fits a router that holds the
+blockage to its real height rather than to the effective width, and it
+would also explain the route's 23 markers against the blockage at the M6
+pads of nets that drop from the strip. The router's spacing lookup itself
+was not traced, so this stays the likely cause, not a proven one.
 
 What would close it (not yet run)
 ---------------------------------
@@ -69,9 +78,14 @@ What would close it (not yet run)
   feeds (the spine's repeaters stand every 90 um already) so that each
   wire piece's RC is small against the cells' delays, and tune the taps on
   cell delay. Extraction's layer and step count then move the pins by a few
-  ps rather than by 25.
+  ps rather than by 25. But the drops that the feeds match are wire, whose
+  delay changes little from SS to FF, while a cell's falls by about a
+  third, so a match made of cells at SS leaves row 0 late at FF; it needs
+  checking at both corners.
 - Or tune the feeds on the layer that they get (M4 at its extracted value),
   which leaves the steps of some feeds as an error of up to 1.5 kohm.
-- Or give the strip M6 tracks that the router uses: a keep-out made of
-  pieces at M6's width, or no grid via stack to the strip's rails under
-  its long runs, judged against the IR figures.
+- Or give the strip M6 tracks that the router uses: block only the M6
+  tracks that pass too near a rail's pads, each with a blockage on the
+  track itself at M6's width, so that no blockage is a wide shape; about
+  34 tracks are left over the strip. Or no grid via stack to the strip's
+  rails under its long runs, judged against the IR figures.
