@@ -84,7 +84,9 @@ What would close it (not yet run)
   checking at both corners.
 - Or tune the feeds on the layer that they get (M4 at its extracted value),
   which leaves the steps of some feeds as an error of up to 1.5 kohm.
-- Or give the strip M6 tracks that the router uses: block only the M6
+- Or give the strip M6 tracks that the router uses (record
+  ``strip-route-1`` tries four ways on the strip's nets alone; M6 tracks at
+  the rail middles kept them off the pads): block only the M6
   tracks that pass too near a rail's pads, each with a blockage on the
   track itself at M6's width, so that no blockage is a wide shape; about
   34 tracks are left over the strip. Or no grid via stack to the strip's
