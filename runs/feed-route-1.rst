@@ -71,8 +71,35 @@ would also explain the route's 23 markers against the blockage at the M6
 pads of nets that drop from the strip. The router's spacing lookup itself
 was not traced, so this stays the likely cause, not a proven one.
 
+What the tuning trades
+----------------------
+
+The final clock report of run ``make-signoff-5`` at SS gives each tile
+pin's arrival and slew and the tile's register arrival at that slew:
+
+=====  ================  ===============  ====================
+row    pins (ps)         pin slew (ps)    registers (ps)
+=====  ================  ===============  ====================
+0      474.6 to 494.2    30.3 to 32.2     726.4 to 746.6
+1      435.8 to 441.6    187.7 to 204.2   714.4 to 721.1
+2      448.8 to 454.3    221.4 to 238.2   730.7 to 737.0
+=====  ================  ===============  ====================
+
+Rows 1 and 2 hang on one M7 drop of about 280 um from one driver in the
+strip, and their pins see edges six to eight times slower than row 0's.
+A slow edge adds about 25 ps to the tile's own insertion, so the tree stage
+sets row 0's pins after the others on purpose (half of that difference, by
+design), and equal pins could not give equal registers. As long as the
+drop's slew stays near 200 ps, the 20 ps budget between tile pins and an
+even register arrival across the tiles pull against each other.
+
 What would close it (not yet run)
 ---------------------------------
+
+- Sharpen the edge at rows 1 and 2: a repeater for the shared drop in the
+  band between rows 0 and 1 (and between rows 1 and 2) would bring their
+  pin slew near row 0's, so that equal pins give equal registers and the
+  tree stage can tune on the pins alone.
 
 - Match the nearer rows with cells rather than with wire: repeat the row-0
   feeds (the spine's repeaters stand every 90 um already) so that each
