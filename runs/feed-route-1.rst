@@ -87,7 +87,7 @@ row    pins (ps)         pin slew (ps)    registers (ps)
 
 Rows 1 and 2 hang on one M7 drop of about 280 um from one driver in the
 strip, and their pins see edges six to eight times slower than row 0's.
-A slow edge adds about 25 ps to the tile's own insertion, so the tree stage
+A slow edge adds 27 to 30 ps to the tile's own insertion (pin to registers: 251.8 ps on tile (0, 0), 278.6 ps on (1, 0), 281.9 ps on (2, 0)), so the tree stage
 sets row 0's pins after the others on purpose (half of that difference, by
 design), and equal pins could not give equal registers. As long as the
 drop's slew stays near 200 ps, the 20 ps budget between tile pins and an
