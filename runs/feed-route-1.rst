@@ -97,9 +97,14 @@ What would close it (not yet run)
 ---------------------------------
 
 - Sharpen the edge at rows 1 and 2: a repeater for the shared drop in the
-  band between rows 0 and 1 (and between rows 1 and 2) would bring their
-  pin slew near row 0's, so that equal pins give equal registers and the
-  tree stage can tune on the pins alone.
+  channel between rows 0 and 1 (and between rows 1 and 2) would bring
+  their pin slew near row 0's, so that equal pins give equal registers and
+  the tree stage can tune on the pins alone. Those channels are 1.92 um
+  tall and hold no placement row today (the database of run
+  ``make-signoff-5`` has rows there only in the column, x 10.3 to 68.1
+  um), so this needs rows and rails in them. Each row's path should then
+  hold the same number of cells, with row 0's extra ones in the strip,
+  since cell delay falls from SS to FF and wire delay does not.
 
 - Match the nearer rows with cells rather than with wire: repeat the row-0
   feeds (the spine's repeaters stand every 90 um already) so that each
