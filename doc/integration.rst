@@ -9,13 +9,20 @@ four east of a column of logic and SRAMs on the west edge. The chip sees the
 request, fill and result links and the scan ports on the west edge, and the
 512-bit ``hit_return`` bus, which crosses the block from north to south.
 
-The tile is signed off (run ``tile_full_s6``, and again in ``make signoff``,
-runs ``make-signoff-2`` and ``make-signoff-3``), but the block is not yet.
-The views below come from run ``make-signoff-3`` (commit ``11dd87e``, the
-first layout with the job counter), whose tile views are byte for byte those
-of run ``make-signoff-2``, the layout of run ``tile-r11`` rebuilt from an
-empty build folder. The items that are still open are listed at the end. Port formats and ordering rules are in the interface
-document, and the function is in the specification.
+The views below are those of run ``make-signoff-5`` (commit ``87373f8``).
+The block is signed off on that layout: its sign-off, run ``top_full5``,
+gives SIGNOFF PASS with 29 groups. The layout was built stage by stage in a
+copy of the build folder of run ``make-signoff-4``, whose stages through
+global routing were reused, and not by one ``make signoff`` from a clean
+checkout. The release bars were not applied to it. The tile is signed off
+(run ``tile_full_s6``, and again in ``make signoff``, runs
+``make-signoff-2`` and ``make-signoff-3``), and its views in run
+``make-signoff-5`` are identical by checksum to those of runs
+``make-signoff-3`` and ``make-signoff-2``, the layout of run ``tile-r11``
+rebuilt from an empty build folder. Every figure below names the run that
+made it. The items that are still open are listed at the end. Port formats
+and ordering rules are in the interface document, and the function is in
+the specification.
 
 Hand-off views
 --------------
@@ -23,9 +30,9 @@ Hand-off views
 ``make handoff`` builds the views of both levels from their final databases
 into ``build/scu_tile/views`` and ``build/holdenite_scu/views``, and writes a
 manifest of them (level, file, size and SHA-256) to
-``build/handoff/manifest.txt``. It fails if any view is missing or empty. The tile's
-views are needed only to rebuild or re-time the block, since the block's own
-views already contain it.
+``build/handoff/manifest.txt``. It fails if any view is missing or empty.
+The tile's views are needed only to rebuild or re-time the block, since the
+block's own views already contain it.
 
 ==========================  ==============================================================
 file                        contents
@@ -44,9 +51,16 @@ file                        contents
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 ASAP7 has one set of extraction rules, so the three SPEF files carry the same
 values. Both netlists leave out the fillers and tap cells. Each timing model
-is written in a session of its own with only its corner loaded, and without
-the port driver that the constraints otherwise put on every input, because
-the timer would count that driver into every arc.
+is written by its own run of the timer with only its corner loaded, and
+without the port driver that the constraints otherwise put on every input,
+because the timer would count that driver into every arc.
+
+In the sign-off of run ``top_full5`` the block's netlist is proved equal
+to its synthesized netlist at all 595 compared outputs and all 10,360
+registers, with ``scan_en`` and ``scan_mode`` at 0 (the eight scan outputs
+are not compared). The comparison with the RTL leaves 2 of its 36,891
+compare points (``pend_rows[3]`` and ``pend_rows[7]``) to 20,000 random
+cycles rather than to a proof.
 
 Two more targets check the hand-off. ``make handoff-check`` reads each
 level's LEF and Liberty (and only the port list of its netlist) as an
@@ -56,15 +70,20 @@ the result with the port paths of the level's own final reports.
 between tiles, the offset of every pair of facing pins and the latency of
 every ``hit_return`` bit.
 
-For these notes ``make handoff``, ``make handoff-check`` and ``make
-array-report`` were run in the build folder of run ``make-signoff-3`` after
-``make signoff`` had built the views (record ``make-signoff-3``; the
-manifest with each file's size and SHA-256 is
-``runs/handoff-manifest-2.txt``). Nothing was checked on the SRAMs' own views, and no
-timing model of the shift mode was written.
+``make handoff`` wrote the 26 views in the build folder of run
+``make-signoff-5``, and ``make handoff-check`` and ``make array-report`` ran
+there on them (record ``make-signoff-5``). The manifest with each file's
+size and SHA-256 is kept with the run records as
+``runs/handoff-manifest-3.txt``. ``make handoff-check`` fails on the
+block's views at every corner and on the tile's at FF, because the timing
+models leave out the OCV derate (see "Timing models"). Nothing was checked
+on the SRAMs' own views, and no timing model of the shift mode was written.
 
 Outline and layers
 ------------------
+
+The outlines and layers below are read from the abstracts of run
+``make-signoff-5``.
 
 =================  ===================  ===============================  =========================
 level              outline (um)         obstructed in the abstract       supply pins
@@ -78,7 +97,10 @@ No metal layer above the block is free. The top routes its signals up to M7,
 and M8 and M9 carry its power mesh, 2 um straps 1 um apart, so the chip can
 neither route across the block nor drop a strap of its own onto it. The chip
 connects to the block's supplies from above, through V9 onto the M9 straps
-(see "Power"). Inside the block the tile leaves M7 and above to the top.
+(see "Power"). Besides the M9 straps, the block's abstract lists the ends
+of the M1 and M2 rails and of the M8 straps at the west edge as supply pin
+shapes, 0.018 to 0.04 um wide. Inside the block the tile leaves M7 and
+above to the top.
 
 Pins
 ----
@@ -86,13 +108,14 @@ Pins
 Every signal pin reaches 0.192 um into the outline from its edge. The pins
 on the west edge sit on M6, four tracks (0.256 um) apart. The north and south
 pins sit on M5, each directly above or below the tile pin that it faces, so
-they follow the tile's own pin pitch.
+they follow the tile's own pin pitch. The places below are read from the
+block's abstract of run ``make-signoff-5``.
 
 ==============================================  =====  =====  =====  ======================================
 ports                                           edge   layer  count  place (um)
 ==============================================  =====  =====  =====  ======================================
-``clk``, ``rst_n``, ``scan_en``,                west   M6     4      y 346.256 down to 345.488, beside the
-``scan_mode``                                                        clock strip
+``clk``, ``rst_n``, ``scan_en``, ``scan_mode``  west   M6     4      y 346.256 down to 345.488, beside the
+                                                                     clock strip
 ``req_valid``, ``req_ready``, ``req_data``      west   M6     258    y 233.744 down to 167.952
 ``fill_valid``, ``fill_ready``, ``fill_data``   west   M6     130    y 167.696 down to 134.672
 ``res_valid``, ``res_ready``, ``res_data``      west   M6     66     y 134.416 down to 117.776
@@ -115,8 +138,10 @@ Pin-order file
 
 The pin placement of both levels is written down in the project's own
 pin-order files, ``flow/pins/holdenite_scu.pins`` and
-``flow/pins/scu_tile.pins``, which the pin scripts read. A ``#`` starts a
-comment, and blank lines are ignored.
+``flow/pins/scu_tile.pins``, which the pin scripts read. Blank lines are
+ignored. In the tile's file a ``#`` starts a comment anywhere on a line,
+while the top's pin script takes as comments only the lines that begin
+with ``#``.
 
 Top
 ~~~
@@ -164,24 +189,26 @@ centre  M6       ``clk rst_n scan_en scan_mode``
 ======  =======  ==============================================================================
 
 A ``face A B`` line names two ports whose bits face each other on opposite
-edges. Bit ``i`` of ``A`` must have the same coordinate along the edge as bit
-``i`` of ``B``, and the same layer. The tile file has five of them,
-``operand_in``/``operand_out``, ``verdict_out``/``verdict_in``,
-``scan_east_in``/``scan_east_out``, ``scan_west_out``/``scan_west_in`` and
-``hit_in``/``hit_out``, and the pin stage stops if a pair does not face. Since
-the west and east edges carry the same order and the straps run the full
-width and height, both edges see the same free tracks, and partners land on
-one track.
+edges. Bit ``i`` of ``A`` must have the same coordinate along the edge as
+bit ``i`` of ``B``, and the pin stage stops if a pair does not face. The
+tile file has five of them, ``operand_in``/``operand_out``,
+``verdict_out``/``verdict_in``, ``scan_east_in``/``scan_east_out``,
+``scan_west_out``/``scan_west_in`` and ``hit_in``/``hit_out``. The pin stage
+checks the coordinate only. Partners also share a layer because both edges
+of a pair take their layers in the same turn, and ``make array-report``
+checks the layer on the routed top. Since the west and east edges carry the
+same order and the straps run the full width and height, both edges see the
+same free tracks, and partners land on one track.
 
 This is the facing-pin rule between tiles. Every tile is placed R0 with its
 origin on a 0.192 um grid, the least common multiple of the M4, M5 and M6
 pitches, and the channels are 1.920 um wide. A tile pin on one of its own
 tracks is then on a track of the top, and the east pin of one tile and the
 west pin of its neighbour share that track across the channel, as do a
-``hit_out`` pin and the ``hit_in`` pin below it. On the routed top
-(``make array-report`` on run ``make-signoff-3``) all 17 channels are 1.920 um
-wide and all 4,361 facing pin pairs have an offset of 0.000 um,
-the top's ``hit_return`` pins to the tiles included.
+``hit_out`` pin and the ``hit_in`` pin below it. On the routed top of run
+``make-signoff-5`` (``make array-report``) all 17 channels are 1.920 um
+wide and all 4,361 facing pin pairs have an offset of 0.000 um and no layer
+mismatch, the top's ``hit_return`` pins to the tiles included.
 
 Clock
 -----
@@ -189,51 +216,71 @@ Clock
 ``clk`` enters on M6 at the north end of the west edge. Inside the block it
 runs along the clock strip to two feeds for each tile column, one for row 0
 and one for rows 1 and 2, which drop on M7 onto the tiles' central ``clk``
-pins, and to a tap that feeds the top's register tree in the column. The
-figures below are those of the routed top of run ``make-signoff-3`` (the
-final clock reports, one corner a session on the extracted SPEF). They
-count from the edge at the ``clk`` pin and include the buffer that the
-constraints put on every input.
+pins, and to a tap that feeds the top's register tree in the column. In run
+``make-signoff-5`` the strip's long runs are routed on M4 rather than on
+M6, as record ``feed-route-1`` shows, and row 0's pins come late (see "Open
+items"). The figures below are those of the routed top of run
+``make-signoff-5`` (the final clock reports, one timer run per corner on the
+extracted SPEF). They count from the edge at the ``clk`` pin and include
+the buffer that the constraints put on every input.
 
 ============================================  ================  ================  ================
-run ``make-signoff-3``                        SS                TT                FF
+run ``make-signoff-5``                        SS                TT                FF
 ============================================  ================  ================  ================
-top's registers, mean of latest (ps)          678.3             541.9             465.3
-top's registers, earliest to latest (ps)      639.4 to 770.3    510.0 to 621.7    437.8 to 537.7
-tile ``clk`` pins (ps)                        404.5 to 428.5    327.5 to 349.1    285.1 to 305.8
-tiles' registers, mean of latest (ps)         687.7             542.1             459.8
-top's registers, mean of midpoints (ps)       635.8             509.0             437.7
-tiles' registers, mean of midpoints (ps)      641.5             506.6             430.3
+top's registers, mean of latest (ps)          724.6             580.9             499.3
+top's registers, range of latest (ps)         706.2 to 800.6    565.1 to 653.2    484.6 to 570.1
+tile ``clk`` pins (ps)                        435.8 to 494.2    360.7 to 414.5    317.3 to 368.7
+tiles' registers, mean of latest (ps)         728.4             583.8             501.6
+top's registers, mean of midpoints (ps)       678.4             544.9             469.0
+tiles' registers, mean of midpoints (ps)      678.6             544.7             468.6
+reference for setup, late (ps)                not on record     580.4             499.2
+reference for hold, early (ps)                632.6             509.4             not on record
+``clk`` input buffer, early / late (ps)       5.0 / 5.5         3.3 / 3.6         2.6 / 2.8
 ============================================  ================  ================  ================
 
-The tiles' registers are the pins' arrival plus the tile's own register
-insertion at each pin's slew. A midpoint is the mean of a register's
-earliest and latest arrival, the measure of the input delay's reference.
-``make handoff-check`` on run ``make-signoff-3`` read the setup reference
-as 542.3 ps at TT and 465.7 ps at FF. Its SS session compared one port
-only, ``rst_n``, so it gave no reference at SS.
+The insertion delay that the chip's clock tree should balance the block's
+``clk`` pin to is the first row: 724.6 ps at SS, 580.9 ps at TT and
+499.3 ps at FF to the mean of the top's 10,360 register clock pins, or
+728.4, 583.8 and 501.6 ps to the mean of the tiles' registers. The latest top register
+is the strip's reset register, ``tile_rst_n_reg``. The tiles' registers are
+the pins' arrival plus the tile's own register insertion at each pin's
+slew. A midpoint is the mean of a register's earliest and latest arrival,
+the measure of the input delay's reference.
 
 The port budgets below count from the clock of the block's own register
-nearest the mean arrival of the top's registers (``at_mean_arrival``, which the
-constraints take from the sign-off command's SDC procedures). The timer reads
-that register's clock late for setup and early for hold, which gives the
-reference row of the table. In run ``top-route-7`` at SS the register is
-``u_front.u_request_rx.entry_beat[946]_reg``. The chip's registers that talk
-to the block should therefore be clocked this much after the edge at the
-block's ``clk`` pin, or the difference comes off the budget. The last row of
-the table is the part of that reference which is the delay of the
-``BUFx4_ASAP7_75t_R`` that the constraints put on ``clk``. The timing models
-leave that buffer out, and ``make handoff-check`` measured its delay on the
-models' pin load. Note that the clock tree figures in the timing model's
-``clk`` pin are not the register mean and should not be used to balance the
-chip's tree.
+nearest the mean of the top's register midpoints (``at_mean_arrival``, which
+the constraints take from the sign-off command's SDC procedures). The timer
+reads that register's clock late for setup and early for hold, which gives
+the two reference rows of the table, the latencies that the budgets assume.
+The chip's registers that talk to the block should therefore be clocked this
+much after the edge at the block's ``clk`` pin, or the difference comes off
+the budget. The reports of run ``make-signoff-5`` do not name the register.
+Its late arrival shows as the launching clock of every input setup path and
+its early arrival as that of every input hold path, but no input setup path
+is among the reported paths at SS and no input hold path at FF, so those
+two figures are not on record. ``make handoff-check`` takes the mean
+register insertion delay in their place (724.6 ps at SS, 499.3 ps at FF).
+The last row of the table is the part of the reference that is the delay of
+the ``BUFx4_ASAP7_75t_R`` that the constraints put on ``clk``. The timing
+models leave that buffer out, and ``make handoff-check`` measured its delay
+on the models' pin load. Note that the clock tree figures in the timing
+model's ``clk`` pin are not the register mean and should not be used to
+balance the chip's tree (at FF the model gives 288.9 ps as the shortest and
+538.2 ps as the longest clock tree path of a rising edge).
 
-The skew limit across the hierarchy is 100 ps. In run ``make-signoff-3``
-the tile pins lie within 24.0 ps at SS (20.7 ps at FF), over the 20 ps
-budget between tile pins, and the skew across the hierarchy is 90.4 ps at
-SS and 79.9 ps at FF (its flat timing check), against 58.7 and 58.5 ps in
-run ``make-signoff-2``, because the top's own register tree came out
-wider (see the open items).
+In flat timing the budgets count from the mean of every register of the
+block, tiles included, where the top's own timing counts from the top's
+registers. The project's flat timing check reads the difference as -0.8 ps
+at SS and -1.1 ps at FF (every register 677.6 and 467.9 ps, the top's
+678.4 and 469.1 ps), within its limit of 5 ps (run ``make-signoff-5``).
+
+The skew limit across the hierarchy is 100 ps. In run ``make-signoff-5`` the
+skew across the hierarchy is 79.9 ps at SS and 77.1 ps at FF in both modes
+(flat timing check), and the sign-off's port skew, the farthest port
+register of the top from the port registers' mean, is 32.1 ps at SS,
+37.5 ps at TT and 43.4 ps at FF against its limit of 50 ps. The tile pins
+lie within 58.4 ps at SS, 53.7 ps at TT and 51.4 ps at FF, over the 20 ps
+budget between tile pins (see "Open items").
 
 Port budgets
 ------------
@@ -268,8 +315,22 @@ test controls            ``scan_en``, ``scan_mode`` in        held at 0         
 bounded without clock latency, to keep that flop near the pin, and it has no
 hold check. In the functional mode the scan hops through the tiles have no
 setup check, because ``scan_en`` at 0 deselects every scan input. In run
-``make-signoff-2`` the top's sign-off reads +18.8 ps of setup slack at SS
-and +4.8 ps of hold slack at FF in both modes.
+``make-signoff-5`` the block's sign-off (run ``top_full5``) reads +8.86 ps
+of setup slack at SS in the functional mode and +5.96 ps of hold slack at FF
+in both modes, and the bound on ``rst_n`` leaves 374.9 ps at SS.
+
+The slack at the ports in the block's own final timing of run
+``make-signoff-5``, functional mode (inputs from the final timing reports,
+outputs from the sign-off ``top_full5``), in ps:
+
+============  ==============================  ==============================  ==============================
+check         SS                              TT                              FF
+============  ==============================  ==============================  ==============================
+input setup   not among the reported paths    167.9 (``req_valid``)           255.8 (``req_valid``)
+input hold    27.2 (``req_data[7]``)          20.1 (``req_data[7]``)          not among the reported paths
+output setup  41.9 (``req_ready``)            198.5 (``req_ready``)           286.8 (``req_ready``)
+output hold   89.4 (``hit_return_out[46]``)   58.1 (``hit_return_out[323]``)  40.9 (``hit_return_out[323]``)
+============  ==============================  ==============================  ==============================
 
 Timing models
 ~~~~~~~~~~~~~
@@ -294,21 +355,54 @@ ports                                           arcs in the models
 ==============================================  ================================================
 
 The arc of ``rst_n`` counts from the ``clk`` pin, while the block bounds the
-pin-to-flop delay without clock latency, so it reads 443 to 643 ps more
-slack than the block's own run (run ``make-signoff-3``). The chip should treat ``rst_n`` as an
-asynchronous input.
+pin-to-flop delay without clock latency, so it reads 462.9 to 663.0 ps more
+slack than the block's own run (FF and SS, run ``make-signoff-5``). The chip
+should treat ``rst_n`` as an asynchronous input.
 
-``write_timing_model`` ignores the OCV derates, so the models are written
-from the nominal delays. A chip session that derates cells by 5% derates the
-clock-to-output arcs again, which is right, but not the internal paths behind
-a setup or hold arc. Against the block's own run the models therefore read
-more slack on inputs, 14.2 to 16.7 ps for setup at ``hit_return_in`` at TT
-and FF, 38.7 ps for setup at ``res_ready`` at TT and 29.2 ps for hold at
-``scan_in[7]`` at FF, and the tile's models up to 14.6 ps for hold at FF
-(``make handoff-check`` on the views of run ``make-signoff-3``; on run
-``top-route-7`` the block's models also read up to 34.4 ps more hold slack
-at ``req_data``). Outputs agree within 6.2 ps. Until the models carry the OCV, input checks on the models need that
-much margin, or flat timing.
+``write_timing_model`` ignores the OCV derates that the block's constraints
+set (``set_timing_derate``, 5% on cells and wires), so the models are written
+from the nominal delays. A chip's timing run that derates cells by 5%
+derates the models' clock-to-output arcs, which is right, but not the
+internal paths behind a setup or hold arc. Against the block's own run the block's models therefore
+read more slack at inputs. ``make handoff-check`` on the views of run
+``make-signoff-5`` gives these differences and fails on each against its
+tolerance of 5 ps:
+
+======  ==========================================================  ===========================================
+corner  setup, model less own run                                   hold, model less own run
+======  ==========================================================  ===========================================
+SS      only ``rst_n`` compared (see above)                         +40.8 ps (``req_data[7]``, 68.0 against 27.2)
+TT      +31.0 ps (``req_valid``, 198.9 against 167.9)               +32.1 ps (``req_data[7]``, 52.2 against 20.1)
+FF      +34.4 ps (``res_ready``, 293.4 against 259.0), +26.0 ps     no input hold path compared
+        (``req_valid``), +16.6 ps (``hit_return_in[151]``)
+======  ==========================================================  ===========================================
+
+The difference is the derate. The final database of run ``make-signoff-5``
+was timed in OpenSTA at FF with its FF SPEF, with and without the derate.
+On ``res_ready`` the block's own run reads 259.0 ps of setup slack and the
+same paths without the derate read 317.3 ps. Taking off the 23.8 ps that the
+derate adds to the latency of the external register's reference (499.2 ps,
+which the check uses for the model as well) leaves 293.5 ps, against the
+model's 293.4 ps. The other differences were not timed without the derate.
+They have the same sign and a similar size.
+
+Until the models carry the derate, a chip that times the block on these
+models must add that margin at the block's inputs (up to 34.4 ps for setup
+and 40.8 ps for hold on the views of run ``make-signoff-5``), or derate the
+models' setup and hold checks to match, or time the boundary flat. The
+block's outputs were not compared, since no output path is among the
+reported paths of its own run. At FF the check found no input hold path in
+the own run and used the late mean (499.3 ps) as the hold reference as well,
+so its FF hold listing is not a measure of the block's hold margin: it reads
+-6.5 ps at ``hit_return_out[323]``, where the sign-off reads +40.9 ps.
+
+The tile's models agree with the tile's own run within 6.2 ps at the
+outputs (the largest difference is at ``operand_out[66]`` at SS, where the
+model reads -5.8 ps of setup slack and the own run +0.4 ps). At its inputs
+the tile's FF model reads up to 14.6 ps more hold slack than its own run
+(``hit_in[5]``, 21.0 against 6.4 ps), and the tile's FF check fails on that
+(run ``make-signoff-5``; the tile's views are those of run
+``make-signoff-3``, which read the same).
 
 Reset
 -----
@@ -332,8 +426,8 @@ The block has full scan with eight chains. In the shift mode ``scan_en`` and
 ``scan_mode`` are both 1 and ``clk`` runs at 100 MHz. Neither control is
 registered anywhere in the block, because a register on a chain would drive
 them from shifted data. In the functional mode both are held at 0. The
-chains of the final netlists of run ``make-signoff-3`` shift as listed
-(``make scan-block``):
+chains of the final netlists of run ``make-signoff-5`` shift as listed
+(``make scan-block``, 8 of 8 chains):
 
 =======  ==============  ===================================================  ======  =============
 chain    ports           path                                                 flops   inversion
@@ -349,8 +443,10 @@ chain    ports           path                                                 fl
 =======  ==============  ===================================================  ======  =============
 
 Chain ``k`` leaves on ``scan_out[k]``. In a tile the eastbound segments have
-2,062 flops and do not invert, and the westbound ones have 2,063 and invert.
-No chain ends on the synchronizer's first stage.
+2,062 flops and do not invert, and the westbound ones have 2,063 and invert
+(``make scan-tile``, 4 of 4 chains, in the build folder of run
+``make-signoff-5`` on the tile netlist of run ``make-signoff-3``). No chain ends on the
+synchronizer's first stage.
 
 Power
 -----
@@ -365,15 +461,19 @@ pattern, or the block's drop must be analysed again.
 
 The static drop limit of 3% per rail is shared between the levels, 1.0%
 inside the tile and 2.0% in the top, against the 0.7 V that the analysis
-reads, and each SRAM counts 3 mW. The chip's own drop to the bumps comes on
-top of these figures.
+reads, and each SRAM counts 3 mW. The SRAMs' power is taken only from that
+figure and their Liberty, so the drop is an estimate. The chip's own drop
+to the bumps comes on top of these figures.
 
 ==========  ======  =================================  ===================================
 level       limit   ``VDD``                            ``VSS``
 ==========  ======  =================================  ===================================
 tile        1.0%    0.49% (``tile_full_s5b``)          0.55% (``tile_full_s5b``)
-top         2.0%    1.63%, 11.4 mV (``top_full_s9a``)  1.65%, 11.5 mV (``top_full_s9a``)
+top         2.0%    1.63%, 11.4 mV (``top_full5``)     1.65%, 11.5 mV (``top_full5``)
 ==========  ======  =================================  ===================================
+
+Run ``top_full5`` is the sign-off of run ``make-signoff-5``. The tile
+sign-off that it reads gives the same tile figures.
 
 Pass-through bus
 ----------------
@@ -382,8 +482,9 @@ Pass-through bus
 cycles, bit for bit, with one register in each tile row of the bit's column.
 The registers have no reset and no clock gate, so the bus is unknown until
 three cycles of known input have passed, and a reset does not clear it. The
-top adds only wire, hold buffers after the ``hit_return_in`` pins and one
-output buffer per bit in the band under the last row.
+top adds only wire, one input buffer per bit after the ``hit_return_in``
+pins in the clock strip and one output buffer per bit in the band under the
+last row.
 
 =====  ================================================  ===============================
 row    register of bit ``128c + i``                      input
@@ -393,9 +494,9 @@ row    register of bit ``128c + i``                      input
 2      ``g_row[2].g_tile[c].u_tile/hit_out[i]_reg``      row 1's ``hit_out[i]``
 =====  ================================================  ===============================
 
-On the final netlists of run ``make-signoff-3`` every one of
-the 512 bits passes exactly these three registers (``make array-report``,
-one line a bit), within the limit of five cycles and the same for every bit.
+On the final netlists of run ``make-signoff-5`` every one of the 512 bits
+passes exactly these three registers (``make array-report``, one line a
+bit), within the limit of five cycles and the same for every bit.
 
 SRAMs
 -----
@@ -403,13 +504,12 @@ SRAMs
 The top holds five of the kit's example memories, placed against the west
 edge and mirrored so that their pins face east.
 
-========================================  =======================  =====
-instance                                  cell                     use
-========================================  =======================  =====
-``g_row[r].u_hr_ram.u_macro``, r = 0..2   ``fakeram_256x64``       height ranges of tile row ``r``
-``u_stack.g_macro[m].u_ram.u_macro``,     ``fakeregfile_128x64``   traversal stack
-m = 0, 1
-========================================  =======================  =====
+===============================================  =======================  ===============================
+instance                                         cell                     use
+===============================================  =======================  ===============================
+``g_row[r].u_hr_ram.u_macro``, r = 0..2          ``fakeram_256x64``       height ranges of tile row ``r``
+``u_stack.g_macro[m].u_ram.u_macro``, m = 0, 1   ``fakeregfile_128x64``   traversal stack
+===============================================  =======================  ===============================
 
 They have a typical Liberty view only and no layout. Every timing figure
 through them, at every corner, is therefore an estimate, and the constraints
@@ -426,56 +526,65 @@ rules that stock blocks break too are counted but not judged. A die larger
 than 36 windows of 10 um is checked on 36 of them or a fifth, whichever is
 more. LVS holds each cell's layout to its library's and traces the metal and
 vias of the GDS to every pin, supplies included, for opens, shorts, ports
-and untied wells. No device is extracted.
+and untied wells. No device is extracted. The block's LVS traces the tiles
+to their pins and does not check inside them, which the tile's own LVS
+does.
 
 =========  =====================================================  =====================================
 level      DRC                                                    LVS
 =========  =====================================================  =====================================
 tile       0 judged markers on 36 of 121 windows, and 15,622      passes (``tile_full_s5b``,
-           markers of 13 rules that stock cells break too         ``tile_full_s6``)
+           markers of 13 rules that stock blocks break too        ``tile_full_s6``)
            (``tile_full_s5b``, ``tile_full_s6``)
-top        0 judged markers on 375 of 1,872 windows, and 351,298  0 shorts, 0 of 89,511 nets open
-           markers of 18 rules that stock cells break too         (``top_full_s9a``)
-           (``top_full_s9a``)
+top        0 judged markers on 375 of 1,872 windows, and 353,100  0 shorts, 0 of 83,335 nets open,
+           markers of 19 rules that stock blocks break too        every one of the 1,516 ports labelled
+           (``top_full5``)                                        (``top_full5``)
 =========  =====================================================  =====================================
+
+The detailed route of run ``make-signoff-5`` ended with 23 markers, all
+against a temporary M6 keep-out over the clock strip that the flow takes out
+before the final database. The sign-off's routing group reads that database
+and finds 0 violations, 0 shorts and 0 of 83,333 signal nets open (run
+``top_full5``).
 
 Open items
 ----------
 
-The block is not signed off. In run ``make-signoff-3`` the tile gives
-SIGNOFF PASS, and the block's sign-off (``top_record``) passes slack,
-electrical, LVS, IR, the bench with its throughput goal and the rest, but
-fails the port skew and one routing marker; the project's flat timing check
-fails at FF. The first three items below stand in the project's list of
-open items with their figures; the last two come from the clock reports and
-the hand-off check.
-
-The later layout of run ``make-signoff-5`` (commit ``87373f8``) passes every
-check of its sign-off, the port skew (43.4 ps at FF, its worst corner) and
-the routing among them, and the project's flat timing (reference -1.1 ps at
-FF), so the first three items are closed there. Its tile pins spread 58.4 ps
-at SS, and its hand-off check fails by up to 40.8 ps. Its views are not yet
-the hand-off set that these notes describe.
+The block's sign-off on run ``make-signoff-5`` passes with an empty list of
+open items. The items below are outside the sign-off and come from the clock
+reports, the tile's final reports, the hand-off check, the kit and the run
+record.
 
 =============================  ============================================================  =========================
 item                           figure                                                        run
 =============================  ============================================================  =========================
-port skew                      a port register of the request link 74.6 ps after the port    ``make-signoff-3``
-                               registers' mean at SS, against 50 ps (the top's own tree
-                               spreads 130.9 ps at SS)
-routing marker                 one end-of-line keep-out on M4 near the west pins             ``make-signoff-3``
-flat timing                    hold -8.1 ps at FF on a scan input of row 1's dispatcher;     ``make-signoff-3``
-                               the reference (every register) 7.5 ps before the top's own
-                               at FF, against 5 ps (4.1 ps after it at SS)
-tile pins                      24.0 ps apart at SS and 20.7 ps at FF, against the 20 ps      ``make-signoff-3``
-                               budget between tile pins
-OCV in the timing models       inputs read up to 38.7 ps more setup slack and 29.2 ps more   ``make-signoff-3``
-                               hold slack than the level's own run
+tile pins                      58.4 ps apart at SS, 53.7 ps at TT and 51.4 ps at FF,         ``make-signoff-5``,
+                               against the 20 ps budget between tile pins. Rows 1 and 2      record ``feed-route-1``
+                               lie within 18.5 ps at SS, and row 0 is late because its
+                               strip feeds run on M4 at 20 to 28 ohm/um where the tree
+                               stage assumes M6 at 12.2 ohm/um
+skew inside the tile           43.4 ps at SS (38.3 ps at TT, 36.3 ps at FF) against its      ``make-signoff-5``
+                               30 ps share. The tile's port registers lie within 20.8 ps     (tile's final reports),
+                               of its mean (limit 50)                                        ``tile_full_s5b``
+OCV in the timing models       the models carry no OCV derate, and ``make handoff-check``    ``make-signoff-5``
+                               fails on it: the block's models read up to 40.8 ps more
+                               hold slack and 34.4 ps more setup slack at inputs than
+                               the block's own run, the tile's up to 14.6 ps more hold
+                               slack, against a tolerance of 5 ps
+SRAM views                     typical-only Liberty and no layout, so timing through the     kit
+                               SRAMs, the power and the drop are estimates
+clean rebuild                  the signed-off layout was built stage by stage, not by one    ``make-signoff-5``
+                               ``make signoff`` from a clean checkout, and the release
+                               bars were not applied to it
 =============================  ============================================================  =========================
 
-The reference miss matters to the chip directly. In flat timing the port
-budgets count from the mean of all the block's registers, 430.2 ps at FF,
-where the top's own timing counts from the top's registers, 437.7 ps (both
-as the timer takes the mean of early and late arrivals). A chip that clocks
-its launch registers to the top's figure is 7.5 ps late against flat timing
-at FF.
+The tile pins and the skew inside the tile stay within the totals that the
+chip sees: the skew across the hierarchy is 79.9 ps at SS against 100, the
+port skew 43.4 ps at FF against 50, and flat timing passes in both modes at SS and FF (setup
++8.9 ps at SS, hold +2.7 ps at FF, run ``make-signoff-5``). The chip needs to
+allow for the timing models' missing derate as described in "Timing models",
+and to supply the SRAMs' layouts.
+
+These notes described the views of run ``make-signoff-3`` before. Its
+misses, the port skew, one router marker and flat timing at FF, do not
+occur on the layout of run ``make-signoff-5``.

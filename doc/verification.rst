@@ -935,7 +935,13 @@ carrying the tile's port net of each tile pin on it: the tile pin becomes an
 inner node of the top's net, and the tile's cell pins and nodes join there
 (coupling inside the tile becomes capacitance to ground, as sta treats it
 anyway). On the same path the spliced SPEF gives +99.96 ps (run
-``checks-7a``). The SRAMs have a typical view only, which stands in at
+``checks-7a``). The session prints the count of drivers that the SPEF files
+leave without parasitics, but does not judge it: run ``make-signoff-5``
+reads 9,757 at every mode and corner. Read at SS on that run's netlists
+and spliced SPEF (record ``flat-annotation-1``), all 9,757 drive no load:
+9,590 are the outputs of the tree builder's dummy clock loads
+(``clkload*``, 9,324 of them inside the tiles), 114 are unused SRAM data
+outputs, and 53 are ``fill_data`` inputs that nothing reads. The SRAMs have a typical view only, which stands in at
 both corners. A boundary group is one tile bus together with the side that
 drives it, for example ``r0c1.operand_in<-r0c0.operand_out`` (tile to tile),
 ``r0c0.operand_in<-top`` (top to tile), ``r0c0.hit_in<-port`` or

@@ -102,3 +102,4 @@ top_full_s8b,holdenite_scu,signoff,-5.2,n/a,-7.1,n/a,21,n/a,"Sign-off with --rec
 top_record,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"The name stands for two sign-offs with --record: on the final database of run make-signoff-2, after the open-items row of the port buffers was removed, SIGNOFF OPEN with 27 groups passed and the goals open (the bench's throughput goal had no figure); on the final database of run make-signoff-3, 3,817 s, SIGNOFF FAIL with 26 passed, clocks failing (port skew 74.6 ps at SS against 50 ps, 7 of 1804 port registers) and routing failing (one Lef58EolKeepOut marker on M4), setup +11.18 ps, hold 0.0 ps, IR drop 1.65% and bench_tile_tests_per_1000_cycles 500 passing its goal. Described in the records of run make-signoff-2 (section Verdicts) and run make-signoff-3 (section Top sign-off), and in Holdenite-SCU release 1.0, section Verdicts."
 top_size_s10,holdenite_scu,size,n/a,n/a,n/a,n/a,n/a,n/a,"Count of the top's synthesized cells at commit f864d1b, after the specification's limit was corrected to 64,000 cells: 68,185 cells against 96,000. Described in History of the top's layout, section Figures that have since changed."
 strip-route-1,holdenite_scu,9_route,n/a,n/a,n/a,n/a,n/a,n/a,"experiment outside the flow (runs/strip-route-1.tcl): make-signoff-5's 8_keepout database with only the 28 strip clock nets, detailed route 4 passes at 4 threads, four treatments of M6 over the strip: the flow's keep-out 0% of the long nets' length on M6 (8 markers), blockages on the near-rail tracks 69.9% with up to 29 VIA45, none 95.5% with dips of 40 and 39 (as make-signoff-4), a track pattern at the rail middles 85.6% with at most 10 VIA45 and 0 markers; not tried in a full route"
+flat-annotation-1,holdenite_scu,checks,n/a,n/a,n/a,n/a,n/a,n/a,"reading of the 9,757 drivers that flat timing leaves without parasitics on make-signoff-5 (both final netlists, tile SPEF by path, spliced top SPEF, SS, in sta with a script outside the repository): every one drives no load; 9,590 dummy clock loads (clkload*, 9,324 in the tiles), 114 unused SRAM data outputs, 53 unread fill_data inputs"
