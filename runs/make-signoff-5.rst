@@ -168,5 +168,7 @@ tile's views are identical by checksum to those of run ``make-signoff-3``.
 handoff-check`` fails as before, now at SS too: the block's model reads
 ``req_data[7]`` with 40.8 ps more hold slack at SS than the block's own run
 (27.2 ps), and ``res_ready`` 34.4 ps more setup slack at FF. The models
-carry no OCV derate and no clock skew inside the block, and the gap grows
-with the top's own skew.
+carry no OCV derate. This record first also blamed the block's own clock
+skew; a later reading on this database (the integration notes, section
+Timing models) timed ``res_ready`` at FF without the derate and matched the
+model within 0.1 ps, so the derate alone accounts for that gap.
