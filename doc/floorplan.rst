@@ -321,29 +321,37 @@ obstruction (``flow/pin_window.tcl``).
 
 The skew budget is 20 ps between tile pins, 30 ps inside a tile and 50 ps
 between facing port registers, within the 100 ps limit across the hierarchy.
-The routed figures split the 100 ps differently. A path across the boundary
-runs between a port register of the top and a port register of a tile, so
-its skew is the top register's offset from the top's mean, the gap between
-the top's mean and the tiles' mean, the tile's offset from the tiles' mean
-and the tile register's offset from its own tile's mean. Only the tile's
-port registers count in the last term, and they lie within 20.8 ps of the
-tile's mean (run ``tile_full_s5b``), although the tile's whole skew is
-43.4 ps at SS (run ``tile-r10``), over its 30 ps share.
+The routed figures split the 100 ps differently. The flat timing check
+measures the limit itself: for every group of paths across a boundary it
+takes the worst pair of launch and capture registers, each at the midpoint
+of its early and late clock arrival. On the layout of run
+``make-signoff-5`` the worst pairs of each kind are:
 
-==========================================  ==========  ===========================
-term                                        at SS       run
-==========================================  ==========  ===========================
-top port register from the top's mean       at most 50  sign-off's port skew limit
-top's mean against the tiles' mean          3.6 ps      ``top-route-8``
-a tile from the tiles' mean                 14.5 ps     ``top-route-8`` (28.9 spread)
-tile port register from its tile's mean     20.8 ps     ``tile_full_s5b``
-sum                                         88.9 ps
-measured across the hierarchy               82.0 ps     ``checks-10`` (67.5 at FF)
-==========================================  ==========  ===========================
+=====================================  ==========  ==========  ==========================================
+pair                                   SS          FF          registers at SS (clock arrival)
+=====================================  ==========  ==========  ==========================================
+reset distribution, top to tile        79.9 ps     77.1 ps     ``tile_rst_n_reg`` 749.9 ps, tile (1, 0)'s
+                                                               ``rst_q_reg`` 670.0 ps
+operand bus, top to tile               63.4 ps     43.4 ps     row 0's dispatcher ``operand[171]_reg``
+                                                               744.4 ps, tile (0, 0)'s
+                                                               ``operand_out[171]_reg`` 681.0 ps
+scan hop, tile to tile                 52.0 ps     42.3 ps     tile (0, 1)'s ``product_q[31]_reg`` 655.9
+                                                               ps, tile (0, 2)'s ``operand_out[0]_reg``
+                                                               707.9 ps
+=====================================  ==========  ==========  ==========================================
 
-The total holds with the tile's skew as it is, so the tile keeps its
-routed tree and the 30 ps share is not met. What is left is the margin of
-11 ps on the worst case and 18 ps on the measured figure.
+Each of these pairs holds a tile register that sits well away from its
+tile's mean: the tile's own skew is 43.4 ps at SS in its final report
+(registers 238.4 to 281.8 ps from its pin) and 39.8 ps in its sign-off,
+both in run ``make-signoff-6``, over its 30 ps share, and the tile pins spread 58.4 ps
+(record ``feed-route-1``), over their 20 ps. The top's port registers lie
+within 32.1 ps of their mean at SS and 43.4 ps at FF (sign-off
+``top_full5``), inside their 50 ps. The total holds with the tile's skew
+as it is: 79.9 ps at SS and 77.1 ps at FF against 100, a margin of 20.1 ps,
+so the tile keeps its routed tree and the 30 ps share is not met. The
+tile's port registers, which the top's timing sees, lie within 20.8 ps of
+its mean (sign-off of the tile in run ``make-signoff-6``).
+
 The top's registers are balanced to the tiles' register arrival, which is
 each tile's pin arrival plus the tile's insertion at that pin's slew, as
 above. Balanced to the tile view's fixed clock tree path (250.8 ps at SS),
