@@ -9,17 +9,18 @@ four east of a column of logic and SRAMs on the west edge. The chip sees the
 request, fill and result links and the scan ports on the west edge, and the
 512-bit ``hit_return`` bus, which crosses the block from north to south.
 
-The views below are those of run ``make-signoff-5`` (commit ``87373f8``).
-The block is signed off on that layout: its sign-off, run ``top_full5``,
-gives SIGNOFF PASS with 29 groups. The layout was built stage by stage in a
-copy of the build folder of run ``make-signoff-4``, whose stages through
-global routing were reused, and not by one ``make signoff`` from a clean
-checkout. The release bars were not applied to it. The tile is signed off
-(run ``tile_full_s6``, and again in ``make signoff``, runs
-``make-signoff-2`` and ``make-signoff-3``), and its views in run
-``make-signoff-5`` are identical by checksum to those of runs
-``make-signoff-3`` and ``make-signoff-2``, the layout of run ``tile-r11``
-rebuilt from an empty build folder. Every figure below names the run that
+The views below are those of run ``make-signoff-6``: one ``make signoff``
+from a clean checkout of commit ``dba354e``, with an empty build folder,
+which gives SIGNOFF PASS for the tile (27 groups) and for the block (29
+groups), and passes every own step of the target. That run rebuilt the
+layout of run ``make-signoff-5`` (commit ``87373f8``, whose flow it has)
+exactly: its stage stamps, its routed and final databases and its reports
+are equal to that run's, and its 26 views are equal by SHA-256 except the
+SPEF files, whose header dates differ (record ``handoff-3``). The figures
+below name run ``make-signoff-5`` where they were read from its reports;
+they hold unchanged for run ``make-signoff-6``. The tile's layout is that
+of run ``tile-r11``, rebuilt from an empty build folder since run
+``make-signoff-2``. Every figure below names the run that
 made it. The items that are still open are listed at the end. Port formats
 and ordering rules are in the interface document, and the function is in
 the specification.
@@ -550,8 +551,8 @@ and finds 0 violations, 0 shorts and 0 of 83,333 signal nets open (run
 Open items
 ----------
 
-The block's sign-off on run ``make-signoff-5`` passes with an empty list of
-open items. The items below are outside the sign-off and come from the clock
+The block's sign-off passes with an empty list of open items, on run
+``make-signoff-5`` and again in ``make signoff`` on run ``make-signoff-6``. The items below are outside the sign-off and come from the clock
 reports, the tile's final reports, the hand-off check, the kit and the run
 record.
 
@@ -573,9 +574,6 @@ OCV in the timing models       the models carry no OCV derate, and ``make handof
                                slack, against a tolerance of 5 ps
 SRAM views                     typical-only Liberty and no layout, so timing through the     kit
                                SRAMs, the power and the drop are estimates
-clean rebuild                  the signed-off layout was built stage by stage, not by one    ``make-signoff-5``
-                               ``make signoff`` from a clean checkout, and the release
-                               bars were not applied to it
 =============================  ============================================================  =========================
 
 The tile pins and the skew inside the tile stay within the totals that the

@@ -103,3 +103,7 @@ top_record,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"The name stands for tw
 top_size_s10,holdenite_scu,size,n/a,n/a,n/a,n/a,n/a,n/a,"Count of the top's synthesized cells at commit f864d1b, after the specification's limit was corrected to 64,000 cells: 68,185 cells against 96,000. Described in History of the top's layout, section Figures that have since changed."
 strip-route-1,holdenite_scu,9_route,n/a,n/a,n/a,n/a,n/a,n/a,"experiment outside the flow (runs/strip-route-1.tcl): make-signoff-5's 8_keepout database with only the 28 strip clock nets, detailed route 4 passes at 4 threads, four treatments of M6 over the strip: the flow's keep-out 0% of the long nets' length on M6 (8 markers), blockages on the near-rail tracks 69.9% with up to 29 VIA45, none 95.5% with dips of 40 and 39 (as make-signoff-4), a track pattern at the rail middles 85.6% with at most 10 VIA45 and 0 markers; not tried in a full route"
 flat-annotation-1,holdenite_scu,checks,n/a,n/a,n/a,n/a,n/a,n/a,"reading of the 9,757 drivers that flat timing leaves without parasitics on make-signoff-5 (both final netlists, tile SPEF by path, spliced top SPEF, SS, in sta with a script outside the repository): every one drives no load; 9,590 dummy clock loads (clkload*, 9,324 in the tiles), 114 unused SRAM data outputs, 53 unread fill_data inputs"
+make-signoff-6,scu_tile,final,0.4,0,1.8,0,0,7403.0,"make signoff THREADS=8 in a clean clone of commit dba354e with an empty build folder, one invocation: every tile stage rebuilt (route 2979 s, 0 markers), stamps and views equal to make-signoff-5's (SPEF but for the date line); tile sign-off SIGNOFF PASS (27 groups), scan-tile 4 of 4 chains, reset-x pass"
+make-signoff-6,holdenite_scu,final,8.9,0,6.0,0,23,10718.6,"the top in the same make signoff from synthesis (route 6031 s at 6 threads, 23 markers against the keep-out, gone from the final database): stamps, routed and final databases equal to make-signoff-5's byte for byte; block sign-off SIGNOFF PASS (29 groups, record 20 of 20 compared); own steps all pass (throughput 500 and 480, scan-block 8 of 8, flat timing, skew 79.9/77.1 ps); make signoff: all steps passed, 5 h 31 min"
+tile_release2,scu_tile,signoff,0.4,0,1.8,0,0,7403,"signoff run --release -j 4 on make-signoff-6's tile: SIGNOFF PASS, 27 groups, 793 s"
+handoff-3,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,"make handoff, handoff-check and array-report on make-signoff-6: 26 views (manifest runs/handoff-manifest-4.txt); handoff-check fails on the models' missing OCV derate (block up to +40.8 ps hold at SS, +34.4 ps setup at FF; tile +14.6 ps hold at FF); array report passes (17 channels, 4,361 facing pins, 512 bits at 3 registers)"

@@ -10,7 +10,7 @@ subtriangles a cycle, each rejecting a child whose six prism corners lie on
 one side of the ray or outside its t interval, and the surviving leaves
 leave on a 64-bit result link.
 
-![Routed block, top column and tile array, run make-signoff-5](runs/holdenite_scu_route.png)
+![Routed block, top column and tile array, run make-signoff-6 (the layout of run make-signoff-5, rebuilt identically)](runs/holdenite_scu_route.png)
 
 ## Targets
 
@@ -19,74 +19,69 @@ and the commit of that run, or of the RTL that it built.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| tile tests per 1000 cycles, sustained | at least 500 | 500 exact, counted by the sign-off bench from the `job_count` port (7,500 jobs over cycles 701 to 5,700); the count at the first tiles agrees | sign-off bench, run hb_bench (RTL of commit 7fffecf) and sign-off top_record; `make throughput`, run make-signoff-3 |
-| tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 480 exact (rows 500, 495, 446) | sign-off bench, run hb_bench (RTL of commit 7fffecf); `make throughput`, run make-signoff-3 |
+| tile tests per 1000 cycles, sustained | at least 500 | 500 exact, counted by the sign-off bench from the `job_count` port (7,500 jobs over cycles 701 to 5,700); the count at the first tiles agrees | sign-off bench, run hb_bench (RTL of commit 7fffecf), and the bench goals of the block sign-off in run make-signoff-6; `make throughput`, run make-signoff-6, commit dba354e |
+| tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 480 exact (rows 500, 495, 446) | sign-off bench, run hb_bench (RTL of commit 7fffecf); `make throughput`, run make-signoff-6, commit dba354e |
 | false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s3_mut_bench (commit 58b665e) and `model.test_model` |
-| top bench | all pass | 15 of 15 items in 12 runs | sign-off top_record5, run make-signoff-5 (commit 87373f8, bench of 7fffecf) |
-| tile bench | all pass | 9 of 9 items in 6 runs | run tile_full_s6 on tile-r11, RTL of commit b9749b9 |
+| top bench | all pass | 15 of 15 items in 12 runs | block sign-off in run make-signoff-6 (commit dba354e, bench of 7fffecf) |
+| tile bench | all pass | 9 of 9 items in 6 runs | tile sign-off in run make-signoff-6 (commit dba354e, RTL of b9749b9) |
 | coverage, lines and branches | at least 90% | top 1153/1153 and 393/393, tile 166/166 and 28/28 | run hb_cov (RTL of commit 7fffecf), run tile_full_s6 (RTL of commit b9749b9) |
 | mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (survivors traced in the verification plan) | run hb_cov (RTL of commit 7fffecf) |
-| mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s6, RTL of commit b9749b9 |
-| four-state reset, no unknown control output | pass | tile and top pass, `job_count` included | `make reset-x`, run make-signoff-3, commit 11dd87e (RTL unchanged since) |
-| scan shift through every chain | pass | tile 4 of 4 chains, block 8 of 8 chains of the final netlists | `make scan-tile`, run make-signoff-3 (tile unchanged since); `make scan-block`, run make-signoff-5, commit 87373f8 |
-| tile setup and hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | run tile_full_s6 on tile-r11 (RTL of commit b9749b9); the same layout rebuilt and signed off again in run make-signoff-2 (commit 0e3ca9d) |
+| mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s6, RTL of commit b9749b9; the mutants check passes again in the tile sign-off of run make-signoff-6 |
+| four-state reset, no unknown control output | pass | tile and top pass, `job_count` included | `make reset-x`, run make-signoff-6, commit dba354e |
+| scan shift through every chain | pass | tile 4 of 4 chains, block 8 of 8 chains of the final netlists | `make scan-tile` and `make scan-block`, run make-signoff-6, commit dba354e |
+| tile setup and hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | tile sign-off in run make-signoff-6, commit dba354e (the layout of run tile-r11, rebuilt from an empty build folder) |
 | tile electrical and clock slew | Liberty and 60 ps at TT | 0 pins over. Worst data pin 312.8 ps at SS (limit 320), clock pins at most 44.8 ps at TT | runs tile_full_s5b (on tile-r10, commit ceb01ae) and tile_full_s6 |
-| tile DRC, LVS, routing | clean | DRC 0 on the deck's 36-window sample, LVS passes (traced), 0 opens and shorts | run tile_full_s6, RTL of commit b9749b9 |
+| tile DRC, LVS, routing | clean | DRC 0 on the deck's 36-window sample, LVS passes (traced), 0 opens and shorts | tile sign-off and release bars in run make-signoff-6, commit dba354e |
 | tile IR drop | at most 1% | 0.55% (VSS), 0.49% (VDD) | runs tile_full_s5b (on tile-r10, commit ceb01ae) and tile_full_s6 |
-| tile skew inside the tile | 30 ps | 43.4 ps at SS routed, port registers within 20.8 ps of the mean (limit 50) | final reports of run tile-r10 (commit ceb01ae), run tile_full_s5b |
+| tile skew inside the tile | 30 ps | 43.4 ps at SS routed (39.8 ps in sign-off), port registers within 20.8 ps of the mean (limit 50); the total across the hierarchy holds (see the floorplan) | final reports and tile sign-off of run make-signoff-6, commit dba354e |
 | tile cells | at most 54,000 | 42,807 placed and routed | run tile-r10, commit ceb01ae |
 | tile utilization | 58% start | 58.0% at the start, 64.0% final | own check `check-utilization`, run checks-6 on tile-r11 |
 | tile hold-buffer area | under 8% | 2.96% | own check `check-hold-share`, run checks-6 on tile-r11 |
-| SLVT share | at most 35% | tile 1.84%, top 1.05%, whole block 1.74% of 591,444 cells | own check `check-slvt`, run make-signoff-5, commit 87373f8 |
-| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run make-signoff-5, commit 87373f8; every channel listed by `make array-report` |
-| facing-pin offsets | 0 | 0 on the routed top | own check `check-channels`, run make-signoff-5, commit 87373f8 |
-| pass-through latency of `hit_return` | at most 5, equal for all bits | passes on all 512 bits of the final netlists | own check `check-pass-through`, run make-signoff-5, commit 87373f8 (every bit listed by `make array-report`) |
-| top setup and hold slack, routed | 0 | sign-off: setup +8.86 ps at SS, hold +5.96 ps at FF (func and shift); 36 of 36 slack items | run make-signoff-5, commit 87373f8, sign-off top_record5 |
-| top global route overflow | 0 | 0 | run make-signoff-4, commit 355d849 (reused by run make-signoff-5) |
-| top cells (own), synthesized | at most 96,000 (1.5 x 64,000) | 68,469 | sign-off top_record5 (size check), run make-signoff-5 (synthesis of run make-signoff-3, commit 11dd87e) |
-| top clock tree | tile pins within 20 ps | Routed. Tile pins 435.8 to 494.2 ps at SS (58.4 ps) and 317.3 to 368.7 ps at FF (51.4 ps), over the 20 ps budget: rows 1 and 2 lie within 18.5 ps, row 0 about 40 ps later. Top registers on midpoints 0.3 ps after the tiles' at SS and 0.4 ps before at FF. The top's own registers spread 94.4 ps at SS (130.9 ps in run make-signoff-3). Sign-off port skew passes: 32.1 ps at SS, 37.5 at TT, 43.4 at FF (limit 50). Clock slew 46.0 ps at TT passes | run make-signoff-5, commit 87373f8 (final clock reports), sign-off top_record5 |
-| top detailed route, GDS, whole sign-off | as the limits say | Routed, GDS written. Sign-off top_full5: SIGNOFF PASS, 29 groups (slack, clocks, routing, electrical, LVS, DRC, IR, equivalence, gate-level simulation, bench, coverage, mutants, goals and the record among them). The route left 23 markers against the M6 keep-out, which is taken out before the final database | run make-signoff-5, commit 87373f8, sign-offs top_record5 (record) and top_full5 |
-| top IR drop | at most 2% | 1.65% (11.5 mV, VSS), 1.63% (VDD) | sign-off top_record5, run make-signoff-5, commit 87373f8 |
-| flat timing of the block | 0 at SS and FF, both modes | passes in both modes at SS and FF: setup +8.9 ps at SS, hold +2.7 ps at FF; the input delay's reference (every register against the top's own, midpoints) -0.8 ps at SS and -1.1 ps at FF against 5 | own check `check-flat-timing`, run make-signoff-5, commit 87373f8 |
-| skew across the hierarchy | at most 100 ps | 79.9 ps at SS, 77.1 ps at FF | own check `check-flat-timing`, run make-signoff-5, commit 87373f8 |
+| SLVT share | at most 35% | tile 1.84%, top 1.05%, whole block 1.74% of 591,444 cells | own check `check-slvt`, run make-signoff-6, commit dba354e |
+| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run make-signoff-6, commit dba354e; every channel listed by `make array-report` |
+| facing-pin offsets | 0 | 0 on the routed top | own check `check-channels`, run make-signoff-6, commit dba354e |
+| pass-through latency of `hit_return` | at most 5, equal for all bits | passes on all 512 bits of the final netlists | own check `check-pass-through`, run make-signoff-6, commit dba354e (every bit listed by `make array-report`) |
+| top setup and hold slack, routed | 0 | sign-off: setup +8.86 ps at SS, hold +5.96 ps at FF (func and shift); 36 of 36 slack items | run make-signoff-6, commit dba354e, block sign-off in that run |
+| top global route overflow | 0 | 0 | run make-signoff-6, commit dba354e (global route log) |
+| top cells (own), synthesized | at most 96,000 (1.5 x 64,000) | 68,469 | block sign-off (size check) in run make-signoff-6, commit dba354e |
+| top clock tree | tile pins within 20 ps | Routed. Tile pins 435.8 to 494.2 ps at SS (58.4 ps) and 317.3 to 368.7 ps at FF (51.4 ps), over the 20 ps budget: rows 1 and 2 lie within 18.5 ps, row 0 about 40 ps later. Top registers on midpoints 0.3 ps after the tiles' at SS and 0.4 ps before at FF. The top's own registers spread 94.4 ps at SS (130.9 ps in run make-signoff-3). Sign-off port skew passes: 32.1 ps at SS, 37.5 at TT, 43.4 at FF (limit 50). Clock slew 46.0 ps at TT passes | run make-signoff-6, commit dba354e (final clock reports and block sign-off) |
+| top detailed route, GDS, whole sign-off | as the limits say | Routed, GDS written. Block sign-off in `make signoff`: SIGNOFF PASS, 29 groups (slack, clocks, routing, electrical, LVS, DRC, IR, equivalence, gate-level simulation, bench, coverage, mutants, goals and the record among them). The route left 23 markers against the M6 keep-out, which is taken out before the final database | run make-signoff-6, commit dba354e (one `make signoff` from a clean checkout) |
+| top IR drop | at most 2% | 1.65% (11.5 mV, VSS), 1.63% (VDD) | block sign-off in run make-signoff-6, commit dba354e |
+| flat timing of the block | 0 at SS and FF, both modes | passes in both modes at SS and FF: setup +8.9 ps at SS, hold +2.7 ps at FF; the input delay's reference (every register against the top's own, midpoints) -0.8 ps at SS and -1.1 ps at FF against 5 | own check `check-flat-timing`, run make-signoff-6, commit dba354e |
+| skew across the hierarchy | at most 100 ps | 79.9 ps at SS, 77.1 ps at FF | own check `check-flat-timing`, run make-signoff-6, commit dba354e |
 
 ## Status
 
-The tile is signed off. Its layout, rebuilt from an empty build folder in
-`make signoff` (run make-signoff-2, commit 0e3ca9d) with views identical to
-those of run tile-r11, gives SIGNOFF PASS in its sign-off (27 groups, DRC,
-LVS, routing, IR, equivalence, gate-level simulation, bench, coverage and
-mutants among them), under the release bars (run tile_release), and again
-in run make-signoff-3.
+Both levels are signed off in one `make signoff` from a clean checkout:
+run make-signoff-6 (record in [runs/make-signoff-6.rst](runs/make-signoff-6.rst)),
+commit dba354e, every stage built from an empty build folder in one
+invocation. The tile's sign-off gives SIGNOFF PASS scu_tile (27 groups) and
+the block's SIGNOFF PASS holdenite_scu (29 groups, the record
+compared, an empty list of open items), and every own step of the target
+passes: the four-state reset run, the exact throughput count, scan shift
+through every chain of both levels, flat timing at SS and FF in both modes,
+the skew across the hierarchy, hold share, SLVT, utilization, channels and
+pass-through. The release bars (`signoff run --release`) pass on the tile
+(run tile_release2); on the block they were still running when this status was written. The run rebuilt the layout of run
+make-signoff-5 exactly: equal stage stamps, and routed and final databases
+equal byte for byte. Release 1.1 is described in
+[the release note](doc/release.rst); release 1.0 (tag v1.0) was made from
+an earlier layout, on which the block was not signed off.
 
-The block is signed off on its latest layout, run make-signoff-5 (record
-in [runs/make-signoff-5.rst](runs/make-signoff-5.rst), commit 87373f8):
-its sign-off top_full5 gives SIGNOFF PASS (29 groups, the record compared,
-an empty list of open items), and every own step passes on it, flat timing
-at SS and FF in both modes (input delay's reference within 1.1 ps) and the
-skew across the hierarchy (79.9 ps at SS) among them. The layout balances
-the top's register leaves at the tree stage, keeps M6 over the strip clear
-of the grid's via pads for the detailed route, and trims the port
-registers' leaf drivers on the routed database. It was built stage by
-stage from the stages of runs make-signoff-3 and make-signoff-4, not by one
-`make signoff` from a clean checkout, and the release bars were not applied
-to it.
-
-Still open, outside the list: the tile pins lie within 58.4 ps at SS and
-51.4 ps at FF, against the 20 ps budget between tile pins, because row 0's
-feeds, which run 196 um along the strip, come about 25 ps later than the
-tree stage's estimate (rows 1 and 2 lie within 18.5 ps of each other). The
-keep-out's route also ended with 23 markers against the keep-out itself,
-which is taken out after the route; gaps in the keep-out around the
-strip's cells were tried in commit 30003bf and taken back out, so that the
-flow rebuilds the signed-off layout, since they were never routed. The timing models
-leave out the OCV derate (see the integration notes, which still describe
-the views of run make-signoff-3), and `make handoff-check` fails by up to
-40.8 ps. The previous layouts are described in
-[runs/make-signoff-3.rst](runs/make-signoff-3.rst) and
-[runs/make-signoff-4.rst](runs/make-signoff-4.rst).
-
-Release 1.0 is described in [the release note](doc/release.rst).
+Still open, outside the sign-off: the tile pins lie within 58.4 ps at SS
+and 51.4 ps at FF, against the 20 ps budget between tile pins. Row 0's
+strip feeds run on M4, where the tree stage tunes them as M6 (record
+[feed-route-1](runs/feed-route-1.rst)), and rows 1 and 2 hang on one drop
+whose slow edge makes equal pins and equal registers pull apart; an
+experiment on the strip's nets alone found M6 tracks that keep the long
+runs on M6 (record [strip-route-1](runs/strip-route-1.rst)), not yet tried
+in a full route. The skew inside the tile is 43.4 ps at SS against its 30
+ps share, while the total across the hierarchy holds (79.9 ps against 100).
+The timing models carry no OCV derate, so `make handoff-check` fails: the
+block's models read up to 40.8 ps more slack at its inputs than its own
+run (record [handoff-3](runs/handoff-3.rst), and the integration notes).
+The detailed route of the top ends with 23 markers against its temporary
+M6 keep-out, which goes before the final database.
 
 `ROWS` is 3 after trial synthesis (see the record
 [Row count after trial synthesis](runs/rows-decision.rst)), and the RTL is
