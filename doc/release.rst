@@ -34,7 +34,8 @@ level              sign-off in ``make signoff``                      release bar
 =================  ================================================  ================================================
 ``scu_tile``       SIGNOFF PASS, 27 groups                           SIGNOFF PASS, 27 groups (run ``tile_release2``,
                                                                      ``runs/tile-release-2.txt``)
-``holdenite_scu``  SIGNOFF PASS, 29 groups, the record compared      running (run ``top_release2``)
+``holdenite_scu``  SIGNOFF PASS, 29 groups, the record compared      SIGNOFF PASS, 29 groups (run ``top_release2``,
+                                                                     ``runs/top-release-2.txt``)
 =================  ================================================  ================================================
 
 The project's own steps in the same run all pass: the four-state reset

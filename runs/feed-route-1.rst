@@ -14,20 +14,20 @@ each M6 track's distance to the blockages.
 What the nets are made of
 -------------------------
 
-===========================  =====================================  =================  ==========
-net                          routed length by layer (um)            vias               SPEF, SS
-===========================  =====================================  =================  ==========
-tile feed, row 0, column 0   M4 196.0, M3 1.3, M2 1.2, M5 0.3       VIA34 12           4.01 kohm
-tile feed, row 0, column 1   M4 188.8, M2 8.4, M3 1.2               VIA34 10           4.01 kohm
-tile feed, row 0, column 2   M4 185.4, M3 12.5, M2 10.4, M5 1.3     VIA34 62, VIA45 10 5.57 kohm
-tile feed, row 0, column 3   M4 196.2, M3 7.3, M5 0.4               VIA34 92, VIA45 6  5.54 kohm
-tile feeds, row 1            M4 20.6 to 21.7                        VIA34 2 to 10      0.49 to 0.65 kohm
-register feed                M4 289.8, M5 59.8, M7 14.0, M6 0.6     VIA34 10, VIA45 6  6.93 kohm
+===========================  =====================================  ===================  =================
+net                          routed length by layer (um)            vias                 SPEF, SS
+===========================  =====================================  ===================  =================
+tile feed, row 0, column 0   M4 196.0, M3 1.3, M2 1.2, M5 0.3       VIA34 12             4.01 kohm
+tile feed, row 0, column 1   M4 188.8, M2 8.4, M3 1.2               VIA34 10             4.01 kohm
+tile feed, row 0, column 2   M4 185.4, M3 12.5, M2 10.4, M5 1.3     VIA34 62, VIA45 10   5.57 kohm
+tile feed, row 0, column 3   M4 196.2, M3 7.3, M5 0.4               VIA34 92, VIA45 6    5.54 kohm
+tile feeds, row 1            M4 20.6 to 21.7                        VIA34 2 to 10        0.49 to 0.65 kohm
+register feed                M4 289.8, M5 59.8, M7 14.0, M6 0.6     VIA34 10, VIA45 6    6.93 kohm
 column nets (4)              M4 179.6 to 194.0                      VIA34 17 to 60
 strip spine (4), split (2)   M4 52.3 to 211.7                       VIA34 3 to 86
-tile drops, row 0            M7 55.1 to 56.1                                           0.84 to 0.92 kohm
-tile drops, row 1            M7 278.6 to 281.8                                         3.68 to 3.78 kohm
-===========================  =====================================  =================  ==========
+tile drops, row 0            M7 55.1 to 56.1                                             0.84 to 0.92 kohm
+tile drops, row 1            M7 278.6 to 281.8                                           3.68 to 3.78 kohm
+===========================  =====================================  ===================  =================
 
 No strip clock net runs on M6 in this layout. Every long run of the strip
 is on M4, and in two of the four row-0 feeds it steps one track over on M3

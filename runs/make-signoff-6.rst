@@ -117,7 +117,14 @@ stopped after 30 minutes, with every group so far passing, by a watchdog
 that ends it when the machine's free memory falls under 3.5 GB (the two
 runs held about 10 GB each besides their tools), so that the sign-off of
 ``make signoff`` could not be cut short by the kernel. It ran again once
-that sign-off had ended (run ``top_release2``, ``-j 8``), still running when this record was written.
+that sign-off had ended (run ``top_release2``, ``-j 8``, 3,552 s)::
+
+    PASS  drc          3 of 3 items passed, 3552 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS holdenite_scu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The excerpt is ``runs/top-release-2.txt``.
 
 Hand-off
 --------

@@ -107,3 +107,4 @@ make-signoff-6,scu_tile,final,0.4,0,1.8,0,0,7403.0,"make signoff THREADS=8 in a 
 make-signoff-6,holdenite_scu,final,8.9,0,6.0,0,23,10718.6,"the top in the same make signoff from synthesis (route 6031 s at 6 threads, 23 markers against the keep-out, gone from the final database): stamps, routed and final databases equal to make-signoff-5's byte for byte; block sign-off SIGNOFF PASS (29 groups, record 20 of 20 compared); own steps all pass (throughput 500 and 480, scan-block 8 of 8, flat timing, skew 79.9/77.1 ps); make signoff: all steps passed, 5 h 31 min"
 tile_release2,scu_tile,signoff,0.4,0,1.8,0,0,7403,"signoff run --release -j 4 on make-signoff-6's tile: SIGNOFF PASS, 27 groups, 793 s"
 handoff-3,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,"make handoff, handoff-check and array-report on make-signoff-6: 26 views (manifest runs/handoff-manifest-4.txt); handoff-check fails on the models' missing OCV derate (block up to +40.8 ps hold at SS, +34.4 ps setup at FF; tile +14.6 ps hold at FF); array report passes (17 channels, 4,361 facing pins, 512 bits at 3 registers)"
+top_release2,holdenite_scu,signoff,8.9,0,6.0,0,0,10722,"signoff run --release -j 8 on make-signoff-6's final database, after the block's sign-off in make signoff had ended (a first run beside that sign-off was stopped by a memory watchdog): SIGNOFF PASS, 29 groups, record 20 of 20, 3552 s"

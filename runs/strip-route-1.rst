@@ -1,5 +1,5 @@
 strip-route-1: the strip's clock nets routed alone, four ways of keeping M6
-==========================================================================
+===========================================================================
 
 An experiment outside the flow, on run ``make-signoff-5``'s database before
 its detailed route (``8_keepout.odb``, commit ``87373f8``). The script,

@@ -62,7 +62,7 @@ passes: the four-state reset run, the exact throughput count, scan shift
 through every chain of both levels, flat timing at SS and FF in both modes,
 the skew across the hierarchy, hold share, SLVT, utilization, channels and
 pass-through. The release bars (`signoff run --release`) pass on the tile
-(run tile_release2); on the block they were still running when this status was written. The run rebuilt the layout of run
+(run tile_release2) and on the block (run top_release2). The run rebuilt the layout of run
 make-signoff-5 exactly: equal stage stamps, and routed and final databases
 equal byte for byte. Release 1.1 is described in
 [the release note](doc/release.rst); release 1.0 (tag v1.0) was made from
