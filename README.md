@@ -68,7 +68,7 @@ equal byte for byte. Release 1.1 is described in
 [the release note](doc/release.rst); release 1.0 (tag v1.0) was made from
 an earlier layout, on which the block was not signed off.
 
-Still open, outside the sign-off: the tile pins lie within 58.4 ps at SS
+Still open, outside the sign-off (the first item stands in signoff/pending as a row of the project's own, which the sign-off does not judge): the tile pins lie within 58.4 ps at SS
 and 51.4 ps at FF, against the 20 ps budget between tile pins. Row 0's
 strip feeds run on M4, where the tree stage tunes them as M6 (record
 [feed-route-1](runs/feed-route-1.rst)), and rows 1 and 2 hang on one drop
