@@ -109,6 +109,7 @@ module holdenite_scu
   logic [SLOTS-1:0][3:0]            slot_inflight;
   logic [SLOTS-1:0]                 slot_start;
   logic [SLOTS-1:0]                 tos_valid;
+  logic [SLOTS-1:0]                 tos_back;
   logic [SLOTS-1:0][ENTRY_W-1:0]    tos_entry;
   logic [SLOTS-1:0][4:0]            stack_stored;
 
@@ -197,6 +198,7 @@ module holdenite_scu
     .push_slot  (push_slot),
     .push_entry (push_entry),
     .tos_valid  (tos_valid),
+    .tos_back   (tos_back),
     .tos_entry  (tos_entry),
     .stored     (stack_stored)
   );
@@ -263,12 +265,14 @@ module holdenite_scu
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     localparam int N = CONTEXTS;
 
+    logic [N-1:0]                 row_start;
     logic [N-1:0]                 row_busy;
     logic [N-1:0]                 row_root;
     logic [N-1:0][1:0]            row_level;
     logic [N-1:0][7:0]            row_base;
     logic [N-1:0][3:0]            row_inflight;
     logic [N-1:0]                 row_tos_valid;
+    logic [N-1:0]                 row_tos_back;
     logic [N-1:0][ENTRY_W-1:0]    row_tos_entry;
     logic [N-1:0][4:0]            row_stored;
     logic                         ram_enable;
@@ -284,22 +288,26 @@ module holdenite_scu
     // slots of the row by context index; the last row of three has one slot fewer
     for (genvar j = 0; j < N; j++) begin : g_slot
       if (j * ROWS + r < SLOTS) begin : g_present
+        assign row_start[j] = slot_start[j * ROWS + r];
         assign row_busy[j] = slot_busy[j * ROWS + r];
         assign row_root[j] = slot_root[j * ROWS + r];
         assign row_level[j] = slot_level[j * ROWS + r];
         assign row_base[j] = slot_base[j * ROWS + r];
         assign row_inflight[j] = slot_inflight[j * ROWS + r];
         assign row_tos_valid[j] = tos_valid[j * ROWS + r];
+        assign row_tos_back[j] = tos_back[j * ROWS + r];
         assign row_tos_entry[j] = tos_entry[j * ROWS + r];
         assign row_stored[j] = stack_stored[j * ROWS + r];
       end
       else begin : g_absent
+        assign row_start[j] = 1'b0;
         assign row_busy[j] = 1'b0;
         assign row_root[j] = 1'b0;
         assign row_level[j] = '0;
         assign row_base[j] = '0;
         assign row_inflight[j] = '0;
         assign row_tos_valid[j] = 1'b0;
+        assign row_tos_back[j] = 1'b0;
         assign row_tos_entry[j] = '0;
         assign row_stored[j] = '0;
       end
@@ -311,12 +319,14 @@ module holdenite_scu
       .clk           (clk),
       .rst           (rst),
       .phase         (phase),
+      .slot_start    (row_start),
       .slot_busy     (row_busy),
       .slot_root     (row_root),
       .slot_level    (row_level),
       .slot_base     (row_base),
       .slot_inflight (row_inflight),
       .tos_valid     (row_tos_valid),
+      .tos_back      (row_tos_back),
       .tos_entry     (row_tos_entry),
       .stack_stored  (row_stored),
       .push_valid    (push_valid[r]),

@@ -1,9 +1,10 @@
-// Row dispatcher. In the cycle before each pop cycle of its row it chooses, round-robin, a slot
-// with work, stack room and a result entry if the job may be a leaf job. In the pop cycle it takes
-// the root job or the lowest child of the slot's top entry and reads the first height word; the
-// second word follows in the next cycle, and the job beat leaves one cycle later, in a bus cycle of
-// the row. Context beats of new pairs take bus cycles without a job beat. A pick that would read in
-// the cycle of a fill write is skipped.
+// Row dispatcher. In the cycle before each pop cycle of its row it chooses a slot whose next job
+// is ready, with stack room and a result entry if the job may be a leaf job, taking a new walk's
+// root first and otherwise the oldest walk. In the pop cycle it takes the root job or the lowest
+// child of the slot's top entry and reads the first height word; the second word follows in the
+// next cycle, and the job beat leaves one cycle later, in a bus cycle of the row. Context beats of
+// new pairs take bus cycles without a job beat. A pick that would read in the cycle of a fill write
+// is skipped.
 module scu_row_dispatcher
   import scu_pkg::*;
 #(
@@ -14,12 +15,14 @@ module scu_row_dispatcher
   input  logic                                phase,
 
   // slot state of the row, by context index
+  input  logic [CONTEXTS-1:0]                 slot_start,
   input  logic [CONTEXTS-1:0]                 slot_busy,
   input  logic [CONTEXTS-1:0]                 slot_root,
   input  logic [CONTEXTS-1:0][1:0]            slot_level,
   input  logic [CONTEXTS-1:0][7:0]            slot_base,
   input  logic [CONTEXTS-1:0][3:0]            slot_inflight,
   input  logic [CONTEXTS-1:0]                 tos_valid,
+  input  logic [CONTEXTS-1:0]                 tos_back,
   input  logic [CONTEXTS-1:0][ENTRY_W-1:0]    tos_entry,
   input  logic [CONTEXTS-1:0][4:0]            stack_stored,
 
@@ -72,10 +75,11 @@ module scu_row_dispatcher
   logic [N-1:0]        leaf_next;
   logic [N-1:0]        room;
   logic [N-1:0]        eligible;
-  logic [N-1:0]        above;
-  logic [N-1:0]        eligible_above;
+  logic [N-1:0]        candidate;
+  logic                root_last;
+  logic [N-1:0][N-1:0] older;
+  logic [N-1:0]        oldest;
   logic [SLOT_W-1:0]   choice;
-  logic [SLOT_W-1:0]   pointer;
   logic                pick_valid;
   logic [SLOT_W-1:0]   pick_slot;
   logic [N-1:0]        pick_select;
@@ -120,7 +124,7 @@ module scu_row_dispatcher
   always_comb begin
     for (int j = 0; j < N; j++) begin
       push_hit[j] = push_valid && (push_slot == SLOT_W'(j));
-      has_work[j] = slot_root[j] || (stack_stored[j] != 5'd0) || push_hit[j];
+      has_work[j] = slot_root[j] || tos_valid[j] || tos_back[j] || push_hit[j];
       room[j] = ({1'b0, stack_stored[j]} + {2'b0, slot_inflight[j]}) < 6'(STACK_ENTRIES);
       if (slot_root[j]) begin
         leaf_next[j] = (slot_level[j] == 2'd0);
@@ -139,25 +143,49 @@ module scu_row_dispatcher
     end
   end
 
-  // round-robin after the last pick
-  always_comb begin
-    for (int j = 0; j < N; j++) begin
-      above[j] = (SLOT_W'(j) > pointer);
-    end
-    eligible_above = eligible & above;
-    choice = '0;
-    if (eligible_above != '0) begin
-      for (int j = N - 1; j >= 0; j--) begin
-        if (eligible_above[j]) begin
-          choice = SLOT_W'(j);
+  // Roots first, then the oldest walk. Walks of one shape served in turn would end together and
+  // leave the row with only their roots to send. Serving the oldest walk spreads the ends, and
+  // sending each root at once starts a new walk's first loop while the older walks fill the bus.
+  // A root never wins two picks in a row over other work, so the oldest walk waits at most one
+  // pick, and every walk becomes the oldest once the finite walks before it end.
+  // older[i][j] marks walk i as started before walk j.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < N; i++) begin
+        for (int j = 0; j < N; j++) begin
+          older[i][j] <= (i < j);
         end
       end
     end
     else begin
-      for (int j = N - 1; j >= 0; j--) begin
-        if (eligible[j]) begin
-          choice = SLOT_W'(j);
+      for (int i = 0; i < N; i++) begin
+        for (int j = 0; j < N; j++) begin
+          if (slot_start[i] && !slot_start[j]) begin
+            older[i][j] <= 1'b0;
+          end
+          else if (slot_start[j] && !slot_start[i]) begin
+            older[i][j] <= (i != j);
+          end
         end
+      end
+    end
+  end
+
+  assign candidate = (!root_last && (eligible & slot_root) != '0) ? (eligible & slot_root) : eligible;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      oldest[i] = candidate[i];
+      for (int j = 0; j < N; j++) begin
+        if (candidate[j] && older[j][i]) begin
+          oldest[i] = 1'b0;
+        end
+      end
+    end
+    choice = '0;
+    for (int j = N - 1; j >= 0; j--) begin
+      if (oldest[j]) begin
+        choice = SLOT_W'(j);
       end
     end
   end
@@ -168,12 +196,12 @@ module scu_row_dispatcher
   always_ff @(posedge clk) begin
     if (rst) begin
       pick_valid <= 1'b0;
-      pointer <= '0;
+      root_last <= 1'b0;
     end
     else begin
       pick_valid <= decide && !skip && (eligible != '0);
       if (decide && !skip && (eligible != '0)) begin
-        pointer <= choice;
+        root_last <= slot_root[choice];
       end
     end
   end
@@ -321,6 +349,7 @@ module scu_row_dispatcher
 
   // checks
   never_both_beats: assert property (@(posedge clk) disable iff (rst) !(stage2_valid && context_send));
+  pick_finds_job: assert property (@(posedge clk) disable iff (rst) !pick_valid || pop_valid);
   fill_cycle_free: assert property (@(posedge clk) disable iff (rst) !fill_write || !(pop_valid || stage1_valid));
 
 endmodule

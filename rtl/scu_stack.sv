@@ -17,6 +17,7 @@ module scu_stack
   input  logic [ROWS-1:0][ENTRY_W-1:0]        push_entry,
 
   output logic [SLOTS-1:0]                    tos_valid,
+  output logic [SLOTS-1:0]                    tos_back,
   output logic [SLOTS-1:0][ENTRY_W-1:0]       tos_entry,
   output logic [SLOTS-1:0][4:0]               stored
 );
@@ -139,6 +140,7 @@ module scu_stack
           return_hit[s] = 1'b1;
         end
       end
+      tos_back[s] = return_hit[s];
       stored[s] = 5'({top_word[s], 1'b0}) + 5'(top_word[s]) + 5'(top_lane[s]) + 5'(tos_valid[s]);
     end
   end
