@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Print the [power] sources of signoff/holdenite_scu.toml: points on the M9
-straps under each bump pad."""
+"""Print the [power] section of signoff/holdenite_scu.toml: the slow corner,
+and points on the M9 straps under each bump pad as the rails' sources."""
 
 # M9 straps (flow/top/pdn.tcl): 2 um wide, 1 um apart, 6 um pitch, VSS
 # centres from 2.0 um, VDD from 5.0 um
@@ -46,6 +46,8 @@ def main():
     print("# Written by scripts/bump_points.py: bumps every 50.4 x 50 um on 20 um pads,")
     print("# each taken as three points on every M9 strap of its rail under the pad")
     print("[power]")
+    print("# drop judged at SS, as a share of its 0.63 V")
+    print('corner = "SS"')
     for rail in ("VDD", "VSS"):
         entries = [f'["M9", {x:.1f}, {y:.1f}]' for x, y in points(rail)]
         print(f"sources.{rail} = [")

@@ -91,6 +91,8 @@ reason = "the top's two chains are stitched by location after placement"
 # Written by scripts/bump_points.py: bumps every 50.4 x 50 um on 20 um pads,
 # each taken as three points on every M9 strap of its rail under the pad
 [power]
+# drop judged at SS, as a share of its 0.63 V
+corner = "SS"
 sources.VDD = [
   ["M9", 5.0, 17.5], ["M9", 5.0, 25.0], ["M9", 5.0, 32.5], ["M9", 11.0, 17.5], ["M9", 11.0, 25.0], ["M9", 11.0, 32.5],
   ["M9", 5.0, 67.5], ["M9", 5.0, 75.0], ["M9", 5.0, 82.5], ["M9", 11.0, 67.5], ["M9", 11.0, 75.0], ["M9", 11.0, 82.5],

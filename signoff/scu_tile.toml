@@ -42,3 +42,7 @@ hold = { scan_en = 0 }
 ports = ["scan_east_in*", "scan_east_out*", "scan_west_in*", "scan_west_out*"]
 stage = "layout"
 reason = "flops become scan flops after synthesis, and the chains through these ports are stitched after placement"
+
+# drop judged at SS, as a share of its 0.63 V
+[power]
+corner = "SS"
