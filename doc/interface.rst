@@ -40,7 +40,9 @@ of known input have passed, and a reset does not clear it.
 In functional mode ``scan_en`` and ``scan_mode`` are held at 0. In shift mode
 both are 1 and the clock runs at 100 MHz. Chain ``2r`` and ``2r+1`` run
 through tile row ``r``, and chains ``2 ROWS`` and ``2 ROWS + 1`` through the
-top.
+top. Shift mode leaves every register undefined and can write any SRAM word,
+so a reset must come before functional traffic, and the height-range tables
+must be filled again.
 
 Request link
 ------------
@@ -83,7 +85,9 @@ and kind 1 is a whole configuration packet. Beats with number 0 and kind 2 or
 Every row that the row mask names must hold the same table at ``base``.
 The pair is walked on one of those rows, chosen by slot availability, so a
 mask that names rows with different tables gives results that depend on
-timing.
+timing. Pairs take their slots in the order of the link. A pair that waits
+for a slot therefore holds back the pairs behind it, including those for
+other rows.
 
 Framing
 ~~~~~~~
@@ -173,16 +177,19 @@ always sees the new word. ``req_ready`` is also low in a cycle in which a fill
 beat waits in the fill input register, the next request beat of the pair
 being assembled would be its beat 2, and the pair's row mask shares a row
 with the fill beat, because the fill beat has not been checked yet. Beats 0
-and 1 and pairs on other rows are taken as before. The order between a fill beat and a pair that
-touch different words or different rows is free, because neither can see
-the other.
+and 1 and pairs on other rows are taken as before. The order between a fill
+beat and a pair that touch different words or different rows is free,
+because neither can see the other. Whether an invalid pair holds back a fill
+beat into its table is free as well, because an invalid pair reads no SRAM.
 
 Result link
 -----------
 
 A result beat carries two 32-bit records, record 0 in bits 31:0 and record 1
-in bits 63:32. A beat may carry one record, in record 0, with kind 0 in
-record 1.
+in bits 63:32, and record 0 comes before record 1. A beat may carry one
+record, in record 0, and record 1 is then all zero. ``res_valid`` and
+``res_data`` are register outputs and do not depend on ``res_ready`` in the
+same cycle.
 
 =======  =====  ========  ================================================
 bits     width  field     meaning
@@ -242,9 +249,12 @@ of every tile pipeline. It does not clear the SRAMs, the tile contexts or the
 pass-through bus. While the internal reset is active, and until the first
 cycle in which a port may take a beat, ``req_ready``, ``fill_ready`` and
 ``res_valid`` are low. They fall at most five cycles after ``rst_n`` falls,
-because the reset passes the synchronizer and one register stage first. Records of pairs that were in the block are lost, and
-pairs cut by the reset produce no end record. ``scan_mode`` high forces the
-internal reset inactive.
+because the reset passes the synchronizer and one register stage first.
+Records can still leave until ``res_valid`` falls. Other records of pairs
+that were in the block are lost, and pairs cut by the reset produce no end
+record. After the reset, ``req_ready`` stays low until the second rising
+edge of ``clk`` that samples ``rst_n`` high, and ``fill_ready`` until the
+third. ``scan_mode`` high forces the internal reset inactive.
 
 Height-range tables must be filled again only if they were being written
 when the reset came: a fill beat that was taken before the reset may or may

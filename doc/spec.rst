@@ -555,10 +555,11 @@ the next cycle unless the fill register holds a blocked beat. The fill
 register holds one beat. Its address and rows are compared with
 the table ``[base, base + 2(4^L - 1)/3)`` of every busy slot on a named row
 and of every pair that the front end still holds (``pend_*``) on a row of
-its mask. ``fill_ready`` is ``!held || writable``, so a beat that hits no
-busy table leaves at once and the link runs at one beat a cycle. Every
-table compare is made one cycle ahead and registered, so ``fill_ready`` and
-``req_hold`` only combine flags. Each flag is formed twice, with the address
+its mask. Apart from the reset, ``fill_ready`` is low only while the input
+register holds a beat and the fill register holds a beat that may not yet be
+written. A beat that hits no busy table therefore leaves at once, and the
+link runs at one beat a cycle. Every table compare is made one cycle ahead
+and registered, so ``fill_ready`` and ``req_hold`` only combine flags. Each flag is formed twice, with the address
 of the input register and with the held address, and the move into the fill
 register picks one at the end of the path. A slot's base changes only when the slot
 starts, so a slot that starts at the edge is compared with the pair's base
@@ -754,6 +755,7 @@ Reset
 ~~~~~
 
 ``rst`` clears the framing state, ``row_enable`` (to 1111), the queue, the
-pair records and the valid bits of the shear pipeline. Pairs inside are lost
-and the first beat after the reset must be a beat 0. ``req_ready`` and
-``pair_valid`` are low while ``rst`` is high.
+pair records and the valid bits of the shear pipeline. Pairs inside are lost.
+The receiver then expects a beat 0 and drops other beats, as the interface
+describes under "Framing". ``req_ready`` and ``pair_valid`` are low while
+``rst`` is high.
