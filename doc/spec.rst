@@ -437,25 +437,37 @@ cycle        step
 ``T - 2``    second height read
 ``T - 1``    operand register loaded
 ``T``        job beat on column 0's ``operand_in``
-``T + 12``   verdict record in column 0's ``verdict_out``
-``T + 13``   record registered in the collector
-``T + 14``   collector acts: push, leaves record, slot release
+``T + 16``   verdict record in column 0's ``verdict_out``
+``T + 17``   record registered in the collector
+``T + 18``   second verdict register, collector acts: push, leaves record,
+             slot release
 ===========  ============================================================
 
-The figures hold for ``TILE_LATENCY`` = 5. The record leaves column 0 in
-``T + TILE_LATENCY + 2 COLS - 1`` and is registered once, which gives
-``JOB_LATENCY`` = ``TILE_LATENCY + 2 COLS`` = 13 in ``scu_pkg``. The
-collector steps once per job period, so an odd latency takes one more
-verdict register, and the job latency from dispatch to the collector is
-14 cycles. A verdict that returns in any other cycle, or a job whose verdict
-is missing, fails an assertion.
+The record leaves column 0 in ``T + TILE_LATENCY + 2 COLS - 1`` and is
+registered once, which gives ``JOB_LATENCY`` = ``TILE_LATENCY + 2 COLS`` =
+17 in ``scu_pkg``. The collector steps once per job period, so the odd
+latency takes a second verdict register, and the job latency from dispatch
+to the collector is 18 cycles. A verdict that returns in any other cycle, or
+a job whose verdict is missing, fails an assertion.
 
 A slot's next job can follow a push at once, because the decision in the
 cycle of the push already counts the pushed entry. One level of the walk
-therefore takes 18 cycles from pop to pop, which is nine job periods. A row
-with eight slots keeps its bus full as long as its slots together have nine
-jobs ready at a time. The sustained workload of level-4 pairs does, and the
-bench sees a job in every bus cycle of every row in its steady state.
+therefore takes 22 cycles from pop to pop, which is eleven job periods, and
+a row keeps its bus full as long as its slots together have eleven jobs
+ready at a time.
+
+Each decision takes a new walk's root job first and otherwise the next job
+of the oldest walk of the row. A root never wins two decisions in a row
+while other work is ready, so every walk is served in bounded time. Walks
+of one shape served in turn would end together and restart with one root
+job each, fewer than the eleven that the loop needs. Served oldest first,
+they end one after another, and each new walk's first loop overlaps the
+older walks' work. Only a slot whose top entry is valid, is being refilled
+in this cycle or is pushed now can be chosen, so a pick never meets a
+refill that waits behind the other row on stack macro 0. With this order the
+sustained workload of level-4 pairs keeps a job in every bus cycle of every
+row in its steady state, with three rows and with four, and on each row
+alone.
 
 Slot choice and contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,14 +541,15 @@ the slot as the record leaves, which is safe because the slot drains until
 then. A leaf job reserves an entry of its row's bank when it is popped, and
 the collector either fills it with the leaves record or releases it for a
 zero mask. The reservation is held from the pop to the collector,
-``JOB_LATENCY + 4`` cycles rounded up to the job period (18 cycles), during
-which the row pops at most nine leaf jobs. Two more entries keep room for
+``JOB_LATENCY + 4`` cycles rounded up to the job period (22 cycles), during
+which the row pops at most eleven leaf jobs. Two more entries keep room for
 the end record and for the records that wait for the link. So
 
-``RESULT_BANK_DEPTH = (JOB_LATENCY + 5) / 2 + 2`` = 11 records a row,
+``RESULT_BANK_DEPTH = (JOB_LATENCY + 5) / 2 + 2`` = 13 records a row,
 
-44 records with four rows. At two leaf jobs a cycle the block has at most
-36 reservations open, and every bank stays below its depth. An end record is
+39 records with three rows and 52 with four. At two leaf jobs a cycle the
+block has at most 44 reservations open, and every bank stays below its
+depth. An end record is
 written only while its bank has two free unreserved entries, so that a
 reservation in the same cycle still fits. Assertions check that no bank
 overflows and that reservations never exceed the depth.
