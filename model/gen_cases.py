@@ -1225,6 +1225,74 @@ def case_leafheavy(rng):
     return case
 
 
+# Sustained rate at a known job count. Every pair is the same level-4 walk of
+# 85 jobs: the ray runs along z through a triangle that lies on the ray, and
+# the directions push the prism out along x. Inner nodes span heights 0 to
+# 2047, so every child keeps a corner on the ray and survives. Leaves sit at
+# height 2047 alone, clear of the ray, and are culled.
+SUSTAINED_INNER = 0x003FF800_003FF800
+SUSTAINED_LEAF = 0x003FFFFF_003FFFFF
+# pairs per case by rows that walk, enough to keep them busy past the window
+SUSTAINED_PAIRS = {4: 240, 3: 200, 1: 48}
+
+
+def sustained_request(tag, row_mask):
+    one = fp16_bits(1.0)
+    return make_request(
+        tag, 4, row_mask, 0, (0, 1, 2), (0.0, 0.0, 0.0), (0.0, 0.0, 1.0),
+        ("bits", bitexact.FP32_NEG_INF), ("bits", bitexact.FP32_INF),
+        [(0.0, 0.0, 1.0), (0.0, 0.0, 1.25), (0.0, 0.0, 1.5)],
+        [(("bits", one), ("bits", 0), ("bits", 0))] * 3)
+
+
+def sustained_case(row_mask, leaves_kept=False):
+    rows = 4 if row_mask >> 3 else ROWS
+    active = bin(row_mask).count("1")
+    name = "sustained_%s%s" % ("leaves_" if leaves_kept else "", format(row_mask, "04b"))
+    leaf_word = SUSTAINED_INNER if leaves_kept else SUSTAINED_LEAF
+    case = TopCase(name, "sustained rate: level-4 pairs of 85 jobs, row mask %s, %s" % (
+        format(row_mask, "04b"), "every leaf kept" if leaves_kept else "every leaf culled"))
+    case.block = bitexact.Block(rows)
+
+    # fills name all four rows, so the single-row cases serve both row counts
+    words = {address: SUSTAINED_INNER if address < 42 else leaf_word for address in range(170)}
+    case.fill(fill_beats(words, 0, 0xF))
+    for index in range(SUSTAINED_PAIRS[active]):
+        result = case.pair(sustained_request(0x1000 + index, row_mask))
+        assert result.counts.jobs == 85 and result.counts.leaf_jobs == 64
+        assert len(result.records) == (65 if leaves_kept else 1)
+    case.notes.append("for a block of %s rows" % ("four" if rows == 4 else "three or four"))
+    return case
+
+
+def case_sustained_0111(rng):
+    return sustained_case(0x7)
+
+
+def case_sustained_1111(rng):
+    return sustained_case(0xF)
+
+
+def case_sustained_0001(rng):
+    return sustained_case(0x1)
+
+
+def case_sustained_0010(rng):
+    return sustained_case(0x2)
+
+
+def case_sustained_0100(rng):
+    return sustained_case(0x4)
+
+
+def case_sustained_1000(rng):
+    return sustained_case(0x8)
+
+
+def case_sustained_leaves_0111(rng):
+    return sustained_case(0x7, leaves_kept=True)
+
+
 def case_smoke(rng):
     case = TopCase("smoke", "eight small mixed pairs")
     for row in range(ROWS):
@@ -1425,17 +1493,30 @@ def case_tile_threshold(rng):
 TOP_CASES = [
     case_workload, case_all_survive, case_stack_wait, case_stack_meet, case_rows, case_fill_busy, case_fill_window,
     case_fill_records, case_config, case_invalid, case_edge, case_leafheavy, case_smoke, case_reset,
+    case_sustained_0111, case_sustained_1111, case_sustained_0001, case_sustained_0010, case_sustained_0100,
+    case_sustained_1000, case_sustained_leaves_0111,
 ]
+TILE_CASES = [case_tile_random, case_tile_edge, case_tile_threshold]
 
 
 def main():
+    # case names on the command line limit the run to those cases
+    names = set(sys.argv[1:])
+    known = {builder.__name__[5:] for builder in TOP_CASES + TILE_CASES}
+    if names - known:
+        print("unknown cases: " + " ".join(sorted(names - known)))
+        return 1
     seed = 20240611
     for builder in TOP_CASES:
+        if names and builder.__name__[5:] not in names:
+            continue
         rng = random.Random("%d-%s" % (seed, builder.__name__))
         case = builder(rng)
         totals, rate = case.write()
         print("%-12s pairs %4d  jobs %6d  survival %.3f" % (case.name, len(case.results), totals.jobs, rate))
-    for builder in (case_tile_random, case_tile_edge, case_tile_threshold):
+    for builder in TILE_CASES:
+        if names and builder.__name__[5:] not in names:
+            continue
         rng = random.Random("%d-%s" % (seed, builder.__name__))
         held = builder(rng)
         print("%-12s rejection conditions seen %d of %d" % (
