@@ -101,10 +101,13 @@ Regenerating the vectors
 ------------------------
 
 ``python3 -m model.gen_cases`` from the repository root rewrites
-``tests/cases/`` in about ten seconds. The vectors are made for the ``ROWS``
-value in the package, so they must be regenerated whenever it changes. Every
-case names only rows that exist, except one pair of ``config`` that names
-only row 3 on purpose. The seed is fixed, so the output is the same on every
+``tests/cases/`` in about twenty seconds, and case names after it limit it
+to those cases. The vectors are made for the ``ROWS`` value in the package,
+so they must be regenerated whenever it changes. Every case names only rows
+that exist, except one pair of ``config`` that names only row 3 on purpose,
+and the sustained cases. Their fill beats name all four rows, so that the
+single-row cases serve both row counts, and ``sustained_1111`` and
+``sustained_1000`` are made for a block of four rows. The seed is fixed, so the output is the same on every
 run. Every valid pair is walked by both models while the vectors
 are written, and the generator stops on any false reject. Each file starts
 with a comment line that names the generator.
@@ -162,6 +165,11 @@ case               pairs   jobs   survival    contents
 ``leafheavy``      48      1008   0.680       level 3, all 16 level-2 nodes survive
 ``smoke``          8       32     0.508       small mixed pairs, levels 1 to 3
 ``reset``          64      355    0.475       level-2 and level-3 pairs to be cut by resets
+``sustained_*``    48 to   85 a   0.247       one level-4 pair repeated with its tag changed,
+                   240     pair               inner children kept and leaves culled, on the
+                                              rows of the mask that ends the name; in
+                                              ``sustained_leaves_0111`` every leaf is kept
+                                              (survival 1.000)
 =================  ======  =====  ==========  ================================================
 
 The figures are those printed by ``python3 -m model.gen_cases`` with

@@ -311,7 +311,7 @@ mismatch. It applies the bench's rules too (a beat offered in every cycle of
 the window, no row above its bus cycles, the run ending after the window,
 and 500 in ``workload``).
 
-``make throughput`` builds the bench with the count and runs both cases (see
+``make throughput`` builds the bench with the count and runs its cases (see
 Throughput run below). It fails unless each run prints its figure line, a
 ``PASS`` line of the count and ``BENCH PASS``. The bench and the count both
 print the figure line, so it appears twice in each log. Run
@@ -342,6 +342,70 @@ reservation. These counts come from run ``throughput-diag-1``, a trace of
 the dispatchers and the slot manager taken with a monitor kept outside the
 repository, which also showed 154 of the 183 intervals between pairs taken
 in the window at 4 to 6 cycles. No RTL was changed for this.
+
+Sustained runs at full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``workload`` run measures one mix of walks. The sustained runs of ``make
+throughput`` hold the rows to a job in every bus cycle on walks whose jobs
+are known before the run: with every row busy, with each row alone, and on
+a block of four rows. They are not runs of the sign-off bench, which already
+has its twelve.
+
+Every pair of these cases is the same level-4 ray and triangle apart from
+its tag. The ray starts at the origin and runs along z (kx 0, ky 1, kz 2,
+S = (0, 0, 1.0)) with ``tmin`` and ``tmax`` infinite. The three vertices lie
+on the ray at z = 1.0, 1.25 and 1.5, and every direction is (1.0, 0, 0) in
+FP16. Words 0 to 41 of every row's table hold ``0x003FF800_003FF800``, so
+the children of inner nodes span heights 0 to 2047, keep a corner on the ray
+and survive. Words 42 to 169 hold ``0x003FFFFF_003FFFFF``, height 2047
+alone, which moves every leaf off the ray, so it is culled. Each pair is
+then 85 jobs and one end record. In ``sustained_leaves_0111`` the leaves
+span 0 to 2047 as well, and each pair also sends 64 leaves records. The fill
+beats name all four rows, so the single-row cases serve both row counts.
+
+A request beat is offered in every cycle and ``res_ready`` stays high. The
+window opens 1000 cycles after the first request beat is taken and lasts
+5000 cycles with all rows, 2000 with one row. The test name ends in the mask
+of the rows that count, and with ``R`` such rows the figure is
+
+    N = floor(1000 * delta / (R * W))
+
+A run passes only if ``delta`` is exactly ``R * W / 2``, that is, each of
+its rows takes a job in every bus cycle of the window, and only if the bench
+passes with every record right. The count at the array also checks each
+counted row on its own and that the other rows take no job. Each run prints
+``FIGURE rowsK_<test>_jobs`` and ``FIGURE
+rowsK_<test>_tile_tests_per_1000_cycles``, where ``K`` is the build's
+``ROWS``. The four-row runs use a copy of the package with ``ROWS`` set to 4.
+The bench takes every width, ``SCAN_W`` among them, from the package, so it
+needs no other change for them.
+
+Run ``sustained-1`` (``make throughput`` on the RTL of commit ``ce457b5``)
+gave these counts:
+
+=========================  ====  ======  =====  =====  =====  =====  =====  ============  ======
+run                        ROWS  window  pairs  row 0  row 1  row 2  row 3  jobs          figure
+=========================  ====  ======  =====  =====  =====  =====  =====  ============  ======
+``sustained_0111``         3     5000    200    2500   2491   2498          7489 / 7500   499
+``sustained_leaves_0111``  3     5000    200    2500   2491   2498          7489 / 7500   499
+``sustained_0001``         3     2000    48     1000                        1000 / 1000   500
+``sustained_0010``         3     2000    48            1000                 1000 / 1000   500
+``sustained_0100``         3     2000    48                   998           998 / 1000    499
+``sustained_1111``         4     5000    240    2487   2470   2470   2470   9897 / 10000  494
+``sustained_0001``         4     2000    48     988                         988 / 1000    494
+``sustained_0010``         4     2000    48            988                  988 / 1000    494
+``sustained_0100``         4     2000    48                   988           988 / 1000    494
+``sustained_1000``         4     2000    48                          988    988 / 1000    494
+=========================  ====  ======  =====  =====  =====  =====  =====  ============  ======
+
+Rows 0 and 1 alone pass with three rows, and the other eight runs fail on
+their count alone: the port and the rows' sum agree, and every record was
+right. Keeping the leaves changes no count. In every run the last request
+beat was taken at least 2712 cycles after the window closed, so the front
+end held pairs for the rows throughout. Where the bus cycles are lost was
+not traced. The runs stay in ``make throughput`` as failures, and the miss
+stands in ``signoff/pending`` under ``sustained_rate``.
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
@@ -390,7 +454,9 @@ bench.
 ``make throughput-fail`` makes a copy of the row dispatcher under
 ``build/sim/throughput_fail/`` whose row-2 round-robin compares lose bit 2
 of the pointer, the fault of mutant 6 (see Mutants) in every compare of the
-row, and passes only if the count fails on it. In run ``throughput-fail-3``
+row, and passes only if the count fails on it. It runs only the
+``workload`` and ``leafheavy`` tests, because the sustained runs fail on
+the design as it is. In run ``throughput-fail-3``
 the count and the bench's own figure both gave 499, and the bench failed its
 ``workload`` run:
 
@@ -718,8 +784,9 @@ The following are not covered by these benches:
   a bit stuck at 1 fails the check in reset. The sum is compared only while
   no pair is open, which in ``workload`` and ``leafheavy`` is the drain at
   the end, and the window covers the count in between
-- the four-row build, because ``ROWS`` is 3 after trial synthesis and every
-  run uses the package's value
+- the four-row build, apart from the sustained runs of ``make throughput``,
+  because ``ROWS`` is 3 after trial synthesis and every other run uses the
+  package's value
 - four-state behaviour after reset, which the project's Icarus run covers
 
 Reset, scan and throughput simulations
@@ -805,15 +872,21 @@ Throughput run
 
 Verilator builds ``scu_tb`` with ``tb/array_count.sv`` as a second top
 level, the RTL of the top and the SRAM and clock-gate models in
-``tb/models``, and runs the ``workload`` and ``leafheavy`` tests with a
-1.0 ns clock. Icarus 13 cannot elaborate the bench's associative arrays,
+``tb/models``, and runs the ``workload``, ``leafheavy`` and sustained tests
+with a 1.0 ns clock. It builds the bench a second time with a copy of the
+package in which ``ROWS`` is 4 and runs the four-row sustained tests on it. Icarus 13 cannot elaborate the bench's associative arrays,
 so this run does not use it. The count reaches inside ``dut``, which the
 sign-off command's bench rules forbid, so it stays out of ``design.json``.
 It also relies on the RTL's hierarchy names, which the netlists of the
 gate-level and mutant runs do not keep, so it runs on the RTL only.
 ``THROUGHPUT_REPLACE`` names files that stand in for the design files of the
-same name. The build takes about 40 s with ``SIM_THREADS=4``, and each run
-under a second. The window, the figures and the rules are given under
+same name, and the four-row build takes its package copy in place of the
+design's. The two builds run side by side with half of ``SIM_THREADS``
+each, and Verilator's own make is started with ``MAKEFLAGS`` cleared, since
+it would otherwise share the two job slots of the make that runs both
+builds. Each run takes under a second. On the build machine, beside other
+work, the target took 66 to 73 s with ``SIM_THREADS=4`` (40 to 50 s with
+one build and the first two runs) and 104 s with the default of 2 (60 s). The window, the figures and the rules are given under
 Figures and Count at the array. Since the bench counts the rate of record
 from ``job_count`` itself, this run is a cross-check of the port against the
 array and is not needed for the sign-off figure.

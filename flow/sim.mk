@@ -122,44 +122,85 @@ scan-fail: $(SCAN_CELLS)
 # the jobs entering each row's first tile and holds them against job_count.
 # Icarus 13 cannot elaborate the bench's associative arrays, so Verilator
 # builds it. THROUGHPUT_REPLACE names files that stand in for the design
-# files of the same name.
+# files of the same name. The four-row runs build the bench a second time,
+# with a copy of the package in which ROWS is 4.
 THROUGHPUT_DIR = $(SIM_DIR)/throughput
 THROUGHPUT_REPLACE ?=
 THROUGHPUT_RTL = $(foreach file,$(SIM_TOP_RTL),$(or $(filter %/$(notdir $(file)),$(THROUGHPUT_REPLACE)),$(file)))
-THROUGHPUT_RUNS = workload:tile_tests_per_1000_cycles leafheavy:leafheavy_tile_tests_per_1000_cycles
-THROUGHPUT_VERILATOR = $(VERILATOR) --binary --timing --build-jobs $(SIM_THREADS) --timescale 1ns/1ps \
+THROUGHPUT_FIRST_RUNS = workload:tile_tests_per_1000_cycles leafheavy:leafheavy_tile_tests_per_1000_cycles
+THROUGHPUT_RUNS = $(THROUGHPUT_FIRST_RUNS) \
+	$(foreach run,sustained_0111 sustained_0001 sustained_0010 sustained_0100 sustained_leaves_0111,\
+	$(run):rows3_$(run)_tile_tests_per_1000_cycles)
+THROUGHPUT_ROWS4_RUNS = $(foreach run,sustained_1111 sustained_0001 sustained_0010 sustained_0100 sustained_1000,\
+	$(run):rows4_$(run)_tile_tests_per_1000_cycles)
+THROUGHPUT_ROWS4_PACKAGE = $(THROUGHPUT_DIR)/rows4/scu_pkg.sv
+THROUGHPUT_ROWS4_RTL = $(foreach file,$(THROUGHPUT_RTL),$(if $(filter %/scu_pkg.sv,$(file)),$(THROUGHPUT_ROWS4_PACKAGE),$(file)))
+
+# The two builds run side by side, each with half of SIM_THREADS.
+THROUGHPUT_BUILD_JOBS = $(if $(THROUGHPUT_ROWS4_RUNS),$(shell echo $$(( $(SIM_THREADS) > 1 ? $(SIM_THREADS) / 2 : 1 ))),$(SIM_THREADS))
+THROUGHPUT_VERILATOR = $(VERILATOR) --binary --timing --build-jobs $(THROUGHPUT_BUILD_JOBS) --timescale 1ns/1ps \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP
 
-.PHONY: throughput throughput-fail
+.PHONY: throughput throughput-fail throughput-build throughput-build-rows4
+
+# Build the bench: $(call throughput_build,DIRECTORY,RTL). MAKEFLAGS is
+# cleared so that Verilator's own make keeps its build jobs instead of joining
+# the two job slots of the make that runs both builds.
+define throughput_build
+	@MAKEFLAGS= $(THROUGHPUT_VERILATOR) -Mdir $(1)/obj -o sim $(2) $(SIM_MACRO_MODELS) $(SIM_ICG_MODEL) \
+	  tb/scu_tb.sv tb/array_count.sv > $(1)/verilate.log 2>&1 \
+	  || { tail -n 30 $(1)/verilate.log; exit 1; }
+endef
 
 # Each run passes on BENCH PASS and a PASS line of the count. The leafheavy
-# figure has no limit, but a run without its figure still fails.
+# figure has no limit, but a run without its figure still fails. A failed run
+# is listed and the next goes on: $(call throughput_runs,DIRECTORY,RUNS,LABEL).
+define throughput_runs
+	@for entry in $(2); do \
+	  run=$${entry%%:*}; figure=$${entry##*:}; jobs=$${figure%tile_tests_per_1000_cycles}jobs; log=$(1)/$$run.log; \
+	  status=0; \
+	  $(1)/obj/sim +test=$$run +period_ns=1 > $$log 2>&1; \
+	  echo "$$run$(3):"; \
+	  grep -h -e '^array count' -e '^  row ' -e '^  request link' -e '^  job_count' -e '^counting window' -e '^  last request' -e '^ERROR' \
+	    -e '^ESTIMATE' $$log | head -n 20; \
+	  grep -h -e "^FIGURE $$jobs " $$log; \
+	  grep -h -e "^FIGURE $$figure " $$log || { echo "RESULT throughput FAIL: $$run gave no figure line"; status=1; }; \
+	  grep -h '^RESULT throughput' $$log || { echo "RESULT throughput FAIL: $$run gave no result line"; status=1; }; \
+	  grep -q '^RESULT throughput PASS' $$log || status=1; \
+	  grep -h '^BENCH' $$log || { echo "$$run: the bench gave no verdict"; status=1; }; \
+	  grep -q '^BENCH PASS' $$log || status=1; \
+	  [ $$status -eq 0 ] || echo "$$run$(3)" >> $(THROUGHPUT_DIR)/failed; \
+	done
+endef
+
 throughput:
 	@rm -rf $(THROUGHPUT_DIR) && mkdir -p $(THROUGHPUT_DIR)
 	@echo "throughput: verilator scu_tb and array_count, logs in $(THROUGHPUT_DIR)"
 	@$(foreach file,$(THROUGHPUT_REPLACE),$(if $(filter %/$(notdir $(file)),$(SIM_TOP_RTL)),,\
 	  echo "throughput: $(file) replaces no design file"; exit 1;)) true
 	@$(if $(THROUGHPUT_REPLACE),echo "throughput: design files replaced by $(THROUGHPUT_REPLACE)")
-	@$(THROUGHPUT_VERILATOR) -Mdir $(THROUGHPUT_DIR)/obj -o sim $(THROUGHPUT_RTL) $(SIM_MACRO_MODELS) $(SIM_ICG_MODEL) \
-	  tb/scu_tb.sv tb/array_count.sv > $(THROUGHPUT_DIR)/verilate.log 2>&1 \
-	  || { tail -n 30 $(THROUGHPUT_DIR)/verilate.log; exit 1; }
-	@status=0; \
-	for entry in $(THROUGHPUT_RUNS); do \
-	  run=$${entry%%:*}; figure=$${entry##*:}; log=$(THROUGHPUT_DIR)/$$run.log; \
-	  $(THROUGHPUT_DIR)/obj/sim +test=$$run +period_ns=1 > $$log 2>&1; \
-	  echo "$$run:"; \
-	  grep -h -e '^array count' -e '^  row ' -e '^  request link' -e '^  job_count' -e '^counting window' -e '^ERROR' \
-	    -e '^ESTIMATE' $$log | head -n 20; \
-	  grep -h -e "^FIGURE $$figure " $$log || { echo "RESULT throughput FAIL: $$run gave no figure line"; status=1; }; \
-	  grep -h '^RESULT throughput' $$log || { echo "RESULT throughput FAIL: $$run gave no result line"; status=1; }; \
-	  grep -q '^RESULT throughput PASS' $$log || status=1; \
-	  grep -h '^BENCH' $$log || { echo "$$run: the bench gave no verdict"; status=1; }; \
-	  grep -q '^BENCH PASS' $$log || status=1; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory -j2 throughput-build $(if $(THROUGHPUT_ROWS4_RUNS),throughput-build-rows4)
+	$(call throughput_runs,$(THROUGHPUT_DIR),$(THROUGHPUT_RUNS),)
+	$(if $(THROUGHPUT_ROWS4_RUNS),$(call throughput_runs,$(THROUGHPUT_DIR)/rows4,$(THROUGHPUT_ROWS4_RUNS), (ROWS = 4)))
+	@[ ! -f $(THROUGHPUT_DIR)/failed ] \
+	  || { echo "RESULT throughput FAIL: failed runs $$(paste -s -d, $(THROUGHPUT_DIR)/failed)"; exit 1; }
+
+throughput-build:
+	$(call throughput_build,$(THROUGHPUT_DIR),$(THROUGHPUT_RTL))
+
+# the package with ROWS set to 4
+throughput-build-rows4:
+	@mkdir -p $(THROUGHPUT_DIR)/rows4
+	@sed -e 's/localparam int ROWS = 3;/localparam int ROWS = 4;/' $(filter %/scu_pkg.sv,$(THROUGHPUT_RTL)) \
+	  > $(THROUGHPUT_ROWS4_PACKAGE)
+	@[ $$(grep -c 'localparam int ROWS = 4;' $(THROUGHPUT_ROWS4_PACKAGE)) -eq 1 ] \
+	  || { echo "throughput: ROWS was not set to 4 in the package copy"; exit 1; }
+	@echo "throughput: four rows, package copied to $(THROUGHPUT_ROWS4_PACKAGE)"
+	$(call throughput_build,$(THROUGHPUT_DIR)/rows4,$(THROUGHPUT_ROWS4_RTL))
 
 # Must fail: a copy of the row dispatcher whose row-2 round-robin compare
-# loses bit 2 of its pointer, which costs row 2 five jobs in the window
+# loses bit 2 of its pointer, which costs row 2 five jobs in the window. The
+# sustained runs fail on the design as it is, so only the first two are run.
 THROUGHPUT_FAIL_DIR = $(SIM_DIR)/throughput_fail
 throughput-fail:
 	@rm -rf $(THROUGHPUT_FAIL_DIR) && mkdir -p $(THROUGHPUT_FAIL_DIR)
@@ -168,7 +209,8 @@ throughput-fail:
 	@[ $$(grep -c "4'b1011" $(THROUGHPUT_FAIL_DIR)/scu_row_dispatcher.sv) -eq 1 ] \
 	  || { echo "throughput-fail: the round-robin compare was not found"; exit 1; }
 	@if $(MAKE) --no-print-directory throughput THROUGHPUT_DIR=$(THROUGHPUT_FAIL_DIR)/run \
-	  THROUGHPUT_REPLACE=$(THROUGHPUT_FAIL_DIR)/scu_row_dispatcher.sv > $(THROUGHPUT_FAIL_DIR)/make.log 2>&1; then \
+	  THROUGHPUT_REPLACE=$(THROUGHPUT_FAIL_DIR)/scu_row_dispatcher.sv \
+	  THROUGHPUT_RUNS="$(THROUGHPUT_FIRST_RUNS)" THROUGHPUT_ROWS4_RUNS= > $(THROUGHPUT_FAIL_DIR)/make.log 2>&1; then \
 	  cat $(THROUGHPUT_FAIL_DIR)/make.log; echo "RESULT throughput-fail FAIL: the broken dispatcher passed"; exit 1; fi
 	@sed -n '/^workload:/,/^BENCH/p' $(THROUGHPUT_FAIL_DIR)/make.log | grep -e '^  row ' -e '^FIGURE' -e '^RESULT'
 	@grep -q '^RESULT throughput FAIL: [0-9]* tests per tile per 1000 cycles, at least' $(THROUGHPUT_FAIL_DIR)/make.log \

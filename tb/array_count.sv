@@ -11,13 +11,21 @@ module array_count;
   localparam int WINDOW_START = 500;
   localparam int WORKLOAD_LENGTH = 5000;
   localparam int LEAFHEAVY_LENGTH = 2500;
+  // sustained runs: only the named rows count, each at a job in every bus cycle
+  localparam int SUSTAINED_START = 1000;
+  localparam int SUSTAINED_LENGTH = 5000;
+  localparam int SUSTAINED_ROW_LENGTH = 2000;
   // one test per tile every two cycles
   localparam int TESTS_PER_1000_MIN = 500;
 
   string test_name;
   string figure_name;
+  string jobs_name;
   bit    has_limit;
+  bit    full_rate;
+  int    window_start;
   int    window_length;
+  logic [3:0] counted_rows;
   int    cycle;
   int    first_beat;
   int    last_beat;
@@ -49,6 +57,10 @@ module array_count;
     reported = 1'b0;
     for (int r = 0; r < ROWS; r++) row_jobs[r] = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    jobs_name = "";
+    full_rate = 1'b0;
+    window_start = WINDOW_START;
+    counted_rows = 4'((1 << ROWS) - 1);
     case (test_name)
       "workload": begin
         figure_name = "tile_tests_per_1000_cycles";
@@ -66,6 +78,17 @@ module array_count;
         has_limit = 1'b0;
       end
     endcase
+
+    // a sustained test's name ends in the mask of the rows that count
+    if (test_name.substr(0, 9) == "sustained_") begin
+      figure_name = $sformatf("rows%0d_%s_tile_tests_per_1000_cycles", ROWS, test_name);
+      jobs_name = $sformatf("rows%0d_%s_jobs", ROWS, test_name);
+      window_start = SUSTAINED_START;
+      counted_rows = 4'(test_name.substr(test_name.len() - 4, test_name.len() - 1).atobin());
+      window_length = $countones(counted_rows) == 1 ? SUSTAINED_ROW_LENGTH : SUSTAINED_LENGTH;
+      has_limit = 1'b1;
+      full_rate = 1'b1;
+    end
   end
 
   // Count at every edge, as the bench does. A beat at the window's last edge
@@ -76,7 +99,7 @@ module array_count;
       if (first_beat < 0) first_beat = cycle;
       last_beat = cycle;
     end
-    if (window_length > 0 && !reported && first_beat >= 0 && cycle >= first_beat + WINDOW_START) begin
+    if (window_length > 0 && !reported && first_beat >= 0 && cycle >= first_beat + window_start) begin
       if (window_first < 0) begin
         window_first = cycle;
         port_start = scu_tb.job_count;
@@ -93,27 +116,38 @@ module array_count;
     end
   end
 
-  // Rounded down, so a row that takes a job in every bus cycle gives 500 and never more
+  // Rounded down, so rows that take a job in every bus cycle give 500 and never more
   task automatic report();
     int total;
     int figure;
+    int rows;
+    int short_cycles;
     logic [15:0] port_jobs;
     bit passed;
     bit rate_low;
     string reason;
+    string note;
     reported = 1'b1;
     passed = 1'b1;
     total = 0;
+    short_cycles = 0;
+    rows = $countones(counted_rows);
     $display("array count: test %s, cycles %0d to %0d, %0d cycles after the first request beat at cycle %0d",
-             test_name, window_first, window_first + window_length - 1, WINDOW_START, first_beat);
+             test_name, window_first, window_first + window_length - 1, window_start, first_beat);
     for (int r = 0; r < ROWS; r++) begin
       total += row_jobs[r];
-      $display("  row %0d: %0d jobs in %0d bus cycles, %0d tests per tile per 1000 cycles", r, row_jobs[r],
-               window_length / 2, 1000 * row_jobs[r] / window_length);
+      note = counted_rows[r] ? "" : ", not counted";
+      $display("  row %0d: %0d jobs in %0d bus cycles, %0d tests per tile per 1000 cycles%s", r, row_jobs[r],
+               window_length / 2, 1000 * row_jobs[r] / window_length, note);
       if (row_jobs[r] > window_length / 2) begin
         $display("ERROR row %0d took more jobs than it has bus cycles", r);
         passed = 1'b0;
       end
+      if (!counted_rows[r] && row_jobs[r] > 0) begin
+        $display("ERROR row %0d took jobs, but the run names no pair for it", r);
+        passed = 1'b0;
+      end
+      if (counted_rows[r]) short_cycles += window_length / 2 - row_jobs[r];
     end
     $display("  request link: a beat offered in %0d of %0d cycles, %0d beats taken", offered_cycles,
              window_length, taken_beats);
@@ -130,13 +164,21 @@ module array_count;
       $display("ERROR the request link offered no beat in %0d cycles of the window", window_length - offered_cycles);
       passed = 1'b0;
     end
-    figure = 1000 * total / (ROWS * window_length);
+    figure = 1000 * total / (rows * window_length);
+    if (jobs_name != "") $display("FIGURE %s %0d", jobs_name, total);
     $display("FIGURE %s %0d", figure_name, figure);
     rate_low = has_limit && figure < TESTS_PER_1000_MIN;
-    if (rate_low || !passed) begin
+    if (full_rate && short_cycles > 0) begin
+      note = passed ? "" : ", with the errors above";
+      $display("RESULT throughput FAIL: %0d tests per tile per 1000 cycles, %0d of %0d jobs, %0d bus cycles of rows %4b without a job%s",
+               figure, total, rows * window_length / 2, short_cycles, counted_rows, note);
+    end else if (rate_low || !passed) begin
       reason = rate_low ? $sformatf(", at least %0d needed", TESTS_PER_1000_MIN) : "";
       if (!passed) reason = {reason, ", with the errors above"};
       $display("RESULT throughput FAIL: %0d tests per tile per 1000 cycles%s", figure, reason);
+    end else if (full_rate) begin
+      $display("RESULT throughput PASS: %0d tests per tile per 1000 cycles, %0d jobs, a job in every bus cycle of rows %4b",
+               figure, total, counted_rows);
     end else if (has_limit) begin
       $display("RESULT throughput PASS: %0d tests per tile per 1000 cycles, at least %0d needed", figure,
                TESTS_PER_1000_MIN);

@@ -33,6 +33,11 @@ module scu_tb;
   localparam int WINDOW_START = 500;
   localparam int WORKLOAD_WINDOW = 5000;
   localparam int LEAFHEAVY_WINDOW = 2500;
+  // The sustained runs count only the rows that their pairs name, and pass only
+  // when those rows take a job in every bus cycle of the window.
+  localparam int SUSTAINED_START = 1000;
+  localparam int SUSTAINED_WINDOW = 5000;
+  localparam int SUSTAINED_ROW_WINDOW = 2000;
   // A pair whose beat 2 is taken at edge t sits in a shear pair record alone from
   // t + 4 and can leave the front end from t + 15. A fill taken this many cycles
   // after beat 2 has its compare made in that span.
@@ -198,7 +203,10 @@ module scu_tb;
   bit reset_count_failed;
 
   // counting window on job_count
+  int window_start;
   int window_length;
+  logic [3:0] window_rows;
+  bit window_full_rate;
   int window_first;
   int window_edges;
   int window_idle;
@@ -716,7 +724,7 @@ module scu_tb;
     // Counting window, the same edges as the count at the array. The value read at
     // an edge holds the beats of the edges before it, so job_count is read at the
     // window's first edge and at the edge after its last.
-    if (window_length > 0 && !window_closed && first_req_cycle >= 0 && cycle >= first_req_cycle + WINDOW_START) begin
+    if (window_length > 0 && !window_closed && first_req_cycle >= 0 && cycle >= first_req_cycle + window_start) begin
       if (window_edges == 0) begin
         window_first = cycle;
         window_start_count = job_count;
@@ -946,12 +954,16 @@ module scu_tb;
     end
   endtask
 
-  // Tests per tile per 1000 cycles from job_count over the window, rounded down, so a
-  // row that takes a job in every bus cycle gives 500 and never more
-  task automatic throughput_count(string figure_name, bit judged);
+  // Tests per tile per 1000 cycles from job_count over the window, rounded down, so
+  // rows that take a job in every bus cycle give 500 and never more
+  task automatic throughput_count(string figure_name, string jobs_name, bit judged);
     logic [15:0] difference;
     int jobs;
     int figure;
+    int rows;
+    int full_jobs;
+    rows = $countones(window_rows);
+    full_jobs = rows * window_length / 2;
     if (!window_closed) begin
       fail($sformatf("the run ended %0d cycles into the counting window of %0d (first request beat at cycle %0d)",
                      window_edges, window_length, first_req_cycle));
@@ -959,20 +971,24 @@ module scu_tb;
     end
     difference = window_end_count - window_start_count;
     jobs = int'(difference);
-    figure = 1000 * jobs / (ROWS * window_length);
+    figure = 1000 * jobs / (rows * window_length);
     $display("counting window: cycles %0d to %0d, %0d cycles after the first request beat at cycle %0d",
-             window_first, window_first + window_length - 1, WINDOW_START, first_req_cycle);
-    $display("  job_count %04x to %04x, %0d jobs in %0d bus cycles of each of %0d rows", window_start_count,
-             window_end_count, jobs, window_length / 2, ROWS);
+             window_first, window_first + window_length - 1, window_start, first_req_cycle);
+    $display("  job_count %04x to %04x, %0d jobs in %0d bus cycles of each of %0d rows (%4b)", window_start_count,
+             window_end_count, jobs, window_length / 2, rows, window_rows);
+    $display("  last request beat taken at cycle %0d", last_req_cycle);
+    if (jobs_name != "") $display("FIGURE %s %0d", jobs_name, jobs);
     $display("FIGURE %s %0d", figure_name, figure);
     if (figure_name == "tile_tests_per_1000_cycles") begin
       $display("FIGURE window_start_ns %0.1f", window_start_time);
       $display("FIGURE window_end_ns %0.1f", window_end_time);
     end
     if (window_idle > 0) fail($sformatf("the request link offered no beat in %0d cycles of the window", window_idle));
-    if (jobs > ROWS * window_length / 2) begin
-      fail($sformatf("%0d jobs in the window, more than the %0d bus cycles of its rows", jobs,
-                     ROWS * window_length / 2));
+    if (jobs > full_jobs) begin
+      fail($sformatf("%0d jobs in the window, more than the %0d bus cycles of its rows", jobs, full_jobs));
+    end else if (window_full_rate && jobs < full_jobs) begin
+      fail($sformatf("%0d jobs in the window, %0d bus cycles of rows %4b without a job", jobs, full_jobs - jobs,
+                     window_rows));
     end
     if (judged && figure < TESTS_PER_1000_MIN) begin
       fail($sformatf("%0d tests per tile per 1000 cycles, below %0d", figure, TESTS_PER_1000_MIN));
@@ -1200,11 +1216,26 @@ module scu_tb;
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
+    window_start = WINDOW_START;
+    window_rows = 4'((1 << ROWS) - 1);
+    window_full_rate = 1'b0;
     case (test_name)
       "workload": window_length = WORKLOAD_WINDOW;
       "leafheavy": window_length = LEAFHEAVY_WINDOW;
       default: window_length = 0;
     endcase
+
+    // a sustained test's name ends in the mask of the rows that count
+    if (test_name.substr(0, 9) == "sustained_") begin
+      window_start = SUSTAINED_START;
+      window_rows = 4'(test_name.substr(test_name.len() - 4, test_name.len() - 1).atobin());
+      window_length = $countones(window_rows) == 1 ? SUSTAINED_ROW_WINDOW : SUSTAINED_WINDOW;
+      window_full_rate = 1'b1;
+      if (window_rows >> ROWS != 0) begin
+        fail($sformatf("test %s counts rows %4b, but the block has %0d rows", test_name, window_rows, ROWS));
+        finish_run();
+      end
+    end
     $display("test %s on case %s, seed %0d, period %0.3f ns", test_name, case_name, seed, period_ns);
     load_case(case_name);
 
@@ -1231,7 +1262,15 @@ module scu_tb;
         run_case(0, 0, 0, 100);
         final_checks(1'b1);
         throughput_estimate("tile_tests_per_1000_cycles");
-        throughput_count("tile_tests_per_1000_cycles", 1'b1);
+        throughput_count("tile_tests_per_1000_cycles", "", 1'b1);
+      end
+      "sustained_0111", "sustained_1111", "sustained_0001", "sustained_0010", "sustained_0100", "sustained_1000",
+      "sustained_leaves_0111": begin
+        build_stream(0);
+        run_case(0, 0, 0, 100);
+        final_checks(1'b1);
+        throughput_count($sformatf("rows%0d_%s_tile_tests_per_1000_cycles", ROWS, test_name),
+                         $sformatf("rows%0d_%s_jobs", ROWS, test_name), 1'b0);
       end
       "fill_busy": begin
         build_stream(0);
@@ -1266,7 +1305,7 @@ module scu_tb;
         run_case(0, 0, 0, 100);
         final_checks(1'b1);
         throughput_estimate("leafheavy_tile_tests_per_1000_cycles");
-        throughput_count("leafheavy_tile_tests_per_1000_cycles", 1'b0);
+        throughput_count("leafheavy_tile_tests_per_1000_cycles", "", 1'b0);
       end
       "all_survive": begin
         build_stream(0);
