@@ -171,10 +171,10 @@ Each bump is taken as a 20 um pad that lands on every M9 strap of its rail
 beneath it, and the drop analysis feeds it as three points on each of those
 straps. The analysis of run ``top_full_s5`` fed one point a bump.
 
-The static drop limit of 3% is shared between the levels: 1.0% (7.0 mV of
-the 0.7 V supply that the drop analysis reads) inside the tile and 2.0%
-(14.0 mV) in the top. Each SRAM counts
-3 mW.
+The static drop limit of 3% is shared between the levels: 1.0% inside the
+tile and 2.0% in the top. Both levels analyse the drop at SS, so the shares
+are 6.3 mV and 12.6 mV of its 0.63 V, and the two together stay within 3%
+of the slow corner's supply. Each SRAM counts 3 mW.
 
 Clock, reset and test signals
 -----------------------------

@@ -109,3 +109,4 @@ tile_release2,scu_tile,signoff,0.4,0,1.8,0,0,7403,"signoff run --release -j 4 on
 handoff-3,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,"make handoff, handoff-check and array-report on make-signoff-6: 26 views (manifest runs/handoff-manifest-4.txt); handoff-check fails on the models' missing OCV derate (block up to +40.8 ps hold at SS, +34.4 ps setup at FF; tile +14.6 ps hold at FF); array report passes (17 channels, 4,361 facing pins, 512 bits at 3 registers)"
 top_release2,holdenite_scu,signoff,8.9,0,6.0,0,0,10722,"signoff run --release -j 8 on make-signoff-6's final database, after the block's sign-off in make signoff had ended (a first run beside that sign-off was stopped by a memory watchdog): SIGNOFF PASS, 29 groups, record 20 of 20, 3552 s"
 sustained-1,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"make throughput with the sustained runs (85-job level-4 pairs, window 1000 cycles after the first request beat, 5000 cycles on all rows and 2000 on one row, a job needed in every bus cycle) on the RTL of commit ce457b5: ROWS = 3, rows 0 to 2 7489 of 7500 jobs (rows 2500, 2491, 2498; 499), the same with every leaf kept, row 0 and row 1 alone 1000 of 1000 (500), row 2 alone 998 of 1000 (499); ROWS = 4 from a package copy, all rows 9897 of 10000 (rows 2487, 2470, 2470, 2470; 494), each row alone 988 of 1000 (494); port and rows agree and every record right in all ten runs; workload 500 and leafheavy 480 as before. Described in Holdenite-SCU verification, section Sustained runs at full rate."
+sustained-2,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"make throughput SIM_THREADS=4 at commit f372647 (RTL of commit 0f12fb0, the row dispatcher serving roots first and then the oldest walk): every sustained run at full rate, ROWS = 3 rows 0 to 2 7500 of 7500 (also with every leaf kept), each row alone 1000 of 1000; ROWS = 4 all rows 10000 of 10000, each row alone 1000 of 1000; workload 500; leafheavy 500 on the count but failed, its request link idle in 8 cycles of its window because its case ran out of pairs at the full rate"

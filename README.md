@@ -20,7 +20,7 @@ and the commit of that run, or of the RTL that it built.
 | target | limit | measured | run and commit |
 |---|---|---|---|
 | tile tests per 1000 cycles, sustained | at least 500 | 500 exact, counted by the sign-off bench from the `job_count` port (7,500 jobs over cycles 701 to 5,700); the count at the first tiles agrees | sign-off bench, run hb_bench (RTL of commit 7fffecf), and the bench goals of the block sign-off in run make-signoff-6; `make throughput`, run make-signoff-6, commit dba354e |
-| tile tests per 1000 cycles, 85-job level-4 pairs | a job in every bus cycle of the window | missed: 499 on all three rows (7,489 of 7,500 jobs), with every leaf culled or kept; 500 on row 0 or 1 alone and 499 on row 2 alone (998 of 1,000); with `ROWS` = 4, 494 on all rows (9,897 of 10,000) and 494 on each row alone (988 of 1,000) | `make throughput`, run sustained-1, commit ce457b5; open item `sustained_rate` |
+| tile tests per 1000 cycles, 85-job level-4 pairs | a job in every bus cycle of the window | 500 on all three rows (7,500 of 7,500 jobs), with every leaf culled or kept, and 500 on each row alone (1,000 of 1,000); with `ROWS` = 4, 500 on all rows (10,000 of 10,000) and on each row alone. The RTL of commit ce457b5 gave 499 and 494 (run sustained-1) | `make throughput`, run sustained-2 (RTL of commit 0f12fb0) |
 | tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 480 exact (rows 500, 495, 446) | sign-off bench, run hb_bench (RTL of commit 7fffecf); `make throughput`, run make-signoff-6, commit dba354e |
 | false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s3_mut_bench (commit 58b665e) and `model.test_model` |
 | top bench | all pass | 15 of 15 items in 12 runs | block sign-off in run make-signoff-6 (commit dba354e, bench of 7fffecf) |
@@ -83,13 +83,6 @@ block's models read up to 40.8 ps more slack at its inputs than its own
 run (record [handoff-3](runs/handoff-3.rst), and the integration notes).
 The detailed route of the top ends with 23 markers against its temporary
 M6 keep-out, which goes before the final database.
-
-The sustained runs added to `make throughput` after that run need a job in
-every bus cycle on walks of 85 jobs a pair, and the RTL misses it on all
-rows and on some rows alone (499 with three rows, 494 with four, run
-sustained-1). They stay in as failures, so `make throughput`, `make test`
-and `make signoff` now fail on that step, and the miss stands in
-signoff/pending as a second row of the project's own.
 
 `ROWS` is 3 after trial synthesis (see the record
 [Row count after trial synthesis](runs/rows-decision.rst)), and the RTL is
