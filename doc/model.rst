@@ -162,7 +162,7 @@ case               pairs   jobs   survival    contents
 ``invalid``        61      129    0.550       every invalid-pair kind, framing errors
 ``edge``           218     2393   0.482       numeric edge cases, levels 1 to 4, one table
                                               per row, threshold, exponent and probe pairs
-``leafheavy``      48      1008   0.680       level 3, all 16 level-2 nodes survive
+``leafheavy``      320     6720   0.679       level 3, all 16 level-2 nodes survive
 ``smoke``          8       32     0.508       small mixed pairs, levels 1 to 3
 ``reset``          64      355    0.475       level-2 and level-3 pairs to be cut by resets
 ``sustained_*``    48 to   85 a   0.247       one level-4 pair repeated with its tag changed,

@@ -1215,11 +1215,16 @@ def case_edge(rng):
     return case
 
 
+# Enough pairs to keep the request link busy about 1000 cycles past the
+# counting window at the full rate
+LEAFHEAVY_PAIRS = 320
+
+
 def case_leafheavy(rng):
     case = TopCase("leafheavy", "level-3 pairs whose level-2 nodes all survive")
     words = height_table(rng, 3, lambda n, p, c: "full" if n < 2 else ("thick" if rng.random() < 0.6 else "thin"))
     case.fill(fill_beats(words, 0, ALL_ROWS))
-    for tag in range(240):
+    for tag in range(LEAFHEAVY_PAIRS):
         result = case.pair(hit_request(rng, 0x800 + tag, 3, row_mask=ALL_ROWS, alpha=2.0, noise=0.0, normal=0.0))
         assert result.counts.leaf_jobs == 16
     return case
