@@ -198,21 +198,25 @@ throughput-build-rows4:
 	@echo "throughput: four rows, package copied to $(THROUGHPUT_ROWS4_PACKAGE)"
 	$(call throughput_build,$(THROUGHPUT_DIR)/rows4,$(THROUGHPUT_ROWS4_RTL))
 
-# Must fail: a copy of the row dispatcher whose row-2 round-robin compare
-# loses bit 2 of its pointer, which costs row 2 five jobs in the window. The
-# sustained runs fail on the design as it is, so only the first two are run.
+# Must fail: a copy of the row dispatcher without the root's priority, so a
+# new walk's root waits its turn by age like any other job. Only the runs
+# that catch it are run, on the three-row build.
 THROUGHPUT_FAIL_DIR = $(SIM_DIR)/throughput_fail
+THROUGHPUT_FAIL_RUNS = $(filter workload:% sustained_0111:%,$(THROUGHPUT_RUNS))
 throughput-fail:
 	@rm -rf $(THROUGHPUT_FAIL_DIR) && mkdir -p $(THROUGHPUT_FAIL_DIR)
-	@sed -e "s/(SLOT_W'(j) > pointer)/(SLOT_W'(j) > ((ROW == 2) ? (pointer \& 4'b1011) : pointer))/" \
+	@sed -e "s/(!root_last \&\& (eligible \& slot_root) != '0) ? (eligible \& slot_root) : eligible;/eligible;/" \
 	  rtl/scu_row_dispatcher.sv > $(THROUGHPUT_FAIL_DIR)/scu_row_dispatcher.sv
-	@[ $$(grep -c "4'b1011" $(THROUGHPUT_FAIL_DIR)/scu_row_dispatcher.sv) -eq 1 ] \
-	  || { echo "throughput-fail: the round-robin compare was not found"; exit 1; }
+	@[ $$(grep -c '^  assign candidate = eligible;$$' $(THROUGHPUT_FAIL_DIR)/scu_row_dispatcher.sv) -eq 1 ] \
+	  && ! cmp -s rtl/scu_row_dispatcher.sv $(THROUGHPUT_FAIL_DIR)/scu_row_dispatcher.sv \
+	  || { echo "throughput-fail: the root's priority was not found"; exit 1; }
 	@if $(MAKE) --no-print-directory throughput THROUGHPUT_DIR=$(THROUGHPUT_FAIL_DIR)/run \
 	  THROUGHPUT_REPLACE=$(THROUGHPUT_FAIL_DIR)/scu_row_dispatcher.sv \
-	  THROUGHPUT_RUNS="$(THROUGHPUT_FIRST_RUNS)" THROUGHPUT_ROWS4_RUNS= > $(THROUGHPUT_FAIL_DIR)/make.log 2>&1; then \
+	  THROUGHPUT_RUNS="$(THROUGHPUT_FAIL_RUNS)" THROUGHPUT_ROWS4_RUNS= > $(THROUGHPUT_FAIL_DIR)/make.log 2>&1; then \
 	  cat $(THROUGHPUT_FAIL_DIR)/make.log; echo "RESULT throughput-fail FAIL: the broken dispatcher passed"; exit 1; fi
-	@sed -n '/^workload:/,/^BENCH/p' $(THROUGHPUT_FAIL_DIR)/make.log | grep -e '^  row ' -e '^FIGURE' -e '^RESULT'
+	@grep -e '^[a-z_0-9]*:$$' -e '^  row ' -e '^FIGURE' -e '^RESULT' $(THROUGHPUT_FAIL_DIR)/make.log | uniq
 	@grep -q '^RESULT throughput FAIL: [0-9]* tests per tile per 1000 cycles, at least' $(THROUGHPUT_FAIL_DIR)/make.log \
+	  && grep -q '^RESULT throughput FAIL: [0-9]* tests per tile per 1000 cycles, [0-9]* of [0-9]* jobs' \
+	  $(THROUGHPUT_FAIL_DIR)/make.log \
 	  || { cat $(THROUGHPUT_FAIL_DIR)/make.log; echo "RESULT throughput-fail FAIL: no rate failure in the log"; exit 1; }
 	@echo "RESULT throughput-fail PASS: the broken dispatcher failed the rate check"
