@@ -64,7 +64,7 @@
       "+test=invalid",
       "+test=edge",
       "+test=leafheavy",
-      "+test=smoke",
+      "+test=sustained",
       "+test=reset",
       "+test=res_stall +seed=2",
       "+test=random_stall +seed=3"

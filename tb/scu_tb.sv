@@ -995,6 +995,44 @@ module scu_tb;
     end
   endtask
 
+  // Window of a test, or of one case of a chained run. A sustained test's name
+  // ends in the mask of the rows that count.
+  task automatic open_window(string name);
+    window_start = WINDOW_START;
+    window_rows = 4'((1 << ROWS) - 1);
+    window_full_rate = 1'b0;
+    case (name)
+      "workload": window_length = WORKLOAD_WINDOW;
+      "leafheavy": window_length = LEAFHEAVY_WINDOW;
+      default: window_length = 0;
+    endcase
+    if (name.substr(0, 9) == "sustained_") begin
+      window_start = SUSTAINED_START;
+      window_rows = 4'(name.substr(name.len() - 4, name.len() - 1).atobin());
+      window_length = $countones(window_rows) == 1 ? SUSTAINED_ROW_WINDOW : SUSTAINED_WINDOW;
+      window_full_rate = 1'b1;
+      if (window_rows >> ROWS != 0) begin
+        fail($sformatf("test %s counts rows %4b, but the block has %0d rows", name, window_rows, ROWS));
+        finish_run();
+      end
+    end
+    window_first = -1;
+    window_edges = 0;
+    window_idle = 0;
+    window_closed = 1'b0;
+    window_start_count = '0;
+    window_end_count = '0;
+  endtask
+
+  // one sustained case at a job in every bus cycle of its rows
+  task automatic run_sustained(string name);
+    build_stream(0);
+    run_case(0, 0, 0, 100);
+    final_checks(1'b1);
+    throughput_count($sformatf("rows%0d_%s_tile_tests_per_1000_cycles", ROWS, name),
+                     $sformatf("rows%0d_%s_jobs", ROWS, name), 1'b0);
+  endtask
+
   // a second case in the same run, after the first has drained
   task automatic next_case(string name);
     case_name = name;
@@ -1213,29 +1251,11 @@ module scu_tb;
     case (test_name)
       "res_stall": case_name = "rows";
       "random_stall": case_name = "leafheavy";
+      "sustained": case_name = "sustained_0111";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
-    window_start = WINDOW_START;
-    window_rows = 4'((1 << ROWS) - 1);
-    window_full_rate = 1'b0;
-    case (test_name)
-      "workload": window_length = WORKLOAD_WINDOW;
-      "leafheavy": window_length = LEAFHEAVY_WINDOW;
-      default: window_length = 0;
-    endcase
-
-    // a sustained test's name ends in the mask of the rows that count
-    if (test_name.substr(0, 9) == "sustained_") begin
-      window_start = SUSTAINED_START;
-      window_rows = 4'(test_name.substr(test_name.len() - 4, test_name.len() - 1).atobin());
-      window_length = $countones(window_rows) == 1 ? SUSTAINED_ROW_WINDOW : SUSTAINED_WINDOW;
-      window_full_rate = 1'b1;
-      if (window_rows >> ROWS != 0) begin
-        fail($sformatf("test %s counts rows %4b, but the block has %0d rows", test_name, window_rows, ROWS));
-        finish_run();
-      end
-    end
+    open_window(test_name);
     $display("test %s on case %s, seed %0d, period %0.3f ns", test_name, case_name, seed, period_ns);
     load_case(case_name);
 
@@ -1266,11 +1286,17 @@ module scu_tb;
       end
       "sustained_0111", "sustained_1111", "sustained_0001", "sustained_0010", "sustained_0100", "sustained_1000",
       "sustained_leaves_0111": begin
-        build_stream(0);
-        run_case(0, 0, 0, 100);
-        final_checks(1'b1);
-        throughput_count($sformatf("rows%0d_%s_tile_tests_per_1000_cycles", ROWS, test_name),
-                         $sformatf("rows%0d_%s_jobs", ROWS, test_name), 1'b0);
+        run_sustained(test_name);
+      end
+
+      // Rows 0 to 2 together, then row 2 alone, each with its own window. One run
+      // keeps the sign-off bench within its twelve runs.
+      "sustained": begin
+        open_window("sustained_0111");
+        run_sustained("sustained_0111");
+        next_case("sustained_0100");
+        open_window("sustained_0100");
+        run_sustained("sustained_0100");
       end
       "fill_busy": begin
         build_stream(0);
