@@ -94,53 +94,63 @@ Runs
 
 All runs use a 1.0 ns clock and a first reset of 20 cycles.
 
-=================  ============  ====================================================  =====================
-run                case          what it checks                                        covers
-=================  ============  ====================================================  =====================
-``workload``       workload      240 level-4 pairs, requests offered in every cycle,   exit criterion 2,
-                                 ``res_ready`` high; prints the false rejects, the     review 11
-                                 survival rate and the throughput counted from
-                                 ``job_count``, and fails when it is below 500 tests
-                                 per tile per 1000 cycles
-``all_survive``    all_survive,  every child survives on all rows, so every job of     review 1 and 4
-                   stack_wait,   a slot pushes a stack entry and leaf jobs fill the
-                   stack_meet    result link; then reads of stack macro 0 right
-                                 behind a write that waits in its queue, alone and
-                                 in a cycle in which row 0 reads the macro too
-                                 (below)
-``rows``           rows          four level-4 tables, one per row, each pair named to  review 2
-                                 its own row
-``fill_busy``      fill_busy,    late fills offered at the edge after the fourth       review 2 and 3
-                   fill_window,  row-0 pair is taken, into that pair's table and
-                   fill_records  into an idle region of row 2; the busy pairs must
-                                 give the old words' results, and some fill beat
-                                 must wait; then fills that meet a pair still in
-                                 the front end, also in each of the shear unit's
-                                 five pair records (below)
-``config``         config        ``row_enable`` changed between pairs, including       configuration
-                                 masks reduced to zero
-``invalid``        invalid       every invalid-pair condition once, framing errors,    invalid pairs,
-                                 ignored kinds, a table ending at word 255             framing
-``edge``           edge          numeric edge cases of the shear and the t interval    review 5
-                                 on four tables of extreme heights, a ``tmax`` whose
-                                 ceiling is one past the largest code, point
-                                 triangles at a culling threshold in a burst that
-                                 fills every slot of rows 0 and 2, exponents set by
-                                 a negative power of two, and shear products whose
-                                 final adder carries from bit 10 to bit 62
-``leafheavy``      leafheavy     240 level-3 pairs whose level-2 nodes all survive,    result queue,
-                                 requests offered in every cycle; prints the           review 1
-                                 throughput under leaf traffic, counted from
-                                 ``job_count`` and recorded with no limit
-``smoke``          smoke         eight small pairs on all rows                         bring-up
-``reset``          reset         resets from a random start, idle, in traffic, after   reset, review 8
-                                 each beat of a pair, with the sink stalled; 16
-                                 cycles and longer
-``res_stall``      rows          ``res_ready`` low for 100 to 600 cycles at a time,    result link
-                                 then toggled at random
-``random_stall``   leafheavy     random gaps on the request and fill links, random     link protocol
-                                 ``res_ready``
-=================  ============  ====================================================  =====================
+=================  ====================  ====================================================  =====================
+run                case                  what it checks                                        covers
+=================  ====================  ====================================================  =====================
+``workload``       workload              240 level-4 pairs, requests offered in every cycle,   exit criterion 2,
+                                         ``res_ready`` high; prints the false rejects, the     review 11
+                                         survival rate and the throughput counted from
+                                         ``job_count``, and fails when it is below 500 tests
+                                         per tile per 1000 cycles
+``all_survive``    all_survive,          every child survives on all rows, so every job of     review 1 and 4
+                   stack_wait,           a slot pushes a stack entry and leaf jobs fill the
+                   stack_meet            result link; then reads of stack macro 0 right
+                                         behind a write that waits in its queue, alone and
+                                         in a cycle in which row 0 reads the macro too
+                                         (below)
+``rows``           rows                  four level-4 tables, one per row, each pair named to  review 2
+                                         its own row
+``fill_busy``      fill_busy,            late fills offered at the edge after the fourth       review 2 and 3
+                   fill_window,          row-0 pair is taken, into that pair's table and
+                   fill_records          into an idle region of row 2; the busy pairs must
+                                         give the old words' results, and some fill beat
+                                         must wait; then fills that meet a pair still in
+                                         the front end, also in each of the shear unit's
+                                         five pair records (below)
+``config``         config                ``row_enable`` changed between pairs, including       configuration
+                                         masks reduced to zero
+``invalid``        invalid               every invalid-pair condition once, framing errors,    invalid pairs,
+                                         ignored kinds, a table ending at word 255             framing
+``edge``           edge                  numeric edge cases of the shear and the t interval    review 5
+                                         on four tables of extreme heights, a ``tmax`` whose
+                                         ceiling is one past the largest code, point
+                                         triangles at a culling threshold in a burst that
+                                         fills every slot of rows 0 and 2, exponents set by
+                                         a negative power of two, and shear products whose
+                                         final adder carries from bit 10 to bit 62
+``leafheavy``      leafheavy             320 level-3 pairs whose level-2 nodes all survive,    result queue,
+                                         requests offered in every cycle; prints the           review 1
+                                         throughput under leaf traffic, counted from
+                                         ``job_count`` and recorded with no limit
+``sustained``      sustained_0111,       rows 0 to 2 together, then row 2 alone, each at a     exit criterion 2,
+                   sustained_0100        job in every bus cycle of its counting window (see    order of service
+                                         Sustained runs at full rate)
+``reset``          reset                 resets from a random start, idle, in traffic, after   reset, review 8
+                                         each beat of a pair, with the sink stalled; 16
+                                         cycles and longer
+``res_stall``      rows                  ``res_ready`` low for 100 to 600 cycles at a time,    result link
+                                         then toggled at random
+``random_stall``   leafheavy             random gaps on the request and fill links, random     link protocol
+                                         ``res_ready``
+=================  ====================  ====================================================  =====================
+
+The sign-off command allows a bench twelve runs. The ``smoke`` test (eight
+small pairs on all rows) stays in the bench for bring-up and is its default
+test, but it left the list to make room for ``sustained``. In Verilator's
+line coverage of our own (run ``bench-list-1``), the other eleven runs
+reach every RTL point that ``smoke`` reaches. Every run also checks
+``job_count`` in reset, the check by which ``smoke`` caught mutant 21 of
+run ``hb_cov``.
 
 The reset run applies seven resets. The first follows 24 cycles of random
 inputs with ``rst_n`` high and lasts exactly 16 cycles. The others are idle,
@@ -270,17 +280,31 @@ have bus cycles), and when the run ends before the window closes. The
 ``workload`` run also fails when ``N`` is below 500. The ``leafheavy`` figure
 is recorded with no limit, because the specification sets none.
 
-Run ``hb_bench`` (the sign-off command with ``--only design,bench``) gave
-these figures, with the estimate described below beside them:
+The ``sustained`` run prints ``FIGURE rows3_sustained_0111_jobs``,
+``FIGURE rows3_sustained_0111_tile_tests_per_1000_cycles`` and the same two
+for ``sustained_0100``. The sign-off command takes them with the prefix
+``bench_``, and no goal reads them. Every run prints ``FIGURE
+false_rejects`` once per case. The goal reads ``bench_false_rejects`` from
+the ``workload`` run, and a nonzero count fails its run in any case.
+
+Run ``bench-list-1`` (the twelve runs of the sign-off list, built by
+Verilator as ``make throughput`` builds the bench but without the count at
+the array, on the RTL of commit ``0f12fb0``) gave these figures, with the
+estimate described below beside them:
 
 =============  ==================  ===============  =====  ======  ========  ====================
 run            window              ``job_count``    jobs   figure  estimate  limit
 =============  ==================  ===============  =====  ======  ========  ====================
 ``workload``   cycles 701 to 5700  026c to 1fb8     7500   500     501       at least 500, pass
-``leafheavy``  cycles 573 to 3072  026c to 1082     3606   480     482       none, recorded
+``leafheavy``  cycles 573 to 3072  026a to 1110     3750   500     501       none, recorded
 =============  ==================  ===============  =====  ======  ========  ====================
 
-In both windows a request beat was offered in every cycle. The ``workload``
+In both windows a request beat was offered in every cycle. Before that
+commit the row dispatcher served its slots in turn, and ``leafheavy`` gave
+480 (3606 jobs, estimate 482, run ``hb_bench``). At the full rate the 240
+pairs of the case ran out 8 cycles before its window closed, so the case
+now has 320 pairs, and its last request beat is taken at cycle 4186, 1114
+cycles after the window. The ``workload``
 run also prints ``FIGURE window_start_ns`` and ``FIGURE window_end_ns`` at
 the edges that open and close its window (700.5 and 5700.5 ns), which can
 bound the activity window for power.
@@ -315,33 +339,30 @@ and 500 in ``workload``).
 Throughput run below). It fails unless each run prints its figure line, a
 ``PASS`` line of the count and ``BENCH PASS``. The bench and the count both
 print the figure line, so it appears twice in each log. Run
-``throughput-3`` gave these counts:
+``throughput-5`` (``make throughput`` on the RTL of commit ``0f12fb0``, with
+the 320-pair ``leafheavy`` case) gave these counts, beside those of run
+``throughput-3`` on the dispatcher that served its slots in turn:
 
-=============  ==================  ==========  =====  =====  =====  ===============  ======
-run            window              bus cycles  row 0  row 1  row 2  ``job_count``    figure
-                                   per row                          growth
-=============  ==================  ==========  =====  =====  =====  ===============  ======
-``workload``   cycles 701 to 5700  2500        2500   2500   2500   7500             500
-``leafheavy``  cycles 573 to 3072  1250        1250   1239   1117   3606             480
-=============  ==================  ==========  =====  =====  =====  ===============  ======
+=============  ==================  ================  =====  =====  =====  ===============  ======
+run            window              count             row 0  row 1  row 2  ``job_count``    figure
+                                                                          growth
+=============  ==================  ================  =====  =====  =====  ===============  ======
+``workload``   cycles 701 to 5700  ``throughput-3``  2500   2500   2500   7500             500
+``workload``   cycles 701 to 5700  ``throughput-5``  2500   2500   2500   7500             500
+``leafheavy``  cycles 573 to 3072  ``throughput-3``  1250   1239   1117   3606             480
+``leafheavy``  cycles 573 to 3072  ``throughput-5``  1250   1250   1250   3750             500
+=============  ==================  ================  =====  =====  =====  ===============  ======
 
-The rows' sum and the port agree in both runs. The last request beats were
-taken at cycles 6458 and 3356.
+A row has 2500 bus cycles in the ``workload`` window and 1250 in the
+``leafheavy`` window. The rows' sum and the port agree in every run. In run ``throughput-5`` the
+last request beats were taken at cycles 6106 and 4186.
 
-Rows 1 and 2 lose bus cycles under leaf traffic because their slots run
-empty. The slot manager gives each new pair to the lowest row of its mask
-that has a free slot (``candidate``, ``row`` and ``free_index`` in
-``scu_slot_manager``), the intake takes a pair only every 4 to 6 cycles
-instead of every 3, because both context halves go out in free bus cycles of
-the chosen row and the shear unit's ``advance`` stalls while a pair waits,
-and a new slot offers only its root job for its first 18 cycles. Of the 144
-bus cycles lost in the window (11 in row 1 and 133 in row 2), 143 fall in
-cycles in which the row has a free slot and no slot with work (11 in row 1,
-132 in row 2), and one is a row-2 leaf job held back for a result-queue
-reservation. These counts come from run ``throughput-diag-1``, a trace of
-the dispatchers and the slot manager taken with a monitor kept outside the
-repository, which also showed 154 of the 183 intervals between pairs taken
-in the window at 4 to 6 cycles. No RTL was changed for this.
+Under the earlier order, rows 1 and 2 lost 144 bus cycles of the
+``leafheavy`` window, nearly all in cycles in which the row had a free slot
+and no slot with work (run ``throughput-diag-1``, a trace taken with a
+monitor kept outside the repository). With a new walk's root served first
+and then the oldest walk, every row takes a job in every bus cycle of the
+window.
 
 Sustained runs at full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,8 +370,9 @@ Sustained runs at full rate
 The ``workload`` run measures one mix of walks. The sustained runs of ``make
 throughput`` hold the rows to a job in every bus cycle on walks whose jobs
 are known before the run: with every row busy, with each row alone, and on
-a block of four rows. They are not runs of the sign-off bench, which already
-has its twelve.
+a block of four rows. The sign-off bench runs two of them in its
+``sustained`` run, ``sustained_0111`` and then ``sustained_0100``, each with
+its own window, after a reset between the two cases.
 
 Every pair of these cases is the same level-4 ray and triangle apart from
 its tag. The ray starts at the origin and runs along z (kx 0, ky 1, kz 2,
@@ -381,31 +403,34 @@ rowsK_<test>_tile_tests_per_1000_cycles``, where ``K`` is the build's
 The bench takes every width, ``SCAN_W`` among them, from the package, so it
 needs no other change for them.
 
-Run ``sustained-1`` (``make throughput`` on the RTL of commit ``ce457b5``)
-gave these counts:
+Run ``sustained-1`` (``make throughput`` on the RTL of commit ``ce457b5``,
+whose dispatcher served its slots in turn) and run ``throughput-5`` (on the
+RTL of commit ``0f12fb0``) gave these jobs in the window:
 
-=========================  ====  ======  =====  =====  =====  =====  =====  ============  ======
-run                        ROWS  window  pairs  row 0  row 1  row 2  row 3  jobs          figure
-=========================  ====  ======  =====  =====  =====  =====  =====  ============  ======
-``sustained_0111``         3     5000    200    2500   2491   2498          7489 / 7500   499
-``sustained_leaves_0111``  3     5000    200    2500   2491   2498          7489 / 7500   499
-``sustained_0001``         3     2000    48     1000                        1000 / 1000   500
-``sustained_0010``         3     2000    48            1000                 1000 / 1000   500
-``sustained_0100``         3     2000    48                   998           998 / 1000    499
-``sustained_1111``         4     5000    240    2487   2470   2470   2470   9897 / 10000  494
-``sustained_0001``         4     2000    48     988                         988 / 1000    494
-``sustained_0010``         4     2000    48            988                  988 / 1000    494
-``sustained_0100``         4     2000    48                   988           988 / 1000    494
-``sustained_1000``         4     2000    48                          988    988 / 1000    494
-=========================  ====  ======  =====  =====  =====  =====  =====  ============  ======
+=========================  ====  ======  =====  ========================  ================  ======
+run                        ROWS  window  pairs  ``sustained-1``           ``throughput-5``  figure
+=========================  ====  ======  =====  ========================  ================  ======
+``sustained_0111``         3     5000    200    7489 (2500, 2491, 2498)   7500              500
+``sustained_leaves_0111``  3     5000    200    7489 (2500, 2491, 2498)   7500              500
+``sustained_0001``         3     2000    48     1000                      1000              500
+``sustained_0010``         3     2000    48     1000                      1000              500
+``sustained_0100``         3     2000    48     998                       1000              500
+``sustained_1111``         4     5000    240    9897 (2487, 2470, 2470,   10000             500
+                                                2470)
+``sustained_0001``         4     2000    48     988                       1000              500
+``sustained_0010``         4     2000    48     988                       1000              500
+``sustained_0100``         4     2000    48     988                       1000              500
+``sustained_1000``         4     2000    48     988                       1000              500
+=========================  ====  ======  =====  ========================  ================  ======
 
-Rows 0 and 1 alone pass with three rows, and the other eight runs fail on
-their count alone: the port and the rows' sum agree, and every record was
-right. Keeping the leaves changes no count. In every run the last request
-beat was taken at least 2712 cycles after the window closed, so the front
-end held pairs for the rows throughout. Where the bus cycles are lost was
-not traced. The runs stay in ``make throughput`` as failures, and the miss
-stands in ``signoff/pending`` under ``sustained_rate``.
+The figure is that of run ``throughput-5``. Brackets give each row's count
+where a run of several rows fell short. On commit ``ce457b5`` eight runs
+failed on their count alone, with the port and the rows' sum in agreement
+and every record right. In run ``throughput-5``
+every run passes, and in every run the last request beat was taken at
+least 2380 cycles after the window closed. The ``sustained`` run of the
+sign-off bench gave 7500 and 1000 jobs for its two cases (run
+``bench-list-1``).
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
@@ -435,8 +460,9 @@ requests with gaps in the window    ``workload``                          ``the 
                                                                           of the window``
 ``+test=workload +case=leafheavy``  that run                              ``the run ended 3206 cycles into the counting
                                                                           window of 5000``
-row-2 round-robin fault             ``workload`` of ``make                ``499 tests per tile per 1000 cycles, below 500``
-                                    throughput-fail``
+dispatcher without the root's       ``workload`` and ``sustained_0111``   ``499 tests per tile per 1000 cycles, below 500``
+priority                            of ``make throughput-fail``           (``workload``) and ``7497 jobs in the window, 3
+                                                                          bus cycles of rows 0111 without a job``
 at most one job counted a cycle     ``workload`` and ``leafheavy`` of     ``job_count grew by 5000 in the window, but the
                                     ``make throughput``                   rows took 7500 jobs``
 ==================================  ====================================  ===============================================
@@ -452,23 +478,38 @@ row of the table is the counter that counts at most one job a cycle under
 bench.
 
 ``make throughput-fail`` makes a copy of the row dispatcher under
-``build/sim/throughput_fail/`` whose row-2 round-robin compares lose bit 2
-of the pointer, the fault of mutant 6 (see Mutants) in every compare of the
-row, and passes only if the count fails on it. It runs only the
-``workload`` and ``leafheavy`` tests, because the sustained runs fail on
-the design as it is. In run ``throughput-fail-3``
-the count and the bench's own figure both gave 499, and the bench failed its
-``workload`` run:
+``build/sim/throughput_fail/`` in which ``candidate`` is ``eligible`` alone,
+so a new walk's root gets no priority and waits its turn by age like any
+other job. It stops unless the edit matched the line exactly once, runs the
+``workload`` and ``sustained_0111`` tests on the three-row build with the
+copy, and passes only if the count fails the rate in both. In run
+``throughput-fail-4`` (on the RTL of commit ``0f12fb0``, 45 s with
+``SIM_THREADS=4``) the count and the bench agreed, every record was right,
+and the rate check was the only one to fail:
 
-=============  =====  =====  =====  ======  ========  ==========================
-run            row 0  row 1  row 2  figure  estimate  result
-=============  =====  =====  =====  ======  ========  ==========================
-``workload``   2500   2500   2495   499     499       count fails, bench fails
-``leafheavy``  1250   1238   1247   498     497       recorded, bench passes
-=============  =====  =====  =====  ======  ========  ==========================
+====================  =====  =====  =====  ===========  ======  =================================
+run                   row 0  row 1  row 2  jobs         figure  result
+====================  =====  =====  =====  ===========  ======  =================================
+``workload``          2500   2499   2500   7499         499     count fails, bench fails (below
+                                                                500)
+``sustained_0111``    2500   2500   2497   7497 / 7500  499     count fails, bench fails (3 bus
+                                                                cycles without a job)
+====================  =====  =====  =====  ===========  ======  =================================
 
-The faulty copy gives 498 in the ``leafheavy`` run, more than the RTL. This
-was not looked into further.
+The same copy, run on the other tests of ``make throughput`` outside the
+target, gave 499 in ``leafheavy`` (row 2 at 1249, recorded with no limit),
+failed ``sustained_leaves_0111`` (7497) and ``sustained_1111`` with four
+rows (9994 of 10000), and passed every single-row run. In the sign-off
+bench the fault fails ``workload``, and ``+test=sustained`` on the same
+build failed its first case with 7497 jobs while ``sustained_0100`` gave
+1000. That case failed the order of service
+of commit ``ce457b5`` (998 jobs). Two other faults of the order, also
+copies of the dispatcher outside the repository, passed every three-row
+test: roots taking every pick with ``root_last`` ignored, and the lowest
+slot in place of the oldest. The earlier ``throughput-fail`` cleared bit 2
+of the row-2 round-robin pointer, which cost row 2 five jobs in the
+``workload`` window (run ``throughput-fail-3``). That compare no longer
+exists.
 
 For this change we ran the sign-off command's design and bench checks (run
 ``hb_bench``), its coverage and mutant checks (run ``hb_cov``), ``make
@@ -734,9 +775,9 @@ walks in slots 4 and 5, or 8 and 9, cost the RTL 12 and the mutant 5 and 3,
 so such a case judges the order of service and not a stated rule, and the
 bench has none. The estimate therefore moves by a few
 tests with the order of service alone, while the count stays at 500. The
-copy of ``make throughput-fail`` clears the bit in every compare of row 2,
-which costs row 2 five jobs in the window, and the bench fails it with 499
-(see Figures).
+copy of the earlier ``make throughput-fail`` cleared the bit in every
+compare of row 2, which cost row 2 five jobs in the window, and the bench
+failed it with 499 (run ``throughput-fail-3``).
 
 The four control survivors of run s3_mut_top change timing only.
 Survivors 94 and 96 are in stack macro 0: a waiting read that a push has
