@@ -137,7 +137,7 @@ run gave, and "open" where it has not run yet.
      - The queue depth is derived from the dispatch-to-record latency at
        two leaf jobs a cycle, plus room for end records.
      - bench run ``leafheavy``
-     - depth derived in the specification, ``leafheavy`` passes and prints 482 tests per tile per 1000 cycles over 240 pairs (run s2_top_bench_merge), below the 500 of full rate: open
+     - depth derived in the specification, ``leafheavy`` passes at the full rate, 500 tests per tile per 1000 cycles over 320 pairs (run throughput-5)
    * - 16
      - Found in run tile-r06. With 150 ps on each side of a tile port and a
        least input delay of -55 ps, the 386 input paths of the tile kept

@@ -110,3 +110,6 @@ handoff-3,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,"make handoff, handoff-check and 
 top_release2,holdenite_scu,signoff,8.9,0,6.0,0,0,10722,"signoff run --release -j 8 on make-signoff-6's final database, after the block's sign-off in make signoff had ended (a first run beside that sign-off was stopped by a memory watchdog): SIGNOFF PASS, 29 groups, record 20 of 20, 3552 s"
 sustained-1,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"make throughput with the sustained runs (85-job level-4 pairs, window 1000 cycles after the first request beat, 5000 cycles on all rows and 2000 on one row, a job needed in every bus cycle) on the RTL of commit ce457b5: ROWS = 3, rows 0 to 2 7489 of 7500 jobs (rows 2500, 2491, 2498; 499), the same with every leaf kept, row 0 and row 1 alone 1000 of 1000 (500), row 2 alone 998 of 1000 (499); ROWS = 4 from a package copy, all rows 9897 of 10000 (rows 2487, 2470, 2470, 2470; 494), each row alone 988 of 1000 (494); port and rows agree and every record right in all ten runs; workload 500 and leafheavy 480 as before. Described in Holdenite-SCU verification, section Sustained runs at full rate."
 sustained-2,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"make throughput SIM_THREADS=4 at commit f372647 (RTL of commit 0f12fb0, the row dispatcher serving roots first and then the oldest walk): every sustained run at full rate, ROWS = 3 rows 0 to 2 7500 of 7500 (also with every leaf kept), each row alone 1000 of 1000; ROWS = 4 all rows 10000 of 10000, each row alone 1000 of 1000; workload 500; leafheavy 500 on the count but failed, its request link idle in 8 cycles of its window because its case ran out of pairs at the full rate"
+throughput-5,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"make throughput SIM_THREADS=4 on the RTL of commit 0f12fb0 with the leafheavy case at 320 pairs: every run passes; leafheavy 500 (rows 1250 each, 3750 jobs), workload 500, sustained runs at full rate on three and four rows. Described in Holdenite-SCU verification."
+throughput-fail-4,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"make throughput-fail with the row dispatcher's root priority taken out (candidate = eligible): workload 7499 jobs (499), sustained_0111 7497 of 7500; every record right; the target passes on the rate failure, 45 s"
+bench-list-1,holdenite_scu,bench,n/a,n/a,n/a,n/a,n/a,n/a,"Verilator build of the twelve sign-off bench runs of design.json with the sustained run in place of smoke: all pass, workload 500, leafheavy 500, sustained 7500 and 1000 jobs; the sustained run fails on the dispatcher without the root's priority (7497)"

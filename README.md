@@ -21,7 +21,7 @@ and the commit of that run, or of the RTL that it built.
 |---|---|---|---|
 | tile tests per 1000 cycles, sustained | at least 500 | 500 exact, counted by the sign-off bench from the `job_count` port (7,500 jobs over cycles 701 to 5,700); the count at the first tiles agrees | sign-off bench, run hb_bench (RTL of commit 7fffecf), and the bench goals of the block sign-off in run make-signoff-6; `make throughput`, run make-signoff-6, commit dba354e |
 | tile tests per 1000 cycles, 85-job level-4 pairs | a job in every bus cycle of the window | 500 on all three rows (7,500 of 7,500 jobs), with every leaf culled or kept, and 500 on each row alone (1,000 of 1,000); with `ROWS` = 4, 500 on all rows (10,000 of 10,000) and on each row alone. The RTL of commit ce457b5 gave 499 and 494 (run sustained-1) | `make throughput`, run sustained-2 (RTL of commit 0f12fb0) |
-| tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 480 exact (rows 500, 495, 446) | sign-off bench, run hb_bench (RTL of commit 7fffecf); `make throughput`, run make-signoff-6, commit dba354e |
+| tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 500 exact (rows 1,250 each, 3,750 jobs over cycles 573 to 3,072) | `make throughput`, run throughput-5 (RTL of commit 0f12fb0) |
 | false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s3_mut_bench (commit 58b665e) and `model.test_model` |
 | top bench | all pass | 15 of 15 items in 12 runs | block sign-off in run make-signoff-6 (commit dba354e, bench of 7fffecf) |
 | tile bench | all pass | 9 of 9 items in 6 runs | tile sign-off in run make-signoff-6 (commit dba354e, RTL of b9749b9) |
