@@ -458,7 +458,8 @@ ready at a time.
 
 Each decision takes a new walk's root job first and otherwise the next job
 of the oldest walk of the row. A root never wins two decisions in a row
-while other work is ready, so every walk is served in bounded time. Walks
+while other work is ready, so every walk is served in bounded time, and
+walks of one shape on one row end in the order in which they started. Walks
 of one shape served in turn would end together and restart with one root
 job each, fewer than the eleven that the loop needs. Served oldest first,
 they end one after another, and each new walk's first loop overlaps the
