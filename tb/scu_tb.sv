@@ -196,6 +196,11 @@ module scu_tb;
   logic [HIT_W-1:0] hit_history [8];
   int hit_known;
 
+  // end order of single-row sustained cases
+  bit end_order_checked;
+  int end_order_count;
+  int end_order_late;
+
   // jobs of the pairs ended since the last reset
   int ended_jobs;
   int job_count_compares;
@@ -528,6 +533,7 @@ module scu_tb;
       end
       pair_done[g] = 1'b1;
       ended_jobs += pair_jobs[g];
+      if (end_order_checked) end_order(g);
       end_pair[end_total] = g;
       end_cycle[end_total] = cycle;
       end_progress[end_total] = progress_jobs;
@@ -536,6 +542,27 @@ module scu_tb;
           && res_low_cycles == pair_hold_res_low[g]) begin
         fail($sformatf("req_ready was high at cycle %0d while a fill beat waited for tag %04x, whose end record came %0d cycles later",
                        pair_hold_cycle[g], tag, cycle - pair_hold_cycle[g]));
+      end
+    end
+  endtask
+
+  // Walks of one shape on one row end in the order in which they started, so every
+  // pair taken before this one must have ended. Only the first miss is reported.
+  task automatic end_order(int g);
+    int earlier;
+    earlier = -1;
+    for (int h = 0; h < pair_total; h++) begin
+      if (pair_taken[h] && !pair_done[h] && !pair_lost[h] && pair_taken_cycle[h] < pair_taken_cycle[g]
+          && (earlier < 0 || pair_taken_cycle[h] < pair_taken_cycle[earlier])) begin
+        earlier = h;
+      end
+    end
+    end_order_count++;
+    if (earlier >= 0) begin
+      end_order_late++;
+      if (end_order_late == 1) begin
+        fail($sformatf("end record of tag %04x (taken at cycle %0d) came before that of tag %04x (taken at cycle %0d)",
+                       pair_tag[g], pair_taken_cycle[g], pair_tag[earlier], pair_taken_cycle[earlier]));
       end
     end
   endtask
@@ -1026,9 +1053,19 @@ module scu_tb;
 
   // one sustained case at a job in every bus cycle of its rows
   task automatic run_sustained(string name);
+    // every pair is the same walk, so on one row they end in link order
+    end_order_checked = $countones(window_rows) == 1;
+    end_order_count = 0;
+    end_order_late = 0;
     build_stream(0);
     run_case(0, 0, 0, 100);
     final_checks(1'b1);
+    if (end_order_checked) begin
+      $display("end order: %0d end records checked against link order, %0d before an earlier pair's",
+               end_order_count, end_order_late);
+      if (end_order_count == 0) fail("no end record was checked against link order");
+    end
+    end_order_checked = 1'b0;
     throughput_count($sformatf("rows%0d_%s_tile_tests_per_1000_cycles", ROWS, name),
                      $sformatf("rows%0d_%s_jobs", ROWS, name), 1'b0);
   endtask
@@ -1232,6 +1269,9 @@ module scu_tb;
     job_count_compares = 0;
     job_count_failed = 1'b0;
     reset_count_failed = 1'b0;
+    end_order_checked = 1'b0;
+    end_order_count = 0;
+    end_order_late = 0;
     window_first = -1;
     window_edges = 0;
     window_idle = 0;
