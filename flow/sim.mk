@@ -161,7 +161,7 @@ define throughput_runs
 	  status=0; \
 	  $(1)/obj/sim +test=$$run +period_ns=1 > $$log 2>&1; \
 	  echo "$$run$(3):"; \
-	  grep -h -e '^array count' -e '^  row ' -e '^  request link' -e '^  job_count' -e '^counting window' -e '^  last request' -e '^ERROR' \
+	  grep -h -e '^array count' -e '^  row ' -e '^  request link' -e '^  job_count' -e '^counting window' -e '^  last request' -e '^end order' -e '^ERROR' \
 	    -e '^ESTIMATE' $$log | head -n 20; \
 	  grep -h -e "^FIGURE $$jobs " $$log; \
 	  grep -h -e "^FIGURE $$figure " $$log || { echo "RESULT throughput FAIL: $$run gave no figure line"; status=1; }; \
