@@ -160,8 +160,9 @@ case               pairs   jobs   survival    contents
 ``config``         21      113    0.509       ``row_enable`` changes, seven pairs left with no
                                               row, one of them naming only the missing row 3
 ``invalid``        61      129    0.550       every invalid-pair kind, framing errors
-``edge``           218     2393   0.482       numeric edge cases, levels 1 to 4, one table
-                                              per row, threshold, exponent and probe pairs
+``edge``           259     2937   0.546       numeric edge cases, levels 1 to 4, one table
+                                              per row, threshold, exponent and probe pairs,
+                                              a burst across ``tmin`` in every slot
 ``leafheavy``      320     6720   0.679       level 3, all 16 level-2 nodes survive
 ``smoke``          8       32     0.508       small mixed pairs, levels 1 to 3
 ``reset``          64      355    0.475       level-2 and level-3 pairs to be cut by resets
@@ -185,7 +186,11 @@ negative power of two, with ``tmin`` chosen so that an exponent one lower
 would change the records. Twelve more point pairs on row 2 are kept only
 when a small change at corner 1 of child 3 (a y lower by 8 sixteenths, or an
 origin weight of 6 or 7 taken as 8 less) would change the records, which
-the generator finds with a walk that follows the tile's own corner order. Rows 0 and 1
+the generator finds with a walk that follows the tile's own corner order.
+The case ends with 32 level-3 pairs on triangles that lie along the ray,
+with ``tmin`` inside their z range, as many on each row as it has slots.
+A pair is kept only when ``qtmin`` with bit 11 inverted in any one tile
+column changes its leaves records. Rows 0 and 1
 hold tables of extreme heights (0 and 2047 in every order) and of full ranges.
 With three rows, row 2 holds heights 0 for children 0 and 2 and ``hmin``
 above ``hmax`` for children 1 and 3, so both kinds still meet the level-4

@@ -126,15 +126,18 @@ run                case                  what it checks                         
                                          ceiling is one past the largest code, point
                                          triangles at a culling threshold in a burst that
                                          fills every slot of rows 0 and 2, exponents set by
-                                         a negative power of two, and shear products whose
-                                         final adder carries from bit 10 to bit 62
+                                         a negative power of two, shear products whose
+                                         final adder carries from bit 10 to bit 62, and a
+                                         burst of triangles along the ray across ``tmin``
+                                         that takes every slot (below)
 ``leafheavy``      leafheavy             320 level-3 pairs whose level-2 nodes all survive,    result queue,
                                          requests offered in every cycle; prints the           review 1
                                          throughput under leaf traffic, counted from
                                          ``job_count`` and recorded with no limit
 ``sustained``      sustained_0111,       rows 0 to 2 together, then row 2 alone, each at a     exit criterion 2,
-                   sustained_0100        job in every bus cycle of its counting window (see    order of service
-                                         Sustained runs at full rate)
+                   sustained_0100        job in every bus cycle of its counting window, and    order of service
+                                         row 2's end records in link order (see Sustained
+                                         runs at full rate)
 ``reset``          reset                 resets from a random start, idle, in traffic, after   reset, review 8
                                          each beat of a pair, with the sink stalled; 16
                                          cycles and longer
@@ -244,6 +247,31 @@ sends every row-0 read of macro 0 through the read register fails the run.
 It fails the stack's assertion that at most one read waits, and with
 assertions off the row-0 slot never gets its entry back and the watchdog
 stops the run.
+
+Triangles across tmin in every slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fault in one context of one tile shows only in the pairs that take that
+slot, and only where the faulty value meets a decision. The ``edge`` case
+therefore ends with a burst of 32 level-3 pairs, 11, 11 and 10 of them
+named to rows 0, 1 and 2, as many as each row has slots. The ray starts at
+the origin and runs along z, and the three vertices lie on the ray near
+z = 1.0, where the code unit is 2^-20. The directions are zero, so no child
+fails an x or y test and the heights hardly move a corner. The z codes of V1
+and V2 differ from that of V0 by 2048 to 8192 code steps of either sign, and
+``qtmin`` lies in the middle half of the triangle's z range. Some children
+then lie wholly below ``tmin`` and are culled while their neighbours
+survive. The generator keeps a pair only when ``qtmin`` with bit 11 (2048
+code steps) inverted in the tile of any one column changes its leaves
+records. It finds this with a walk in which that column alone reads the
+changed value.
+
+The burst follows the carry-run pairs directly, and the pairs before it
+still hold a few slots when it starts. In a trace of the ``edge`` run on the
+current RTL, taken with a monitor of each row's operand bus kept outside the
+repository, each of the 32 slots still took exactly one pair of the burst
+(slot 27 took tag 07ea). The case now has 259 pairs and 2937 jobs, and the
+run's last end record comes at cycle 3928 instead of 3604.
 
 Figures
 ~~~~~~~
@@ -432,6 +460,25 @@ least 2380 cycles after the window closed. The ``sustained`` run of the
 sign-off bench gave 7500 and 1000 jobs for its two cases (run
 ``bench-list-1``).
 
+On one row the pairs of a sustained case are walks of one shape, and such
+walks end in the order in which they started (specification, Job timing).
+Pairs take the slots of a row in the link order of their beat 2,
+so their end records must arrive in that order too. When a sustained
+test's name ends in a mask of one row, the bench checks at every end record
+that each pair taken before it has already ended. The first end record that
+comes early fails the run with both tags and the cycles in which they were
+taken, and the run prints ``end order: N end records checked against link
+order, M before an earlier pair's``. This covers ``sustained_0100`` in the
+sign-off run and the seven single-row runs of ``make throughput``, whose
+summary shows the line. These cases are the only ones with one walk shape
+on one row, so the bench picks them by name and the case files carry no
+flag. In a case of several rows the bench cannot tell which row took a
+pair, so it checks no order there.
+
+On the RTL, ``sustained_0100`` of the sign-off run and each single-row run
+of ``make throughput`` checked 48 end records and found none early (runs
+``survivor-tests-1`` and ``survivor-tests-2``, see Mutants).
+
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
 
@@ -465,6 +512,9 @@ priority                            of ``make throughput-fail``           (``wor
                                                                           bus cycles of rows 0111 without a job``
 at most one job counted a cycle     ``workload`` and ``leafheavy`` of     ``job_count grew by 5000 in the window, but the
                                     ``make throughput``                   rows took 7500 jobs``
+oldest-walk compare never true      ``sustained``, and the seven          ``end record of tag 100a (taken at cycle 11995)
+                                    single-row runs of                    came before that of tag 1001 (taken at cycle
+                                    ``make throughput``                   11963)`` (``sustained``)
 ==================================  ====================================  ===============================================
 
 The counter without its reset passes every run without a reset after
@@ -591,7 +641,8 @@ with ``tmin`` placed where an exponent one lower changes the records.
 Twelve pairs near the end probe the last tile of row 2, whose corner 1 of
 child 3 meets a decision only in a few nodes of a walk. The ``tmax`` pair
 follows them, so that it moves the timing of no earlier pair, and only the
-exponent-order and carry-run pairs come after it. In each of the four
+exponent-order and carry-run pairs and the burst across ``tmin`` come after
+it. In each of the four
 carry-run pairs the z difference of one vector times ``Sx`` or ``Sy`` is
 exactly 2^63 - r with r below 2^10, so the final adder of that position
 product carries from bit 10 to bit 62 (see Mutants).
@@ -648,8 +699,79 @@ control logic, and the benches must catch 26 and 14 of them.
 level  all modules         control logic       run
 =====  ==================  ==================  ==========
 top    26 of 30            17 of 20            ``hb_cov``
+top    26 of 30            16 of 20            ``fn1``
 tile   30 of 30            19 of 20            s2-mut_tile
 =====  ==================  ==================  ==========
+
+Run ``fn1`` drew on the RTL of commit ``0f12fb0``, whose dispatcher serves
+a new walk's root first and then the oldest walk. Its survivors are 3, 7, 8
+and 10 over all modules and 94, 102, 103 and 108 in control logic.
+Survivors 3 and 10 are those of run ``hb_cov``, survivor 7 is the clock-gate
+fault that was survivor 8 there, and 94, 102 and 103 are the same stack
+faults, so the reasons below still hold for them. Survivors 8 and 108 are
+new, and each now has a test.
+
+Survivor 108 clears the condition ``candidate[j] && older[j][i]`` in the
+oldest-walk choice of row 2's dispatcher. Every candidate then counts as
+oldest, and the lowest slot wins. Rows still take a job in every bus cycle,
+so no rate check sees it, but walks of one shape no longer end in the order
+in which they started. The end-order check of the single-row sustained
+cases (see Sustained runs at full rate) catches it. Survivor 8 inverts bit
+11 of ``qtmin`` in context 9 of tile row 0, column 2, that is, in the tests
+of child 2 for slot 27. In a trace of the sign-off runs (the monitor of the
+operand bus again), 37 pairs took slot 27, and 30 of them had a finite
+``tmin``. All but one had ``qtmin`` 0, at least 350,000 code steps below
+their triangles. The point triangle of ``edge`` tag 0787 lies 775 steps
+above its ``qtmin``, so the inverted bit would cull it below ``tmin``, but
+that pair holds its y test at the threshold, and its one job culls every
+child anyway. The bit changed the records of none of them. The burst across
+``tmin`` at the end of the ``edge`` case (see Triangles across tmin in every
+slot) puts a pair into every slot whose records change when any one column
+reads that bit inverted.
+
+Run ``survivor-tests-3`` built the bench with copies of the design files,
+outside the repository, in place of the originals. The dispatcher copies
+read ``if (1'b0)`` for the oldest-walk compare, in every row or, as the
+mutant does, in row 2 alone. The context-store copies invert bit 11 of the
+interval that context 9 gives the cull unit, in every tile or, as the
+mutant does, in tile row 0, column 2 alone. A last copy takes the tile, the
+column and the context from plusargs, so that one build tries the bit in
+each of the 128 contexts that the 32 slots use, one at a time.
+
+==========================  ===================================  ==================================================
+copy                        runs                                 result
+==========================  ===================================  ==================================================
+dispatcher, every row       the twelve of the sign-off list      ``sustained`` fails on ``sustained_0100``, 38 of 48
+                                                                 end records early, with 7500 and 1000 jobs, and
+                                                                 the other eleven pass
+dispatcher, row 2           the twelve                           the same
+dispatcher, every row       ``make throughput``                  the seven single-row runs fail, 37 to 40 of 48
+                                                                 early with three rows and four, and every rate is
+                                                                 500
+context store, every tile   the twelve, and ``edge`` on the      ``edge`` fails on both cases, and the other eleven
+                            case before the burst                pass
+context store, tile r0c2    the twelve, and ``edge`` on the      ``edge`` fails on tag 07ea with unexpected records,
+                            case before the burst                and the other eleven and the case before the burst
+                                                                 pass
+context store, each place   ``edge`` on both cases               the case before the burst fails 103 of the 128
+                                                                 places, the new case all 128
+==========================  ===================================  ==================================================
+
+The stand-in that inverts the bit in every tile is caught by the older
+pairs too, through context 9 of rows 1 and 2, so only the copy faulty in
+tile row 0, column 2 alone shows what the burst adds. Of the 25 places that
+the older case missed, 12 are contexts 8 to 10 of row 0.
+
+For these changes we ran the twelve runs of the sign-off list (run
+``survivor-tests-1``, built by Verilator as ``make throughput`` builds the
+bench but without the count at the array, on the RTL of commit
+``0f12fb0``). All pass in 2.5 s together, with ``workload`` and
+``leafheavy`` at 500, the ``sustained`` cases at 7500 and 1000 jobs and no
+false reject. ``make throughput`` with ``SIM_THREADS=4`` (run
+``survivor-tests-2``, 74 s) passes every run with the figures of run
+``throughput-5``, and the model's checks pass. The sign-off command's
+checks, among them its mutant check, the gate-level runs and ``make
+throughput-fail`` were not run again.
 
 The job counter moved two mutants of the top's draw over all modules. In
 run ``hb_cov`` mutant 21 inverts bit 9 of the counter's register, and the
@@ -664,7 +786,7 @@ The top's draw changed with the retimed top RTL. Survivor 11 of run
 s2_mut_top_merge cleared bit 6 of V1.y's exponent in the receiver's V1 group
 compare, so a pair in which V1.y alone holds the largest position exponent
 took V1.x's exponent as the common one and read V1.y as zero. Four such
-pairs at the end of the ``edge`` case (tags 07db to 07de, one of them scaled
+pairs near the end of the ``edge`` case (tags 07db to 07de, one of them scaled
 by 2^70) now catch it.
 
 Survivor 4 of run s2-e3_mut_top held ``propagate_bits[344]`` of the final
@@ -678,7 +800,7 @@ products that end in a long run of ones. For example, ``Sx`` = 8489929 x
 2^-24 and ``E1.z`` = 1086389772736 grid steps give 2^63 - 64, and the mutant
 clears every fourth bit from 26 to 62, about half of the product.
 
-The four carry-run pairs at the end of the ``edge`` case (tags 07df to 07e2)
+The four carry-run pairs near the end of the ``edge`` case (tags 07df to 07e2)
 make such products of ``E1.z`` with ``Sx`` and with ``Sy``, of ``E2.z`` with
 ``Sx`` and of ``A.z`` with ``Sy``, so every final adder of a position product
 sees one. The first two catch survivor 4 in run s3_mut_top. A copy of the
@@ -809,7 +931,9 @@ The following are not covered by these benches:
   in the results of ``all_survive``, ``stack_wait`` and the threshold burst
   in ``edge``. Stack macro 1 takes one row per bus phase with three rows, so
   its write queue and wait register are never used and no run reaches them
-- the order in which a row serves its slots, which the interface leaves free
+- the order in which a row serves its slots, which the interface leaves free,
+  apart from the end order of walks of one shape on one row, which the
+  single-row sustained cases check
 - throughput on other sustained mixes than the bench's ``workload``. One
   level-4 mix with all-row masks (seed 3, survival 0.589) read 499 in the
   fixed window, because row 2 found no slot with a job in 5 decisions
