@@ -18,12 +18,13 @@ the pipelines and the physical plan.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b9749b9``, the last change to ``rtl/``: the
-routed tile (runs ``tile-r08`` and ``tile-r09``) and the top's layout runs
-that followed called for no change to it. From then on a change to ``rtl/``
-needs a reason from a report, a review finding or a failing test, named in
-its commit message, and the test command measures line and branch coverage
-at both levels on every landing.
+The RTL is frozen at commit ``0f12fb0``, the last change to ``rtl/``. The
+tile's RTL has been unchanged since commit ``b9749b9``. Commit ``0f12fb0``
+changed the rows' order of service in the top, after the sustained runs
+failed on it (record ``dispatch-order-1``). A change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, named in its
+commit message, and the test command measures line and branch coverage at
+both levels on every landing.
 
 Sizes
 -----

@@ -86,7 +86,7 @@ M6 keep-out, which goes before the final database.
 
 `ROWS` is 3 after trial synthesis (see the record
 [Row count after trial synthesis](runs/rows-decision.rst)), and the RTL is
-frozen at commit b9749b9 (see the
+frozen at commit 0f12fb0, the tile's since commit b9749b9 (see the
 [specification](doc/spec.rst), "RTL freeze"). The ports and link formats
 are given in the [interface](doc/interface.rst), the hand-off views in the
 [integration notes](doc/integration.rst), and the earlier layout runs in
