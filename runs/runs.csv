@@ -113,3 +113,6 @@ sustained-2,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"make throughput SI
 throughput-5,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"make throughput SIM_THREADS=4 on the RTL of commit 0f12fb0 with the leafheavy case at 320 pairs: every run passes; leafheavy 500 (rows 1250 each, 3750 jobs), workload 500, sustained runs at full rate on three and four rows. Described in Holdenite-SCU verification."
 throughput-fail-4,holdenite_scu,throughput,n/a,n/a,n/a,n/a,n/a,n/a,"make throughput-fail with the row dispatcher's root priority taken out (candidate = eligible): workload 7499 jobs (499), sustained_0111 7497 of 7500; every record right; the target passes on the rate failure, 45 s"
 bench-list-1,holdenite_scu,bench,n/a,n/a,n/a,n/a,n/a,n/a,"Verilator build of the twelve sign-off bench runs of design.json with the sustained run in place of smoke: all pass, workload 500, leafheavy 500, sustained 7500 and 1000 jobs; the sustained run fails on the dispatcher without the root's priority (7497)"
+fn1,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants -j 6 at commit b3d213f (RTL of 0f12fb0): SIGNOFF PARTIAL, the four groups pass; bench 15 of 15; lines 1164/1164, branches 398/398; mutants 26 of 30 and 16 of 20, survivors 3, 7, 8, 10 and 94, 102, 103, 108. Record dispatch-order-1."
+fn2,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants -j 4 at commit 61db2d2 (bench with the end-order check and the edge case's tmin burst): the four groups pass; mutants 27 of 30 (survivor 8 caught by the edge case) and 16 of 20 (survivor 108 stays). Record dispatch-order-1."
+tile_ss,scu_tile,signoff,0.4,0,1.8,0,0,7403,"signoff run signoff/scu_tile.toml -j 4 at commit 002c58e on the tile of run order-1 (the layout of make-signoff-6 rebuilt, equal final figures), drop analysed at SS: 26 groups pass, IR 0.57% VSS (3.61 mV) and 0.52% VDD (3.25 mV) of 0.63 V; power 21.07 mW at SS on test=columns; record fails only on power_mw (21.067 against 25.045 recorded at TT), runs/signoff.csv updated"

@@ -24,7 +24,7 @@ scu_tile,excepted_endpoints,0
 scu_tile,exceptions,4
 scu_tile,hold_slack_ns,0.001772
 scu_tile,period_ns,1
-scu_tile,power_mw,25.0454
+scu_tile,power_mw,21.0669
 scu_tile,setup_slack_ns,0.000412
 scu_tile,synth_cells,37987
 scu_tile,timed_endpoints,33830
