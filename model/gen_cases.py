@@ -1307,11 +1307,11 @@ SUSTAINED_LEAF = 0x003FFFFF_003FFFFF
 SUSTAINED_PAIRS = {4: 240, 3: 200, 1: 48}
 
 
-def sustained_request(tag, row_mask):
+def sustained_request(tag, row_mask, tmax=("bits", bitexact.FP32_INF)):
     one = fp16_bits(1.0)
     return make_request(
         tag, 4, row_mask, 0, (0, 1, 2), (0.0, 0.0, 0.0), (0.0, 0.0, 1.0),
-        ("bits", bitexact.FP32_NEG_INF), ("bits", bitexact.FP32_INF),
+        ("bits", bitexact.FP32_NEG_INF), tmax,
         [(0.0, 0.0, 1.0), (0.0, 0.0, 1.25), (0.0, 0.0, 1.5)],
         [(("bits", one), ("bits", 0), ("bits", 0))] * 3)
 
@@ -1362,6 +1362,35 @@ def case_sustained_1000(rng):
 
 def case_sustained_leaves_0111(rng):
     return sustained_case(0x7, leaves_kept=True)
+
+
+# Ignored beats after pair B and after pair X of the walk_age case. With these
+# gaps X takes context 2 while A still holds context 0, and Y takes context 0
+# 19 cycles after X started (traced on the RTL of commit 0f12fb0). The same
+# holds for a first gap of 4 to 20 beats, and for a second gap of 8 to 40.
+WALK_AGE_GAPS = (10, 16)
+
+
+def case_walk_age(rng):
+    """Row 2 alone. A pair A of one job takes context 0, the sustained pairs B
+    and X take contexts 1 and 2, and A ends. The sustained pair Y then takes
+    context 0, so the older walk X sits in a higher context than the younger
+    walk Y, and the two compete once B has ended."""
+    case = TopCase("walk_age", "an older walk in context 2 and a younger one of the same shape in context 0 of row 2")
+    words = {address: SUSTAINED_INNER if address < 42 else SUSTAINED_LEAF for address in range(170)}
+    case.fill(fill_beats(words, 0, 0xF))
+
+    # tmax below the triangle culls every child of the root
+    short = case.pair(sustained_request(0x1400, 0x4, tmax=0.5))
+    assert short.counts.jobs == 1 and len(short.records) == 1
+    case.pair(sustained_request(0x1401, 0x4))
+    case.send([bitexact.encode_ignored(2)] * WALK_AGE_GAPS[0])
+    case.pair(sustained_request(0x1402, 0x4))
+    case.send([bitexact.encode_ignored(2)] * WALK_AGE_GAPS[1])
+    case.pair(sustained_request(0x1403, 0x4))
+    for result in case.results[1:]:
+        assert result.counts.jobs == 85 and len(result.records) == 1
+    return case
 
 
 def case_smoke(rng):
@@ -1565,7 +1594,7 @@ TOP_CASES = [
     case_workload, case_all_survive, case_stack_wait, case_stack_meet, case_rows, case_fill_busy, case_fill_window,
     case_fill_records, case_config, case_invalid, case_edge, case_leafheavy, case_smoke, case_reset,
     case_sustained_0111, case_sustained_1111, case_sustained_0001, case_sustained_0010, case_sustained_0100,
-    case_sustained_1000, case_sustained_leaves_0111,
+    case_sustained_1000, case_sustained_leaves_0111, case_walk_age,
 ]
 TILE_CASES = [case_tile_random, case_tile_edge, case_tile_threshold]
 

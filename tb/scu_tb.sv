@@ -196,7 +196,7 @@ module scu_tb;
   logic [HIT_W-1:0] hit_history [8];
   int hit_known;
 
-  // end order of single-row sustained cases
+  // end order of single-row cases
   bit end_order_checked;
   int end_order_count;
   int end_order_late;
@@ -547,12 +547,15 @@ module scu_tb;
   endtask
 
   // Walks of one shape on one row end in the order in which they started, so every
-  // pair taken before this one must have ended. Only the first miss is reported.
+  // pair of the same shape taken before this one must have ended. In these cases
+  // pairs of one shape are exactly those with the same job count. Only the first
+  // miss is reported.
   task automatic end_order(int g);
     int earlier;
     earlier = -1;
     for (int h = 0; h < pair_total; h++) begin
-      if (pair_taken[h] && !pair_done[h] && !pair_lost[h] && pair_taken_cycle[h] < pair_taken_cycle[g]
+      if (pair_taken[h] && !pair_done[h] && !pair_lost[h] && pair_jobs[h] == pair_jobs[g]
+          && pair_taken_cycle[h] < pair_taken_cycle[g]
           && (earlier < 0 || pair_taken_cycle[h] < pair_taken_cycle[earlier])) begin
         earlier = h;
       end
@@ -1051,6 +1054,12 @@ module scu_tb;
     window_end_count = '0;
   endtask
 
+  task automatic end_order_summary();
+    $display("end order: %0d end records checked against link order, %0d before an earlier pair's",
+             end_order_count, end_order_late);
+    if (end_order_count == 0) fail("no end record was checked against link order");
+  endtask
+
   // one sustained case at a job in every bus cycle of its rows
   task automatic run_sustained(string name);
     // every pair is the same walk, so on one row they end in link order
@@ -1060,14 +1069,23 @@ module scu_tb;
     build_stream(0);
     run_case(0, 0, 0, 100);
     final_checks(1'b1);
-    if (end_order_checked) begin
-      $display("end order: %0d end records checked against link order, %0d before an earlier pair's",
-               end_order_count, end_order_late);
-      if (end_order_count == 0) fail("no end record was checked against link order");
-    end
+    if (end_order_checked) end_order_summary();
     end_order_checked = 1'b0;
     throughput_count($sformatf("rows%0d_%s_tile_tests_per_1000_cycles", ROWS, name),
                      $sformatf("rows%0d_%s_jobs", ROWS, name), 1'b0);
+  endtask
+
+  // Row 2 with an older walk in a higher context than a younger walk of the
+  // same shape. It has no counting window.
+  task automatic run_walk_age();
+    end_order_checked = 1'b1;
+    end_order_count = 0;
+    end_order_late = 0;
+    build_stream(0);
+    run_case(0, 0, 0, 100);
+    final_checks(1'b1);
+    end_order_summary();
+    end_order_checked = 1'b0;
   endtask
 
   // a second case in the same run, after the first has drained
@@ -1328,15 +1346,21 @@ module scu_tb;
       "sustained_leaves_0111": begin
         run_sustained(test_name);
       end
+      "walk_age": begin
+        run_walk_age();
+      end
 
-      // Rows 0 to 2 together, then row 2 alone, each with its own window. One run
-      // keeps the sign-off bench within its twelve runs.
+      // Rows 0 to 2 together, then row 2 alone, each with its own window, then
+      // the walk_age case. One run keeps the sign-off bench within its twelve runs.
       "sustained": begin
         open_window("sustained_0111");
         run_sustained("sustained_0111");
         next_case("sustained_0100");
         open_window("sustained_0100");
         run_sustained("sustained_0100");
+        next_case("walk_age");
+        open_window("walk_age");
+        run_walk_age();
       end
       "fill_busy": begin
         build_stream(0);
