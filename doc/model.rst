@@ -171,6 +171,9 @@ case               pairs   jobs   survival    contents
                                               rows of the mask that ends the name; in
                                               ``sustained_leaves_0111`` every leaf is kept
                                               (survival 1.000)
+``walk_age``       4       256    0.246       a pair of one job and three sustained pairs
+                                              on row 2 alone, timed so that a younger walk
+                                              in context 0 meets an older one in context 2
 =================  ======  =====  ==========  ================================================
 
 The figures are those printed by ``python3 -m model.gen_cases`` with

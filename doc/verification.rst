@@ -135,9 +135,10 @@ run                case                  what it checks                         
                                          throughput under leaf traffic, counted from
                                          ``job_count`` and recorded with no limit
 ``sustained``      sustained_0111,       rows 0 to 2 together, then row 2 alone, each at a     exit criterion 2,
-                   sustained_0100        job in every bus cycle of its counting window, and    order of service
-                                         row 2's end records in link order (see Sustained
-                                         runs at full rate)
+                   sustained_0100,       job in every bus cycle of its counting window, and    order of service
+                   walk_age              row 2's end records in link order, then an older
+                                         walk in context 2 of row 2 beside a younger one in
+                                         context 0 (see Sustained runs at full rate)
 ``reset``          reset                 resets from a random start, idle, in traffic, after   reset, review 8
                                          each beat of a pair, with the sink stalled; 16
                                          cycles and longer
@@ -400,7 +401,9 @@ throughput`` hold the rows to a job in every bus cycle on walks whose jobs
 are known before the run: with every row busy, with each row alone, and on
 a block of four rows. The sign-off bench runs two of them in its
 ``sustained`` run, ``sustained_0111`` and then ``sustained_0100``, each with
-its own window, after a reset between the two cases.
+its own window, after a reset between the two cases. After a third reset
+the run ends with the short ``walk_age`` case, which has no window (see An
+older walk in a higher context).
 
 Every pair of these cases is the same level-4 ray and triangle apart from
 its tag. The ray starts at the origin and runs along z (kx 0, ky 1, kz 2,
@@ -465,19 +468,88 @@ walks end in the order in which they started (specification, Job timing).
 Pairs take the slots of a row in the link order of their beat 2,
 so their end records must arrive in that order too. When a sustained
 test's name ends in a mask of one row, the bench checks at every end record
-that each pair taken before it has already ended. The first end record that
-comes early fails the run with both tags and the cycles in which they were
-taken, and the run prints ``end order: N end records checked against link
-order, M before an earlier pair's``. This covers ``sustained_0100`` in the
-sign-off run and the seven single-row runs of ``make throughput``, whose
-summary shows the line. These cases are the only ones with one walk shape
-on one row, so the bench picks them by name and the case files carry no
-flag. In a case of several rows the bench cannot tell which row took a
-pair, so it checks no order there.
+that each pair of the same shape taken before it has already ended. The
+bench cannot see a walk's shape, so it treats pairs with the same job count
+as pairs of one shape, which is exact in every case that it checks. The
+first end record that comes early fails the run with both tags and the
+cycles in which they were taken, and the run prints ``end order: N end
+records checked against link order, M before an earlier pair's``. This
+covers ``sustained_0100`` and ``walk_age`` in the sign-off run and the
+seven single-row runs of ``make throughput``, whose summary shows the line.
+These cases are the only ones with one walk shape on one row, so the bench
+picks them by name and the case files carry no flag. In a case of several
+rows the bench cannot tell which row took a pair, so it checks no order
+there.
 
 On the RTL, ``sustained_0100`` of the sign-off run and each single-row run
 of ``make throughput`` checked 48 end records and found none early (runs
 ``survivor-tests-1`` and ``survivor-tests-2``, see Mutants).
+
+An older walk in a higher context
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the sustained cases the pairs of a row take its contexts in turn, so an
+older walk nearly always sits in a lower context than a younger one. When
+two walks count as oldest, the dispatcher takes the lower context. A fault
+that loses one term of the age compare therefore shows only when the
+younger walk sits in the lower context and the two walks compete. The
+``walk_age`` case builds this on row 2 alone.
+
+The case fills the sustained table and sends four pairs in this order. Pair
+A is the sustained pair with ``tmax`` 0.5, below the triangle, so its root
+culls every child and the walk ends after one job. Pairs B, X and Y are the
+sustained pair of 85 jobs. B follows A directly, X follows after 10 ignored
+beats and Y after 16 more. A takes context 0 and B context 1 (slots 2 and
+5). X takes context 2 (slot 8) while A is still walking. A then ends, and Y
+takes the free context 0 (slot 2) 19 cycles after X started. Once B has
+ended, X and Y compete for every bus cycle, and the oldest-first order must
+serve X, so X ends first. The end-order check holds B, X and Y to link
+order. A has a shape of its own, so it is held to no other pair.
+
+The case was timed in run ``age-test-1``. A scratch build of the bench on
+the RTL of commit ``0f12fb0`` had a monitor beside it that printed row 2's
+slot starts and picks, and the same build was made with the mutant copy
+below. Both ran 441 scratch cases with both gaps from 0 to 40 beats in
+steps of 2. X took context 2 with a first gap of up to 20 beats. In the 183
+cases in which X held context 2 and Y context 0 (Y starting 4 to 44 cycles
+after X), the RTL ended X 138 to 196 cycles before Y, and the copy ended Y
+130 to 186 cycles before X. In the other 258 cases the copy gave the same
+end records as the RTL. With a second gap of 16 the region holds every
+first gap from 4 to 20, and with a first gap of 10 every second gap from 8
+to 40, so the chosen gaps of 10 and 16 lie well inside it.
+The cycles of the chosen case (monitor and bench) were:
+
+=====  ====  =======  ==========  ==============  ===============
+pair   tag   context  walk start  end record,     end record,
+                                  RTL             mutant copy
+=====  ====  =======  ==========  ==============  ===============
+A      1400  0        219         246             246
+B      1401  1        223         466             466
+X      1402  2        236         630             786
+Y      1403  0        255         804             656
+=====  ====  =======  ==========  ==============  ===============
+
+Run ``age-test-2`` built the bench twice with Verilator, with the flags of
+``make throughput`` and without the count at the array, once on the RTL and
+once with a copy of the row dispatcher outside the repository swapped in by
+file name, as ``THROUGHPUT_REPLACE`` does. In the copy the compare reads
+``candidate[j] && older[j][i] && !(ROW == 2 && i == 0 && j == 2)``, so only
+the term by which context 2 is older than context 0 in row 2 is lost, as in
+survivor 108 of run ``fn2`` (see Mutants). With the copy, ``+test=walk_age``
+and ``+test=sustained`` fail with ``end record of tag 1403 (taken at cycle
+20465) came before that of tag 1402 (taken at cycle 20446)`` in the
+``sustained`` run, while ``sustained_0100`` in the same run still checks 48
+end records and finds none early. The other eleven runs of the sign-off list
+pass with the copy. On the RTL all twelve pass, and ``walk_age`` checks 4
+end records and finds none early. The case adds about 850 cycles to the
+``sustained`` run, which took 0.6 s of the twelve runs' 2.2 s.
+
+``make throughput`` with ``SIM_THREADS=3`` (run ``age-test-3``, 112 s)
+passes every run with the figures of run ``throughput-5``, with
+``workload`` at 500. Its runs leave out ``walk_age``, which has no window,
+but ``+test=walk_age`` on its four-row build passes too. The generator
+rewrote every other case unchanged. The gate-level runs and the mutant
+check of the sign-off command were not run for this case.
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
@@ -515,6 +587,9 @@ at most one job counted a cycle     ``workload`` and ``leafheavy`` of     ``job_
 oldest-walk compare never true      ``sustained``, and the seven          ``end record of tag 100a (taken at cycle 11995)
                                     single-row runs of                    came before that of tag 1001 (taken at cycle
                                     ``make throughput``                   11963)`` (``sustained``)
+row 2 loses context 2's age over 0  ``sustained`` (its ``walk_age``       ``end record of tag 1403 (taken at cycle 20465)
+                                    case)                                 came before that of tag 1402 (taken at cycle
+                                                                          20446)``
 ==================================  ====================================  ===============================================
 
 The counter without its reset passes every run without a reset after
@@ -700,6 +775,7 @@ level  all modules         control logic       run
 =====  ==================  ==================  ==========
 top    26 of 30            17 of 20            ``hb_cov``
 top    26 of 30            16 of 20            ``fn1``
+top    27 of 30            16 of 20            ``fn2``
 tile   30 of 30            19 of 20            s2-mut_tile
 =====  ==================  ==================  ==========
 
@@ -711,12 +787,27 @@ fault that was survivor 8 there, and 94, 102 and 103 are the same stack
 faults, so the reasons below still hold for them. Survivors 8 and 108 are
 new, and each now has a test.
 
+Run ``fn2`` drew again on the same RTL, with the end-order check and the
+burst across ``tmin`` in the bench. It caught survivor 8 in the ``edge`` run
+and left 3, 7 and 10 over all modules and 94, 102, 103 and 108 in control
+logic.
+
 Survivor 108 clears the condition ``candidate[j] && older[j][i]`` in the
-oldest-walk choice of row 2's dispatcher. Every candidate then counts as
-oldest, and the lowest slot wins. Rows still take a job in every bus cycle,
-so no rate check sees it, but walks of one shape no longer end in the order
-in which they started. The end-order check of the single-row sustained
-cases (see Sustained runs at full rate) catches it. Survivor 8 inverts bit
+oldest-walk choice of row 2's dispatcher. Rows still take a job in every
+bus cycle, so no rate check sees it, but walks of one shape no longer end in
+the order in which they started. We first read it as clearing the
+condition for every pair of contexts, so that every candidate counts as
+oldest and the lowest context wins. The end-order check of the single-row
+sustained cases catches a copy with that fault (run ``survivor-tests-3``
+below), but run ``fn2`` still left the mutant. In the mutated netlist it is
+a single term of the unrolled loop, ``candidate[2] && older[2][0]``, so
+context 0 of row 2 ignores only that context 2 holds an older walk. In
+``sustained_0100`` a younger walk in context 0 seldom meets an older one in
+context 2 alone, and the case passes with such a copy. The ``walk_age`` case at
+the end of the ``sustained`` run builds exactly that meeting and catches a
+copy with this one term lost (run ``age-test-2``, see An older walk in a
+higher context). The sign-off command's mutant check was not run again.
+Survivor 8 inverts bit
 11 of ``qtmin`` in context 9 of tile row 0, column 2, that is, in the tests
 of child 2 for slot 27. In a trace of the sign-off runs (the monitor of the
 operand bus again), 37 pairs took slot 27, and 30 of them had a finite
