@@ -776,6 +776,7 @@ level  all modules         control logic       run
 top    26 of 30            17 of 20            ``hb_cov``
 top    26 of 30            16 of 20            ``fn1``
 top    27 of 30            16 of 20            ``fn2``
+top    27 of 30            17 of 20            ``fn3``
 tile   30 of 30            19 of 20            s2-mut_tile
 =====  ==================  ==================  ==========
 
@@ -790,7 +791,10 @@ new, and each now has a test.
 Run ``fn2`` drew again on the same RTL, with the end-order check and the
 burst across ``tmin`` in the bench. It caught survivor 8 in the ``edge`` run
 and left 3, 7 and 10 over all modules and 94, 102, 103 and 108 in control
-logic.
+logic. Run ``fn3`` (commit ``65316f9``) added the ``walk_age`` phase of the
+``sustained`` run, which caught survivor 108, and left 3, 7, 10, 94, 102
+and 103. Its bench, coverage (1164 of 1164 lines, 398 of 398 branches) and
+design checks pass as well.
 
 Survivor 108 clears the condition ``candidate[j] && older[j][i]`` in the
 oldest-walk choice of row 2's dispatcher. Rows still take a job in every

@@ -70,19 +70,21 @@ Sign-off checks of the function
 
 ``signoff run signoff/holdenite_scu.toml --only design,bench,coverage,mutants``,
 first on the bench of commit ``b3d213f`` (run ``fn1``) and then with the
-tests added for its survivors (run ``fn2``, commit ``61db2d2``)::
+tests added for its survivors (run ``fn2``, commit ``61db2d2``, and run
+``fn3``, commit ``65316f9``)::
 
     fn1   PASS  design 14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2
     fn2   PASS  design 14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2
+    fn3   PASS  design 14 of 14, bench 15 of 15, coverage 3 of 3, mutants 2 of 2
 
-==========================  ==========  ==========
-item                        ``fn1``     ``fn2``
-==========================  ==========  ==========
-lines covered               1164/1164   1164/1164
-branches covered            398/398     398/398
-mutants, all modules        26 of 30    27 of 30
-mutants, control logic      16 of 20    16 of 20
-==========================  ==========  ==========
+==========================  ==========  ==========  ==========
+item                        ``fn1``     ``fn2``     ``fn3``
+==========================  ==========  ==========  ==========
+lines covered               1164/1164   1164/1164   1164/1164
+branches covered            398/398     398/398     398/398
+mutants, all modules        26 of 30    27 of 30    27 of 30
+mutants, control logic      16 of 20    16 of 20    17 of 20
+==========================  ==========  ==========  ==========
 
 Survivor 8 of run ``fn1`` inverts bit 11 of ``qtmin`` of context 9 in tile
 (0, 2). No pair of the bench that took slot 27 depended on that bit, and 32
@@ -90,8 +92,10 @@ pairs across the t interval's lower bound, one in every slot, at the end of
 the ``edge`` case catch it in run ``fn2``. Survivor 108 drops one term of
 row 2's age order, so context 0 ignores that context 2's walk is older. The
 end-order check on ``sustained_0100`` does not meet that pair of walks in
-the right state, and the mutant survives run ``fn2``. Survivors 3, 7, 10,
-94, 102 and 103 are those that the verification plan traces.
+the right state, and the mutant survives run ``fn2``. The ``walk_age`` phase
+of the ``sustained`` run builds that meeting and catches it in run ``fn3``.
+Survivors 3, 7, 10, 94, 102 and 103 are those that the verification plan
+traces.
 
 Not done in this run
 --------------------

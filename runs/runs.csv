@@ -116,3 +116,4 @@ bench-list-1,holdenite_scu,bench,n/a,n/a,n/a,n/a,n/a,n/a,"Verilator build of the
 fn1,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants -j 6 at commit b3d213f (RTL of 0f12fb0): SIGNOFF PARTIAL, the four groups pass; bench 15 of 15; lines 1164/1164, branches 398/398; mutants 26 of 30 and 16 of 20, survivors 3, 7, 8, 10 and 94, 102, 103, 108. Record dispatch-order-1."
 fn2,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants -j 4 at commit 61db2d2 (bench with the end-order check and the edge case's tmin burst): the four groups pass; mutants 27 of 30 (survivor 8 caught by the edge case) and 16 of 20 (survivor 108 stays). Record dispatch-order-1."
 tile_ss,scu_tile,signoff,0.4,0,1.8,0,0,7403,"signoff run signoff/scu_tile.toml -j 4 at commit 002c58e on the tile of run order-1 (the layout of make-signoff-6 rebuilt, equal final figures), drop analysed at SS: 26 groups pass, IR 0.57% VSS (3.61 mV) and 0.52% VDD (3.25 mV) of 0.63 V; power 21.07 mW at SS on test=columns; record fails only on power_mw (21.067 against 25.045 recorded at TT), runs/signoff.csv updated"
+fn3,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants -j 4 at commit 65316f9 (bench with the walk_age phase of the sustained run): the four groups pass; bench 15 of 15; lines 1164/1164, branches 398/398; mutants 27 of 30 and 17 of 20, survivor 108 caught, survivors 3, 7, 10 and 94, 102, 103 left, as traced in the verification plan"
