@@ -23,10 +23,10 @@ and the commit of that run, or of the RTL that it built.
 | tile tests per 1000 cycles, 85-job level-4 pairs | a job in every bus cycle of the window | 500 on all three rows (7,500 of 7,500 jobs), with every leaf culled or kept, and 500 on each row alone (1,000 of 1,000); with `ROWS` = 4, 500 on all rows (10,000 of 10,000) and on each row alone. The RTL of commit ce457b5 gave 499 and 494 (run sustained-1) | `make throughput`, run sustained-2 (RTL of commit 0f12fb0) |
 | tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 500 exact (rows 1,250 each, 3,750 jobs over cycles 573 to 3,072) | `make throughput`, run throughput-5 (RTL of commit 0f12fb0) |
 | false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s3_mut_bench (commit 58b665e) and `model.test_model` |
-| top bench | all pass | 15 of 15 items in 12 runs | block sign-off in run make-signoff-6 (commit dba354e, bench of 7fffecf) |
+| top bench | all pass | 15 of 15 items in 12 runs, the `sustained` run among them | sign-off function checks, run fn3 (commit 65316f9, RTL of commit 0f12fb0) |
 | tile bench | all pass | 9 of 9 items in 6 runs | tile sign-off in run make-signoff-6 (commit dba354e, RTL of b9749b9) |
-| coverage, lines and branches | at least 90% | top 1153/1153 and 393/393, tile 166/166 and 28/28 | run hb_cov (RTL of commit 7fffecf), run tile_full_s6 (RTL of commit b9749b9) |
-| mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 (survivors traced in the verification plan) | run hb_cov (RTL of commit 7fffecf) |
+| coverage, lines and branches | at least 90% | top 1164/1164 and 398/398, tile 166/166 and 28/28 | run fn3 (RTL of commit 0f12fb0), run tile_full_s6 (RTL of commit b9749b9) |
+| mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (survivors traced in the verification plan) | run fn3 (RTL of commit 0f12fb0) |
 | mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | run tile_full_s6, RTL of commit b9749b9; the mutants check passes again in the tile sign-off of run make-signoff-6 |
 | four-state reset, no unknown control output | pass | tile and top pass, `job_count` included | `make reset-x`, run make-signoff-6, commit dba354e |
 | scan shift through every chain | pass | tile 4 of 4 chains, block 8 of 8 chains of the final netlists | `make scan-tile` and `make scan-block`, run make-signoff-6, commit dba354e |
