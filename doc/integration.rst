@@ -25,6 +25,35 @@ made it. The items that are still open are listed at the end. Port formats
 and ordering rules are in the interface document, and the function is in
 the specification.
 
+Throughput
+----------
+
+A row takes at most one job every two cycles, and a job tests four
+children, one in each tile of the row, so a tile tests at most 500
+subtriangles per 1000 cycles. The RTL of commit ``0f12fb0`` keeps every
+row's bus full on these workloads of ``make throughput``, with a request beat
+offered in every cycle and ``res_ready`` high (runs ``sustained-2`` and
+``throughput-5``):
+
+=====================================================  ============================
+workload                                               tests per tile per 1000
+                                                       cycles
+=====================================================  ============================
+the bench's ``workload`` mix of level-4 pairs          500
+leaf-heavy level-3 walks (``leafheavy``)               500
+level-4 pairs of 85 jobs on all three rows, every      500 (7,500 of 7,500 jobs)
+leaf culled or every leaf kept
+the same pairs on each row alone                       500 (1,000 of 1,000 jobs)
+the same pairs with four rows, on all rows and on      500
+each row alone
+=====================================================  ============================
+
+The views of run ``make-signoff-6`` described below hold the RTL before
+that commit, whose rows served their slots round-robin. Its level-4 pairs
+of 85 jobs reached 499 on all three rows and on row 2 alone (run
+``sustained-1``). The block with the new RTL has been laid out again (run
+``order-1``), and its views replace these once it is signed off.
+
 Hand-off views
 --------------
 
@@ -461,16 +490,21 @@ strap of its rail beneath it. The chip should place its bumps on that
 pattern, or the block's drop must be analysed again.
 
 The static drop limit of 3% per rail is shared between the levels, 1.0%
-inside the tile and 2.0% in the top, against the 0.7 V that the analysis
-reads, and each SRAM counts 3 mW. The SRAMs' power is taken only from that
-figure and their Liberty, so the drop is an estimate. The chip's own drop
-to the bumps comes on top of these figures.
+inside the tile and 2.0% in the top, and each SRAM counts 3 mW. Both
+levels' sign-offs analyse the drop at SS, so the shares are of its 0.63 V
+(6.3 mV and 12.6 mV). The SRAMs' power is taken only from that figure and
+their Liberty, so the drop is an estimate. The chip's own drop to the bumps
+comes on top of these figures.
+
+The tile's figures below are at SS. The block's layout of run
+``make-signoff-6`` was analysed at TT only (a share of 0.7 V), and its drop
+at SS has not been measured.
 
 ==========  ======  =================================  ===================================
 level       limit   ``VDD``                            ``VSS``
 ==========  ======  =================================  ===================================
-tile        1.0%    0.49% (``tile_full_s5b``)          0.55% (``tile_full_s5b``)
-top         2.0%    1.63%, 11.4 mV (``top_full5``)     1.65%, 11.5 mV (``top_full5``)
+tile, SS    1.0%    0.52%, 3.25 mV (``tile_ss``)       0.57%, 3.61 mV (``tile_ss``)
+top, TT     2.0%    1.63%, 11.4 mV (``top_full5``)     1.65%, 11.5 mV (``top_full5``)
 ==========  ======  =================================  ===================================
 
 Run ``top_full5`` is the sign-off of run ``make-signoff-5``. The tile
