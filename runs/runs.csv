@@ -117,3 +117,4 @@ fn1,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,ben
 fn2,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants -j 4 at commit 61db2d2 (bench with the end-order check and the edge case's tmin burst): the four groups pass; mutants 27 of 30 (survivor 8 caught by the edge case) and 16 of 20 (survivor 108 stays). Record dispatch-order-1."
 tile_ss,scu_tile,signoff,0.4,0,1.8,0,0,7403,"signoff run signoff/scu_tile.toml -j 4 at commit 002c58e on the tile of run order-1 (the layout of make-signoff-6 rebuilt, equal final figures), drop analysed at SS: 26 groups pass, IR 0.57% VSS (3.61 mV) and 0.52% VDD (3.25 mV) of 0.63 V; power 21.07 mW at SS on test=columns; record fails only on power_mw (21.067 against 25.045 recorded at TT), runs/signoff.csv updated"
 fn3,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants -j 4 at commit 65316f9 (bench with the walk_age phase of the sustained run): the four groups pass; bench 15 of 15; lines 1164/1164, branches 398/398; mutants 27 of 30 and 17 of 20, survivor 108 caught, survivors 3, 7, 10 and 94, 102, 103 left, as traced in the verification plan"
+ci-local-1,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of commit b351651 with an empty HOME and THREADS=4, beside the top's layout: make test all steps passed (8 passed, 0 failed), 12 min 55 s"

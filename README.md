@@ -15,11 +15,13 @@ leave on a 64-bit result link.
 ## Targets
 
 The limits are the specification's. Each figure names the run that made it
-and the commit of that run, or of the RTL that it built.
+and the commit of that run, or of the RTL that it built. Figures of run
+make-signoff-6 are of the layout and RTL before commit 0f12fb0, which
+changed the rows' order of service.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
-| tile tests per 1000 cycles, sustained | at least 500 | 500 exact, counted by the sign-off bench from the `job_count` port (7,500 jobs over cycles 701 to 5,700); the count at the first tiles agrees | sign-off bench, run hb_bench (RTL of commit 7fffecf), and the bench goals of the block sign-off in run make-signoff-6; `make throughput`, run make-signoff-6, commit dba354e |
+| tile tests per 1000 cycles, sustained | at least 500 | 500 exact, counted by the sign-off bench from the `job_count` port (7,500 jobs over cycles 701 to 5,700); the count at the first tiles agrees | sign-off function checks, run fn3 (RTL of commit 0f12fb0); `make throughput`, run throughput-5 (same RTL) |
 | tile tests per 1000 cycles, 85-job level-4 pairs | a job in every bus cycle of the window | 500 on all three rows (7,500 of 7,500 jobs), with every leaf culled or kept, and 500 on each row alone (1,000 of 1,000); with `ROWS` = 4, 500 on all rows (10,000 of 10,000) and on each row alone. The RTL of commit ce457b5 gave 499 and 494 (run sustained-1) | `make throughput`, run sustained-2 (RTL of commit 0f12fb0) |
 | tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 500 exact (rows 1,250 each, 3,750 jobs over cycles 573 to 3,072) | `make throughput`, run throughput-5 (RTL of commit 0f12fb0) |
 | false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s3_mut_bench (commit 58b665e) and `model.test_model` |
@@ -53,21 +55,28 @@ and the commit of that run, or of the RTL that it built.
 
 ## Status
 
-Both levels are signed off in one `make signoff` from a clean checkout:
-run make-signoff-6 (record in [runs/make-signoff-6.rst](runs/make-signoff-6.rst)),
-commit dba354e, every stage built from an empty build folder in one
-invocation. The tile's sign-off gives SIGNOFF PASS scu_tile (27 groups) and
-the block's SIGNOFF PASS holdenite_scu (29 groups, the record
-compared, an empty list of open items), and every own step of the target
-passes: the four-state reset run, the exact throughput count, scan shift
-through every chain of both levels, flat timing at SS and FF in both modes,
-the skew across the hierarchy, hold share, SLVT, utilization, channels and
-pass-through. The release bars (`signoff run --release`) pass on the tile
-(run tile_release2) and on the block (run top_release2). The run rebuilt the layout of run
-make-signoff-5 exactly: equal stage stamps, and routed and final databases
-equal byte for byte. Release 1.1 is described in
-[the release note](doc/release.rst); release 1.0 (tag v1.0) was made from
-an earlier layout, on which the block was not signed off.
+The top's RTL changed after the last signed-off run. The row dispatchers
+now serve a new walk's root first and then the oldest walk of the row
+(commit 0f12fb0, record [dispatch-order-1](runs/dispatch-order-1.rst)), so
+every sustained run of `make throughput` takes a job in every bus cycle,
+on all rows and on each row alone, with three rows and with four. Both
+levels' sign-off configurations now analyse the static drop at SS, so the
+tile's 1.0% and the top's 2.0% are shares of 0.63 V. The sign-off's
+function checks pass on the new RTL (run fn3), and the tile's sign-off at
+SS (run tile_ss) passes every group but the record, whose power figure
+moved with the corner and is now recorded. The tile's layout is unchanged.
+The block is being laid out again with the new RTL (run order-1, record
+[order-1](runs/order-1.rst)); it has not yet been signed off, and one
+`make signoff` from a clean checkout has not yet been run on it.
+
+The last signed-off run is make-signoff-6 (record
+[runs/make-signoff-6.rst](runs/make-signoff-6.rst), commit dba354e, the RTL
+before the change): one `make signoff` from an empty build folder, SIGNOFF
+PASS scu_tile (27 groups) and SIGNOFF PASS holdenite_scu (29 groups), every
+own step passing, and the release bars passing on both levels (runs
+tile_release2 and top_release2). Its views are those of release 1.1,
+described in [the release note](doc/release.rst); release 1.0 (tag v1.0)
+was made from an earlier layout, on which the block was not signed off.
 
 Still open, outside the sign-off (the first item stands in signoff/pending as a row of the project's own, which the sign-off does not judge): the tile pins lie within 58.4 ps at SS
 and 51.4 ps at FF, against the 20 ps budget between tile pins. Row 0's
