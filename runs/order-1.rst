@@ -51,3 +51,52 @@ FF after the global route, with 77,333 cells.
 The stages ran beside the sign-off's function checks and a CI run, so their
 wall times (``7_cts`` 1,235 s, ``8_grt`` 1,311 s) are longer than those of
 run ``make-signoff-6``.
+
+The detailed route ran 6,895 s at six threads, peak 29.1 GB, and ended
+after its ninth iteration with 26 markers, all on M6 above y = 338.5 um and
+all against the obstructions of the strip's temporary keep-out (18 spacing
+and 8 shorts). Run ``make-signoff-6`` ended with 23 of the same kind. The
+keep-out is taken out before the final database::
+
+    RESULT 9_route: 26 router violations
+    RESULT 9_route took 6895 s
+
+Final reports
+-------------
+
+After the threshold-voltage ECO (21 cells swapped in each of its two
+passes) the final database gives, in the flow's own reports::
+
+    RESULT final_SS at default: setup WNS 5.2 ps, TNS 0 ps, hold WNS 33.9 ps, TNS 0 ps
+    RESULT final_FF at default: setup WNS 242.9 ps, TNS 0 ps, hold WNS 5.1 ps, TNS 0 ps
+    RESULT final_shift_FF at default: setup WNS 437.4 ps, TNS 0 ps, hold WNS 6.7 ps, TNS 0 ps
+    RESULT final_SS: 79927 cells, 11029.1 um2, utilization 6.0%, SLVT 1997 (2.5%), hold buffers 6002, 437.5 um2 (4.0% of cell area)
+    RESULT final_clock_SS tile clock pins at SS: 427.2 to 500.3 ps, skew 73.2 ps, worst row 26.7 ps
+    RESULT final_clock_FF tile clock pins at FF: 315.2 to 385.9 ps, skew 70.7 ps, worst row 35.5 ps
+    RESULT final_clock_SS register midpoints at SS: tiles 674.8 ps, top 673.8 ps, difference 1.0 ps
+
+==========================  =========================  ======================
+figure                      ``make-signoff-6``         ``order-1``
+==========================  =========================  ======================
+setup at SS                 +8.86 ps (its sign-off)    +5.2 ps (final report)
+hold at FF                  +5.96 ps (its sign-off)    +5.1 ps (final report)
+tile clock pins at SS       58.4 ps                    73.2 ps
+tile clock pins at FF       51.4 ps                    70.7 ps
+route markers (keep-out)    23                         26
+==========================  =========================  ======================
+
+The tile pins spread further than in run ``make-signoff-6``. Before the
+route the tree stage put them within 21.1 ps at SS, as it did before, so
+the spread again comes from the route of the strip's feeds (record
+``feed-route-1``). The routed picture is ``runs/holdenite_scu_route.png``.
+
+Not yet run
+-----------
+
+The block's sign-off on this layout, with its drop at SS, the own checks of
+``make signoff`` (flat timing, the skew across the hierarchy, channels,
+pass-through, scan shift, four-state reset) and the hand-off views and
+their checks. Because the figures of the record change with the layout,
+``runs/signoff.csv`` still holds the block's figures of run
+``make-signoff-6``, and the block's record check will fail until a
+sign-off of this layout gives new ones.

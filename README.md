@@ -10,7 +10,7 @@ subtriangles a cycle, each rejecting a child whose six prism corners lie on
 one side of the ray or outside its t interval, and the surviving leaves
 leave on a 64-bit result link.
 
-![Routed block, top column and tile array, run make-signoff-6 (the layout of run make-signoff-5, rebuilt identically)](runs/holdenite_scu_route.png)
+![Routed block, top column and tile array, run order-1 (the repaired row dispatcher)](runs/holdenite_scu_route.png)
 
 ## Targets
 
@@ -65,9 +65,12 @@ tile's 1.0% and the top's 2.0% are shares of 0.63 V. The sign-off's
 function checks pass on the new RTL (run fn3), and the tile's sign-off at
 SS (run tile_ss) passes every group but the record, whose power figure
 moved with the corner and is now recorded. The tile's layout is unchanged.
-The block is being laid out again with the new RTL (run order-1, record
-[order-1](runs/order-1.rst)); it has not yet been signed off, and one
-`make signoff` from a clean checkout has not yet been run on it.
+The block has been laid out again with the new RTL (run order-1, record
+[order-1](runs/order-1.rst)): routed with no global-route overflow, its
+final reports give setup +5.2 ps at SS and hold +5.1 ps at FF, and its tile
+clock pins spread 73.2 ps at SS and 70.7 ps at FF. It has not yet been
+signed off, and one `make signoff` from a clean checkout has not yet been
+run on it.
 
 The last signed-off run is make-signoff-6 (record
 [runs/make-signoff-6.rst](runs/make-signoff-6.rst), commit dba354e, the RTL
@@ -79,7 +82,7 @@ described in [the release note](doc/release.rst); release 1.0 (tag v1.0)
 was made from an earlier layout, on which the block was not signed off.
 
 Still open, outside the sign-off (the first item stands in signoff/pending as a row of the project's own, which the sign-off does not judge): the tile pins lie within 58.4 ps at SS
-and 51.4 ps at FF, against the 20 ps budget between tile pins. Row 0's
+and 51.4 ps at FF in run make-signoff-6 (73.2 and 70.7 ps in run order-1), against the 20 ps budget between tile pins. Row 0's
 strip feeds run on M4, where the tree stage tunes them as M6 (record
 [feed-route-1](runs/feed-route-1.rst)), and rows 1 and 2 hang on one drop
 whose slow edge makes equal pins and equal registers pull apart; an
