@@ -496,15 +496,16 @@ levels' sign-offs analyse the drop at SS, so the shares are of its 0.63 V
 their Liberty, so the drop is an estimate. The chip's own drop to the bumps
 comes on top of these figures.
 
-The tile's figures below are at SS. The block's layout of run
-``make-signoff-6`` was analysed at TT only (a share of 0.7 V), and its drop
-at SS has not been measured.
+The figures below are at SS, the block's on the layout of run ``order-1``
+(the repaired RTL). Together the two levels drop 2.28% of 0.63 V. The
+layout of run ``make-signoff-6``, whose views this document describes, was
+analysed at TT only (1.65% of 0.7 V on ``VSS``, run ``top_full5``).
 
 ==========  ======  =================================  ===================================
 level       limit   ``VDD``                            ``VSS``
 ==========  ======  =================================  ===================================
 tile, SS    1.0%    0.52%, 3.25 mV (``tile_ss``)       0.57%, 3.61 mV (``tile_ss``)
-top, TT     2.0%    1.63%, 11.4 mV (``top_full5``)     1.65%, 11.5 mV (``top_full5``)
+top, SS     2.0%    1.70%, 10.7 mV (``top_ir_ss``)     1.71%, 10.8 mV (``top_ir_ss``)
 ==========  ======  =================================  ===================================
 
 Run ``top_full5`` is the sign-off of run ``make-signoff-5``. The tile

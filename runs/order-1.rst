@@ -93,10 +93,28 @@ the spread again comes from the route of the strip's feeds (record
 Not yet run
 -----------
 
-The block's sign-off on this layout, with its drop at SS, the own checks of
+The rest of the block's sign-off on this layout, the own checks of
 ``make signoff`` (flat timing, the skew across the hierarchy, channels,
 pass-through, scan shift, four-state reset) and the hand-off views and
 their checks. Because the figures of the record change with the layout,
 ``runs/signoff.csv`` still holds the block's figures of run
 ``make-signoff-6``, and the block's record check will fail until a
 sign-off of this layout gives new ones.
+
+Drop at SS and slack
+--------------------
+
+Two groups of the block's sign-off ran on this layout before the whole
+sign-off: ``--only power,ir`` (run ``top_ir_ss``) and ``--only slack`` (run
+``top_slack1``), each at ``-j 4``::
+
+    PASS  power        3 of 3 items passed, 291 s
+    PASS  ir           2 of 2 items passed, 814 s
+    PASS  slack        36 of 36 items passed, 346 s
+
+The drop at SS is 1.70% (10.7 mV) on ``VDD`` and 1.71% (10.8 mV) on
+``VSS`` of 0.63 V, against 2.0%, with 304.4 mW on the ``workload`` run at SS
+(287.4 mW of it the SRAMs' and the tiles' fixed figures). With the tile's
+0.57% the block drops 2.28%, within the 3% of the requirements. Setup
+slack is +5.19 ps at SS, on a path from the shear unit's pair record into
+row 0's dispatcher, and hold slack +5.07 ps at FF.

@@ -118,3 +118,6 @@ fn2,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,ben
 tile_ss,scu_tile,signoff,0.4,0,1.8,0,0,7403,"signoff run signoff/scu_tile.toml -j 4 at commit 002c58e on the tile of run order-1 (the layout of make-signoff-6 rebuilt, equal final figures), drop analysed at SS: 26 groups pass, IR 0.57% VSS (3.61 mV) and 0.52% VDD (3.25 mV) of 0.63 V; power 21.07 mW at SS on test=columns; record fails only on power_mw (21.067 against 25.045 recorded at TT), runs/signoff.csv updated"
 fn3,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants -j 4 at commit 65316f9 (bench with the walk_age phase of the sustained run): the four groups pass; bench 15 of 15; lines 1164/1164, branches 398/398; mutants 27 of 30 and 17 of 20, survivor 108 caught, survivors 3, 7, 10 and 94, 102, 103 left, as traced in the verification plan"
 ci-local-1,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of commit b351651 with an empty HOME and THREADS=4, beside the top's layout: make test all steps passed (8 passed, 0 failed), 12 min 55 s"
+order-1,both,route,5.2,0,5.1,0,26,11029,"make tile-gds tile-reports tile-views and make top-gds top-reports top-views THREADS=8 in a clone of commit 002c58e (RTL of 0f12fb0) with an empty build folder: tile figures equal to make-signoff-6's; top 69376 cells synthesized, global route overflow 0, detailed route 6895 s at six threads, 26 markers all against the strip keep-out, final setup +5.2 ps SS, hold +5.1 ps FF, 79927 cells, tile pins 73.2/70.7 ps. Record order-1."
+top_slack1,holdenite_scu,signoff,5.2,0,5.1,n/a,n/a,11029,"signoff run --only slack -j 4 on run order-1's final database: 36 of 36 items pass, setup +5.19 ps at SS (into row 0's dispatcher), hold +5.07 ps at FF"
+top_ir_ss,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only power,ir -j 4 on run order-1's final database, drop at SS: power 304.4 mW on test=workload at SS, IR 1.70% VDD (10.7 mV) and 1.71% VSS (10.8 mV) of 0.63 V, both groups pass"

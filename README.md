@@ -49,7 +49,7 @@ changed the rows' order of service.
 | top cells (own), synthesized | at most 96,000 (1.5 x 64,000) | 68,469 | block sign-off (size check) in run make-signoff-6, commit dba354e |
 | top clock tree | tile pins within 20 ps | Routed. Tile pins 435.8 to 494.2 ps at SS (58.4 ps) and 317.3 to 368.7 ps at FF (51.4 ps), over the 20 ps budget: rows 1 and 2 lie within 18.5 ps, row 0 about 40 ps later. Top registers on midpoints 0.3 ps after the tiles' at SS and 0.4 ps before at FF. The top's own registers spread 94.4 ps at SS (130.9 ps in run make-signoff-3). Sign-off port skew passes: 32.1 ps at SS, 37.5 at TT, 43.4 at FF (limit 50). Clock slew 46.0 ps at TT passes | run make-signoff-6, commit dba354e (final clock reports and block sign-off) |
 | top detailed route, GDS, whole sign-off | as the limits say | Routed, GDS written. Block sign-off in `make signoff`: SIGNOFF PASS, 29 groups (slack, clocks, routing, electrical, LVS, DRC, IR, equivalence, gate-level simulation, bench, coverage, mutants, goals and the record among them). The route left 23 markers against the M6 keep-out, which is taken out before the final database | run make-signoff-6, commit dba354e (one `make signoff` from a clean checkout) |
-| top IR drop, at SS | at most 2% of 0.63 V | not yet measured at SS. The layout of run make-signoff-6 gave 1.65% (11.5 mV, VSS) and 1.63% (VDD) of 0.7 V at TT | block sign-off in run make-signoff-6, commit dba354e (at TT) |
+| top IR drop, at SS | at most 2% of 0.63 V | 1.71% (10.8 mV, VSS), 1.70% (10.7 mV, VDD); with the tile's 0.57%, 2.28% in all | block sign-off groups power and ir, run top_ir_ss on run order-1 (commit 002c58e, RTL of 0f12fb0) |
 | flat timing of the block | 0 at SS and FF, both modes | passes in both modes at SS and FF: setup +8.9 ps at SS, hold +2.7 ps at FF; the input delay's reference (every register against the top's own, midpoints) -0.8 ps at SS and -1.1 ps at FF against 5 | own check `check-flat-timing`, run make-signoff-6, commit dba354e |
 | skew across the hierarchy | at most 100 ps | 79.9 ps at SS, 77.1 ps at FF | own check `check-flat-timing`, run make-signoff-6, commit dba354e |
 
