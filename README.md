@@ -68,8 +68,10 @@ moved with the corner and is now recorded. The tile's layout is unchanged.
 The block has been laid out again with the new RTL (run order-1, record
 [order-1](runs/order-1.rst)): routed with no global-route overflow, its
 final reports give setup +5.2 ps at SS and hold +5.1 ps at FF, and its tile
-clock pins spread 73.2 ps at SS and 70.7 ps at FF. It has not yet been
-signed off, and one `make signoff` from a clean checkout has not yet been
+clock pins spread 73.2 ps at SS and 70.7 ps at FF. Two groups of the
+block's sign-off pass on it when run alone: the drop at SS, 1.71% (run
+top_ir_ss), and the slack, 36 of 36 items (run top_slack1). It has not yet
+been signed off as a whole, and one `make signoff` from a clean checkout has not yet been
 run on it.
 
 The last signed-off run is make-signoff-6 (record
