@@ -118,3 +118,22 @@ The drop at SS is 1.70% (10.7 mV) on ``VDD`` and 1.71% (10.8 mV) on
 0.57% the block drops 2.28%, within the 3% of the requirements. Setup
 slack is +5.19 ps at SS, on a path from the shear unit's pair record into
 row 0's dispatcher, and hold slack +5.07 ps at FF.
+
+Own checks
+----------
+
+``make checks -j 6`` on this layout (run ``checks-11``) fails one check.
+Flat timing misses hold at FF on the 128 ``hit_in`` bits of tile (0, 0),
+driven from the top: -13.2 ps in the functional mode and -1.7 ps in shift
+mode. Setup and hold pass at SS, and the skew across the hierarchy, hold
+share, SLVT, utilization, channels and pass-through all pass::
+
+    FLAT FAIL mode=func corner=FF input_problems=0 timing_problems=2
+    FLAT mode=func corner=FF problem="r0c0.hit_in<-top hold slack -13.2 ps"
+    FLAT mode=shift corner=FF problem="r0c0.hit_in<-top hold slack -1.7 ps"
+    SKEW PASS mode=func corner=FF limit_ps=100.0 input_problems=0 skew_problems=0
+
+The block's own hold slack at FF is +5.07 ps, so the miss lies in the
+path through the tile's port, where the block's timing reads the tile's
+model. It needs a hold fix on that path before the layout can be signed
+off.

@@ -121,3 +121,4 @@ ci-local-1,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of commit b
 order-1,both,route,5.2,0,5.1,0,26,11029,"make tile-gds tile-reports tile-views and make top-gds top-reports top-views THREADS=8 in a clone of commit 002c58e (RTL of 0f12fb0) with an empty build folder: tile figures equal to make-signoff-6's; top 69376 cells synthesized, global route overflow 0, detailed route 6895 s at six threads, 26 markers all against the strip keep-out, final setup +5.2 ps SS, hold +5.1 ps FF, 79927 cells, tile pins 73.2/70.7 ps. Record order-1."
 top_slack1,holdenite_scu,signoff,5.2,0,5.1,n/a,n/a,11029,"signoff run --only slack -j 4 on run order-1's final database: 36 of 36 items pass, setup +5.19 ps at SS (into row 0's dispatcher), hold +5.07 ps at FF"
 top_ir_ss,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only power,ir -j 4 on run order-1's final database, drop at SS: power 304.4 mW on test=workload at SS, IR 1.70% VDD (10.7 mV) and 1.71% VSS (10.8 mV) of 0.63 V, both groups pass"
+checks-11,holdenite_scu,checks,n/a,n/a,-13.2,n/a,n/a,n/a,"make checks -j 6 on run order-1: flat timing fails at FF, hold -13.2 ps (func) and -1.7 ps (shift) on r0c0.hit_in from the top; SS passes; skew across the hierarchy, hold share, SLVT, utilization, channels and pass-through pass"

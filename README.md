@@ -70,7 +70,9 @@ The block has been laid out again with the new RTL (run order-1, record
 final reports give setup +5.2 ps at SS and hold +5.1 ps at FF, and its tile
 clock pins spread 73.2 ps at SS and 70.7 ps at FF. Two groups of the
 block's sign-off pass on it when run alone: the drop at SS, 1.71% (run
-top_ir_ss), and the slack, 36 of 36 items (run top_slack1). It has not yet
+top_ir_ss), and the slack, 36 of 36 items (run top_slack1). The own flat
+timing check fails on it at FF, hold -13.2 ps on the `hit_in` bits of tile
+(0, 0) from the top (run checks-11), so it needs a hold fix. It has not yet
 been signed off as a whole, and one `make signoff` from a clean checkout has not yet been
 run on it.
 
