@@ -106,18 +106,6 @@ TOP_CLOCK_SLEW_PS ?= 50
 
 # repair after the tree, at SS and FF
 TOP_REPAIR_CORNERS = SS FF
-# Checks into the tiles as flat timing reads them, for the global route's
-# repair and the threshold-voltage ECO (flow/top/tile_margins.tcl): each
-# tile's clock pin takes the SDC's clock uncertainty (8 ps hold, 30 ps
-# setup) plus what flat timing read worse than the tiles' timing models on
-# the routed top of run order-1 (hold 21.6 ps at FF, setup 30.1 ps at SS,
-# into tile (0, 0)'s hit_in bits), hold rounded up: 8 + 25 and 30 + 30 ps.
-# Empty leaves the SDC's.
-TOP_TILE_HOLD_UNCERTAINTY ?= 33
-TOP_TILE_SETUP_UNCERTAINTY ?= 60
-TOP_TILE_MARGIN_ENV = TILE_CELL=$(TILE) TILE_HOLD_UNCERTAINTY=$(TOP_TILE_HOLD_UNCERTAINTY) \
-	TILE_SETUP_UNCERTAINTY=$(TOP_TILE_SETUP_UNCERTAINTY)
-TOP_TILE_MARGIN_SETTINGS = tile_hold=$(TOP_TILE_HOLD_UNCERTAINTY) tile_setup=$(TOP_TILE_SETUP_UNCERTAINTY)
 # Routing took 15.9 ps of setup and 5.7 ps of hold from the global route's
 # figures (-1.0 and +4.2 ps, final -16.9 and -1.5 ps, run top-route-4); with
 # 6 ps of hold margin the routed top missed hold by 7.2 ps at FF (run top_full_s5)
@@ -295,14 +283,12 @@ $(TOP_SCAN_CTS_LIST): $(TOP_DIR)/7_cts.odb
 
 # global route and repair on its parasitics
 $(TOP_DIR)/8_grt.stamp: $(TOP_DIR)/7_cts.odb FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/top/global_route.tcl flow/top/tile_margins.tcl $(TOP_REPAIR_FILES) -- \
-	  $(TOP_REPAIR_SETTINGS) $(TOP_TILE_MARGIN_SETTINGS) \
+	@$(STAMP) $@ $< flow/global_route.tcl $(TOP_REPAIR_FILES) -- $(TOP_REPAIR_SETTINGS) \
 	  adjustment=$(TOP_ROUTE_ADJUSTMENT) iterations=$(TOP_GRT_ITERATIONS) allow_congestion=$(TOP_GRT_ALLOW_CONGESTION) layer=$(TOP_MAX_LAYER) \
 	  setup=$(TOP_GRT_SETUP_REPAIR) guard=$(TOP_GRT_GUARD_LAYER) clock_layer=$(TOP_CLOCK_MIN_LAYER) $(TOP_CLOCK_WIRE_ENV)
 
 $(TOP_DIR)/8_grt.odb: $(TOP_DIR)/8_grt.stamp
-	$(call openroad_stage,$(TOP_DIR),top/global_route,8_grt,$(TOP_ENV) $(TOP_CLOCK_WIRE_ENV) CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) \
-	  $(TOP_TILE_MARGIN_ENV) \
+	$(call openroad_stage,$(TOP_DIR),global_route,8_grt,$(TOP_ENV) $(TOP_CLOCK_WIRE_ENV) CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) \
 	  INPUT_ODB=$(TOP_DIR)/7_cts.odb OUTPUT_ODB=$@ \
 	  GRT_ITERATIONS=$(TOP_GRT_ITERATIONS) GRT_ALLOW_CONGESTION=$(TOP_GRT_ALLOW_CONGESTION) \
 	  CORNERS="$(TOP_REPAIR_CORNERS)" GRT_SETUP_REPAIR=$(TOP_GRT_SETUP_REPAIR) GRT_GUARD_LAYER=$(TOP_GRT_GUARD_LAYER))
@@ -361,13 +347,12 @@ TOP_PORT_SKEW_TARGET_PS ?= 40
 TOP_VT_ENV = $(TOP_ENV) CORNERS="$(TOP_REPAIR_CORNERS)" CLOCK_TRIM=$(TOP_CLOCK_TRIM) \
 	TILE_INSERTION_DIR=$(TILE_DIR)/reports TRUNK_RES=$(TOP_TRUNK_RES) TRUNK_CAP=$(TOP_TRUNK_CAP) \
 	STRIP_RES=$(TOP_STRIP_RES) STRIP_CAP=$(TOP_STRIP_CAP) VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) \
-	VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) VT_MAX_SWAPS=$(TOP_VT_MAX_SWAPS) PORT_SKEW_TARGET_PS=$(TOP_PORT_SKEW_TARGET_PS) \
-	$(TOP_TILE_MARGIN_ENV)
+	VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) VT_MAX_SWAPS=$(TOP_VT_MAX_SWAPS) PORT_SKEW_TARGET_PS=$(TOP_PORT_SKEW_TARGET_PS)
 $(TOP_DIR)/9_vt.stamp: $(TOP_ROUTED) FORCE
-	@$(STAMP) $@ $< flow/top/vt_eco.tcl flow/top/tile_margins.tcl flow/top/clock_trim.tcl flow/top/tile_clock.tcl flow/finish.tcl $(TOP_REPAIR_FILES) \
+	@$(STAMP) $@ $< flow/top/vt_eco.tcl flow/top/clock_trim.tcl flow/top/tile_clock.tcl flow/finish.tcl $(TOP_REPAIR_FILES) \
 	  $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) $(foreach corner,$(TOP_REPAIR_CORNERS),$(TILE_DIR)/reports/9_insertion_$(corner).txt) -- \
 	  "corners=$(TOP_REPAIR_CORNERS)" "fill=$(TOP_FILL_CELLS)" setup=$(TOP_VT_SETUP_MARGIN) hold=$(TOP_VT_HOLD_MARGIN) \
-	  swaps=$(TOP_VT_MAX_SWAPS) clock_trim=$(TOP_CLOCK_TRIM) port_skew=$(TOP_PORT_SKEW_TARGET_PS) $(TOP_TILE_MARGIN_SETTINGS)
+	  swaps=$(TOP_VT_MAX_SWAPS) clock_trim=$(TOP_CLOCK_TRIM) port_skew=$(TOP_PORT_SKEW_TARGET_PS)
 
 # The ECO reads a finished copy of the routed database (nets named after
 # their ports, as flow/finish.tcl leaves them) and its SPEF; the final

@@ -15,8 +15,6 @@
 # Slacks come from the routed wires, read from VT_SPEF (a list of corner
 # and file pairs, CORNERS = SS FF).
 source $::env(FLOW_DIR)/setup.tcl
-# the tiles' clock pins take the margins of flow/top/tile_margins.tcl
-source $::env(FLOW_DIR)/top/tile_margins.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
