@@ -122,3 +122,4 @@ order-1,both,route,5.2,0,5.1,0,26,11029,"make tile-gds tile-reports tile-views a
 top_slack1,holdenite_scu,signoff,5.2,0,5.1,n/a,n/a,11029,"signoff run --only slack -j 4 on run order-1's final database: 36 of 36 items pass, setup +5.19 ps at SS (into row 0's dispatcher), hold +5.07 ps at FF"
 top_ir_ss,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only power,ir -j 4 on run order-1's final database, drop at SS: power 304.4 mW on test=workload at SS, IR 1.70% VDD (10.7 mV) and 1.71% VSS (10.8 mV) of 0.63 V, both groups pass"
 checks-11,holdenite_scu,checks,n/a,n/a,-13.2,n/a,n/a,n/a,"make checks -j 6 on run order-1: flat timing fails at FF, hold -13.2 ps (func) and -1.7 ps (shift) on r0c0.hit_in from the top; SS passes; skew across the hierarchy, hold share, SLVT, utilization, channels and pass-through pass"
+top_rec,holdenite_scu,signoff,5.2,0,5.1,n/a,n/a,11032,"signoff run --only placement,routing,power,bench,slack,constrained,exceptions,size --record -j 6 on run order-1's final database (commit 58023aa): the eight groups pass; 22 figures written to runs/signoff.csv: power 304.39 mW at SS, cell area 11032.4 um2, wire length 545457 um, 53916 timed endpoints, synthesized cells 69359, leaf-heavy bench 500, the sustained bench runs 7500 and 1000 jobs"
