@@ -97,9 +97,8 @@ The rest of the block's sign-off on this layout, the own checks of
 ``make signoff`` (flat timing, the skew across the hierarchy, channels,
 pass-through, scan shift, four-state reset) and the hand-off views and
 their checks. Because the figures of the record change with the layout,
-``runs/signoff.csv`` still holds the block's figures of run
-``make-signoff-6``, and the block's record check will fail until a
-sign-off of this layout gives new ones.
+``runs/signoff.csv`` held the block's figures of run ``make-signoff-6``
+until run ``top_rec`` (below) wrote this layout's.
 
 Drop at SS and slack
 --------------------
@@ -135,5 +134,80 @@ share, SLVT, utilization, channels and pass-through all pass::
 
 The block's own hold slack at FF is +5.07 ps, so the miss lies in the
 path through the tile's port, where the block's timing reads the tile's
-model. It needs a hold fix on that path before the layout can be signed
-off.
+model.
+
+Hold into tile (0, 0)
+---------------------
+
+Cause (run ``model-gap-1``: scratch STA sessions on this layout's final
+netlists, SPEF and views, at FF and SS, not kept in the repository). Each
+path runs from a ``hit_return_in`` port through its port buffer (BUFx2, about
+12 ps) into the tile, where seven hold buffers (110.6 ps) lead to the
+``hit_out`` register. Read with the tile's timing model, the worst of these
+bits has +8.3 ps of hold at FF; read flat, -13.2 ps, 21.6 ps worse. Setup on
+the same bits at SS reads +79.8 ps from the model and +49.7 ps flat, 30.1 ps
+worse. Two causes were measured:
+
+- ``write_timing_model`` applies no OCV derate. A model of the tile written
+  in OpenSTA with the constraints' derates and one written with every
+  derate at 1.0 carry the same hold constraint on ``hit_in[1]``, so the
+  5% on the tile's clock latency (about 170 ps) and on the data path behind
+  the pin (about 110 ps) is missing, about 14 ps here. The integration notes
+  already list this for both levels' models ("Timing models").
+- The model takes the tile's clock pin at an ideal edge. The top drives
+  tile (0, 0)'s pin with 26.7 ps of slew at FF, which puts the
+  ``hit_out[1]`` register's clock 6.2 ps later inside the tile (170.8 ps
+  against 164.6 ps in a stand-alone run with an ideal edge).
+
+Over the 66 groups of tile inputs with a hold path, the model read hold
+from 7.4 ps worse (tile (0, 0)'s ``scan_east_in`` from the top) to 36.1 ps
+better than flat timing; the largest gaps lie between tiles, where flat
+slack is 59.3 ps or more. Tile (0, 0) misses because its clock pin is the latest of the twelve
+(385.9 ps at FF, against 315.2 ps for the earliest), the spread that the
+strip's feeds add in the detailed route (pending row
+``clock_plan:tile_pin_skew``).
+
+Attempts, none of which changed this layout:
+
+- Runs ``hold-eco-1`` and ``hold-eco-2``: a hold ECO on the routed top (a
+  scratch stage after the threshold-voltage ECO). With each tile clock pin
+  given the SDC's uncertainty plus the measured gap, hold read -15.3 ps in
+  the functional mode and -11.7 ps in shift mode, and ``repair_timing -hold``
+  put 131 hold buffers on 121 of the 128 paths, on the ports' side of their
+  port buffers. The detailed route of the 262 nets then counted 1,032,745
+  markers at 10% of its first pass (the full route had 3,688 at that point)
+  and crashed at the end of the pass (``checkConnectivity break, net
+  res_data[17]``). With the global route's guides cleared from every net
+  not touched (1,445 guides left), the count was the same; that run was
+  stopped at half its first pass, at 37 GB. The router does not keep this
+  database's routed nets, so the stage is not in the tree.
+- Run ``order-2`` (commit ``32f15bc``): the same clock-pin margins (hold 8
+  + 25 ps, setup 30 + 30 ps) in the global route's repair and the
+  threshold-voltage ECO. The global route's report was that of this run
+  (setup +8.7 ps at SS, hold +8.9 ps at FF, 6,002 hold buffers): in its view
+  the tile pins lie within about 21 ps, so hold into tile (0, 0) kept its
+  margin and no buffer went on those paths, while the added setup
+  uncertainty had setup repair resize cells on the tiles' ``rst_n`` paths
+  (-153.7 ps before repair). It was stopped in its detailed route and
+  reverted (commit ``b0a4a4c``).
+- The global route was then rebuilt from the reverted flow (1,174 s at
+  eight threads). Its database equals this run's routed one instance for
+  instance (80,019 instances, same masters and locations), as the flow
+  repeats at a fixed thread count, so this run's routed database was kept
+  and dated after the new route stamp, and every later stamp compares equal.
+
+The miss therefore stands on this layout, in both modes at FF, as the one
+failing own check. A fix needs the tile pins closer together (the pending
+row), or an ECO route that keeps the routed nets.
+
+Figures for the record (run ``top_rec``)
+----------------------------------------
+
+``signoff run signoff/holdenite_scu.toml --only
+placement,routing,power,bench,slack,constrained,exceptions,size --record -j
+6`` on this layout (commit ``58023aa``): the eight groups pass, and 22
+figures went to ``runs/signoff.csv``: power 304.39 mW at SS, cell area
+11,032.4 um2, wire length 545,457 um, 53,916 timed endpoints, 69,359
+synthesized cells counted by the sign-off, the leaf-heavy bench at 500 and
+the sustained runs at 7,500 and 1,000 jobs. The routing group took 2,070 s
+beside other runs.

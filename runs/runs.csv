@@ -123,3 +123,10 @@ top_slack1,holdenite_scu,signoff,5.2,0,5.1,n/a,n/a,11029,"signoff run --only sla
 top_ir_ss,holdenite_scu,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only power,ir -j 4 on run order-1's final database, drop at SS: power 304.4 mW on test=workload at SS, IR 1.70% VDD (10.7 mV) and 1.71% VSS (10.8 mV) of 0.63 V, both groups pass"
 checks-11,holdenite_scu,checks,n/a,n/a,-13.2,n/a,n/a,n/a,"make checks -j 6 on run order-1: flat timing fails at FF, hold -13.2 ps (func) and -1.7 ps (shift) on r0c0.hit_in from the top; SS passes; skew across the hierarchy, hold share, SLVT, utilization, channels and pass-through pass"
 top_rec,holdenite_scu,signoff,5.2,0,5.1,n/a,n/a,11032,"signoff run --only placement,routing,power,bench,slack,constrained,exceptions,size --record -j 6 on run order-1's final database (commit 58023aa): the eight groups pass; 22 figures written to runs/signoff.csv: power 304.39 mW at SS, cell area 11032.4 um2, wire length 545457 um, 53916 timed endpoints, synthesized cells 69359, leaf-heavy bench 500, the sustained bench runs 7500 and 1000 jobs"
+model-gap-1,holdenite_scu,analysis,n/a,n/a,-13.2,n/a,n/a,n/a,"scratch STA sessions on run order-1's final netlists, SPEF and views (not in the repository): hold into r0c0.hit_in from the top +8.3 ps from the tile's FF model, -13.2 ps flat (21.6 ps); setup +79.8 against +49.7 ps at SS (30.1 ps); the model carries no OCV derate (same constraints written with derates and with all at 1.0) and an ideal clock edge (26.7 ps slew at the pin adds 6.2 ps of latency inside the tile); over 66 groups the gap runs from -7.4 to +36.1 ps. Record order-1."
+hold-eco-1,holdenite_scu,eco,5.2,0,-15.3,n/a,n/a,n/a,"scratch hold ECO on run order-1's 9_vt database with the tile clock pins at hold 33 ps and setup 65 ps of uncertainty: hold -15.3 ps func and -11.7 ps shift before repair, 131 hold buffers on 121 paths into r0c0.hit_in, 262 nets rerouted; the detailed route counted 1032745 markers at 10% of its first pass and crashed (checkConnectivity break, net res_data[17]). Not kept. Record order-1."
+hold-eco-2,holdenite_scu,eco,n/a,n/a,n/a,n/a,n/a,n/a,"as hold-eco-1 with the guides of 84486 untouched nets cleared (1445 guides left): the same marker counts in the first pass; stopped at 50% of it at 37 GB. Not kept. Record order-1."
+order-2,holdenite_scu,grt,8.7,0,8.9,0,n/a,11029,"commit 32f15bc, tile clock-pin margins in the global route's repair and the VT ECO, from run order-1's tree: setup repair from -153.7 ps (tiles' rst_n) resized 575 cells, hold repair 654 buffers, report setup +8.7 ps SS, hold +8.9 ps FF, 6002 hold buffers as in order-1, no buffer on the paths into r0c0.hit_in; stopped in detailed route, reverted in commit b0a4a4c. Record order-1."
+grt-rebuild-1,holdenite_scu,grt,8.7,0,8.9,0,n/a,11029,"make build/holdenite_scu/8_keepout.odb THREADS=8 at commit b0a4a4c, 1174 s: 79927 cells, SLVT 1988, equal to run order-1's routed database instance for instance (80019 instances, masters and locations); that routed database kept and dated after the new route stamp. Record order-1."
+make-signoff-7,both,signoff,5.2,0,5.1,0,26,11032,"make signoff THREADS=8 in a clean clone of commit a23bbf2 with the build folder of run order-1: every stage stamp equal; SIGNOFF PASS scu_tile (27 groups) and SIGNOFF PASS holdenite_scu (29 groups); reset-x, throughput, scan-tile, scan-block pass; make checks fails on flat timing at FF (hold -13.2 ps func, -1.7 ps shift, r0c0.hit_in from the top), the other checks pass; skew across the hierarchy 50.0/59.1 ps; 1 h 59 min. Record make-signoff-7."
+handoff-4,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,"make handoff handoff-check array-report THREADS=2 in the build folder of run make-signoff-7: 26 views, manifest runs/handoff-manifest-5.txt; handoff-check fails as before (block +40.4 ps setup at res_ready at TT, +34.5 at FF; tile +14.6 ps hold at hit_in[5] at FF); array-report 17 channels, 4361 facing pins, 512 bits, excerpt runs/array-report-3.txt. Record handoff-4."
