@@ -9,21 +9,18 @@ four east of a column of logic and SRAMs on the west edge. The chip sees the
 request, fill and result links and the scan ports on the west edge, and the
 512-bit ``hit_return`` bus, which crosses the block from north to south.
 
-The views below are those of run ``make-signoff-6``: one ``make signoff``
-from a clean checkout of commit ``dba354e``, with an empty build folder,
-which gives SIGNOFF PASS for the tile (27 groups) and for the block (29
-groups), and passes every own step of the target. That run rebuilt the
-layout of run ``make-signoff-5`` (commit ``87373f8``, whose flow it has)
-exactly: its stage stamps, its routed and final databases and its reports
-are equal to that run's, and its 26 views are equal by SHA-256 except the
-SPEF files, whose header dates differ (record ``handoff-3``). The figures
-below name run ``make-signoff-5`` where they were read from its reports;
-they hold unchanged for run ``make-signoff-6``. The tile's layout is that
-of run ``tile-r11``, rebuilt from an empty build folder since run
-``make-signoff-2``. Every figure below names the run that
-made it. The items that are still open are listed at the end. Port formats
-and ordering rules are in the interface document, and the function is in
-the specification.
+The views below are those of run ``make-signoff-7``: one ``make signoff``
+from a clean checkout of commit ``a23bbf2`` on the layout of run
+``order-1`` (RTL of commit ``0f12fb0``), which gives SIGNOFF PASS for the
+tile (27 groups) and for the block (29 groups) and passes every own step of
+the target but the flat timing check, which misses hold at FF into tile
+(0, 0) (see "Open items"). The tile's layout is that of run ``tile-r11``,
+rebuilt from an empty build folder in run ``order-1`` with the same
+figures. Every figure below names the run that made it; where a figure is
+of an earlier layout and was not measured again, the text says so. The
+items that are still open are listed at the end. Port formats and ordering
+rules are in the interface document, and the function is in the
+specification.
 
 Throughput
 ----------
@@ -48,11 +45,10 @@ the same pairs with four rows, on all rows and on      500
 each row alone
 =====================================================  ============================
 
-The views of run ``make-signoff-6`` described below hold the RTL before
-that commit, whose rows served their slots round-robin. Its level-4 pairs
-of 85 jobs reached 499 on all three rows and on row 2 alone (run
-``sustained-1``). The block with the new RTL has been laid out again (run
-``order-1``), and its views replace these once it is signed off.
+The views described below hold this RTL. The views of release 1.1 (run
+``make-signoff-6``) hold the RTL before that commit, whose rows served
+their slots round-robin; its level-4 pairs of 85 jobs reached 499 on all
+three rows and on row 2 alone (run ``sustained-1``).
 
 Hand-off views
 --------------
@@ -85,12 +81,12 @@ is written by its own run of the timer with only its corner loaded, and
 without the port driver that the constraints otherwise put on every input,
 because the timer would count that driver into every arc.
 
-In the sign-off of run ``top_full5`` the block's netlist is proved equal
-to its synthesized netlist at all 595 compared outputs and all 10,360
-registers, with ``scan_en`` and ``scan_mode`` at 0 (the eight scan outputs
-are not compared). The comparison with the RTL leaves 2 of its 36,891
-compare points (``pend_rows[3]`` and ``pend_rows[7]``) to 20,000 random
-cycles rather than to a proof.
+In the block's sign-off of run ``make-signoff-7`` the block's netlist is
+proved equal to its synthesized netlist at all 595 compared outputs and all
+10,644 registers, with ``scan_en`` and ``scan_mode`` at 0 (the eight scan
+outputs are not compared). The comparison with the RTL leaves 2 of its
+37,853 compare points (``pend_rows[3]`` and ``pend_rows[7]``) to 20,000
+random cycles rather than to a proof.
 
 Two more targets check the hand-off. ``make handoff-check`` reads each
 level's LEF and Liberty (and only the port list of its netlist) as an
@@ -101,19 +97,20 @@ between tiles, the offset of every pair of facing pins and the latency of
 every ``hit_return`` bit.
 
 ``make handoff`` wrote the 26 views in the build folder of run
-``make-signoff-5``, and ``make handoff-check`` and ``make array-report`` ran
-there on them (record ``make-signoff-5``). The manifest with each file's
-size and SHA-256 is kept with the run records as
-``runs/handoff-manifest-3.txt``. ``make handoff-check`` fails on the
-block's views at every corner and on the tile's at FF, because the timing
-models leave out the OCV derate (see "Timing models"). Nothing was checked
-on the SRAMs' own views, and no timing model of the shift mode was written.
+``make-signoff-7``, and ``make handoff-check`` and ``make array-report`` ran
+there on them (run ``handoff-4``). The manifest with each file's size and
+SHA-256 is kept with the run records as ``runs/handoff-manifest-5.txt``.
+``make handoff-check`` fails on the block's views at TT and FF and on the
+tile's at FF, because the timing models leave out the OCV derate (see
+"Timing models"). Nothing was checked on the SRAMs' own views, and no
+timing model of the shift mode was written.
 
 Outline and layers
 ------------------
 
 The outlines and layers below are read from the abstracts of run
-``make-signoff-5``.
+``make-signoff-5``, which equal those of run ``make-signoff-7`` by SHA-256
+(run ``handoff-4``).
 
 =================  ===================  ===============================  =========================
 level              outline (um)         obstructed in the abstract       supply pins
@@ -139,7 +136,8 @@ Every signal pin reaches 0.192 um into the outline from its edge. The pins
 on the west edge sit on M6, four tracks (0.256 um) apart. The north and south
 pins sit on M5, each directly above or below the tile pin that it faces, so
 they follow the tile's own pin pitch. The places below are read from the
-block's abstract of run ``make-signoff-5``.
+block's abstract of run ``make-signoff-5`` (equal to that of run
+``make-signoff-7``).
 
 ==============================================  =====  =====  =====  ======================================
 ports                                           edge   layer  count  place (um)
@@ -236,7 +234,7 @@ pitches, and the channels are 1.920 um wide. A tile pin on one of its own
 tracks is then on a track of the top, and the east pin of one tile and the
 west pin of its neighbour share that track across the channel, as do a
 ``hit_out`` pin and the ``hit_in`` pin below it. On the routed top of run
-``make-signoff-5`` (``make array-report``) all 17 channels are 1.920 um
+``order-1`` (``make array-report``, run ``handoff-4``) all 17 channels are 1.920 um
 wide and all 4,361 facing pin pairs have an offset of 0.000 um and no layer
 mismatch, the top's ``hit_return`` pins to the tiles included.
 
@@ -246,70 +244,59 @@ Clock
 ``clk`` enters on M6 at the north end of the west edge. Inside the block it
 runs along the clock strip to two feeds for each tile column, one for row 0
 and one for rows 1 and 2, which drop on M7 onto the tiles' central ``clk``
-pins, and to a tap that feeds the top's register tree in the column. In run
-``make-signoff-5`` the strip's long runs are routed on M4 rather than on
-M6, as record ``feed-route-1`` shows, and row 0's pins come late (see "Open
-items"). The figures below are those of the routed top of run
-``make-signoff-5`` (the final clock reports, one timer run per corner on the
-extracted SPEF). They count from the edge at the ``clk`` pin and include
+pins, and to a tap that feeds the top's register tree in the column. The
+strip's long runs are routed on M4 rather than on M6, as record
+``feed-route-1`` shows, and row 0's pins come late (see "Open items"). The
+figures below are those of the routed top of run ``order-1``, read by the
+final clock reports in run ``make-signoff-7`` (one timer run per corner on
+the extracted SPEF). They count from the edge at the ``clk`` pin and include
 the buffer that the constraints put on every input.
 
 ============================================  ================  ================  ================
-run ``make-signoff-5``                        SS                TT                FF
+run ``order-1``                               SS                TT                FF
 ============================================  ================  ================  ================
-top's registers, mean of latest (ps)          724.6             580.9             499.3
-top's registers, range of latest (ps)         706.2 to 800.6    565.1 to 653.2    484.6 to 570.1
-tile ``clk`` pins (ps)                        435.8 to 494.2    360.7 to 414.5    317.3 to 368.7
-tiles' registers, mean of latest (ps)         728.4             583.8             501.6
-top's registers, mean of midpoints (ps)       678.4             544.9             469.0
-tiles' registers, mean of midpoints (ps)      678.6             544.7             468.6
-reference for setup, late (ps)                not on record     580.4             499.2
-reference for hold, early (ps)                632.6             509.4             not on record
-``clk`` input buffer, early / late (ps)       5.0 / 5.5         3.3 / 3.6         2.6 / 2.8
+top's registers, mean of latest (ps)          719.4             577.1             496.0
+top's registers, range of latest (ps)         701.0 to 761.6    563.1 to 626.4    481.8 to 550.2
+tile ``clk`` pins (ps)                        427.2 to 500.3    355.3 to 426.3    315.2 to 385.9
+tiles' registers, mean of latest (ps)         724.5             580.7             499.2
+top's registers, mean of midpoints (ps)       673.8             541.4             466.0
+tiles' registers, mean of midpoints (ps)      674.8             541.7             466.4
 ============================================  ================  ================  ================
 
 The insertion delay that the chip's clock tree should balance the block's
-``clk`` pin to is the first row: 724.6 ps at SS, 580.9 ps at TT and
-499.3 ps at FF to the mean of the top's 10,360 register clock pins, or
-728.4, 583.8 and 501.6 ps to the mean of the tiles' registers. The latest top register
-is the strip's reset register, ``tile_rst_n_reg``. The tiles' registers are
-the pins' arrival plus the tile's own register insertion at each pin's
-slew. A midpoint is the mean of a register's earliest and latest arrival,
-the measure of the input delay's reference.
+``clk`` pin to is the first row: 719.4 ps at SS, 577.1 ps at TT and
+496.0 ps at FF to the mean of the top's 10,644 register clock pins, or
+724.5, 580.7 and 499.2 ps to the mean of the tiles' registers. The tiles'
+registers are the pins' arrival plus the tile's own register insertion at
+each pin's slew. A midpoint is the mean of a register's earliest and latest
+arrival, the measure of the input delay's reference.
 
 The port budgets below count from the clock of the block's own register
 nearest the mean of the top's register midpoints (``at_mean_arrival``, which
 the constraints take from the sign-off command's SDC procedures). The timer
-reads that register's clock late for setup and early for hold, which gives
-the two reference rows of the table, the latencies that the budgets assume.
-The chip's registers that talk to the block should therefore be clocked this
-much after the edge at the block's ``clk`` pin, or the difference comes off
-the budget. The reports of run ``make-signoff-5`` do not name the register.
-Its late arrival shows as the launching clock of every input setup path and
-its early arrival as that of every input hold path, but no input setup path
-is among the reported paths at SS and no input hold path at FF, so those
-two figures are not on record. ``make handoff-check`` takes the mean
-register insertion delay in their place (724.6 ps at SS, 499.3 ps at FF).
-The last row of the table is the part of the reference that is the delay of
-the ``BUFx4_ASAP7_75t_R`` that the constraints put on ``clk``. The timing
-models leave that buffer out, and ``make handoff-check`` measured its delay
-on the models' pin load. Note that the clock tree figures in the timing
-model's ``clk`` pin are not the register mean and should not be used to
-balance the chip's tree (at FF the model gives 288.9 ps as the shortest and
-538.2 ps as the longest clock tree path of a rising edge).
+reads that register's clock late for setup and early for hold. The chip's
+registers that talk to the block should therefore be clocked this much after
+the edge at the block's ``clk`` pin, or the difference comes off the budget.
+The final reports do not name the register, and no input path among their
+reported paths shows its arrival, so ``make handoff-check`` takes the mean
+register insertion delay in its place (719.4 ps at SS, 577.1 ps at TT,
+496.0 ps at FF, run ``handoff-4``). The timing models leave out the
+``BUFx4_ASAP7_75t_R`` that the constraints put on ``clk``. The clock tree
+figures in the timing model's ``clk`` pin are not the register mean and
+should not be used to balance the chip's tree.
 
 In flat timing the budgets count from the mean of every register of the
 block, tiles included, where the top's own timing counts from the top's
-registers. The project's flat timing check reads the difference as -0.8 ps
-at SS and -1.1 ps at FF (every register 677.6 and 467.9 ps, the top's
-678.4 and 469.1 ps), within its limit of 5 ps (run ``make-signoff-5``).
+registers. The project's flat timing check reads the difference as -0.1 ps
+at SS and -0.4 ps at FF (every register 673.7 and 465.6 ps, the top's
+673.8 and 466.0 ps), within its limit of 5 ps (run ``make-signoff-7``).
 
-The skew limit across the hierarchy is 100 ps. In run ``make-signoff-5`` the
-skew across the hierarchy is 79.9 ps at SS and 77.1 ps at FF in both modes
+The skew limit across the hierarchy is 100 ps. In run ``make-signoff-7`` the
+skew across the hierarchy is 50.0 ps at SS and 59.1 ps at FF in both modes
 (flat timing check), and the sign-off's port skew, the farthest port
-register of the top from the port registers' mean, is 32.1 ps at SS,
-37.5 ps at TT and 43.4 ps at FF against its limit of 50 ps. The tile pins
-lie within 58.4 ps at SS, 53.7 ps at TT and 51.4 ps at FF, over the 20 ps
+register of the top from the port registers' mean, is 32.6 ps at SS,
+26.8 ps at TT and 35.5 ps at FF against its limit of 50 ps. The tile pins
+lie within 73.2 ps at SS, 71.0 ps at TT and 70.7 ps at FF, over the 20 ps
 budget between tile pins (see "Open items").
 
 Port budgets
@@ -345,13 +332,16 @@ test controls            ``scan_en``, ``scan_mode`` in        held at 0         
 bounded without clock latency, to keep that flop near the pin, and it has no
 hold check. In the functional mode the scan hops through the tiles have no
 setup check, because ``scan_en`` at 0 deselects every scan input. In run
-``make-signoff-5`` the block's sign-off (run ``top_full5``) reads +8.86 ps
-of setup slack at SS in the functional mode and +5.96 ps of hold slack at FF
-in both modes, and the bound on ``rst_n`` leaves 374.9 ps at SS.
+``make-signoff-7`` the block's sign-off reads +5.19 ps of setup slack at SS
+in the functional mode and +5.07 ps of hold slack at FF in both modes, and
+the bound on ``rst_n`` leaves 392.7 ps at SS in the final reports (run
+``handoff-4``).
 
 The slack at the ports in the block's own final timing of run
 ``make-signoff-5``, functional mode (inputs from the final timing reports,
-outputs from the sign-off ``top_full5``), in ps:
+outputs from the sign-off ``top_full5``), in ps, on that earlier layout;
+these were not measured again on the layout of run ``order-1``, where the
+block's worst slack at SS and FF is nearer zero (above):
 
 ============  ==============================  ==============================  ==============================
 check         SS                              TT                              FF
@@ -385,8 +375,8 @@ ports                                           arcs in the models
 ==============================================  ================================================
 
 The arc of ``rst_n`` counts from the ``clk`` pin, while the block bounds the
-pin-to-flop delay without clock latency, so it reads 462.9 to 663.0 ps more
-slack than the block's own run (FF and SS, run ``make-signoff-5``). The chip
+pin-to-flop delay without clock latency, so it reads 469.2 to 672.7 ps more
+slack than the block's own run (FF and SS, run ``handoff-4``). The chip
 should treat ``rst_n`` as an asynchronous input.
 
 ``write_timing_model`` ignores the OCV derates that the block's constraints
@@ -395,44 +385,46 @@ from the nominal delays. A chip's timing run that derates cells by 5%
 derates the models' clock-to-output arcs, which is right, but not the
 internal paths behind a setup or hold arc. Against the block's own run the block's models therefore
 read more slack at inputs. ``make handoff-check`` on the views of run
-``make-signoff-5`` gives these differences and fails on each against its
+``make-signoff-7`` (run ``handoff-4``) compares the ports whose paths are
+among the final reports' paths, and fails on each difference over its
 tolerance of 5 ps:
 
 ======  ==========================================================  ===========================================
 corner  setup, model less own run                                   hold, model less own run
 ======  ==========================================================  ===========================================
-SS      only ``rst_n`` compared (see above)                         +40.8 ps (``req_data[7]``, 68.0 against 27.2)
-TT      +31.0 ps (``req_valid``, 198.9 against 167.9)               +32.1 ps (``req_data[7]``, 52.2 against 20.1)
-FF      +34.4 ps (``res_ready``, 293.4 against 259.0), +26.0 ps     no input hold path compared
-        (``req_valid``), +16.6 ps (``hit_return_in[151]``)
+SS      only ``rst_n`` compared (see above)                         no input hold path compared
+TT      +40.4 ps (``res_ready``, 214.1 against 173.7)               no input hold path compared
+FF      +34.5 ps (``res_ready``, 277.4 against 242.9)               no input hold path compared
 ======  ==========================================================  ===========================================
 
-The difference is the derate. The final database of run ``make-signoff-5``
-was timed in OpenSTA at FF with its FF SPEF, with and without the derate.
-On ``res_ready`` the block's own run reads 259.0 ps of setup slack and the
-same paths without the derate read 317.3 ps. Taking off the 23.8 ps that the
-derate adds to the latency of the external register's reference (499.2 ps,
-which the check uses for the model as well) leaves 293.5 ps, against the
-model's 293.4 ps. The other differences were not timed without the derate.
-They have the same sign and a similar size.
+The difference is the derate. On the final database of run
+``make-signoff-5``, timed in OpenSTA at FF with and without the derate,
+``res_ready`` read 259.0 ps of setup slack in the block's own run and
+317.3 ps without the derate; less the 23.8 ps that the derate adds to the
+latency of the external register's reference, that is 293.5 ps, against
+that run's model's 293.4 ps. On the views of run ``make-signoff-5`` the
+check also compared input hold and read the models up to 40.8 ps better
+(``req_data[7]`` at SS, 68.0 against 27.2 ps); on the layout of run
+``order-1`` no input hold path is among the reported paths, so that figure
+was not measured again.
 
 Until the models carry the derate, a chip that times the block on these
-models must add that margin at the block's inputs (up to 34.4 ps for setup
-and 40.8 ps for hold on the views of run ``make-signoff-5``), or derate the
-models' setup and hold checks to match, or time the boundary flat. The
-block's outputs were not compared, since no output path is among the
-reported paths of its own run. At FF the check found no input hold path in
-the own run and used the late mean (499.3 ps) as the hold reference as well,
-so its FF hold listing is not a measure of the block's hold margin: it reads
--6.5 ps at ``hit_return_out[323]``, where the sign-off reads +40.9 ps.
+models must add that margin at the block's inputs (up to 40.4 ps for setup
+and, on the earlier layout, 40.8 ps for hold), or derate the models' setup
+and hold checks to match, or time the boundary flat. The block's outputs
+were not compared, since no output path is among the reported paths of its
+own run. The same omission, with the ideal clock edge that the models
+assume at a ``clk`` pin, is why the project's flat timing reads hold into
+tile (0, 0) 21.6 ps worse than the top reads it from the tile's model
+(record ``order-1``, section "Hold into tile (0, 0)").
 
 The tile's models agree with the tile's own run within 6.2 ps at the
 outputs (the largest difference is at ``operand_out[66]`` at SS, where the
 model reads -5.8 ps of setup slack and the own run +0.4 ps). At its inputs
 the tile's FF model reads up to 14.6 ps more hold slack than its own run
 (``hit_in[5]``, 21.0 against 6.4 ps), and the tile's FF check fails on that
-(run ``make-signoff-5``; the tile's views are those of run
-``make-signoff-3``, which read the same).
+(run ``handoff-4``; the tile's layout, and these figures, are those of run
+``make-signoff-5`` as well).
 
 Reset
 -----
@@ -456,7 +448,7 @@ The block has full scan with eight chains. In the shift mode ``scan_en`` and
 ``scan_mode`` are both 1 and ``clk`` runs at 100 MHz. Neither control is
 registered anywhere in the block, because a register on a chain would drive
 them from shifted data. In the functional mode both are held at 0. The
-chains of the final netlists of run ``make-signoff-5`` shift as listed
+chains of the final netlists of run ``make-signoff-7`` shift as listed
 (``make scan-block``, 8 of 8 chains):
 
 =======  ==============  ===================================================  ======  =============
@@ -468,14 +460,13 @@ chain    ports           path                                                 fl
          ``scan_in[3]``
 4, 5     ``scan_in[4]``  row 2, likewise                                      16,500  non-inverting
          ``scan_in[5]``
-6, 7     ``scan_in[6]``  the top's own registers                              5,180   non-inverting
+6, 7     ``scan_in[6]``  the top's own registers                              5,322   non-inverting
          ``scan_in[7]``
 =======  ==============  ===================================================  ======  =============
 
 Chain ``k`` leaves on ``scan_out[k]``. In a tile the eastbound segments have
 2,062 flops and do not invert, and the westbound ones have 2,063 and invert
-(``make scan-tile``, 4 of 4 chains, in the build folder of run
-``make-signoff-5`` on the tile netlist of run ``make-signoff-3``). No chain ends on the
+(``make scan-tile``, 4 of 4 chains, in run ``make-signoff-7``). No chain ends on the
 synchronizer's first stage.
 
 Power
@@ -496,10 +487,9 @@ levels' sign-offs analyse the drop at SS, so the shares are of its 0.63 V
 their Liberty, so the drop is an estimate. The chip's own drop to the bumps
 comes on top of these figures.
 
-The figures below are at SS, the block's on the layout of run ``order-1``
-(the repaired RTL). Together the two levels drop 2.28% of 0.63 V. The
-layout of run ``make-signoff-6``, whose views this document describes, was
-analysed at TT only (1.65% of 0.7 V on ``VSS``, run ``top_full5``).
+The figures below are at SS, on the layout of run ``order-1``. Together the
+two levels drop 2.28% of 0.63 V. The sign-offs of run ``make-signoff-7``
+read the same figures as the runs named in the table.
 
 ==========  ======  =================================  ===================================
 level       limit   ``VDD``                            ``VSS``
@@ -508,8 +498,8 @@ tile, SS    1.0%    0.52%, 3.25 mV (``tile_ss``)       0.57%, 3.61 mV (``tile_ss
 top, SS     2.0%    1.70%, 10.7 mV (``top_ir_ss``)     1.71%, 10.8 mV (``top_ir_ss``)
 ==========  ======  =================================  ===================================
 
-Run ``top_full5`` is the sign-off of run ``make-signoff-5``. The tile
-sign-off that it reads gives the same tile figures.
+The block's power at SS on the sign-off's ``workload`` run is 304.4 mW,
+287.4 mW of it the SRAMs' and the tiles' fixed figures.
 
 Pass-through bus
 ----------------
@@ -530,7 +520,7 @@ row    register of bit ``128c + i``                      input
 2      ``g_row[2].g_tile[c].u_tile/hit_out[i]_reg``      row 1's ``hit_out[i]``
 =====  ================================================  ===============================
 
-On the final netlists of run ``make-signoff-5`` every one of the 512 bits
+On the final netlists of run ``make-signoff-7`` every one of the 512 bits
 passes exactly these three registers (``make array-report``, one line a
 bit), within the limit of five cycles and the same for every bit.
 
@@ -569,55 +559,61 @@ does.
 =========  =====================================================  =====================================
 level      DRC                                                    LVS
 =========  =====================================================  =====================================
-tile       0 judged markers on 36 of 121 windows, and 15,622      passes (``tile_full_s5b``,
-           markers of 13 rules that stock blocks break too        ``tile_full_s6``)
-           (``tile_full_s5b``, ``tile_full_s6``)
-top        0 judged markers on 375 of 1,872 windows, and 353,100  0 shorts, 0 of 83,335 nets open,
+tile       0 judged markers on 36 of 121 windows, and 15,622      passes (``make-signoff-7``)
+           markers of 13 rules that stock blocks break too
+           (``make-signoff-7``)
+top        0 judged markers on 375 of 1,872 windows, and 356,288  0 shorts, 0 of 85,536 nets open,
            markers of 19 rules that stock blocks break too        every one of the 1,516 ports labelled
-           (``top_full5``)                                        (``top_full5``)
+           (``make-signoff-7``)                                   (``make-signoff-7``)
 =========  =====================================================  =====================================
 
-The detailed route of run ``make-signoff-5`` ended with 23 markers, all
-against a temporary M6 keep-out over the clock strip that the flow takes out
-before the final database. The sign-off's routing group reads that database
-and finds 0 violations, 0 shorts and 0 of 83,333 signal nets open (run
-``top_full5``).
+The detailed route of run ``order-1`` ended with 26 markers, all against a
+temporary M6 keep-out over the clock strip that the flow takes out before
+the final database. The sign-off's routing group reads that database and
+finds 0 violations, 0 shorts and 0 of 85,534 signal nets open (run
+``make-signoff-7``).
 
 Open items
 ----------
 
-The block's sign-off passes with an empty list of open items, on run
-``make-signoff-5`` and again in ``make signoff`` on run ``make-signoff-6``. The items below are outside the sign-off and come from the clock
-reports, the tile's final reports, the hand-off check, the kit and the run
-record.
+The block's sign-off passes with an empty list of open items in ``make
+signoff`` on run ``make-signoff-7``. The items below are outside the
+sign-off and come from the project's own checks, the clock reports, the
+tile's final reports, the hand-off check, the kit and the run records.
 
 =============================  ============================================================  =========================
 item                           figure                                                        run
 =============================  ============================================================  =========================
-tile pins                      58.4 ps apart at SS, 53.7 ps at TT and 51.4 ps at FF,         ``make-signoff-5``,
-                               against the 20 ps budget between tile pins. Rows 1 and 2      record ``feed-route-1``
-                               lie within 18.5 ps at SS, and row 0 is late because its
-                               strip feeds run on M4 at 20 to 28 ohm/um where the tree
-                               stage assumes M6 at 12.2 ohm/um
+flat timing at FF              hold into tile (0, 0)'s ``hit_in`` bits from the              ``make-signoff-7``,
+                               ``hit_return_in`` ports is -13.2 ps in the functional mode    record ``order-1``
+                               and -1.7 ps in shift mode, read flat; the block's own
+                               timing, from the tile's model, reads +5.07 ps. Setup and
+                               hold pass at SS, and every other path passes at FF
+tile pins                      73.2 ps apart at SS, 71.0 ps at TT and 70.7 ps at FF,         ``make-signoff-7``,
+                               against the 20 ps budget between tile pins. Tile (0, 0)       record ``feed-route-1``
+                               is the latest, because row 0's strip feeds run on M4 at
+                               20 to 28 ohm/um where the tree stage assumes M6 at 12.2
+                               ohm/um
 skew inside the tile           43.4 ps at SS (38.3 ps at TT, 36.3 ps at FF) against its      ``make-signoff-5``
                                30 ps share. The tile's port registers lie within 20.8 ps     (tile's final reports),
-                               of its mean (limit 50)                                        ``tile_full_s5b``
-OCV in the timing models       the models carry no OCV derate, and ``make handoff-check``    ``make-signoff-5``
-                               fails on it: the block's models read up to 40.8 ps more
-                               hold slack and 34.4 ps more setup slack at inputs than
-                               the block's own run, the tile's up to 14.6 ps more hold
-                               slack, against a tolerance of 5 ps
+                               of its mean (limit 50); the tile is unchanged since           ``tile_full_s5b``
+OCV in the timing models       the models carry no OCV derate, and ``make handoff-check``    ``handoff-4``
+                               fails on it: the block's models read up to 40.4 ps more
+                               setup slack at inputs than the block's own run (40.8 ps
+                               more hold slack on the views of run ``make-signoff-5``),
+                               the tile's up to 14.6 ps more hold slack, against a
+                               tolerance of 5 ps
 SRAM views                     typical-only Liberty and no layout, so timing through the     kit
                                SRAMs, the power and the drop are estimates
 =============================  ============================================================  =========================
 
-The tile pins and the skew inside the tile stay within the totals that the
-chip sees: the skew across the hierarchy is 79.9 ps at SS against 100, the
-port skew 43.4 ps at FF against 50, and flat timing passes in both modes at SS and FF (setup
-+8.9 ps at SS, hold +2.7 ps at FF, run ``make-signoff-5``). The chip needs to
-allow for the timing models' missing derate as described in "Timing models",
-and to supply the SRAMs' layouts.
+The skew across the hierarchy is 59.1 ps at FF against 100 and the port
+skew 35.5 ps at FF against 50, but flat timing misses hold into tile (0, 0)
+at FF, so a chip that times the block on its views must add hold margin at
+tile (0, 0)'s ``hit_in`` paths, or time the boundary flat, until a layout
+closes it. The chip also needs to allow for the timing models' missing
+derate as described in "Timing models", and to supply the SRAMs' layouts.
 
-These notes described the views of run ``make-signoff-3`` before. Its
-misses, the port skew, one router marker and flat timing at FF, do not
-occur on the layout of run ``make-signoff-5``.
+The views of release 1.1 (run ``make-signoff-6``, the RTL before commit
+``0f12fb0``) passed flat timing in both modes at SS and FF (setup +8.9 ps at
+SS, hold +2.7 ps at FF, run ``make-signoff-5``).
