@@ -130,3 +130,4 @@ order-2,holdenite_scu,grt,8.7,0,8.9,0,n/a,11029,"commit 32f15bc, tile clock-pin 
 grt-rebuild-1,holdenite_scu,grt,8.7,0,8.9,0,n/a,11029,"make build/holdenite_scu/8_keepout.odb THREADS=8 at commit b0a4a4c, 1174 s: 79927 cells, SLVT 1988, equal to run order-1's routed database instance for instance (80019 instances, masters and locations); that routed database kept and dated after the new route stamp. Record order-1."
 make-signoff-7,both,signoff,5.2,0,5.1,0,26,11032,"make signoff THREADS=8 in a clean clone of commit a23bbf2 with the build folder of run order-1: every stage stamp equal; SIGNOFF PASS scu_tile (27 groups) and SIGNOFF PASS holdenite_scu (29 groups); reset-x, throughput, scan-tile, scan-block pass; make checks fails on flat timing at FF (hold -13.2 ps func, -1.7 ps shift, r0c0.hit_in from the top), the other checks pass; skew across the hierarchy 50.0/59.1 ps; 1 h 59 min. Record make-signoff-7."
 handoff-4,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,"make handoff handoff-check array-report THREADS=2 in the build folder of run make-signoff-7: 26 views, manifest runs/handoff-manifest-5.txt; handoff-check fails as before (block +40.4 ps setup at res_ready at TT, +34.5 at FF; tile +14.6 ps hold at hit_in[5] at FF); array-report 17 channels, 4361 facing pins, 512 bits, excerpt runs/array-report-3.txt. Record handoff-4."
+ci-local-2,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of commit c2bbb68 with an empty HOME and THREADS=4: make test all steps passed (8 passed, 0 failed), about 13 min"
