@@ -196,9 +196,18 @@ Attempts, none of which changed this layout:
   repeats at a fixed thread count, so this run's routed database was kept
   and dated after the new route stamp, and every later stamp compares equal.
 
+- Run ``drt-test-1``: ``detailed_route -droute_end_iter 1`` at six threads
+  on this run's ``9_route.odb``, the router's own output, with nothing
+  changed. It counted 81 markers at 10% of its first pass and 190 at 60%,
+  where it was stopped (28 GB). The router therefore keeps the routing of
+  its own database; what made it route the hold ECO's database anew lies in
+  that database's later steps (the finish stage's fill, net renames and
+  supply connection, or the ECO's own steps), which was not narrowed down.
+
 The miss therefore stands on this layout, in both modes at FF, as the one
 failing own check. A fix needs the tile pins closer together (the pending
-row), or an ECO route that keeps the routed nets.
+row), or an ECO route on a database that the router keeps, such as the
+routed one before the finish stage.
 
 Figures for the record (run ``top_rec``)
 ----------------------------------------

@@ -131,3 +131,4 @@ grt-rebuild-1,holdenite_scu,grt,8.7,0,8.9,0,n/a,11029,"make build/holdenite_scu/
 make-signoff-7,both,signoff,5.2,0,5.1,0,26,11032,"make signoff THREADS=8 in a clean clone of commit a23bbf2 with the build folder of run order-1: every stage stamp equal; SIGNOFF PASS scu_tile (27 groups) and SIGNOFF PASS holdenite_scu (29 groups); reset-x, throughput, scan-tile, scan-block pass; make checks fails on flat timing at FF (hold -13.2 ps func, -1.7 ps shift, r0c0.hit_in from the top), the other checks pass; skew across the hierarchy 50.0/59.1 ps; 1 h 59 min. Record make-signoff-7."
 handoff-4,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,"make handoff handoff-check array-report THREADS=2 in the build folder of run make-signoff-7: 26 views, manifest runs/handoff-manifest-5.txt; handoff-check fails as before (block +40.4 ps setup at res_ready at TT, +34.5 at FF; tile +14.6 ps hold at hit_in[5] at FF); array-report 17 channels, 4361 facing pins, 512 bits, excerpt runs/array-report-3.txt. Record handoff-4."
 ci-local-2,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of commit c2bbb68 with an empty HOME and THREADS=4: make test all steps passed (8 passed, 0 failed), about 13 min"
+drt-test-1,holdenite_scu,route,n/a,n/a,n/a,n/a,n/a,n/a,"detailed_route -droute_end_iter 1 at six threads on run order-1's 9_route.odb with nothing changed: 81 markers at 10% of the first pass, 190 at 60%, stopped there at 28 GB; against 1032745 at 10% on the finished database of run hold-eco-1. Record order-1."
