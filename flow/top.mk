@@ -327,41 +327,7 @@ $(TOP_DIR)/9_route.odb: $(TOP_DIR)/9_route.stamp
 $(TOP_DIR)/9_names.odb: $(TOP_DIR)/9_route.odb flow/top/clock_names.tcl
 	$(call openroad_stage,$(TOP_DIR),top/clock_names,9_names,$(TOP_ENV) INPUT_ODB=$< OUTPUT_ODB=$@)
 
-# Hold ECO on the routed top (flow/top/hold_eco.tcl), on by default
-# (TOP_HOLD_ECO=0 leaves it out): hold buffers for the checks into the
-# tiles as flat timing reads them, only the new cells' nets rerouted. Each
-# tile's clock pin takes the SDC's clock uncertainty (8 ps hold, 30 ps
-# setup) plus what flat timing read worse than the tiles' timing models on
-# the routed top of run order-1 (hold 21.6 ps at FF, setup 30.1 ps at SS,
-# into tile (0, 0)'s hit_in bits), hold rounded up: 8 + 25 and 30 + 30 ps
-# (flow/top/tile_margins.tcl). The ECO repairs to TOP_HOLD_ECO_MARGIN and
-# keeps the top's setup margin. Like the VT ECO, it reads a finished copy
-# of the routed database and that copy's SPEF.
-TOP_HOLD_ECO ?= 1
-TOP_TILE_HOLD_UNCERTAINTY ?= 33
-TOP_TILE_SETUP_UNCERTAINTY ?= 60
-TOP_HOLD_ECO_MARGIN ?= 5
-TOP_HOLD_SPEF = $(TOP_DIR)/9_hold_in.SS.spef
-$(TOP_DIR)/9_hold.stamp: $(TOP_DIR)/9_names.odb FORCE
-	@$(STAMP) $@ $< flow/top/hold_eco.tcl flow/top/tile_margins.tcl flow/finish.tcl $(TOP_REPAIR_FILES) \
-	  $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) -- "corners=$(TOP_REPAIR_CORNERS)" "fill=$(TOP_FILL_CELLS)" \
-	  tile_hold=$(TOP_TILE_HOLD_UNCERTAINTY) tile_setup=$(TOP_TILE_SETUP_UNCERTAINTY) hold=$(TOP_HOLD_ECO_MARGIN) \
-	  setup=$(TOP_SETUP_MARGIN) buffers=$(TOP_HOLD_BUFFER_PERCENT) adjustment=$(TOP_ROUTE_ADJUSTMENT) layer=$(TOP_MAX_LAYER) \
-	  guard=$(TOP_GRT_GUARD_LAYER) clock_layer=$(TOP_CLOCK_MIN_LAYER) end_iter=$(TOP_DRT_END_ITER) threads=$(TOP_ROUTE_THREADS)
-
-$(TOP_DIR)/9_hold.odb: override THREADS = $(TOP_ROUTE_THREADS)
-
-$(TOP_DIR)/9_hold.odb: $(TOP_DIR)/9_hold.stamp
-	$(call openroad_stage,$(TOP_DIR),finish,9_hold_in,$(TOP_ENV) INPUT_ODB=$(TOP_DIR)/9_names.odb \
-	  OUTPUT_ODB=$(TOP_DIR)/9_hold_in.odb FILL_CELLS="$(TOP_FILL_CELLS)" SPEF_CORNERS=SS)
-	$(call openroad_stage,$(TOP_DIR),top/hold_eco,9_hold,$(TOP_ENV) CORNERS="$(TOP_REPAIR_CORNERS)" \
-	  HOLD_MARGIN=$(TOP_HOLD_ECO_MARGIN) TILE_CELL=$(TILE) TILE_HOLD_UNCERTAINTY=$(TOP_TILE_HOLD_UNCERTAINTY) \
-	  TILE_SETUP_UNCERTAINTY=$(TOP_TILE_SETUP_UNCERTAINTY) CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) \
-	  GRT_GUARD_LAYER=$(TOP_GRT_GUARD_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
-	  HOLD_SPEF="$(foreach corner,$(TOP_REPAIR_CORNERS),$(corner) $(TOP_HOLD_SPEF))" \
-	  INPUT_ODB=$(TOP_DIR)/9_hold_in.odb OUTPUT_ODB=$@)
-
-TOP_ROUTED = $(if $(filter 1,$(TOP_HOLD_ECO)),$(TOP_DIR)/9_hold.odb,$(TOP_DIR)/9_names.odb)
+TOP_ROUTED = $(TOP_DIR)/9_names.odb
 
 # threshold-voltage ECO on the routed database, on by default (TOP_VT_ECO=0
 # leaves it out; flow/top/vt_eco.tcl): swaps between the R, L and SL
@@ -402,7 +368,39 @@ $(TOP_DIR)/9_vt.odb: $(TOP_DIR)/9_vt.stamp
 	  VT_SPEF="$(TOP_VT_SPEF_LIST)" VT_SWAPS=$(TOP_DIR)/9_vt_func.swaps \
 	  INPUT_ODB=$(TOP_DIR)/9_vt_func.odb OUTPUT_ODB=$@)
 
-TOP_FINAL_INPUT = $(if $(filter 1,$(TOP_VT_ECO)),$(TOP_DIR)/9_vt.odb,$(TOP_ROUTED))
+# Hold ECO after the VT ECO (flow/top/hold_eco.tcl), on by default
+# (TOP_HOLD_ECO=0 leaves it out; it runs only with the VT ECO): hold buffers for the checks into the
+# tiles as flat timing reads them, only the new cells' nets rerouted. Each
+# tile's clock pin takes the SDC's clock uncertainty (8 ps hold, 30 ps
+# setup) plus what flat timing read worse than the tiles' timing models on
+# the routed top of run order-1 (hold 21.6 ps at FF, setup 30.1 ps at SS,
+# into tile (0, 0)'s hit_in bits), hold rounded up: 8 + 25 and 30 + 30 ps
+# (flow/top/tile_margins.tcl). The ECO repairs to TOP_HOLD_ECO_MARGIN and
+# keeps the top's setup margin. It reads the VT ECO's database, which is
+# finished, with the SPEF of the VT ECO's input: the swaps changed no wire.
+# Placed before the VT ECO, it also buffered the paths that the swaps mend,
+# and its route stopped on a pin without access point (run hold-eco-3).
+TOP_HOLD_ECO ?= 1
+TOP_TILE_HOLD_UNCERTAINTY ?= 33
+TOP_TILE_SETUP_UNCERTAINTY ?= 60
+TOP_HOLD_ECO_MARGIN ?= 5
+$(TOP_DIR)/9_hold.stamp: $(TOP_DIR)/9_vt.odb FORCE
+	@$(STAMP) $@ $< $(TOP_VT_SPEF) flow/top/hold_eco.tcl flow/top/tile_margins.tcl $(TOP_REPAIR_FILES) \
+	  $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) -- "corners=$(TOP_REPAIR_CORNERS)" \
+	  tile_hold=$(TOP_TILE_HOLD_UNCERTAINTY) tile_setup=$(TOP_TILE_SETUP_UNCERTAINTY) hold=$(TOP_HOLD_ECO_MARGIN) \
+	  setup=$(TOP_SETUP_MARGIN) buffers=$(TOP_HOLD_BUFFER_PERCENT) adjustment=$(TOP_ROUTE_ADJUSTMENT) layer=$(TOP_MAX_LAYER) \
+	  guard=$(TOP_GRT_GUARD_LAYER) clock_layer=$(TOP_CLOCK_MIN_LAYER) end_iter=$(TOP_DRT_END_ITER) threads=$(TOP_ROUTE_THREADS)
+
+$(TOP_DIR)/9_hold.odb: override THREADS = $(TOP_ROUTE_THREADS)
+
+$(TOP_DIR)/9_hold.odb: $(TOP_DIR)/9_hold.stamp
+	$(call openroad_stage,$(TOP_DIR),top/hold_eco,9_hold,$(TOP_ENV) CORNERS="$(TOP_REPAIR_CORNERS)" \
+	  HOLD_MARGIN=$(TOP_HOLD_ECO_MARGIN) TILE_CELL=$(TILE) TILE_HOLD_UNCERTAINTY=$(TOP_TILE_HOLD_UNCERTAINTY) \
+	  TILE_SETUP_UNCERTAINTY=$(TOP_TILE_SETUP_UNCERTAINTY) CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) \
+	  GRT_GUARD_LAYER=$(TOP_GRT_GUARD_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) LOG_FILE=$(TOP_DIR)/logs/9_hold.log \
+	  HOLD_SPEF="$(TOP_VT_SPEF_LIST)" INPUT_ODB=$(TOP_DIR)/9_vt.odb OUTPUT_ODB=$@)
+
+TOP_FINAL_INPUT = $(if $(filter 11,$(TOP_VT_ECO)$(TOP_HOLD_ECO)),$(TOP_DIR)/9_hold.odb,$(if $(filter 1,$(TOP_VT_ECO)),$(TOP_DIR)/9_vt.odb,$(TOP_ROUTED)))
 
 # fill, final database, netlist and parasitics, under the names that sign-off reads
 $(TOP_DIR)/final.stamp: $(TOP_FINAL_INPUT) FORCE

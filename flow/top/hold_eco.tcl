@@ -1,20 +1,21 @@
-# Hold ECO on the routed top: hold buffers for the checks into the tiles
-# that flat timing reads worse than the tiles' timing models do, with only
-# the nets of new cells rerouted.
+# Hold ECO on the routed top, after the VT ECO: hold buffers for the checks
+# into the tiles that flat timing reads worse than the tiles' timing models
+# do, with only the nets of new cells rerouted.
 #
 # The tiles' clock pins take the margins of flow/top/tile_margins.tcl. The
-# session reads a finished copy of the routed database (nets named after
-# their ports, flow/finish.tcl) with the SPEF written from it, and never
-# extracts: extraction in the session drops the router's patches, and on
-# such a database the detailed router of run hold-eco-1 counted 1,032,745
-# markers by 30% of its first pass, where on the routed database as the
-# router left it (run drt-test-1) it counted 81 at 10%.
+# session reads the VT ECO's database, which is finished (fill, and nets
+# named after their ports, flow/finish.tcl), with the SPEF of the VT ECO's
+# input (its swaps changed no wire), and never extracts: extraction in the
+# session drops the router's patches, and on such a database the detailed
+# router of run hold-eco-1 counted 1,032,745 markers by 30% of its first
+# pass, where on a database read from file (run hold-eco-3) it counted 102
+# at 20%.
 #
 # Order: fillers out, incremental global route started, functional hold
 # repair at FF (setup guarded at SS), shift hold repair, only new cells
 # legalized, wires of every net on a new cell destroyed, incremental global
-# route ended, detailed route. A database with no miss goes out unchanged,
-# apart from its fillers, which the final stage places again.
+# route ended, detailed route. A database with no miss goes out without its
+# fillers, which the final stage places again.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/top/tile_margins.tcl
@@ -123,12 +124,36 @@ dict for {name net} $nets {
 puts "RESULT hold eco: wires of [dict size $nets] nets destroyed: [lrange [lsort [dict keys $nets]] 0 19] ..."
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/9_hold_congestion.rpt
 
-# the route's layers (flow/detail_route.tcl)
+# the route's layers (flow/detail_route.tcl). The router can stop on a pin
+# without access point (DRT-1231) on a net whose old wires it kept; that
+# net's wires then go as well and the route starts again, at most three
+# times. The pin's name is read from this stage's log.
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
-detailed_route -droute_end_iter $::env(DRT_END_ITER) \
-    -output_drc $::env(REPORT_DIR)/9_hold_drc.rpt \
-    -drc_report_iter_step 1 \
-    -verbose 1
+set attempts 0
+while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITER) \
+                   -output_drc $::env(REPORT_DIR)/9_hold_drc.rpt \
+                   -drc_report_iter_step 1 \
+                   -verbose 1} message]} {
+    if {![string match *DRT-1231* $message] || [incr attempts] > 3} {
+        error $message
+    }
+    set log [read [open $::env(LOG_FILE)]]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+        error "DRT-1231 without a pin name in $::env(LOG_FILE)"
+    }
+    set name [lindex $pins end]
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "DRT-1231 on $name, an instance that the database lacks"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "RESULT hold eco: DRT-1231 on $name, wires of net [$net getName] destroyed, route started again"
+}
 set markers 0
 if {[file exists $::env(REPORT_DIR)/9_hold_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [read [open $::env(REPORT_DIR)/9_hold_drc.rpt]]]
