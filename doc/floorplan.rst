@@ -481,9 +481,38 @@ Written from the unfinished database, the SPEF put those nets' wires on the
 ports' nets: the routed top of run ``top-route-7`` then read setup -101.6 ps
 at SS and hold -61.6 ps at FF, against -0.0 and -3.0 ps on its finished
 copy. The first ECO pass on those figures made 1,350 swaps and was thrown
-away. The top's full ECO stage, which extracted and read its SPEF from the
-unfinished database in one session and so read wrong slacks in the same
-way, has been removed from the top's flow; it had never been run there.
+away.
+
+A hold ECO can follow (``flow/top/hold_eco.tcl``, ``TOP_HOLD_ECO=1``, only
+with the VT ECO). It is off by default, since its detailed route does not
+finish yet (below). The top times each tile from the tile's
+timing model, which reads checks into the tile better than flat timing of
+both netlists does: ``write_timing_model`` applies no OCV derate, and it
+takes the tile's clock pin at an ideal edge where the top drives it with
+about 27 ps of slew at FF. On the routed top of run ``order-1`` flat timing
+read hold into tile (0, 0)'s ``hit_in`` bits 21.6 ps worse than the top did
+(-13.2 ps against +8.3 ps at FF), and setup there 30.1 ps worse at SS. The
+ECO therefore gives every tile clock pin the SDC's uncertainty plus those
+gaps (``flow/top/tile_margins.tcl``: hold 8 + 25 ps, setup 30 + 30 ps),
+repairs hold to 5 ps in both modes with the top's 15 ps of setup margin
+kept, legalizes only the new cells and reroutes only their nets. It reads
+the VT ECO's database with the SPEF of the VT ECO's input, since the swaps
+change no wire. It never extracts in its own session: extraction drops
+the router's patches, and an earlier ECO that did so (run ``hold-eco-1``)
+saw the detailed router count over a million markers in its first pass. The
+route starts again without a net's old wires where the router stops on one
+of its pins without an access point (DRT-1231).
+
+In run ``hold-eco-4`` (record ``hold-eco-4``) the ECO found 121 endpoints
+into tile (0, 0) below its margin (worst -15.3 ps in the functional mode,
+-11.7 ps in shift mode, with the tile pins' added uncertainty) and put 130
+hold buffers on them, all on ``hit_return_in`` nets; the worst became
++3.7 ps, as far as the setup margin let it go. The route's first two passes
+counted 216 and 215 markers, but the third stopped on a pin without access
+point on a net that the ECO had not touched (``context_high[236]_reg/D`` in
+row 0's dispatcher). With that net's wires gone, the route started again and
+stopped in its third pass on the scan-enable pins of two other registers.
+The stage is therefore off, and the block is laid out without it.
 
 On run ``top-route-7`` the ECO made 28 swaps: 24 hold buffers on paths
 from the input ports (``hit_return_in`` and ``fill_data``) from R to L for

@@ -368,19 +368,23 @@ $(TOP_DIR)/9_vt.odb: $(TOP_DIR)/9_vt.stamp
 	  VT_SPEF="$(TOP_VT_SPEF_LIST)" VT_SWAPS=$(TOP_DIR)/9_vt_func.swaps \
 	  INPUT_ODB=$(TOP_DIR)/9_vt_func.odb OUTPUT_ODB=$@)
 
-# Hold ECO after the VT ECO (flow/top/hold_eco.tcl), on by default
-# (TOP_HOLD_ECO=0 leaves it out; it runs only with the VT ECO): hold buffers for the checks into the
-# tiles as flat timing reads them, only the new cells' nets rerouted. Each
-# tile's clock pin takes the SDC's clock uncertainty (8 ps hold, 30 ps
-# setup) plus what flat timing read worse than the tiles' timing models on
-# the routed top of run order-1 (hold 21.6 ps at FF, setup 30.1 ps at SS,
-# into tile (0, 0)'s hit_in bits), hold rounded up: 8 + 25 and 30 + 30 ps
-# (flow/top/tile_margins.tcl). The ECO repairs to TOP_HOLD_ECO_MARGIN and
-# keeps the top's setup margin. It reads the VT ECO's database, which is
-# finished, with the SPEF of the VT ECO's input: the swaps changed no wire.
-# Placed before the VT ECO, it also buffered the paths that the swaps mend,
-# and its route stopped on a pin without access point (run hold-eco-3).
-TOP_HOLD_ECO ?= 1
+# Hold ECO after the VT ECO (flow/top/hold_eco.tcl), off by default
+# (TOP_HOLD_ECO=1 runs it; it runs only with the VT ECO): hold buffers for
+# the checks into the tiles as flat timing reads them, only the new cells'
+# nets rerouted. Each tile's clock pin takes the SDC's clock uncertainty
+# (8 ps hold, 30 ps setup) plus what flat timing read worse than the tiles'
+# timing models on the routed top of run order-1 (hold 21.6 ps at FF, setup
+# 30.1 ps at SS, into tile (0, 0)'s hit_in bits), hold rounded up: 8 + 25
+# and 30 + 30 ps (flow/top/tile_margins.tcl). The ECO repairs to
+# TOP_HOLD_ECO_MARGIN and keeps the top's setup margin. It reads the VT
+# ECO's database, which is finished, with the SPEF of the VT ECO's input:
+# the swaps changed no wire.
+# It is off because its detailed route does not finish: in run hold-eco-4
+# (130 hold buffers) the router's third pass stopped on a pin without
+# access point (DRT-1231) on a net that the ECO had not touched, and again
+# on two other such pins once that net's wires had gone. Placed before the
+# VT ECO (run hold-eco-3), it stopped on the first of them as well.
+TOP_HOLD_ECO ?= 0
 TOP_TILE_HOLD_UNCERTAINTY ?= 33
 TOP_TILE_SETUP_UNCERTAINTY ?= 60
 TOP_HOLD_ECO_MARGIN ?= 5

@@ -127,7 +127,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/9_hold_
 # the route's layers (flow/detail_route.tcl). The router can stop on a pin
 # without access point (DRT-1231) on a net whose old wires it kept; that
 # net's wires then go as well and the route starts again, at most three
-# times. The pin's name is read from this stage's log.
+# times. The pin's name is read from this stage's log. This does not
+# converge yet: in run hold-eco-4 the first route stopped in its third pass
+# on context_high[236]_reg/D of row 0's dispatcher, and the second, with
+# that net's wires gone, on the SE pins of two other registers, so the
+# stage is off by default (TOP_HOLD_ECO in flow/top.mk).
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
 set attempts 0
 while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITER) \

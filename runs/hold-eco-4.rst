@@ -1,0 +1,116 @@
+hold-eco-4: a hold ECO on the routed top for the hold into tile (0, 0)
+======================================================================
+
+Runs ``hold-eco-3`` and ``hold-eco-4``: ``make build/holdenite_scu/9_hold.odb``
+at commits ``57bdbba`` and ``00a0e6f`` in the build folder of run
+``order-1`` (the layout of run ``make-signoff-7``), with the stage
+``flow/top/hold_eco.tcl``. The detailed route ran at six threads. Neither
+run finished, no database of theirs was kept, and the stage is off by
+default since (``TOP_HOLD_ECO`` in ``flow/top.mk``), so the layout of run
+``order-1`` stands.
+
+Aim
+---
+
+Flat timing of run ``make-signoff-7`` misses hold at FF into tile (0, 0)'s
+``hit_in`` bits from the ``hit_return_in`` ports by 13.2 ps in the
+functional mode and 1.7 ps in shift mode, where the top, reading the tile's
+timing model, has +8.3 ps. The cause is traced in record ``order-1``
+("Hold into tile (0, 0)"). The ECO gives every tile clock pin the SDC's
+clock uncertainty plus the gaps measured there (hold 8 + 25 ps, setup 30 +
+30 ps, ``flow/top/tile_margins.tcl``), repairs hold to 5 ps at FF with the
+top's 15 ps of setup margin kept at SS, and reroutes only the nets of the
+new cells.
+
+Unlike runs ``hold-eco-1`` and ``hold-eco-2`` (record ``order-1``), the
+stage does not extract in its own session. It reads a finished database and
+the SPEF written from it by another session. Extraction drops the router's
+patches (``flow/finish.tcl``), and the detailed router of run
+``hold-eco-1``, on a database extracted in the same session, counted
+1,032,745 markers by 30% of its first pass.
+
+Run hold-eco-3 (before the VT ECO)
+----------------------------------
+
+The stage read a finished copy of ``9_names.odb`` (``9_hold_in``, 51 s) and
+its SPEF. From the stage's log, with the tile pins' added uncertainty::
+
+    RESULT hold eco before, shift: setup WNS 392.7 ps, hold WNS -12.5 ps
+    RESULT hold eco before, func: setup WNS 5.7 ps, hold WNS -17.3 ps
+    [INFO RSZ-0046] Found 161 endpoints with hold violations.
+        final |       0 |     184 |            0 |    +0.0% |   1.642 |   0.000 | g_row[0].g_tile[0].u_tile/hit_in[0]
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    RESULT hold eco: 184 new or resized cells
+    RESULT hold eco: wires of 368 nets destroyed
+
+Before the VT ECO, 33 of the 161 endpoints were paths that the VT ECO mends
+by flavour swaps. The detailed route counted 102 markers at 20% of its first
+pass (where the earlier ECO had over a million), 302 at its end and 228
+after the second pass. Halfway through the third pass it stopped::
+
+    [ERROR DRT-1231] Pin g_row\[0\].u_dispatcher.context_high\[236\]_reg/D does not have access point
+
+Run hold-eco-4 (after the VT ECO)
+---------------------------------
+
+The stage now reads the VT ECO's database, which is finished, with the
+SPEF of the VT ECO's input (the swaps change no wire), so the VT ECO's own
+stage and stamp stayed as they were. From the stage's log::
+
+    RESULT hold eco before, shift: setup WNS 392.7 ps, hold WNS -11.7 ps
+    RESULT hold eco before, func: setup WNS 5.2 ps, hold WNS -15.3 ps
+    [INFO RSZ-0046] Found 121 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -15.291 | -303.086 | g_row[0].g_tile[0].u_tile/hit_in[1]
+        final |       0 |     130 |            0 |    +0.0% |   3.699 |   0.000 | g_row[0].g_tile[0].u_tile/hit_in[0]
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    RESULT shift hold before repair: 5.1 ps
+    [INFO RSZ-0033] No hold violations found.
+    RESULT hold eco: 130 new or resized cells
+    RESULT hold eco: wires of 260 nets destroyed: {hit_return_in[0]} {hit_return_in[100]} ...
+
+All 121 endpoints lie in tile (0, 0), and every new buffer sits on a
+``hit_return_in`` net. The repair stopped at +3.7 ps against its 5 ps
+margin, where the setup margin bound it. Flat timing would read about 3.4
+ps better than that (25 ps of added uncertainty against the 21.6 ps gap),
+but the layout was never finished, so no flat run measured it.
+
+The detailed route (peak 33.6 GB)::
+
+    pass 0    25 min 52 s    216 markers
+    pass 1    25 min 45 s    215 markers
+    pass 2    stopped at 50%: DRT-1231 on g_row[0].u_dispatcher.context_high[236]_reg/D
+
+So with or without the 33 extra buffers of run ``hold-eco-3``, the third
+pass stops on the same pin. Its net (``_013270_``) has no new cell. The
+stage then destroyed that net's wires and started the route again::
+
+    RESULT hold eco: DRT-1231 on g_row\[0\].u_dispatcher.context_high\[236\]_reg/D, wires of net _013270_ destroyed, route started again
+    pass 0    27 min 25 s    431 markers
+    pass 1    26 min 47 s    430 markers
+    pass 2    DRT-1231 on u_front.u_request_rx.entry_beat[234]_reg/SE
+              and u_front.u_shear_unit.g_product[0].u_direction.a[25]_reg/SE
+
+The run was stopped during the third attempt's set-up, since each attempt
+takes about 55 minutes to reach its third pass, and each names new pins.
+
+What is known and what is not
+-----------------------------
+
+- The first passes keep the routed nets when nothing extracts in the
+  session: 102 to 302 markers, against a million in run ``hold-eco-1``.
+- The router's third pass is the first to rip up nets it did not route
+  itself, and it finds pins without an access point on nets that the ECO
+  did not touch. Its pin access covered all 551 unique instances (4,280
+  pins, 52,365 groups) in each attempt. Why those pins have no access point
+  in the ECO but had one in the full route (run ``order-1``, which routed
+  every net) was not found.
+- Run ``drt-test-3`` (started after this run, below) repeats the route of
+  run ``drt-test-1`` on ``9_route.odb`` with nothing changed, up to the
+  third pass, to tell whether the stop comes from the ECO's steps or from
+  routing this database again at all.
+
+The miss of run ``make-signoff-7`` therefore still stands. The stage stays
+in the tree, off by default, for the next attempt, which needs either
+those pins' nets rerouted before the third pass (every net whose pins lack
+an access point, found before the route), or the tile pins closer together
+(pending row ``clock_plan:tile_pin_skew``).

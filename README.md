@@ -75,12 +75,15 @@ check but one. **The own flat timing check fails at FF**: hold into tile
 -1.7 ps in shift mode, where the block's own timing, which reads the tile's
 timing model, has +5.07 ps. The model carries no OCV derate and takes the
 tile's clock pin at an ideal edge, and tile (0, 0)'s pin is the latest of
-the twelve, so `make signoff` ends "some steps failed". A hold ECO on the
-routed top put 131 hold buffers on those paths, but the detailed router did
-not keep the routed nets of this database (over a million markers in its
-first pass), and the same margins in the global route's repair found no
-miss there, since the spread of the tile pins comes in the detailed route;
-neither is in the flow (record order-1, "Hold into tile (0, 0)"). Release
+the twelve, so `make signoff` ends "some steps failed". The same margins
+in the global route's repair found no miss there, since the spread of the
+tile pins comes in the detailed route (record order-1, "Hold into tile (0,
+0)"). A hold ECO stage after the VT ECO (`flow/top/hold_eco.tcl`, commit
+00a0e6f) puts 130 hold buffers on those paths and its detailed route keeps
+the routed nets in its first two passes, but its third pass stops on pins
+without an access point on nets that the ECO did not touch (DRT-1231), so
+the stage is off by default (`TOP_HOLD_ECO=1` runs it) and the block is
+laid out without it (record [hold-eco-4](runs/hold-eco-4.rst)). Release
 1.1 (tag v1.1) remains the last release; no release was made from this
 layout.
 
