@@ -104,13 +104,34 @@ What is known and what is not
   pins, 52,365 groups) in each attempt. Why those pins have no access point
   in the ECO but had one in the full route (run ``order-1``, which routed
   every net) was not found.
-- Run ``drt-test-3`` (started after this run, below) repeats the route of
-  run ``drt-test-1`` on ``9_route.odb`` with nothing changed, up to the
-  third pass, to tell whether the stop comes from the ECO's steps or from
-  routing this database again at all.
+- Run ``pa-check-1`` (a scratch OpenROAD session on the VT ECO's database,
+  ``9_vt.odb``): every one of the 276,423 connected pins of standard cells
+  has a preferred access point, both as the database stores them and after
+  ``pin_access`` computed them again, the three pins above among them. So
+  the pins do have access points; the third pass fails to find one for them
+  in its own worker, for a cause that was not found.
+- Run ``drt-test-3`` (a scratch session, as run ``drt-test-1``):
+  ``detailed_route -droute_end_iter 3`` at six threads on run ``order-1``'s
+  ``9_route.odb``, the router's own output, with nothing changed. The first
+  two passes counted 243 markers each (28 min 32 s and 26 min 29 s, peak
+  28.5 GB), and halfway through the third pass the route stopped on the
+  same pin::
+
+      [ERROR DRT-1231] Pin g_row\[0\].u_dispatcher.context_high\[236\]_reg/D does not have access point
+
+  So the stop does not come from the ECO's buffers, fill, renames, swaps or
+  global route: a second detailed route of this top's routed database meets
+  it at all, and the order-1 route, which began with no net routed, did not.
+- Two of the three pins lie within 0.5 um of the wires of a clock root net
+  with the tree's non-default rule (``CTS_NDR_16`` to ``CTS_NDR_18`` near
+  ``context_high[236]_reg``, ``CTS_NDR_29`` near ``entry_beat[234]_reg``);
+  the third (``u_direction.a[25]_reg``) has none within 0.5 um. That is no
+  cause shown, only what lies near.
 
 The miss of run ``make-signoff-7`` therefore still stands. The stage stays
-in the tree, off by default, for the next attempt, which needs either
-those pins' nets rerouted before the third pass (every net whose pins lack
-an access point, found before the route), or the tile pins closer together
-(pending row ``clock_plan:tile_pin_skew``).
+in the tree, off by default, for the next attempt. Since the stop is the
+same on the unchanged database, it repeats: the next attempt can clear the
+pins that the router names before the route, try the route with the clock
+roots' non-default rules taken off, route only the new nets with every
+other net held as special wiring, or bring the tile pins closer together
+(pending row ``clock_plan:tile_pin_skew``) in a new route of the top.

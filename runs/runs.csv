@@ -135,3 +135,5 @@ drt-test-1,holdenite_scu,route,n/a,n/a,n/a,n/a,n/a,n/a,"detailed_route -droute_e
 hold-eco-3,holdenite_scu,eco,5.7,0,-17.3,n/a,n/a,n/a,"make build/holdenite_scu/9_hold.odb at commit 57bdbba (hold ECO before the VT ECO, on a finished copy of 9_names.odb and its SPEF, no extraction in the session; tile clock pins at hold 33 ps and setup 60 ps of uncertainty; slacks before repair, with those margins): 161 endpoints, 184 hold buffers, worst +1.6 ps after repair; detailed route 102 markers at 20% of pass 0, 302 after it, 228 after pass 1, stopped in pass 2 by DRT-1231 on g_row[0].u_dispatcher.context_high[236]_reg/D. Not kept. Record hold-eco-4."
 hold-eco-4,holdenite_scu,eco,5.2,0,-15.3,n/a,n/a,n/a,"make build/holdenite_scu/9_hold.odb at commit 00a0e6f (hold ECO after the VT ECO, on 9_vt.odb with the SPEF of 9_vt_in; same margins; slacks before repair): 121 endpoints, all into tile (0, 0), 130 hold buffers on hit_return_in nets, worst +3.7 ps (func), shift +5.1 ps; detailed route 216 and 215 markers after passes 0 and 1, DRT-1231 in pass 2 on the same pin; with that net's wires destroyed, 431 and 430, then DRT-1231 on two SE pins; stopped. Not kept; stage off by default. Record hold-eco-4."
 ci-local-3,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of commit daca5b4 with an empty HOME and THREADS=4: make test all steps passed (8 passed, 0 failed), about 20 min beside run drt-test-3"
+pa-check-1,holdenite_scu,eco,n/a,n/a,n/a,n/a,n/a,n/a,"scratch OpenROAD session on 9_vt.odb of run order-1: 0 of 276423 connected standard-cell pins without a preferred access point, as stored and after pin_access; the three pins of run hold-eco-4's DRT-1231 stops have one each. Record hold-eco-4."
+drt-test-3,holdenite_scu,route,n/a,n/a,n/a,n/a,n/a,n/a,"detailed_route -droute_end_iter 3 at six threads on run order-1's 9_route.odb with nothing changed: 243 markers after pass 0 (28 min 32 s) and pass 1 (26 min 29 s), peak 28.5 GB; pass 2 stopped at 50% on DRT-1231 at g_row[0].u_dispatcher.context_high[236]_reg/D, as the hold ECO did. Record hold-eco-4."
