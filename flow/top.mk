@@ -383,7 +383,8 @@ $(TOP_DIR)/9_vt.odb: $(TOP_DIR)/9_vt.stamp
 # (130 hold buffers) the router's third pass stopped on a pin without
 # access point (DRT-1231) on a net that the ECO had not touched, and again
 # on two other such pins once that net's wires had gone. Placed before the
-# VT ECO (run hold-eco-3), it stopped on the first of them as well.
+# VT ECO (run hold-eco-3), it stopped on the first of them as well, and so
+# does a second route of the unchanged routed database (run drt-test-3).
 TOP_HOLD_ECO ?= 0
 TOP_TILE_HOLD_UNCERTAINTY ?= 33
 TOP_TILE_SETUP_UNCERTAINTY ?= 60

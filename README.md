@@ -81,7 +81,8 @@ tile pins comes in the detailed route (record order-1, "Hold into tile (0,
 0)"). A hold ECO stage after the VT ECO (`flow/top/hold_eco.tcl`, commit
 00a0e6f) puts 130 hold buffers on those paths and its detailed route keeps
 the routed nets in its first two passes, but its third pass stops on pins
-without an access point on nets that the ECO did not touch (DRT-1231), so
+without an access point on nets that the ECO did not touch (DRT-1231), as
+a second route of the unchanged routed database does (run drt-test-3), so
 the stage is off by default (`TOP_HOLD_ECO=1` runs it) and the block is
 laid out without it (record [hold-eco-4](runs/hold-eco-4.rst)). Release
 1.1 (tag v1.1) remains the last release; no release was made from this
