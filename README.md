@@ -75,8 +75,8 @@ check but one. **The own flat timing check fails at FF**: hold into tile
 -1.7 ps in shift mode, where the block's own timing, which reads the tile's
 timing model, has +5.07 ps. The model carries no OCV derate and takes the
 tile's clock pin at an ideal edge, and tile (0, 0)'s pin is the latest of
-the twelve, so `make signoff` ends "some steps failed". The same margins
-in the global route's repair found no miss there, since the spread of the
+the twelve, so `make signoff` ends "some steps failed". Margins on the tile
+clock pins in the global route's repair found no miss there, since the spread of the
 tile pins comes in the detailed route (record order-1, "Hold into tile (0,
 0)"). A hold ECO stage after the VT ECO (`flow/top/hold_eco.tcl`, commit
 00a0e6f) puts 130 hold buffers on those paths and its detailed route keeps
