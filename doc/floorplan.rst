@@ -484,8 +484,8 @@ copy. The first ECO pass on those figures made 1,350 swaps and was thrown
 away.
 
 A hold ECO can follow (``flow/top/hold_eco.tcl``, ``TOP_HOLD_ECO=1``, only
-with the VT ECO). It is off by default, since its detailed route does not
-finish yet (below). The top times each tile from the tile's
+with the VT ECO). It is off by default until its layout is signed off
+(below). The top times each tile from the tile's
 timing model, which reads checks into the tile better than flat timing of
 both netlists does: ``write_timing_model`` applies no OCV derate, and it
 takes the tile's clock pin at an ideal edge where the top drives it with
@@ -512,7 +512,13 @@ counted 216 and 215 markers, but the third stopped on a pin without access
 point on a net that the ECO had not touched (``context_high[236]_reg/D`` in
 row 0's dispatcher). With that net's wires gone, the route started again and
 stopped in its third pass on the scan-enable pins of two other registers.
-The stage is therefore off, and the block is laid out without it.
+A second route of the unchanged routed database stops on the same first
+pin (run ``drt-test-3``). The stage now takes the non-default rules of the
+clock tree's 89 root nets off before its route; so changed (run
+``hold-eco-5``), the route ended with no violation after its first pass,
+and flat timing of the finished layout passes at SS and FF in both modes,
+with hold into tile (0, 0)'s ``hit_in`` bits at +4.2 ps at FF and setup
+there at +27.1 ps at SS. No sign-off has read that layout.
 
 On run ``top-route-7`` the ECO made 28 swaps: 24 hold buffers on paths
 from the input ports (``hit_return_in`` and ``fill_data``) from R to L for

@@ -379,12 +379,14 @@ $(TOP_DIR)/9_vt.odb: $(TOP_DIR)/9_vt.stamp
 # TOP_HOLD_ECO_MARGIN and keeps the top's setup margin. It reads the VT
 # ECO's database, which is finished, with the SPEF of the VT ECO's input:
 # the swaps changed no wire.
-# It is off because its detailed route does not finish: in run hold-eco-4
-# (130 hold buffers) the router's third pass stopped on a pin without
-# access point (DRT-1231) on a net that the ECO had not touched, and again
-# on two other such pins once that net's wires had gone. Placed before the
-# VT ECO (run hold-eco-3), it stopped on the first of them as well, and so
-# does a second route of the unchanged routed database (run drt-test-3).
+# It is off by default until its layout is signed off. With the clock roots'
+# non-default rules in place, its detailed route stopped in the third pass
+# on a pin without access point (DRT-1231) on a net that the ECO had not
+# touched (runs hold-eco-3, hold-eco-4), as a second route of the unchanged
+# routed database does (run drt-test-3). With the rules taken off before the
+# route, run hold-eco-5 (130 hold buffers) routed clean after one pass, and
+# flat timing of that layout passes at SS and FF in both modes (hold into
+# tile (0, 0) +4.2 ps at FF, record hold-eco-4); no sign-off has read it.
 TOP_HOLD_ECO ?= 0
 TOP_TILE_HOLD_UNCERTAINTY ?= 33
 TOP_TILE_SETUP_UNCERTAINTY ?= 60

@@ -1,13 +1,15 @@
 hold-eco-4: a hold ECO on the routed top for the hold into tile (0, 0)
 ======================================================================
 
-Runs ``hold-eco-3`` and ``hold-eco-4``: ``make build/holdenite_scu/9_hold.odb``
+Runs ``hold-eco-3``, ``hold-eco-4`` and ``hold-eco-5``. Runs ``hold-eco-3`` and ``hold-eco-4``: ``make build/holdenite_scu/9_hold.odb``
 at commits ``57bdbba`` and ``00a0e6f`` in the build folder of run
 ``order-1`` (the layout of run ``make-signoff-7``), with the stage
 ``flow/top/hold_eco.tcl``. The detailed route ran at six threads. Neither
 run finished, no database of theirs was kept, and the stage is off by
 default since (``TOP_HOLD_ECO`` in ``flow/top.mk``), so the layout of run
-``order-1`` stands.
+``order-1`` stands. Run ``hold-eco-5`` (below) took the clock roots'
+non-default rules off before the route and routed clean; its layout passes
+flat timing but has not been signed off.
 
 Aim
 ---
@@ -135,3 +137,44 @@ pins that the router names before the route, try the route with the clock
 roots' non-default rules taken off, route only the new nets with every
 other net held as special wiring, or bring the tile pins closer together
 (pending row ``clock_plan:tile_pin_skew``) in a new route of the top.
+
+Run hold-eco-5 (non-default rules off)
+--------------------------------------
+
+A scratch copy of the stage at commit ``bb0c083``, the same in every line of
+code but one block: before the detailed route, the non-default rule of
+every net that has one (89 nets, the clock tree's roots,
+``CTS_NDR_*``) is taken off. It read the VT ECO's database and its SPEF as
+run ``hold-eco-4`` did, and the repair gave the same figures (121
+endpoints, 130 hold buffers, +3.7 ps). The route then ran one pass::
+
+    RESULT hold eco: non-default rules taken off 89 nets
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 01:53:06, elapsed time = 00:20:02, memory = 31399.23 (MB), peak = 32937.70 (MB)
+    RESULT 9_hold: 0 router violations
+
+The finish stage (``flow/finish.tcl``, fill, SPEF at SS, TT and FF) on that
+database, and the project's flat timing check on its netlist and SPEF with
+the tile's final views (``make check-flat-timing`` with ``CHECK_TOP_ODB``,
+``CHECK_TOP_NETLIST`` and ``CHECK_TOP_SPEF_BASE`` on the scratch files, 19
+min), gave::
+
+    FLAT PASS mode=func corner=SS input_problems=0 timing_problems=0
+    FLAT PASS mode=shift corner=SS input_problems=0 timing_problems=0
+    FLAT PASS mode=func corner=FF input_problems=0 timing_problems=0
+    FLAT PASS mode=shift corner=FF input_problems=0 timing_problems=0
+    SKEW PASS ... (worst 50.0 ps at SS, 59.2 ps at FF, limit 100)
+    FLAT mode=func corner=SS group=r0c0.hit_in<-top bits=128 setup_endpoints=128 setup_ps=27.1 hold_endpoints=128 hold_ps=128.3
+    FLAT mode=func corner=FF group=r0c0.hit_in<-top bits=128 setup_endpoints=128 setup_ps=269.2 hold_endpoints=128 hold_ps=4.2
+    FLAT mode=shift corner=FF group=r0c0.hit_in<-top bits=128 setup_endpoints=128 setup_ps=5765.6 hold_endpoints=128 hold_ps=15.1
+
+Hold into tile (0, 0)'s ``hit_in`` bits goes from -13.2 to +4.2 ps at FF
+(functional) and from -1.7 to +15.1 ps (shift); setup on the same bits at
+SS goes from +49.7 to +27.1 ps. The block-level sign-off, the final
+reports, the GDS and the other own checks were not run on this layout, and
+nothing of it was kept in the build folder. The committed stage holds that
+block since the commit that adds this section, and stays off by default
+until a ``make signoff`` with ``TOP_HOLD_ECO=1`` passes. Taking the rules off leaves the
+wires already laid as they are, but a clock root that the router lays
+again gets default spacing; whether any was laid again here was not
+checked.

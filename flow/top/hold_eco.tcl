@@ -124,15 +124,22 @@ dict for {name net} $nets {
 puts "RESULT hold eco: wires of [dict size $nets] nets destroyed: [lrange [lsort [dict keys $nets]] 0 19] ..."
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/9_hold_congestion.rpt
 
-# the route's layers (flow/detail_route.tcl). The router can stop on a pin
-# without access point (DRT-1231) on a net whose old wires it kept; that
-# net's wires then go as well and the route starts again, at most three
-# times. The pin's name is read from this stage's log. This does not
-# converge yet: in run hold-eco-4 the first route stopped in its third pass
-# on context_high[236]_reg/D of row 0's dispatcher, and the second, with
-# that net's wires gone, on the SE pins of two other registers, so the
-# stage is off by default (TOP_HOLD_ECO in flow/top.mk).
+# the route's layers (flow/detail_route.tcl). A second detailed route of
+# this top's routed database stopped in its third pass on a pin without
+# access point (DRT-1231) on a net that the ECO had not touched, with the
+# clock roots' non-default rules in place (runs hold-eco-4, drt-test-3);
+# with every non-default rule taken off first, the route ended clean after
+# its first pass (run hold-eco-5). The rules only widen the clock roots'
+# spacing for the router; the wires already laid stay as they are. Should
+# the router still stop on DRT-1231, the named pin's net loses its wires
+# and the route starts again, at most three times (the pin's name is read
+# from this stage's log).
 set_routing_layers -signal M2-$::env(MAX_LAYER) -clock M4-$::env(MAX_LAYER)
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL; incr cleared }
+}
+puts "RESULT hold eco: non-default rules taken off $cleared nets"
 set attempts 0
 while {[catch {detailed_route -droute_end_iter $::env(DRT_END_ITER) \
                    -output_drc $::env(REPORT_DIR)/9_hold_drc.rpt \

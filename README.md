@@ -78,15 +78,18 @@ tile's clock pin at an ideal edge, and tile (0, 0)'s pin is the latest of
 the twelve, so `make signoff` ends "some steps failed". Margins on the tile
 clock pins in the global route's repair found no miss there, since the spread of the
 tile pins comes in the detailed route (record order-1, "Hold into tile (0,
-0)"). A hold ECO stage after the VT ECO (`flow/top/hold_eco.tcl`, commit
-00a0e6f) puts 130 hold buffers on those paths and its detailed route keeps
-the routed nets in its first two passes, but its third pass stops on pins
-without an access point on nets that the ECO did not touch (DRT-1231), as
-a second route of the unchanged routed database does (run drt-test-3), so
-the stage is off by default (`TOP_HOLD_ECO=1` runs it) and the block is
-laid out without it (record [hold-eco-4](runs/hold-eco-4.rst)). Release
-1.1 (tag v1.1) remains the last release; no release was made from this
-layout.
+0)"). A hold ECO stage after the VT ECO (`flow/top/hold_eco.tcl`) puts 130
+hold buffers on those paths. With the clock roots' non-default rules in
+place its detailed route stopped in its third pass on pins without an
+access point (DRT-1231), as a second route of the unchanged routed
+database does (run drt-test-3). With the rules taken off first (run
+hold-eco-5) it routed clean in one pass, and flat timing of that layout
+passes at SS and FF in both modes: hold into tile (0, 0) +4.2 ps at FF,
+setup there +27.1 ps at SS (record [hold-eco-4](runs/hold-eco-4.rst)). No
+sign-off has read that layout yet, so the stage is off by default
+(`TOP_HOLD_ECO=1` runs it) and the figures above are of run order-1's
+layout without it. Release 1.1 (tag v1.1) remains the last release; no
+release was made from this layout.
 
 The last run whose every step passed is make-signoff-6 (record
 [runs/make-signoff-6.rst](runs/make-signoff-6.rst), commit dba354e, the RTL
