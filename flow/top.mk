@@ -368,26 +368,21 @@ $(TOP_DIR)/9_vt.odb: $(TOP_DIR)/9_vt.stamp
 	  VT_SPEF="$(TOP_VT_SPEF_LIST)" VT_SWAPS=$(TOP_DIR)/9_vt_func.swaps \
 	  INPUT_ODB=$(TOP_DIR)/9_vt_func.odb OUTPUT_ODB=$@)
 
-# Hold ECO after the VT ECO (flow/top/hold_eco.tcl), off by default
-# (TOP_HOLD_ECO=1 runs it; it runs only with the VT ECO): hold buffers for
-# the checks into the tiles as flat timing reads them, only the new cells'
-# nets rerouted. Each tile's clock pin takes the SDC's clock uncertainty
-# (8 ps hold, 30 ps setup) plus what flat timing read worse than the tiles'
-# timing models on the routed top of run order-1 (hold 21.6 ps at FF, setup
-# 30.1 ps at SS, into tile (0, 0)'s hit_in bits), hold rounded up: 8 + 25
-# and 30 + 30 ps (flow/top/tile_margins.tcl). The ECO repairs to
-# TOP_HOLD_ECO_MARGIN and keeps the top's setup margin. It reads the VT
-# ECO's database, which is finished, with the SPEF of the VT ECO's input:
-# the swaps changed no wire.
-# It is off by default until its layout is signed off. With the clock roots'
-# non-default rules in place, its detailed route stopped in the third pass
-# on a pin without access point (DRT-1231) on a net that the ECO had not
-# touched (runs hold-eco-3, hold-eco-4), as a second route of the unchanged
-# routed database does (run drt-test-3). With the rules taken off before the
-# route, run hold-eco-5 (130 hold buffers) routed clean after one pass, and
-# flat timing of that layout passes at SS and FF in both modes (hold into
-# tile (0, 0) +4.2 ps at FF, record hold-eco-4); no sign-off has read it.
-TOP_HOLD_ECO ?= 0
+# Hold ECO after the VT ECO (flow/top/hold_eco.tcl; TOP_HOLD_ECO=0 leaves it
+# out, and it runs only with the VT ECO): hold buffers for the checks into
+# the tiles as flat timing reads them, only the new cells' nets rerouted.
+# Each tile's clock pin takes the SDC's clock uncertainty (8 ps hold, 30 ps
+# setup) plus what flat timing read worse than the tiles' timing models on
+# the routed top before this ECO (hold 21.6 ps at FF, setup 30.1 ps at SS,
+# into tile (0, 0)'s hit_in bits), hold rounded up: 8 + 25 and 30 + 30 ps
+# (flow/top/tile_margins.tcl). The ECO repairs to TOP_HOLD_ECO_MARGIN and
+# keeps the top's setup margin. It reads the VT ECO's database, which is
+# finished, with the SPEF of the VT ECO's input: the swaps changed no wire.
+# The clock roots' non-default rules are taken off before its detailed
+# route: with them in place, a second detailed route of the routed top
+# stops on a pin without access point (DRT-1231) on a net that no ECO
+# touched.
+TOP_HOLD_ECO ?= 1
 TOP_TILE_HOLD_UNCERTAINTY ?= 33
 TOP_TILE_SETUP_UNCERTAINTY ?= 60
 TOP_HOLD_ECO_MARGIN ?= 5
