@@ -1,15 +1,16 @@
 hold-eco-4: a hold ECO on the routed top for the hold into tile (0, 0)
 ======================================================================
 
-Runs ``hold-eco-3``, ``hold-eco-4`` and ``hold-eco-5``. Runs ``hold-eco-3`` and ``hold-eco-4``: ``make build/holdenite_scu/9_hold.odb``
-at commits ``57bdbba`` and ``00a0e6f`` in the build folder of run
-``order-1`` (the layout of run ``make-signoff-7``), with the stage
-``flow/top/hold_eco.tcl``. The detailed route ran at six threads. Neither
-run finished, no database of theirs was kept, and the stage is off by
-default since (``TOP_HOLD_ECO`` in ``flow/top.mk``), so the layout of run
-``order-1`` stands. Run ``hold-eco-5`` (below) took the clock roots'
+Runs ``hold-eco-3`` to ``hold-eco-6``. Runs ``hold-eco-3`` and
+``hold-eco-4``: ``make build/holdenite_scu/9_hold.odb`` at commits
+``57bdbba`` and ``00a0e6f`` in the build folder of run ``order-1`` (the
+layout of run ``make-signoff-7``), with the stage ``flow/top/hold_eco.tcl``.
+The detailed route ran at six threads. Neither run finished and no database
+of theirs was kept. Run ``hold-eco-5`` (below) took the clock roots'
 non-default rules off before the route and routed clean; its layout passes
-flat timing but has not been signed off.
+flat timing. Run ``hold-eco-6`` built the same database from the committed
+stage, which runs by default since commit ``9c69cbd``; run
+``make-signoff-8`` signs it off.
 
 Aim
 ---
@@ -173,8 +174,29 @@ Hold into tile (0, 0)'s ``hit_in`` bits goes from -13.2 to +4.2 ps at FF
 SS goes from +49.7 to +27.1 ps. The block-level sign-off, the final
 reports, the GDS and the other own checks were not run on this layout, and
 nothing of it was kept in the build folder. The committed stage holds that
-block since the commit that adds this section, and stays off by default
-until a ``make signoff`` with ``TOP_HOLD_ECO=1`` passes. Taking the rules off leaves the
-wires already laid as they are, but a clock root that the router lays
-again gets default spacing; whether any was laid again here was not
-checked.
+block since commit ``f06f88f``.
+
+Taking the rules off leaves the wires already laid as they are, but a clock
+root that the router lays again gets default spacing. A probe compared the
+``NETS`` entries of the 89 nets in the finished DEF of this run with those
+of run ``order-1``'s finished DEF, with the ``NONDEFAULTRULE`` and
+``TAPER`` keywords left out: all 89 are routed the same, point for point,
+so no clock root was laid again.
+
+Run hold-eco-6 (the committed stage, on by default)
+----------------------------------------------------
+
+``make build/holdenite_scu/9_hold.odb`` in the build folder of run
+``order-1``, from the main checkout at commit ``9c69cbd``, which sets
+``TOP_HOLD_ECO ?= 1``; 6 threads. The repair gave the figures above (121
+endpoints, 130 hold buffers, shift hold 5.1 ps before its own repair), the
+route ended with 0 violations after its first pass, and the stage took
+1,609 s::
+
+    RESULT hold eco: non-default rules taken off 89 nets
+    RESULT 9_hold: 0 router violations
+    RESULT 9_hold took 1609 s
+
+The database it wrote equals that of run ``hold-eco-5`` byte for byte
+(``cmp``), so the check of the clock roots above holds for it too. The
+``make signoff`` of run ``make-signoff-8`` reads it.

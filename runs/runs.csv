@@ -139,3 +139,4 @@ pa-check-1,holdenite_scu,eco,n/a,n/a,n/a,n/a,n/a,n/a,"scratch OpenROAD session o
 drt-test-3,holdenite_scu,route,n/a,n/a,n/a,n/a,n/a,n/a,"detailed_route -droute_end_iter 3 at six threads on run order-1's 9_route.odb with nothing changed: 243 markers after pass 0 (28 min 32 s) and pass 1 (26 min 29 s), peak 28.5 GB; pass 2 stopped at 50% on DRT-1231 at g_row[0].u_dispatcher.context_high[236]_reg/D, as the hold ECO did. Record hold-eco-4."
 hold-eco-5,holdenite_scu,eco,n/a,n/a,3.7,n/a,0,n/a,"scratch copy of flow/top/hold_eco.tcl at commit bb0c083 with the 89 nets' non-default rules (clock roots) taken off before the detailed route, on 9_vt.odb with the SPEF of 9_vt_in: 121 endpoints, 130 hold buffers (+3.7 ps with the tile margins); route 0 violations after pass 0 (20 min, peak 32.9 GB); finish and make check-flat-timing on the scratch files: FLAT PASS and SKEW PASS at SS and FF in both modes, r0c0.hit_in hold +4.2 ps func and +15.1 ps shift at FF, setup +27.1 ps at SS; not signed off, not kept in the build. Record hold-eco-4."
 ci-local-4,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of commit f06f88f with an empty HOME and THREADS=8: make test all steps passed (8 passed, 0 failed), about 10 min"
+hold-eco-6,holdenite_scu,eco,n/a,n/a,3.7,n/a,0,n/a,"make build/holdenite_scu/9_hold.odb at commit 9c69cbd (TOP_HOLD_ECO on by default), six threads, on run order-1's 9_vt.odb: 121 endpoints, 130 hold buffers, route 0 violations after pass 0, 1609 s; the database equals run hold-eco-5's byte for byte, whose 89 clock-root nets are routed as in order-1 (DEF probe). Record hold-eco-4."
