@@ -483,42 +483,38 @@ at SS and hold -61.6 ps at FF, against -0.0 and -3.0 ps on its finished
 copy. The first ECO pass on those figures made 1,350 swaps and was thrown
 away.
 
-A hold ECO can follow (``flow/top/hold_eco.tcl``, ``TOP_HOLD_ECO=1``, only
-with the VT ECO). It is off by default until its layout is signed off
-(below). The top times each tile from the tile's
-timing model, which reads checks into the tile better than flat timing of
-both netlists does: ``write_timing_model`` applies no OCV derate, and it
-takes the tile's clock pin at an ideal edge where the top drives it with
-about 27 ps of slew at FF. On the routed top of run ``order-1`` flat timing
-read hold into tile (0, 0)'s ``hit_in`` bits 21.6 ps worse than the top did
-(-13.2 ps against +8.3 ps at FF), and setup there 30.1 ps worse at SS. The
-ECO therefore gives every tile clock pin the SDC's uncertainty plus those
-gaps (``flow/top/tile_margins.tcl``: hold 8 + 25 ps, setup 30 + 30 ps),
-repairs hold to 5 ps in both modes with the top's 15 ps of setup margin
-kept, legalizes only the new cells and reroutes only their nets. It reads
-the VT ECO's database with the SPEF of the VT ECO's input, since the swaps
-change no wire. It never extracts in its own session: extraction drops
-the router's patches, and an earlier ECO that did so (run ``hold-eco-1``)
-saw the detailed router count over a million markers in its first pass. The
-route starts again without a net's old wires where the router stops on one
-of its pins without an access point (DRT-1231).
+A hold ECO follows (``flow/top/hold_eco.tcl``; ``TOP_HOLD_ECO=0`` leaves it
+out, and it runs only with the VT ECO). The top times each tile from the
+tile's timing model, which reads checks into the tile better than flat
+timing of both netlists does: ``write_timing_model`` applies no OCV
+derate, and it takes the tile's clock pin at an ideal edge where the top
+drives it with about 27 ps of slew at FF. On the routed top before this
+ECO, flat timing read hold into tile (0, 0)'s ``hit_in`` bits 21.6 ps worse
+than the top did (-13.2 ps against +8.3 ps at FF), and setup there 30.1 ps
+worse at SS (record ``order-1``). The ECO therefore gives every tile clock
+pin the SDC's uncertainty plus those gaps (``flow/top/tile_margins.tcl``:
+hold 8 + 25 ps, setup 30 + 30 ps), repairs hold to 5 ps in both modes with
+the top's 15 ps of setup margin kept, legalizes only the new cells and
+reroutes only their nets. It reads the VT ECO's database with the SPEF of
+the VT ECO's input, since the swaps change no wire, and never extracts in
+its own session, since extraction drops the router's patches. Before its
+detailed route it takes the non-default rules off the clock tree's 89 root
+nets: with them, a second detailed route of the routed top stops on a pin
+without an access point (DRT-1231) on nets that no ECO touched. Their wires
+stay as the tree's route laid them, at double spacing. Where the router
+still stops on a pin without an access point, the route starts again
+without that net's old wires.
 
-In run ``hold-eco-4`` (record ``hold-eco-4``) the ECO found 121 endpoints
+In run ``hold-eco-6`` (record ``hold-eco-4``) the ECO found 121 endpoints
 into tile (0, 0) below its margin (worst -15.3 ps in the functional mode,
 -11.7 ps in shift mode, with the tile pins' added uncertainty) and put 130
 hold buffers on them, all on ``hit_return_in`` nets; the worst became
-+3.7 ps, as far as the setup margin let it go. The route's first two passes
-counted 216 and 215 markers, but the third stopped on a pin without access
-point on a net that the ECO had not touched (``context_high[236]_reg/D`` in
-row 0's dispatcher). With that net's wires gone, the route started again and
-stopped in its third pass on the scan-enable pins of two other registers.
-A second route of the unchanged routed database stops on the same first
-pin (run ``drt-test-3``). The stage now takes the non-default rules of the
-clock tree's 89 root nets off before its route; so changed (run
-``hold-eco-5``), the route ended with no violation after its first pass,
-and flat timing of the finished layout passes at SS and FF in both modes,
-with hold into tile (0, 0)'s ``hit_in`` bits at +4.2 ps at FF and setup
-there at +27.1 ps at SS. No sign-off has read that layout.
++3.7 ps, as far as the setup margin let it go. The route ended with no
+violation after its first pass, and the 89 root nets are routed as before
+the ECO. On the finished layout (run ``make-signoff-8``) flat timing reads
+hold into tile (0, 0)'s ``hit_in`` bits at +4.2 ps at FF (functional) and
++15.1 ps (shift), and setup there at +27.1 ps at SS; the block's sign-off
+reads +5.18 ps of setup at SS and +5.01 ps of hold at FF.
 
 On run ``top-route-7`` the ECO made 28 swaps: 24 hold buffers on paths
 from the input ports (``hit_return_in`` and ``fill_data``) from R to L for

@@ -9,12 +9,12 @@ four east of a column of logic and SRAMs on the west edge. The chip sees the
 request, fill and result links and the scan ports on the west edge, and the
 512-bit ``hit_return`` bus, which crosses the block from north to south.
 
-The views below are those of run ``make-signoff-7``: one ``make signoff``
-from a clean checkout of commit ``a23bbf2`` on the layout of run
-``order-1`` (RTL of commit ``0f12fb0``), which gives SIGNOFF PASS for the
-tile (27 groups) and for the block (29 groups) and passes every own step of
-the target but the flat timing check, which misses hold at FF into tile
-(0, 0) (see "Open items"). The tile's layout is that of run ``tile-r11``,
+The views below are those of release 1.2, built by run ``make-signoff-8``:
+one ``make signoff`` from a clean checkout of commit ``9c69cbd`` on the
+layout of run ``order-1`` with the top's hold ECO of run ``hold-eco-6``
+(RTL of commit ``0f12fb0``), which gives SIGNOFF PASS for the tile (27
+groups) and for the block (29 groups) and passes every own step of the
+target, flat timing at SS and FF included. The tile's layout is that of run ``tile-r11``,
 rebuilt from an empty build folder in run ``order-1`` with the same
 figures. Every figure below names the run that made it; where a figure is
 of an earlier layout and was not measured again, the text says so. The
@@ -81,7 +81,7 @@ is written by its own run of the timer with only its corner loaded, and
 without the port driver that the constraints otherwise put on every input,
 because the timer would count that driver into every arc.
 
-In the block's sign-off of run ``make-signoff-7`` the block's netlist is
+In the block's sign-off of run ``make-signoff-8`` the block's netlist is
 proved equal to its synthesized netlist at all 595 compared outputs and all
 10,644 registers, with ``scan_en`` and ``scan_mode`` at 0 (the eight scan
 outputs are not compared). The comparison with the RTL leaves 2 of its
@@ -97,9 +97,9 @@ between tiles, the offset of every pair of facing pins and the latency of
 every ``hit_return`` bit.
 
 ``make handoff`` wrote the 26 views in the build folder of run
-``make-signoff-7``, and ``make handoff-check`` and ``make array-report`` ran
-there on them (run ``handoff-4``). The manifest with each file's size and
-SHA-256 is kept with the run records as ``runs/handoff-manifest-5.txt``.
+``make-signoff-8``, and ``make handoff-check`` and ``make array-report`` ran
+there on them (run ``handoff-5``). The manifest with each file's size and
+SHA-256 is kept with the run records as ``runs/handoff-manifest-6.txt``.
 ``make handoff-check`` fails on the block's views at TT and FF and on the
 tile's at FF, because the timing models leave out the OCV derate (see
 "Timing models"). Nothing was checked on the SRAMs' own views, and no
@@ -109,8 +109,8 @@ Outline and layers
 ------------------
 
 The outlines and layers below are read from the abstracts of run
-``make-signoff-5``, which equal those of run ``make-signoff-7`` by SHA-256
-(run ``handoff-4``).
+``make-signoff-5``, which equal those of run ``make-signoff-8`` by SHA-256
+(runs ``handoff-4`` and ``handoff-5``).
 
 =================  ===================  ===============================  =========================
 level              outline (um)         obstructed in the abstract       supply pins
@@ -137,7 +137,7 @@ on the west edge sit on M6, four tracks (0.256 um) apart. The north and south
 pins sit on M5, each directly above or below the tile pin that it faces, so
 they follow the tile's own pin pitch. The places below are read from the
 block's abstract of run ``make-signoff-5`` (equal to that of run
-``make-signoff-7``).
+``make-signoff-8``).
 
 ==============================================  =====  =====  =====  ======================================
 ports                                           edge   layer  count  place (um)
@@ -234,7 +234,7 @@ pitches, and the channels are 1.920 um wide. A tile pin on one of its own
 tracks is then on a track of the top, and the east pin of one tile and the
 west pin of its neighbour share that track across the channel, as do a
 ``hit_out`` pin and the ``hit_in`` pin below it. On the routed top of run
-``order-1`` (``make array-report``, run ``handoff-4``) all 17 channels are 1.920 um
+``order-1`` with the hold ECO (``make array-report``, run ``handoff-5``) all 17 channels are 1.920 um
 wide and all 4,361 facing pin pairs have an offset of 0.000 um and no layer
 mismatch, the top's ``hit_return`` pins to the tiles included.
 
@@ -247,26 +247,27 @@ and one for rows 1 and 2, which drop on M7 onto the tiles' central ``clk``
 pins, and to a tap that feeds the top's register tree in the column. The
 strip's long runs are routed on M4 rather than on M6, as record
 ``feed-route-1`` shows, and row 0's pins come late (see "Open items"). The
-figures below are those of the routed top of run ``order-1``, read by the
-final clock reports in run ``make-signoff-7`` (one timer run per corner on
+figures below are those of the routed top of run ``order-1`` with the hold
+ECO, which left the clock tree as it was, read by the final clock reports
+in run ``make-signoff-8`` (one timer run per corner on
 the extracted SPEF). They count from the edge at the ``clk`` pin and include
 the buffer that the constraints put on every input.
 
 ============================================  ================  ================  ================
-run ``order-1``                               SS                TT                FF
+run ``make-signoff-8``                        SS                TT                FF
 ============================================  ================  ================  ================
-top's registers, mean of latest (ps)          719.4             577.1             496.0
-top's registers, range of latest (ps)         701.0 to 761.6    563.1 to 626.4    481.8 to 550.2
-tile ``clk`` pins (ps)                        427.2 to 500.3    355.3 to 426.3    315.2 to 385.9
-tiles' registers, mean of latest (ps)         724.5             580.7             499.2
-top's registers, mean of midpoints (ps)       673.8             541.4             466.0
-tiles' registers, mean of midpoints (ps)      674.8             541.7             466.4
+top's registers, mean of latest (ps)          720.2             577.8             496.6
+top's registers, range of latest (ps)         701.8 to 762.4    563.8 to 627.1    482.5 to 550.9
+tile ``clk`` pins (ps)                        428.0 to 502.4    356.0 to 428.2    315.9 to 387.7
+tiles' registers, mean of latest (ps)         725.6             581.7             500.1
+top's registers, mean of midpoints (ps)       674.5             542.1             466.7
+tiles' registers, mean of midpoints (ps)      675.8             542.7             467.2
 ============================================  ================  ================  ================
 
 The insertion delay that the chip's clock tree should balance the block's
-``clk`` pin to is the first row: 719.4 ps at SS, 577.1 ps at TT and
-496.0 ps at FF to the mean of the top's 10,644 register clock pins, or
-724.5, 580.7 and 499.2 ps to the mean of the tiles' registers. The tiles'
+``clk`` pin to is the first row: 720.2 ps at SS, 577.8 ps at TT and
+496.6 ps at FF to the mean of the top's 10,644 register clock pins, or
+725.6, 581.7 and 500.1 ps to the mean of the tiles' registers. The tiles'
 registers are the pins' arrival plus the tile's own register insertion at
 each pin's slew. A midpoint is the mean of a register's earliest and latest
 arrival, the measure of the input delay's reference.
@@ -279,24 +280,24 @@ registers that talk to the block should therefore be clocked this much after
 the edge at the block's ``clk`` pin, or the difference comes off the budget.
 The final reports do not name the register, and no input path among their
 reported paths shows its arrival, so ``make handoff-check`` takes the mean
-register insertion delay in its place (719.4 ps at SS, 577.1 ps at TT,
-496.0 ps at FF, run ``handoff-4``). The timing models leave out the
+register insertion delay in its place (720.2 ps at SS, 577.8 ps at TT,
+496.6 ps at FF, run ``handoff-5``). The timing models leave out the
 ``BUFx4_ASAP7_75t_R`` that the constraints put on ``clk``. The clock tree
 figures in the timing model's ``clk`` pin are not the register mean and
 should not be used to balance the chip's tree.
 
 In flat timing the budgets count from the mean of every register of the
 block, tiles included, where the top's own timing counts from the top's
-registers. The project's flat timing check reads the difference as -0.1 ps
-at SS and -0.4 ps at FF (every register 673.7 and 465.6 ps, the top's
-673.8 and 466.0 ps), within its limit of 5 ps (run ``make-signoff-7``).
+registers. The project's flat timing check reads the difference as +0.2 ps
+at SS and -0.3 ps at FF (every register 674.7 and 466.4 ps, the top's
+674.5 and 466.7 ps), within its limit of 5 ps (run ``make-signoff-8``).
 
-The skew limit across the hierarchy is 100 ps. In run ``make-signoff-7`` the
-skew across the hierarchy is 50.0 ps at SS and 59.1 ps at FF in both modes
+The skew limit across the hierarchy is 100 ps. In run ``make-signoff-8`` the
+skew across the hierarchy is 50.0 ps at SS and 59.2 ps at FF in both modes
 (flat timing check), and the sign-off's port skew, the farthest port
-register of the top from the port registers' mean, is 32.6 ps at SS,
+register of the top from the port registers' mean, is 32.5 ps at SS,
 26.8 ps at TT and 35.5 ps at FF against its limit of 50 ps. The tile pins
-lie within 73.2 ps at SS, 71.0 ps at TT and 70.7 ps at FF, over the 20 ps
+lie within 74.4 ps at SS, 72.2 ps at TT and 71.8 ps at FF, over the 20 ps
 budget between tile pins (see "Open items").
 
 Port budgets
@@ -332,15 +333,19 @@ test controls            ``scan_en``, ``scan_mode`` in        held at 0         
 bounded without clock latency, to keep that flop near the pin, and it has no
 hold check. In the functional mode the scan hops through the tiles have no
 setup check, because ``scan_en`` at 0 deselects every scan input. In run
-``make-signoff-7`` the block's sign-off reads +5.19 ps of setup slack at SS
-in the functional mode and +5.07 ps of hold slack at FF in both modes, and
+``make-signoff-8`` the block's sign-off reads +5.18 ps of setup slack at SS
+in the functional mode and +5.01 ps of hold slack at FF in both modes, and
 the bound on ``rst_n`` leaves 392.7 ps at SS in the final reports (run
-``handoff-4``).
+``handoff-5``). Flat timing of both netlists (the project's own check, run
+``make-signoff-8``) reads +5.2 ps of setup at SS and +2.7 ps of hold at FF,
+the latter inside tile (2, 3); into tile (0, 0)'s ``hit_in`` bits from the
+``hit_return_in`` ports it reads +4.2 ps of hold at FF in the functional
+mode and +15.1 ps in shift mode.
 
 The slack at the ports in the block's own final timing of run
 ``make-signoff-5``, functional mode (inputs from the final timing reports,
 outputs from the sign-off ``top_full5``), in ps, on that earlier layout;
-these were not measured again on the layout of run ``order-1``, where the
+these were not measured again on the layout of run ``order-1`` or after its hold ECO, where the
 block's worst slack at SS and FF is nearer zero (above):
 
 ============  ==============================  ==============================  ==============================
@@ -375,8 +380,8 @@ ports                                           arcs in the models
 ==============================================  ================================================
 
 The arc of ``rst_n`` counts from the ``clk`` pin, while the block bounds the
-pin-to-flop delay without clock latency, so it reads 469.2 to 672.7 ps more
-slack than the block's own run (FF and SS, run ``handoff-4``). The chip
+pin-to-flop delay without clock latency, so it reads 469.9 to 673.5 ps more
+slack than the block's own run (FF and SS, run ``handoff-5``). The chip
 should treat ``rst_n`` as an asynchronous input.
 
 ``write_timing_model`` ignores the OCV derates that the block's constraints
@@ -385,7 +390,7 @@ from the nominal delays. A chip's timing run that derates cells by 5%
 derates the models' clock-to-output arcs, which is right, but not the
 internal paths behind a setup or hold arc. Against the block's own run the block's models therefore
 read more slack at inputs. ``make handoff-check`` on the views of run
-``make-signoff-7`` (run ``handoff-4``) compares the ports whose paths are
+``make-signoff-8`` (run ``handoff-5``) compares the ports whose paths are
 among the final reports' paths, and fails on each difference over its
 tolerance of 5 ps:
 
@@ -393,8 +398,8 @@ tolerance of 5 ps:
 corner  setup, model less own run                                   hold, model less own run
 ======  ==========================================================  ===========================================
 SS      only ``rst_n`` compared (see above)                         no input hold path compared
-TT      +40.4 ps (``res_ready``, 214.1 against 173.7)               no input hold path compared
-FF      +34.5 ps (``res_ready``, 277.4 against 242.9)               no input hold path compared
+TT      +40.4 ps (``res_ready``, 213.4 against 173.0)               no input hold path compared
+FF      +34.6 ps (``res_ready``, 278.1 against 243.5)               no input hold path compared
 ======  ==========================================================  ===========================================
 
 The difference is the derate. On the final database of run
@@ -405,8 +410,8 @@ latency of the external register's reference, that is 293.5 ps, against
 that run's model's 293.4 ps. On the views of run ``make-signoff-5`` the
 check also compared input hold and read the models up to 40.8 ps better
 (``req_data[7]`` at SS, 68.0 against 27.2 ps); on the layout of run
-``order-1`` no input hold path is among the reported paths, so that figure
-was not measured again.
+``order-1``, with and without the hold ECO, no input hold path is among
+the reported paths, so that figure was not measured again.
 
 Until the models carry the derate, a chip that times the block on these
 models must add that margin at the block's inputs (up to 40.4 ps for setup
@@ -414,16 +419,18 @@ and, on the earlier layout, 40.8 ps for hold), or derate the models' setup
 and hold checks to match, or time the boundary flat. The block's outputs
 were not compared, since no output path is among the reported paths of its
 own run. The same omission, with the ideal clock edge that the models
-assume at a ``clk`` pin, is why the project's flat timing reads hold into
-tile (0, 0) 21.6 ps worse than the top reads it from the tile's model
-(record ``order-1``, section "Hold into tile (0, 0)").
+assume at a ``clk`` pin, is why the project's flat timing read hold into
+tile (0, 0) 21.6 ps worse than the top read it from the tile's model before
+the hold ECO (record ``order-1``, section "Hold into tile (0, 0)"); the
+ECO adds that gap to each tile clock pin's uncertainty (record
+``hold-eco-4``).
 
 The tile's models agree with the tile's own run within 6.2 ps at the
 outputs (the largest difference is at ``operand_out[66]`` at SS, where the
 model reads -5.8 ps of setup slack and the own run +0.4 ps). At its inputs
 the tile's FF model reads up to 14.6 ps more hold slack than its own run
 (``hit_in[5]``, 21.0 against 6.4 ps), and the tile's FF check fails on that
-(run ``handoff-4``; the tile's layout, and these figures, are those of run
+(run ``handoff-5``; the tile's layout, and these figures, are those of run
 ``make-signoff-5`` as well).
 
 Reset
@@ -448,7 +455,7 @@ The block has full scan with eight chains. In the shift mode ``scan_en`` and
 ``scan_mode`` are both 1 and ``clk`` runs at 100 MHz. Neither control is
 registered anywhere in the block, because a register on a chain would drive
 them from shifted data. In the functional mode both are held at 0. The
-chains of the final netlists of run ``make-signoff-7`` shift as listed
+chains of the final netlists of run ``make-signoff-8`` shift as listed
 (``make scan-block``, 8 of 8 chains):
 
 =======  ==============  ===================================================  ======  =============
@@ -466,7 +473,7 @@ chain    ports           path                                                 fl
 
 Chain ``k`` leaves on ``scan_out[k]``. In a tile the eastbound segments have
 2,062 flops and do not invert, and the westbound ones have 2,063 and invert
-(``make scan-tile``, 4 of 4 chains, in run ``make-signoff-7``). No chain ends on the
+(``make scan-tile``, 4 of 4 chains, in run ``make-signoff-8``). No chain ends on the
 synchronizer's first stage.
 
 Power
@@ -487,9 +494,9 @@ levels' sign-offs analyse the drop at SS, so the shares are of its 0.63 V
 their Liberty, so the drop is an estimate. The chip's own drop to the bumps
 comes on top of these figures.
 
-The figures below are at SS, on the layout of run ``order-1``. Together the
-two levels drop 2.28% of 0.63 V. The sign-offs of run ``make-signoff-7``
-read the same figures as the runs named in the table.
+The figures below are at SS, on the layout of run ``order-1`` with the hold
+ECO. Together the two levels drop 2.28% of 0.63 V. The sign-offs of run
+``make-signoff-8`` read the same figures as the runs named in the table.
 
 ==========  ======  =================================  ===================================
 level       limit   ``VDD``                            ``VSS``
@@ -509,8 +516,9 @@ cycles, bit for bit, with one register in each tile row of the bit's column.
 The registers have no reset and no clock gate, so the bus is unknown until
 three cycles of known input have passed, and a reset does not clear it. The
 top adds only wire, one input buffer per bit after the ``hit_return_in``
-pins in the clock strip and one output buffer per bit in the band under the
-last row.
+pins in the clock strip, one output buffer per bit in the band under the
+last row, and on the bits into tile (0, 0) the 130 hold buffers of the hold
+ECO.
 
 =====  ================================================  ===============================
 row    register of bit ``128c + i``                      input
@@ -520,7 +528,7 @@ row    register of bit ``128c + i``                      input
 2      ``g_row[2].g_tile[c].u_tile/hit_out[i]_reg``      row 1's ``hit_out[i]``
 =====  ================================================  ===============================
 
-On the final netlists of run ``make-signoff-7`` every one of the 512 bits
+On the final netlists of run ``make-signoff-8`` every one of the 512 bits
 passes exactly these three registers (``make array-report``, one line a
 bit), within the limit of five cycles and the same for every bit.
 
@@ -559,45 +567,41 @@ does.
 =========  =====================================================  =====================================
 level      DRC                                                    LVS
 =========  =====================================================  =====================================
-tile       0 judged markers on 36 of 121 windows, and 15,622      passes (``make-signoff-7``)
+tile       0 judged markers on 36 of 121 windows, and 15,622      passes (``make-signoff-8``)
            markers of 13 rules that stock blocks break too
-           (``make-signoff-7``)
-top        0 judged markers on 375 of 1,872 windows, and 356,288  0 shorts, 0 of 85,536 nets open,
+           (``make-signoff-8``)
+top        0 judged markers on 375 of 1,872 windows, and 356,288  0 shorts, 0 of 85,666 nets open,
            markers of 19 rules that stock blocks break too        every one of the 1,516 ports labelled
-           (``make-signoff-7``)                                   (``make-signoff-7``)
+           (``make-signoff-8``)                                   (``make-signoff-8``)
 =========  =====================================================  =====================================
 
 The detailed route of run ``order-1`` ended with 26 markers, all against a
 temporary M6 keep-out over the clock strip that the flow takes out before
-the final database. The sign-off's routing group reads that database and
-finds 0 violations, 0 shorts and 0 of 85,534 signal nets open (run
-``make-signoff-7``).
+the final database, and the hold ECO's route ended with none. The
+sign-off's routing group reads the final database and finds 0 violations,
+0 shorts and 0 of 85,664 signal nets open (run ``make-signoff-8``).
 
 Open items
 ----------
 
 The block's sign-off passes with an empty list of open items in ``make
-signoff`` on run ``make-signoff-7``. The items below are outside the
+signoff`` on run ``make-signoff-8``. The items below are outside the
 sign-off and come from the project's own checks, the clock reports, the
 tile's final reports, the hand-off check, the kit and the run records.
 
 =============================  ============================================================  =========================
 item                           figure                                                        run
 =============================  ============================================================  =========================
-flat timing at FF              hold into tile (0, 0)'s ``hit_in`` bits from the              ``make-signoff-7``,
-                               ``hit_return_in`` ports is -13.2 ps in the functional mode    record ``order-1``
-                               and -1.7 ps in shift mode, read flat; the block's own
-                               timing, from the tile's model, reads +5.07 ps. Setup and
-                               hold pass at SS, and every other path passes at FF
-tile pins                      73.2 ps apart at SS, 71.0 ps at TT and 70.7 ps at FF,         ``make-signoff-7``,
+tile pins                      74.4 ps apart at SS, 72.2 ps at TT and 71.8 ps at FF,         ``make-signoff-8``,
                                against the 20 ps budget between tile pins. Tile (0, 0)       record ``feed-route-1``
                                is the latest, because row 0's strip feeds run on M4 at
                                20 to 28 ohm/um where the tree stage assumes M6 at 12.2
-                               ohm/um
+                               ohm/um; the hold ECO's buffers on the paths into it carry
+                               the margin that flat timing needs there
 skew inside the tile           43.4 ps at SS (38.3 ps at TT, 36.3 ps at FF) against its      ``make-signoff-5``
                                30 ps share. The tile's port registers lie within 20.8 ps     (tile's final reports),
                                of its mean (limit 50); the tile is unchanged since           ``tile_full_s5b``
-OCV in the timing models       the models carry no OCV derate, and ``make handoff-check``    ``handoff-4``
+OCV in the timing models       the models carry no OCV derate, and ``make handoff-check``    ``handoff-5``
                                fails on it: the block's models read up to 40.4 ps more
                                setup slack at inputs than the block's own run (40.8 ps
                                more hold slack on the views of run ``make-signoff-5``),
@@ -607,13 +611,7 @@ SRAM views                     typical-only Liberty and no layout, so timing thr
                                SRAMs, the power and the drop are estimates
 =============================  ============================================================  =========================
 
-The skew across the hierarchy is 59.1 ps at FF against 100 and the port
-skew 35.5 ps at FF against 50, but flat timing misses hold into tile (0, 0)
-at FF, so a chip that times the block on its views must add hold margin at
-tile (0, 0)'s ``hit_in`` paths, or time the boundary flat, until a layout
-closes it. The chip also needs to allow for the timing models' missing
-derate as described in "Timing models", and to supply the SRAMs' layouts.
-
-The views of release 1.1 (run ``make-signoff-6``, the RTL before commit
-``0f12fb0``) passed flat timing in both modes at SS and FF (setup +8.9 ps at
-SS, hold +2.7 ps at FF, run ``make-signoff-5``).
+The skew across the hierarchy is 59.2 ps at FF against 100 and the port
+skew 35.5 ps at FF against 50, and flat timing passes at SS and FF in both
+modes. The chip needs to allow for the timing models' missing derate as
+described in "Timing models", and to supply the SRAMs' layouts.

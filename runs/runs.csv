@@ -140,3 +140,5 @@ drt-test-3,holdenite_scu,route,n/a,n/a,n/a,n/a,n/a,n/a,"detailed_route -droute_e
 hold-eco-5,holdenite_scu,eco,n/a,n/a,3.7,n/a,0,n/a,"scratch copy of flow/top/hold_eco.tcl at commit bb0c083 with the 89 nets' non-default rules (clock roots) taken off before the detailed route, on 9_vt.odb with the SPEF of 9_vt_in: 121 endpoints, 130 hold buffers (+3.7 ps with the tile margins); route 0 violations after pass 0 (20 min, peak 32.9 GB); finish and make check-flat-timing on the scratch files: FLAT PASS and SKEW PASS at SS and FF in both modes, r0c0.hit_in hold +4.2 ps func and +15.1 ps shift at FF, setup +27.1 ps at SS; not signed off, not kept in the build. Record hold-eco-4."
 ci-local-4,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of commit f06f88f with an empty HOME and THREADS=8: make test all steps passed (8 passed, 0 failed), about 10 min"
 hold-eco-6,holdenite_scu,eco,n/a,n/a,3.7,n/a,0,n/a,"make build/holdenite_scu/9_hold.odb at commit 9c69cbd (TOP_HOLD_ECO on by default), six threads, on run order-1's 9_vt.odb: 121 endpoints, 130 hold buffers, route 0 violations after pass 0, 1609 s; the database equals run hold-eco-5's byte for byte, whose 89 clock-root nets are routed as in order-1 (DEF probe). Record hold-eco-4."
+make-signoff-8,both,signoff,5.2,0,5.0,0,0,11042,"make signoff THREADS=8 in a clean clone of commit 9c69cbd (hold ECO on by default) with the build folder of run order-1 holding run hold-eco-6's 9_hold.odb: every stage stamp up to the hold ECO equal; SIGNOFF PASS scu_tile (27 groups) and SIGNOFF PASS holdenite_scu (29 groups, record 24 of 24); reset-x, throughput, scan-tile, scan-block and make checks pass (flat timing at SS and FF in both modes: r0c0.hit_in hold +4.2 ps func, +15.1 ps shift at FF; overall setup +5.2 ps SS, hold +2.7 ps FF); skew across the hierarchy 50.0/59.2 ps; make signoff: all steps passed; 2 h 4 min. Record make-signoff-8."
+handoff-5,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,"make -k handoff handoff-check array-report THREADS=2 and make top-route-image in the build folder of run make-signoff-8: 26 views, manifest runs/handoff-manifest-6.txt (tile views equal to handoff-4's); handoff-check fails as before on the models' missing derate (block +40.4 ps setup at res_ready at TT, +34.6 at FF; tile +14.6 ps hold at hit_in[5] at FF); array-report 17 channels, 4361 facing pins, 512 bits, excerpt runs/array-report-4.txt; route picture. Record handoff-5."

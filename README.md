@@ -10,15 +10,16 @@ subtriangles a cycle, each rejecting a child whose six prism corners lie on
 one side of the ray or outside its t interval, and the surviving leaves
 leave on a 64-bit result link.
 
-![Routed block, top column and tile array, run order-1 (the repaired row dispatcher)](runs/holdenite_scu_route.png)
+![Routed block, top column and tile array, run make-signoff-8 (layout of run order-1 with the hold ECO)](runs/holdenite_scu_route.png)
 
 ## Targets
 
 The limits are the specification's. Each figure names the run that made it
 and the commit of that run, or of the RTL that it built. Run
-make-signoff-7 is one `make signoff` from a clean checkout of commit
-a23bbf2 on the layout of run order-1 (RTL of commit 0f12fb0); figures of
-earlier runs are of layouts and RTL that it does not change.
+make-signoff-8 is one `make signoff` from a clean checkout of commit
+9c69cbd (RTL of commit 0f12fb0) on the layout of run order-1 with the hold
+ECO of run hold-eco-6; figures of earlier runs are of layouts and RTL that
+it does not change.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -26,33 +27,33 @@ earlier runs are of layouts and RTL that it does not change.
 | tile tests per 1000 cycles, 85-job level-4 pairs | a job in every bus cycle of the window | 500 on all three rows (7,500 of 7,500 jobs), with every leaf culled or kept, and 500 on each row alone (1,000 of 1,000); with `ROWS` = 4, 500 on all rows (10,000 of 10,000) and on each row alone. The RTL of commit ce457b5 gave 499 and 494 (run sustained-1) | `make throughput`, run sustained-2 (RTL of commit 0f12fb0) |
 | tile tests per 1000 cycles, leaf-heavy walks | 500 (full rate) | 500 exact (rows 1,250 each, 3,750 jobs over cycles 573 to 3,072) | `make throughput`, run throughput-5 (RTL of commit 0f12fb0) |
 | false rejects against the exact model | 0 | 0 in every bench run, 0 over 2,660 model walks | run s3_mut_bench (commit 58b665e) and `model.test_model` |
-| top bench | all pass | 15 of 15 items in 12 runs, the `sustained` run among them | block sign-off in run make-signoff-7 (commit a23bbf2, RTL of commit 0f12fb0); first in run fn3 |
-| tile bench | all pass | 9 of 9 items in 6 runs | tile sign-off in run make-signoff-7 (commit a23bbf2, RTL of b9749b9) |
-| coverage, lines and branches | at least 90% | top 1164/1164 and 398/398, tile 166/166 and 28/28 | both sign-offs in run make-signoff-7 (commit a23bbf2; RTL of 0f12fb0 and of b9749b9) |
-| mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (survivors traced in the verification plan) | block sign-off in run make-signoff-7 (commit a23bbf2, RTL of commit 0f12fb0); first in run fn3 |
-| mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | tile sign-off in run make-signoff-7 (commit a23bbf2, RTL of commit b9749b9) |
-| four-state reset, no unknown control output | pass | tile and top pass, `job_count` included | `make reset-x`, run make-signoff-7, commit a23bbf2 |
-| scan shift through every chain | pass | tile 4 of 4 chains, block 8 of 8 chains of the final netlists | `make scan-tile` and `make scan-block`, run make-signoff-7, commit a23bbf2 |
-| tile setup and hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | tile sign-off in run make-signoff-7, commit a23bbf2 (the layout of run tile-r11, rebuilt in run order-1) |
+| top bench | all pass | 15 of 15 items in 12 runs, the `sustained` run among them | block sign-off in run make-signoff-8 (commit 9c69cbd, RTL of commit 0f12fb0); first in run fn3 |
+| tile bench | all pass | 9 of 9 items in 6 runs | tile sign-off in run make-signoff-8 (commit 9c69cbd, RTL of b9749b9) |
+| coverage, lines and branches | at least 90% | top 1164/1164 and 398/398, tile 166/166 and 28/28 | both sign-offs in run make-signoff-8 (commit 9c69cbd; RTL of 0f12fb0 and of b9749b9) |
+| mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (survivors traced in the verification plan) | block sign-off in run make-signoff-8 (commit 9c69cbd, RTL of commit 0f12fb0); first in run fn3 |
+| mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | tile sign-off in run make-signoff-8 (commit 9c69cbd, RTL of commit b9749b9) |
+| four-state reset, no unknown control output | pass | tile and top pass, `job_count` included | `make reset-x`, run make-signoff-8, commit 9c69cbd |
+| scan shift through every chain | pass | tile 4 of 4 chains, block 8 of 8 chains of the final netlists | `make scan-tile` and `make scan-block`, run make-signoff-8, commit 9c69cbd |
+| tile setup and hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | tile sign-off in run make-signoff-8, commit 9c69cbd (the layout of run tile-r11, rebuilt in run order-1) |
 | tile electrical and clock slew | Liberty and 60 ps at TT | 0 pins over. Worst data pin 312.8 ps at SS (limit 320), clock pins at most 44.8 ps at TT | runs tile_full_s5b (on tile-r10, commit ceb01ae) and tile_full_s6 |
-| tile DRC, LVS, routing | clean | DRC 0 on the deck's 36-window sample, LVS passes (traced), 0 opens and shorts | tile sign-off in run make-signoff-7, commit a23bbf2 |
-| tile IR drop, at SS | at most 1% of 0.63 V | 0.57% (3.61 mV, VSS), 0.52% (3.25 mV, VDD) | tile sign-off in run make-signoff-7, commit a23bbf2; first in run tile_ss |
-| tile skew inside the tile | 30 ps | 43.4 ps at SS routed (39.8 ps in sign-off), port registers within 20.8 ps of the mean (limit 50); the total across the hierarchy holds (see the floorplan) | final reports and tile sign-off of run make-signoff-7, commit a23bbf2 |
+| tile DRC, LVS, routing | clean | DRC 0 on the deck's 36-window sample, LVS passes (traced), 0 opens and shorts | tile sign-off in run make-signoff-8, commit 9c69cbd |
+| tile IR drop, at SS | at most 1% of 0.63 V | 0.57% (3.61 mV, VSS), 0.52% (3.25 mV, VDD) | tile sign-off in run make-signoff-8, commit 9c69cbd; first in run tile_ss |
+| tile skew inside the tile | 30 ps | 43.4 ps at SS routed (39.8 ps in sign-off), port registers within 20.8 ps of the mean (limit 50); the total across the hierarchy holds (see the floorplan) | final reports and tile sign-off of run make-signoff-8, commit 9c69cbd |
 | tile cells | at most 54,000 | 42,807 placed and routed | run tile-r10, commit ceb01ae |
 | tile utilization | 58% start | 58.0% at the start, 64.0% final | own check `check-utilization`, run checks-6 on tile-r11 |
 | tile hold-buffer area | under 8% | 2.96% | own check `check-hold-share`, run checks-6 on tile-r11 |
-| SLVT share | at most 35% | tile 1.84%, top 2.50%, whole block 1.93% of 593,698 cells | own check `check-slvt`, run make-signoff-7, commit a23bbf2 |
-| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run make-signoff-7, commit a23bbf2; every channel listed by `make array-report`, run handoff-4 |
-| facing-pin offsets | 0 | 0 on the routed top | own check `check-channels`, run make-signoff-7, commit a23bbf2 |
-| pass-through latency of `hit_return` | at most 5, equal for all bits | passes on all 512 bits of the final netlists | own check `check-pass-through`, run make-signoff-7, commit a23bbf2 (every bit listed by `make array-report`, run handoff-4) |
-| top setup and hold slack, routed | 0 | sign-off: setup +5.19 ps at SS (into row 0's dispatcher), hold +5.07 ps at FF (func and shift); 36 of 36 slack items | block sign-off in run make-signoff-7, commit a23bbf2 (layout of run order-1) |
+| SLVT share | at most 35% | tile 1.84%, top 2.49%, whole block 1.93% of 593,828 cells | own check `check-slvt`, run make-signoff-8, commit 9c69cbd |
+| channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run make-signoff-8, commit 9c69cbd; every channel listed by `make array-report`, run handoff-5 |
+| facing-pin offsets | 0 | 0 on the routed top | own check `check-channels`, run make-signoff-8, commit 9c69cbd |
+| pass-through latency of `hit_return` | at most 5, equal for all bits | passes on all 512 bits of the final netlists | own check `check-pass-through`, run make-signoff-8, commit 9c69cbd (every bit listed by `make array-report`, run handoff-5) |
+| top setup and hold slack, routed | 0 | sign-off: setup +5.18 ps at SS (into row 0's dispatcher), hold +5.01 ps at FF (func and shift, inside row 0's dispatcher); 36 of 36 slack items | block sign-off in run make-signoff-8, commit 9c69cbd (layout of run order-1 with the hold ECO of run hold-eco-6) |
 | top global route overflow | 0 | 0 | run order-1 (global route log; the same global route rebuilt in run grt-rebuild-1) |
-| top cells (own), synthesized | at most 96,000 (1.5 x 64,000) | 69,359 | block sign-off (size check) in run make-signoff-7, commit a23bbf2 |
-| top clock tree | tile pins within 20 ps | Routed. Tile pins 427.2 to 500.3 ps at SS (73.2 ps) and 315.2 to 385.9 ps at FF (70.7 ps), over the 20 ps budget; tile (0, 0) is the latest. Top registers on midpoints 1.0 ps before the tiles' at SS and 0.4 ps before at FF. The top's own registers spread 60.7 ps at SS. Sign-off port skew passes: 32.6 ps at SS, 26.8 at TT, 35.5 at FF (limit 50). Clock slew 45.9 ps at TT passes | final clock reports and block sign-off in run make-signoff-7, commit a23bbf2 (layout of run order-1) |
-| top detailed route, GDS, whole sign-off | as the limits say | Routed, GDS written. Block sign-off in `make signoff`: SIGNOFF PASS, 29 groups (slack, clocks, routing, electrical, LVS, DRC, IR, equivalence, gate-level simulation, bench, coverage, mutants, goals and the record among them). The route left 26 markers against the M6 keep-out, which is taken out before the final database; the sign-off's routing group reads 0 violations, 0 shorts and 0 of 85,534 signal nets open | run make-signoff-7, commit a23bbf2 (one `make signoff` from a clean checkout, layout of run order-1) |
-| top IR drop, at SS | at most 2% of 0.63 V | 1.71% (10.8 mV, VSS), 1.70% (10.7 mV, VDD); with the tile's 0.57%, 2.28% in all | block sign-off in run make-signoff-7, commit a23bbf2 (layout of run order-1); first in run top_ir_ss |
-| flat timing of the block | 0 at SS and FF, both modes | **Fails at FF**: hold -13.2 ps in the functional mode and -1.7 ps in shift mode, on tile (0, 0)'s `hit_in` bits from the top (the block's own timing, from the tile's model, reads +5.07 ps). Passes at SS in both modes: setup +5.2 ps, hold +13.9 ps. The input delay's reference (every register against the top's own, midpoints) -0.1 ps at SS and -0.4 ps at FF against 5 | own check `check-flat-timing`, run make-signoff-7, commit a23bbf2 (layout of run order-1; record order-1, "Hold into tile (0, 0)") |
-| skew across the hierarchy | at most 100 ps | 50.0 ps at SS, 59.1 ps at FF, both modes | own check `check-flat-timing`, run make-signoff-7, commit a23bbf2 |
+| top cells (own), synthesized | at most 96,000 (1.5 x 64,000) | 69,359 | block sign-off (size check) in run make-signoff-8, commit 9c69cbd |
+| top clock tree | tile pins within 20 ps | Routed. Tile pins 428.0 to 502.4 ps at SS (74.4 ps) and 315.9 to 387.7 ps at FF (71.8 ps), over the 20 ps budget; tile (0, 0) is the latest. Top registers on midpoints 1.3 ps before the tiles' at SS and 0.6 ps before at FF. The top's own registers spread 60.7 ps at SS. Sign-off port skew passes: 32.5 ps at SS, 26.8 at TT, 35.5 at FF (limit 50). Clock slew 45.9 ps at TT passes | final clock reports and block sign-off in run make-signoff-8, commit 9c69cbd (layout of run order-1 with the hold ECO) |
+| top detailed route, GDS, whole sign-off | as the limits say | Routed, GDS written. Block sign-off in `make signoff`: SIGNOFF PASS, 29 groups (slack, clocks, routing, electrical, LVS, DRC, IR, equivalence, gate-level simulation, bench, coverage, mutants, goals and the record among them). The route of run order-1 left 26 markers against the M6 keep-out, which is taken out before the final database; the hold ECO's route ended with 0 violations; the sign-off's routing group reads 0 violations, 0 shorts and 0 of 85,664 signal nets open | run make-signoff-8, commit 9c69cbd (one `make signoff` from a clean checkout, layout of run order-1 with the hold ECO of run hold-eco-6) |
+| top IR drop, at SS | at most 2% of 0.63 V | 1.71% (10.8 mV, VSS), 1.70% (10.7 mV, VDD); with the tile's 0.57%, 2.28% in all | block sign-off in run make-signoff-8, commit 9c69cbd (layout of run order-1 with the hold ECO); first in run top_ir_ss |
+| flat timing of the block | 0 at SS and FF, both modes | Passes. SS: setup +5.2 ps (into row 0's dispatcher), hold +13.9 ps. FF: hold +2.7 ps (inside tile (2, 3)); into tile (0, 0)'s `hit_in` bits from the top +4.2 ps (func) and +15.1 ps (shift), setup there +27.1 ps at SS. The input delay's reference (every register against the top's own midpoints) +0.2 ps at SS and -0.3 ps at FF against 5 | own check `check-flat-timing`, run make-signoff-8, commit 9c69cbd (layout of run order-1 with the hold ECO; record hold-eco-4) |
+| skew across the hierarchy | at most 100 ps | 50.0 ps at SS, 59.2 ps at FF, both modes | own check `check-flat-timing`, run make-signoff-8, commit 9c69cbd |
 
 ## Status
 
@@ -65,55 +66,42 @@ configurations analyse the static drop at SS, so the tile's 1.0% and the
 top's 2.0% are shares of 0.63 V.
 
 The block with that RTL was laid out in run order-1 (record
-[order-1](runs/order-1.rst)) and signed off in run make-signoff-7 (record
-[make-signoff-7](runs/make-signoff-7.rst)): one `make signoff` from a clean
-checkout of commit a23bbf2, which gives SIGNOFF PASS scu_tile (27 groups)
-and SIGNOFF PASS holdenite_scu (29 groups), and passes the four-state reset
-runs, every throughput run, the scan shift of every chain, and every own
-check but one. **The own flat timing check fails at FF**: hold into tile
-(0, 0)'s `hit_in` bits from the top is -13.2 ps in the functional mode and
--1.7 ps in shift mode, where the block's own timing, which reads the tile's
-timing model, has +5.07 ps. The model carries no OCV derate and takes the
-tile's clock pin at an ideal edge, and tile (0, 0)'s pin is the latest of
-the twelve, so `make signoff` ends "some steps failed". Margins on the tile
-clock pins in the global route's repair found no miss there, since the spread of the
-tile pins comes in the detailed route (record order-1, "Hold into tile (0,
-0)"). A hold ECO stage after the VT ECO (`flow/top/hold_eco.tcl`) puts 130
-hold buffers on those paths. With the clock roots' non-default rules in
-place its detailed route stopped in its third pass on pins without an
-access point (DRT-1231), as a second route of the unchanged routed
-database does (run drt-test-3). With the rules taken off first (run
-hold-eco-5) it routed clean in one pass, and flat timing of that layout
-passes at SS and FF in both modes: hold into tile (0, 0) +4.2 ps at FF,
-setup there +27.1 ps at SS (record [hold-eco-4](runs/hold-eco-4.rst)). No
-sign-off has read that layout yet, so the stage is off by default
-(`TOP_HOLD_ECO=1` runs it) and the figures above are of run order-1's
-layout without it. Release 1.1 (tag v1.1) remains the last release; no
-release was made from this layout.
-
-The last run whose every step passed is make-signoff-6 (record
-[runs/make-signoff-6.rst](runs/make-signoff-6.rst), commit dba354e, the RTL
-before commit 0f12fb0), whose views are those of release 1.1, described
-in [the release note](doc/release.rst); release 1.0 (tag v1.0) was made
-from an earlier layout, on which the block was not signed off.
+[order-1](runs/order-1.rst)), given a hold ECO on the routed top in run
+hold-eco-6 (record [hold-eco-4](runs/hold-eco-4.rst)), and signed off in run
+make-signoff-8 (record [make-signoff-8](runs/make-signoff-8.rst)): one `make
+signoff` from a clean checkout of commit 9c69cbd, which gives SIGNOFF PASS
+scu_tile (27 groups) and SIGNOFF PASS holdenite_scu (29 groups) and ends
+"make signoff: all steps passed": the four-state reset runs, every
+throughput run, the scan shift of every chain and every own layout and
+timing check pass. The hold ECO (`flow/top/hold_eco.tcl`, after the VT
+ECO) gives each tile clock pin the gap that flat timing reads beyond the
+tile's timing model, which carries no OCV derate and takes the pin at an
+ideal edge, and puts 130 hold buffers on the `hit_return_in` paths into
+tile (0, 0), whose clock pin is the latest of the twelve; flat timing
+reads +4.2 ps of hold into that tile at FF. The clock roots' non-default
+rules come off before the ECO's detailed route, which otherwise stops on a
+pin without an access point; the 89 root nets keep their wires as laid
+with double spacing. The release built from this run is release 1.2
+([the release note](doc/release.rst)); releases 1.1 and 1.0 (tags v1.1 and
+v1.0) hold earlier RTL and layouts.
 
 Still open, outside the sign-off (the first item stands in signoff/pending
 as a row of the project's own, which the sign-off does not judge): the tile
-pins lie within 73.2 ps at SS and 70.7 ps at FF in run order-1, against the
-20 ps budget between tile pins, and tile (0, 0)'s lateness is what makes
-flat timing miss. Row 0's strip feeds run on M4, where the tree stage tunes
-them as M6 (record [feed-route-1](runs/feed-route-1.rst)), and rows 1 and 2
-hang on one drop whose slow edge makes equal pins and equal registers pull
-apart; an experiment on the strip's nets alone found M6 tracks that keep
-the long runs on M6 (record [strip-route-1](runs/strip-route-1.rst)), not
-yet tried in a full route. The skew inside the tile is 43.4 ps at SS
-against its 30 ps share, while the total across the hierarchy holds (50.0
-ps at SS and 59.1 ps at FF against 100). The timing models carry no OCV
-derate, so `make handoff-check` fails: the block's models read up to 40.4 ps
-more setup slack at its inputs than its own run (run
-[handoff-4](runs/handoff-4.rst), and the integration notes). The detailed
-route of the top ends with 26 markers against its temporary M6 keep-out,
-which goes before the final database.
+pins lie within 74.4 ps at SS and 71.8 ps at FF, against the 20 ps budget
+between tile pins (run make-signoff-8). Row 0's strip feeds run on M4,
+where the tree stage tunes them as M6 (record
+[feed-route-1](runs/feed-route-1.rst)), and rows 1 and 2 hang on one drop
+whose slow edge makes equal pins and equal registers pull apart; an
+experiment on the strip's nets alone found M6 tracks that keep the long
+runs on M6 (record [strip-route-1](runs/strip-route-1.rst)), not yet tried
+in a full route. The skew inside the tile is 43.4 ps at SS against its
+30 ps share, while the total across the hierarchy holds (50.0 ps at SS and
+59.2 ps at FF against 100). The timing models carry no OCV derate, so
+`make handoff-check` fails: the block's models read up to 40.4 ps more
+setup slack at its inputs than its own run, and the tile's FF model up to
+14.6 ps more hold slack (run [handoff-5](runs/handoff-5.rst), and the
+integration notes). The detailed route of run order-1 ends with 26 markers
+against its temporary M6 keep-out, which goes before the final database.
 
 `ROWS` is 3 after trial synthesis (see the record
 [Row count after trial synthesis](runs/rows-decision.rst)), and the RTL is
