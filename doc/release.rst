@@ -37,8 +37,10 @@ Verdicts
 =================  ================================================  ================================================
 level              sign-off in ``make signoff``                      release bars (``signoff run --release``)
 =================  ================================================  ================================================
-``scu_tile``       SIGNOFF PASS, 27 groups                           TILE_RELEASE
-``holdenite_scu``  SIGNOFF PASS, 29 groups, the record compared      TOP_RELEASE
+``scu_tile``       SIGNOFF PASS, 27 groups                           SIGNOFF PASS, 27 groups (run ``tile_release3``,
+                                                                     ``runs/tile-release-3.txt``)
+``holdenite_scu``  SIGNOFF PASS, 29 groups, the record compared      SIGNOFF PASS, 29 groups (run ``top_release3``,
+                                                                     ``runs/top-release-3.txt``)
 =================  ================================================  ================================================
 
 The project's own steps in the same run all pass: the four-state reset

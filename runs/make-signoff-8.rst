@@ -106,4 +106,9 @@ Hand-off
 
 ``make handoff handoff-check array-report`` and ``make top-route-image``
 from the main checkout in the same build folder after the sign-off are
-record ``handoff-5``.
+record ``handoff-5``. The release bars (``signoff run --release``) on the
+same databases, in the clone, give SIGNOFF PASS for both levels: run
+``tile_release3`` (27 groups, 513 s, ``runs/tile-release-3.txt``) and run
+``top_release3`` (29 groups, record 24 of 24, about 3,850 s,
+``runs/top-release-3.txt``). Release 1.2 (tag ``v1.2``) is made from this
+run.
