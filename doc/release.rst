@@ -6,8 +6,9 @@ of one ``make signoff`` from a clean checkout, run ``make-signoff-8``. Both
 levels are signed off in that run, and every step of the target passes.
 It holds the RTL whose row dispatchers keep every bus cycle busy on a
 sustained workload, and the top's hold ECO on the paths into tile (0, 0).
-Releases 1.1 (tag ``v1.1``) and 1.0 (tag ``v1.0``) stay where they were
-released; this release replaces them.
+Releases 1.1 (run ``make-signoff-6``, flow and design of commit
+``dba354e``) and 1.0 hold earlier RTL and layouts; this release replaces
+them.
 
 What the release is
 -------------------

@@ -82,8 +82,9 @@ reads +4.2 ps of hold into that tile at FF. The clock roots' non-default
 rules come off before the ECO's detailed route, which otherwise stops on a
 pin without an access point; the 89 root nets keep their wires as laid
 with double spacing. The release built from this run is release 1.2
-([the release note](doc/release.rst)); releases 1.1 and 1.0 (tags v1.1 and
-v1.0) hold earlier RTL and layouts.
+([the release note](doc/release.rst), tag v1.2); releases 1.1 (run
+make-signoff-6, flow and design of commit dba354e) and 1.0 hold earlier RTL
+and layouts.
 
 Still open, outside the sign-off (the first item stands in signoff/pending
 as a row of the project's own, which the sign-off does not judge): the tile
