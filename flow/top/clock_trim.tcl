@@ -67,8 +67,9 @@ proc balance_gap {} {
     return [tcl::mathfunc::max {*}[lmap gap [dict values $gaps] {expr {abs($gap)}}]]
 }
 
-# Clock buffers below the delay chain at the root of the register tree, to
-# the depth given: the chain's own cells are left to the name match
+# Clock buffers below the feed's repeater and the delay chain at the root of
+# the register tree, to the depth given: the repeater and the chain are left
+# to the name match
 proc register_tree_top {net depth} {
     set cells {}
     if {$net eq "NULL" || $depth <= 0} {
@@ -81,7 +82,7 @@ proc register_tree_top {net depth} {
         if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
         if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
         set next $depth
-        if {![regexp {^clock_delay_[0-9]+$} [$inst getName]]} {
+        if {![regexp {^clock_(delay_[0-9]+|register_repeater)$} [$inst getName]]} {
             lappend cells $inst
             incr next -1
         }
@@ -180,7 +181,7 @@ proc trim_clocks {} {
         set name [$inst getName]
         if {[regexp {^clock_(tap|tile_driver)_} $name]} {
             lappend feeds $inst
-        } elseif {[regexp {^clock_(delay_[0-9]+|register_tap)$} $name]} {
+        } elseif {[regexp {^clock_(delay_[0-9]+|register_(lead|tap|repeater))$} $name]} {
             lappend balance $inst
         }
     }

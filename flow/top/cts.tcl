@@ -33,11 +33,15 @@ set skew_goal [expr {$::env(CLOCK_SKEW_PS) * 1e-12}]
 advance_late_gates [expr {$skew_goal / 2}] 3
 balance_gates $::env(CLOCK_BALANCE_BUFFER) [expr {$skew_goal / 2}] 4
 balance_leaves $::env(CLOCK_BALANCE_BUFFER) $::env(CLOCK_LEAF_SIZES) [expr {$skew_goal / 2}] [expr {$::env(CLOCK_LEAF_BOUND_PS) * 1e-12}] 5
-set register_tap [balance_tiles $::env(CLOCK_BALANCE_BUFFER) $::env(STRIP_BUFFER) clock_strip_spine_1 \
+set register_feed [balance_tiles $::env(CLOCK_BALANCE_BUFFER) $::env(STRIP_BUFFER) clock_strip_spine_1 \
   [expr {$::env(CLOCK_BALANCE_TOLERANCE_PS) * 1e-12}] 8]
+assign_ndr -ndr clock_strip -net clock_register_lead
 assign_ndr -ndr clock_strip -net clock_register_feed
+assign_ndr -ndr clock_strip -net clock_register_repeated
 detailed_placement
-$register_tap setPlacementStatus FIRM
+foreach inst $register_feed {
+  $inst setPlacementStatus FIRM
+}
 read_constraints $::env(FUNC_SDC)
 estimate_parasitics -placement
 tile_gaps

@@ -322,6 +322,33 @@ proc remove_stage {inst} {
   odb::dbNet_destroy $output
 }
 
+# The feed's repeater halfway along the wire from the tap to the feed's
+# first load (the first delay buffer, or the tree's root, which stand
+# together), in the tap's strip row, or at the load's x when the wire's
+# drop is longer than its run along the strip
+proc place_feed_repeater {repeater tap load} {
+  set tap_x [lindex [$tap getLocation] 0]
+  set tap_y [lindex [$tap getLocation] 1]
+  lassign [[$load getInst] getLocation] load_x load_y
+  set half [expr {(abs($tap_x - $load_x) + abs($tap_y - $load_y)) / 2}]
+  set x [expr {$tap_x > $load_x ? max($load_x, $tap_x - $half) : min($load_x, $tap_x + $half)}]
+  $repeater setLocation $x $tap_y
+  $repeater setPlacementStatus PLACED
+}
+
+# The lead halfway between the spine driver and the tap, in the tap's row
+proc place_lead {lead driver tap} {
+  set x [expr {([lindex [$driver getLocation] 0] + [lindex [$tap getLocation] 0]) / 2}]
+  $lead setLocation $x [lindex [$tap getLocation] 1]
+  $lead setPlacementStatus PLACED
+}
+
+# Estimated rising slew at an input pin, the worst over the corners loaded,
+# in the units that the timer reports (ps)
+proc pin_slew {iterm} {
+  return [get_property -object_type pin [$iterm getName] slew_max_rise]
+}
+
 # The top's registers balanced to the tiles' at SS and FF together. The
 # tiles' path holds about 80 ps of drop wire, which is the same at every
 # corner, and the register tree almost none, so delay buffers alone that
@@ -331,6 +358,18 @@ proc remove_stage {inst} {
 # gives the corner-free part, and delay buffers at the root give the part
 # that scales. Each round solves both from the gaps at SS and FF and the
 # steps that the last round measured.
+#
+# The tap's wires have a repeater (the tap's cell) halfway along each: the
+# lead, between the spine driver and the tap, and the feed's repeater,
+# between the tap and the feed's first load. These are the block's longest
+# clock wires after the drops. A wire's edge at its far end grows with its
+# own delay, which grows with the square of its length, and the routed strip
+# nets run mostly on M4 at about 20 ohm/um, where the estimate takes M6's
+# 12.2 (record feed-route-1), so a single wire long enough for the
+# corner-free delay gives an edge near the cells' 320 ps limit at SS once
+# routed. Each half has a quarter of its whole wire's delay and edge: the tap
+# stands further out for the same delay, and each half's edge is about half
+# of the whole wire's.
 proc balance_tiles {cell tap_cell spine tolerance rounds} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -345,16 +384,31 @@ proc balance_tiles {cell tap_cell spine tolerance rounds} {
   set spine_net [[$spine_driver findITerm Y] getNet]
   set core [$block getCoreArea]
 
-  # tap in the spine driver's row, its output net to the register tree's root
+  # tap in the spine driver's row, its output net (the feed) to the repeater
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] clock_register_tap]
   set tap_net [odb::dbNet_create $block clock_register_feed]
   $tap_net setSigType CLOCK
-  $tree_root disconnect
-  $tree_root connect $tap_net
-  [$tap findITerm A] connect $spine_net
+  # the lead from the spine to the tap
+  set lead [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] clock_register_lead]
+  set lead_net [odb::dbNet_create $block clock_register_lead]
+  $lead_net setSigType CLOCK
+  [$lead findITerm A] connect $spine_net
+  [$lead findITerm Y] connect $lead_net
+  $lead setOrient [$spine_driver getOrient]
+  [$tap findITerm A] connect $lead_net
   [$tap findITerm Y] connect $tap_net
   $tap setOrient [$spine_driver getOrient]
   set tap_y [lindex [$spine_driver getLocation] 1]
+
+  # the feed's repeater, its output net to the register tree's root
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] clock_register_repeater]
+  set repeated_net [odb::dbNet_create $block clock_register_repeated]
+  $repeated_net setSigType CLOCK
+  $tree_root disconnect
+  $tree_root connect $repeated_net
+  [$repeater findITerm A] connect $tap_net
+  [$repeater findITerm Y] connect $repeated_net
+  $repeater setOrient [$spine_driver getOrient]
   set offset [expr {round(150 * $dbu)}]
   set cell_step {SS 20e-12 FF 11.5e-12}
   set wire_step [expr {0.3e-12 / $dbu}]
@@ -364,6 +418,8 @@ proc balance_tiles {cell tap_cell spine tolerance rounds} {
     set x [expr {min(max($root_x + $offset, [$core xMin]), [$core xMax] - [[$tap getMaster] getWidth])}]
     $tap setLocation $x $tap_y
     $tap setPlacementStatus PLACED
+    place_lead $lead $spine_driver $tap
+    place_feed_repeater $repeater $tap $tree_root
     set gaps [tile_gaps]
     set gap_slow [dict get $gaps SS]
     set gap_fast [dict get $gaps FF]
@@ -405,7 +461,16 @@ proc balance_tiles {cell tap_cell spine tolerance rounds} {
   }
   puts [format "RESULT tile balance: tap %.1f um along the strip, %d delay stages, tile registers later by %.1f ps at SS and %.1f ps at FF" \
     [expr {double($x - $root_x) / $dbu}] [llength $stages] [expr {$gap_slow * 1e12}] [expr {$gap_fast * 1e12}]]
-  return $tap
+  foreach iterm [$repeated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set first_load $iterm
+    }
+  }
+  puts [format "RESULT tile balance: lead %.1f um and feed repeater %.1f um along the strip, estimated edge %.1f ps at the lead, %.1f ps at the tap, %.1f ps at the repeater and %.1f ps at %s" \
+    [expr {double([lindex [$lead getLocation] 0] - $root_x) / $dbu}] \
+    [expr {double([lindex [$repeater getLocation] 0] - $root_x) / $dbu}] [pin_slew [$lead findITerm A]] \
+    [pin_slew [$tap findITerm A]] [pin_slew [$repeater findITerm A]] [pin_slew $first_load] [$first_load getName]]
+  return [list $lead $tap $repeater]
 }
 
 # Clock gates delayed toward the free registers. The tree builder balances
