@@ -320,3 +320,20 @@ run gave, and "open" where it has not run yet.
        make-signoff-5, sign-off top_record5) port skew passes at every
        corner, and the routed top registers spread 94.4 ps at SS: closed
        for port skew
+   * - 28
+     - Found by a make signoff of commit 534d775 from a clean checkout: the
+       block's electrical group failed at SS in both modes, the first delay
+       buffer at the register tree's root at 321.2 ps of slew against the
+       cells' 320 ps. The tap's wire back to the root was one net of about
+       360 um, routed on M4 where the tree stage tunes it as M6, and the top's
+       placement differs between thread counts, so its length and edge
+       differ from layout to layout.
+     - serious
+     - A repeater of the tap's cell halfway along each of the tap's two
+       wires (commit e3d90bd); the tree stage prints the estimated edges
+       along the feed.
+     - tree stage's log, block sign-off's electrical group
+     - tree stage on the placements of four and eight threads: at most
+       115.5 ps on the feed on the estimate (record feed-probe-1); routed,
+       run make-signoff-9: at most 139.4 ps on the feed at SS on the
+       route's SS SPEF; the block sign-off of that layout: open

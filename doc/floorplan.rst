@@ -270,10 +270,26 @@ table. The latest arrival alone is not the same balance, since a tile
 register's midpoint is 92% of its latest and a top register's about 94%: on
 run ``top-route-8``, balanced to 3.6 ps on the latest arrival, flat timing
 read the reference 7.0 ps apart at SS (run ``reference-1``).
-In run ``top-route-8`` the tap stands 311 um east of the root with two delay
-buffers, and the gap is 1.5 ps at SS and -1.6 ps at FF on the estimate. The tap also gives
-the top's registers and the tiles a common clock path down to the first
-spine repeater.
+Each of the tap's two wires has a repeater of the tap's cell at its
+midpoint, in the tap's row: the lead, halfway between the spine's first
+repeater and the tap, and the feed's repeater, halfway along the path from
+the tap down to the first delay buffer. A wire's edge at its far end grows
+with its own delay, which grows with the square of its length, and these
+long strip nets are routed on M4 at about 20 ohm/um where the estimate
+takes 12.2 (record ``feed-route-1``). As one wire, the feed back from a tap
+about 290 um out read 239.1 ps at the first delay buffer's input on the
+estimate, and 321.2 ps at SS was reported on one routed layout, over the
+cells' 320 ps limit (record ``feed-probe-1``). Each half has a quarter of
+its whole wire's delay and edge, so the tap stands further out for the same corner-free delay. On the placement of
+run ``make-signoff-9`` the tap stands 381.0 um east of the root, the lead
+217.5 um and the feed's repeater 153.9 um, with one delay buffer; the gap
+is -1.2 ps at SS and 0.7 ps at FF on the estimate, and the estimated edges
+are 74.0 ps at the lead, 68.7 ps at the tap, 115.5 ps at the repeater and
+104.4 ps at the delay buffer (the tree stage's log). Routed, on the SS SPEF of the route in the same
+run, the timer reads 81.0 ps at the lead's input, 88.1 ps at the tap's,
+139.4 ps at the repeater's and 139.2 ps at the delay buffer's.
+The tap also gives the top's registers and the tiles a common clock path
+down to the spine's first repeater.
 
 The drops are drawn at the default M7 rule. Extraction gives M7 its
 minimum-width resistance, 12.5 ohm/um, whatever the width, so a wider rule

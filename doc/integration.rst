@@ -244,7 +244,9 @@ Clock
 ``clk`` enters on M6 at the north end of the west edge. Inside the block it
 runs along the clock strip to two feeds for each tile column, one for row 0
 and one for rows 1 and 2, which drop on M7 onto the tiles' central ``clk``
-pins, and to a tap that feeds the top's register tree in the column. The
+pins, and to a tap that feeds the top's register tree in the column, with a
+repeater halfway along the wire into the tap and one halfway along the wire
+out of it. The
 strip's long runs are routed on M4 rather than on M6, as record
 ``feed-route-1`` shows, and row 0's pins come late (see "Open items"). The
 figures below are those of the routed top of run ``order-1`` with the hold

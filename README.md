@@ -86,6 +86,19 @@ with double spacing. The release built from this run is release 1.2
 make-signoff-6, flow and design of commit dba354e) and 1.0 hold earlier RTL
 and layouts.
 
+Commit e3d90bd puts a repeater halfway along each of the two wires of
+the tap that feeds the top's register tree from the clock strip (see the
+[floorplan notes](doc/floorplan.rst) and record
+[feed-probe-1](runs/feed-probe-1.rst)). With the wire from the tap to the
+tree's root as one net, a `make signoff` of commit 534d775 from a clean
+checkout was reported to fail the block's
+electrical group at SS in both modes: the first delay buffer's clock input
+at 321.2 ps against the cells' 320 ps. On the route of run make-signoff-9
+(commit e3d90bd, `make signoff THREADS=8`) the timer reads at most
+139.4 ps along the feed at SS. That run's block sign-off has not completed
+at this commit, so the top's layout figures in the table are still those
+of run make-signoff-8, the layout before the change.
+
 Still open, outside the sign-off (the first item stands in signoff/pending
 as a row of the project's own, which the sign-off does not judge): the tile
 pins lie within 74.4 ps at SS and 71.8 ps at FF, against the 20 ps budget
@@ -133,7 +146,7 @@ the GDS), pngquant (for the layout pictures), Python 3, GNU make, and
 | `make handoff` | the views of both levels, with their netlists with supply pins and pin-order files, and a manifest of them in build/handoff/manifest.txt |
 | `make handoff-check` | reads each level's LEF and Liberty as an integrator would and compares every port's timing with the level's budgets and its own final reports |
 | `make array-report` | lists every channel width, facing-pin offset and `hit_return` bit latency of the routed top |
-| `make signoff` | both levels from a clean checkout to GDS and views, `signoff` on each level, the four-state reset run, the throughput count, scan shift through every chain and the project's own layout checks (hours) |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff` on each level, the four-state reset run, the throughput count, scan shift through every chain and the project's own layout checks (hours). The tile's layout is the same at any `THREADS`; the top's global placement, and so the top's layout and figures, follow `THREADS` (record feed-probe-1), and the runs named here use `THREADS=8` |
 | `make reset-x`, `make scan-tile`, `make scan-block` | four-state reset run in Icarus, and scan shift simulation of the final netlists |
 | `make throughput` | the exact count of tile tests per 1000 cycles on the `workload` and `leafheavy` runs of the top bench, and the sustained runs at a job in every bus cycle, also on a build with four rows (Verilator) |
 | `make throughput-fail` | the same count on a broken copy of the row dispatcher, which must fail |
