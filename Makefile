@@ -1,6 +1,10 @@
 # Holdenite-SCU implementation flow
 
-THREADS ?= 4
+# Threads of each flow stage. The tile's stages gave the same databases at
+# four threads as at eight, but the top's global placement did not, and the top's
+# layout follows it; the recorded figures (runs/signoff.csv) are of eight
+# threads, so a plain make signoff runs at eight
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD ?= build

@@ -336,4 +336,8 @@ run gave, and "open" where it has not run yet.
      - tree stage on the placements of four and eight threads: at most
        115.5 ps on the feed on the estimate (record feed-probe-1); routed,
        run make-signoff-9: at most 139.4 ps on the feed at SS on the
-       route's SS SPEF; the block sign-off of that layout: open
+       route's SS SPEF; the block sign-off's electrical group passes, 13 of
+       13, worst slew 307.1 ps at SS on a data net; closed for the slew. The
+       block's SIGNOFF PASS on that layout is open: its record group failed
+       on the wire length, renewed in run rec9, and no sign-off has run
+       against the renewed record

@@ -2,13 +2,17 @@ make-signoff-9: make signoff with the register feed's repeaters
 ===============================================================
 
 ``make signoff THREADS=8`` in a new clone of commit ``e3d90bd``, with its
-build folder holding this session's tile (synthesis to views, at eight
-threads, with the flow of commit ``534d775``, whose tile stages the commit
-does not change) and the top's stages through detailed placement made by
-``make signoff THREADS=8`` of the same flow. Every tile stage stamp compared
-equal, so the tile's layout stages did not run again; its final reports,
-insertion tables and sign-off did. The top ran from the tree stage on.
-Started 16:04 UTC.
+build folder holding the tile built earlier in the same session (synthesis
+to views at eight threads, by the flow of commit ``534d775``, whose tile
+stages the commit does not change) and the top's stages through detailed
+placement, made by an earlier ``make signoff THREADS=8`` whose stages
+before the tree are the same. The tile's route stamp had been written by a
+variant of the flow that named the route's thread count; that one line was
+taken out of the stamp by hand, since the route gives the same database at
+four and at eight threads (record ``feed-probe-1``). Every tile stage stamp
+then compared equal, so the tile's layout stages did not run again; its
+final reports, insertion tables and sign-off did. The top ran from the tree
+stage on. Started 16:04 UTC; the block's sign-off ended at about 21:23.
 
 The tile's sign-off (``build/signoff/tile_full``)::
 
@@ -50,8 +54,73 @@ The cells' limit is 320 ps. With one wire from the tap to the root, the
 block's sign-off of a make signoff of commit ``534d775`` was reported at
 321.2 ps at ``clock_delay_0/A``.
 
-Status
-------
+Final stage and block sign-off
+------------------------------
 
-When this record was written the run had reached the hold ECO; the block's
-final stage, views and sign-off, and the own steps, had not run.
+The hold ECO's route ended with 0 violations (``RESULT 9_hold: 0 router
+violations``, 2,112 s). The final reports (one timer run per corner on the
+extracted SPEF) give setup +18.2 ps at SS and hold +5.7 ps at FF in the
+functional mode, 0 electrical violators at SS, TT and FF in both modes, and
+80,079 cells.
+
+The block's sign-off (``build/signoff/top_full``, ``signoff run
+signoff/holdenite_scu.toml -j 8``, 4,067 s; excerpt
+``runs/top-signoff-9.txt``)::
+
+    PASS  electrical   13 of 13 items passed, 622 s
+    PASS  slack        36 of 36 items passed, 626 s
+    PASS  clocks       10 of 10 items passed, 1835 s
+    PASS  routing      6 of 6 items passed, 2491 s
+    PASS  drc          3 of 3 items passed, 4067 s
+    FAIL  record       23 of 24 items passed, 0 s
+            fail wire_length_um: 5.2256e+05, recorded as 5.4546e+05 (within 1.09e+04)
+    SIGNOFF FAIL holdenite_scu (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock group is not applicable in the clone, whose parent folder holds no
+lock. The record's figures in ``runs/signoff.csv`` are those of run
+``top_rec``, on run ``make-signoff-8``'s layout; this layout's routed wire
+is 22,897 um (4.2%) shorter, outside the group's 2%. Its other figures lie
+within: setup 18.2 against 5.19 ps and hold 5.69 against 5.07 ps (2% of the
+period is 20 ps), cell area 11,027 against 11,032 um2, power 304.17 against
+304.39 mW.
+
+========================  ==========================================================
+setup / hold              +18.2 ps at SS (``g_row[0].u_collector.flight_level[17]``
+                          to row 0's dispatcher, ``first_address[0]``) / +5.7 ps at
+                          FF (``fill_data[3]`` to ``u_fill_unit.arrived_word[3]``),
+                          both modes; 36 of 36 slack items
+electrical                0 pins over; worst slew 307.1 ps at SS (``_067203_/Y``),
+                          267.2 ps at TT, 254.1 ps at FF (limit 320); worst
+                          capacitance 15.6 fF at FF (limit 23.0)
+port skew                 25.8 ps at SS, 30.0 ps at TT, 33.3 ps at FF (limit 50)
+clock slew                37.0 ps at TT (limit 60)
+power, drop at SS         304.2 mW; 1.71% (10.8 mV) on ``VSS``, 1.70% (10.7 mV) on
+                          ``VDD`` (limit 2%)
+DRC                       0 judged markers on 375 of 1,872 windows; 354,954
+                          markers of 18 rules that stock blocks break too
+LVS                       0 shorts, 0 of 85,658 nets open, 0 of 1,516 ports unlabelled
+routing                   0 violations, 0 shorts, 0 of 85,656 signal nets open
+========================  ==========================================================
+
+Final clock reports
+-------------------
+
+======================================  ====================  ====================  ====================
+figure                                  SS                    TT                    FF
+======================================  ====================  ====================  ====================
+tile clock pins                         397.6 to 462.7 ps     328.7 to 391.9 ps     290.9 to 353.6 ps
+                                        (65.1 ps)             (63.2 ps)             (62.7 ps)
+register midpoints, tiles against top   645.9 / 647.0 ps      514.6 / 515.5 ps      440.3 / 439.5 ps
+top registers                           691.7 ps mean,        550.3 ps mean,        468.6 ps mean,
+                                        673.0 to 757.7 ps     536.6 to 620.1 ps     454.8 to 541.7 ps
+======================================  ====================  ====================  ====================
+
+The top's own registers spread 84.7 ps at SS, against 60.7 ps in run
+``make-signoff-8``; port skew, which the sign-off judges, passes.
+
+Own steps
+---------
+
+``make reset-x``, ``make throughput`` and ``make scan-tile scan-block``
+passed (scan: 4 of 4 and 8 of 8 chains as listed). ``make checks`` was
+still running when this record was written.

@@ -20,7 +20,7 @@ holdenite_scu,power_mw,304.394
 holdenite_scu,setup_slack_ns,0.005194
 holdenite_scu,synth_cells,69359
 holdenite_scu,timed_endpoints,53916
-holdenite_scu,wire_length_um,545457
+holdenite_scu,wire_length_um,522560
 scu_tile,cell_area_um2,7403.04
 scu_tile,core_area_um2,11565.1
 scu_tile,die_area_um2,12061.3

@@ -16,10 +16,13 @@ leave on a 64-bit result link.
 
 The limits are the specification's. Each figure names the run that made it
 and the commit of that run, or of the RTL that it built. Run
-make-signoff-8 is one `make signoff` from a clean checkout of commit
-9c69cbd (RTL of commit 0f12fb0) on the layout of run order-1 with the hold
-ECO of run hold-eco-6; figures of earlier runs are of layouts and RTL that
-it does not change.
+make-signoff-9 is one `make signoff THREADS=8` from a clean clone of
+commit e3d90bd (RTL of commit 0f12fb0), whose top's clock tree has the
+register feed's repeaters; its top ran from the tree stage on. Run
+make-signoff-8 is one `make signoff` of commit 9c69cbd on the layout of
+run order-1 with the hold ECO of run hold-eco-6, before the repeaters: the
+top rows that still name it are of that layout. Figures of earlier runs
+are of layouts and RTL that neither changes.
 
 | target | limit | measured | run and commit |
 |---|---|---|---|
@@ -46,12 +49,13 @@ it does not change.
 | channels between tiles | at most 10 um | 1.920 um, 17 channels, on the routed top | own check `check-channels`, run make-signoff-8, commit 9c69cbd; every channel listed by `make array-report`, run handoff-5 |
 | facing-pin offsets | 0 | 0 on the routed top | own check `check-channels`, run make-signoff-8, commit 9c69cbd |
 | pass-through latency of `hit_return` | at most 5, equal for all bits | passes on all 512 bits of the final netlists | own check `check-pass-through`, run make-signoff-8, commit 9c69cbd (every bit listed by `make array-report`, run handoff-5) |
-| top setup and hold slack, routed | 0 | sign-off: setup +5.18 ps at SS (into row 0's dispatcher), hold +5.01 ps at FF (func and shift, inside row 0's dispatcher); 36 of 36 slack items | block sign-off in run make-signoff-8, commit 9c69cbd (layout of run order-1 with the hold ECO of run hold-eco-6) |
+| top setup and hold slack, routed | 0 | sign-off: setup +18.2 ps at SS (into row 0's dispatcher, `first_address[0]`), hold +5.7 ps at FF (func and shift, `fill_data[3]` into the fill unit); 36 of 36 slack items. Run make-signoff-8 (layout before the feed's repeaters): setup +5.18 ps, hold +5.01 ps | block sign-off in run make-signoff-9, commit e3d90bd (`make signoff THREADS=8`) |
 | top global route overflow | 0 | 0 | run order-1 (global route log; the same global route rebuilt in run grt-rebuild-1) |
 | top cells (own), synthesized | at most 96,000 (1.5 x 64,000) | 69,359 | block sign-off (size check) in run make-signoff-8, commit 9c69cbd |
-| top clock tree | tile pins within 20 ps | Routed. Tile pins 428.0 to 502.4 ps at SS (74.4 ps) and 315.9 to 387.7 ps at FF (71.8 ps), over the 20 ps budget; tile (0, 0) is the latest. Top registers on midpoints 1.3 ps before the tiles' at SS and 0.6 ps before at FF. The top's own registers spread 60.7 ps at SS. Sign-off port skew passes: 32.5 ps at SS, 26.8 at TT, 35.5 at FF (limit 50). Clock slew 45.9 ps at TT passes | final clock reports and block sign-off in run make-signoff-8, commit 9c69cbd (layout of run order-1 with the hold ECO) |
-| top detailed route, GDS, whole sign-off | as the limits say | Routed, GDS written. Block sign-off in `make signoff`: SIGNOFF PASS, 29 groups (slack, clocks, routing, electrical, LVS, DRC, IR, equivalence, gate-level simulation, bench, coverage, mutants, goals and the record among them). The route of run order-1 left 26 markers against the M6 keep-out, which is taken out before the final database; the hold ECO's route ended with 0 violations; the sign-off's routing group reads 0 violations, 0 shorts and 0 of 85,664 signal nets open | run make-signoff-8, commit 9c69cbd (one `make signoff` from a clean checkout, layout of run order-1 with the hold ECO of run hold-eco-6) |
-| top IR drop, at SS | at most 2% of 0.63 V | 1.71% (10.8 mV, VSS), 1.70% (10.7 mV, VDD); with the tile's 0.57%, 2.28% in all | block sign-off in run make-signoff-8, commit 9c69cbd (layout of run order-1 with the hold ECO); first in run top_ir_ss |
+| top clock tree | tile pins within 20 ps | Routed. Tile pins 397.6 to 462.7 ps at SS (65.1 ps), 328.7 to 391.9 ps at TT (63.2 ps) and 290.9 to 353.6 ps at FF (62.7 ps), over the 20 ps budget. Top registers on midpoints 1.1 ps after the tiles' at SS and 0.8 ps before at FF. The top's own registers spread 84.7 ps at SS (673.0 to 757.7 ps). Sign-off port skew passes: 25.8 ps at SS, 30.0 at TT, 33.3 at FF (limit 50). Clock slew 37.0 ps at TT passes. Along the register feed, at most 139.4 ps of slew at SS on the route's SPEF | final clock reports and block sign-off in run make-signoff-9, commit e3d90bd |
+| top electrical | Liberty limits (slew 320 ps, capacitance) | 0 pins over in both modes at every corner. Worst slew 307.1 ps at SS (`_067203_/Y`, a data net), 267.2 ps at TT; worst capacitance 15.6 of 23.0 fF at FF. Commit 534d775 was reported at 321.2 ps at SS on `clock_delay_0/A`, the register feed's first delay buffer (see Status) | block sign-off in run make-signoff-9, commit e3d90bd |
+| top detailed route, GDS, whole sign-off | as the limits say | Routed, GDS written. Block sign-off in `make signoff`: SIGNOFF FAIL on the record group alone, 28 groups passed (slack, clocks, routing, electrical, LVS, DRC, IR, equivalence, gate-level simulation, bench, coverage, mutants and goals among them). The record's wire length, 522,560 um, lies 4.2% under the 545,457 um recorded from run make-signoff-8's layout, against 2%; the other 23 of 24 items are within. The route left 26 markers against the temporary M6 keep-out, which is taken out before the final database; the hold ECO's route ended with 0 violations; the sign-off's routing group reads 0 violations, 0 shorts and 0 of 85,656 signal nets open. The record's wire length was renewed from this run (run rec9); no sign-off has run against it yet, so the block's SIGNOFF PASS on this layout is open | run make-signoff-9, commit e3d90bd (`make signoff THREADS=8` in a clean clone) |
+| top IR drop, at SS | at most 2% of 0.63 V | 1.71% (10.8 mV, VSS), 1.70% (10.7 mV, VDD); with the tile's 0.57%, 2.28% in all | block sign-off in run make-signoff-9, commit e3d90bd; first in run top_ir_ss |
 | flat timing of the block | 0 at SS and FF, both modes | Passes. SS: setup +5.2 ps (into row 0's dispatcher), hold +13.9 ps. FF: hold +2.7 ps (inside tile (2, 3)); into tile (0, 0)'s `hit_in` bits from the top +4.2 ps (func) and +15.1 ps (shift), setup there +27.1 ps at SS. The input delay's reference (every register against the top's own midpoints) +0.2 ps at SS and -0.3 ps at FF against 5 | own check `check-flat-timing`, run make-signoff-8, commit 9c69cbd (layout of run order-1 with the hold ECO; record hold-eco-4) |
 | skew across the hierarchy | at most 100 ps | 50.0 ps at SS, 59.2 ps at FF, both modes | own check `check-flat-timing`, run make-signoff-8, commit 9c69cbd |
 
@@ -91,18 +95,25 @@ the tap that feeds the top's register tree from the clock strip (see the
 [floorplan notes](doc/floorplan.rst) and record
 [feed-probe-1](runs/feed-probe-1.rst)). With the wire from the tap to the
 tree's root as one net, a `make signoff` of commit 534d775 from a clean
-checkout was reported to fail the block's
-electrical group at SS in both modes: the first delay buffer's clock input
-at 321.2 ps against the cells' 320 ps. On the route of run make-signoff-9
-(commit e3d90bd, `make signoff THREADS=8`) the timer reads at most
-139.4 ps along the feed at SS. That run's block sign-off has not completed
-at this commit, so the top's layout figures in the table are still those
-of run make-signoff-8, the layout before the change.
+checkout was reported to fail the block's electrical group at SS in both
+modes: the first delay buffer's clock input at 321.2 ps against the cells'
+320 ps. In run make-signoff-9 (record
+[make-signoff-9](runs/make-signoff-9.rst)) the block's electrical group
+passes, 13 of 13, with the worst slew 307.1 ps at SS on a data net, and
+the timer reads at most 139.4 ps along the register feed at SS. The
+block's sign-off there failed on its record alone: the routed wire length
+is 4.2% under the figure recorded from run make-signoff-8's layout.
+After that change, which moves the layout, the record's wire length was
+renewed from this run (`signoff run --record --only routing`, run rec9:
+522,560 um; the other figures stay as recorded). No block sign-off has run
+against the renewed record, so SIGNOFF PASS is not yet shown for this
+layout: it stands open.
 
 Still open, outside the sign-off (the first item stands in signoff/pending
 as a row of the project's own, which the sign-off does not judge): the tile
-pins lie within 74.4 ps at SS and 71.8 ps at FF, against the 20 ps budget
-between tile pins (run make-signoff-8). Row 0's strip feeds run on M4,
+pins lie within 65.1 ps at SS and 62.7 ps at FF, against the 20 ps budget
+between tile pins (run make-signoff-9; 74.4 and 71.8 ps in run
+make-signoff-8). Row 0's strip feeds run on M4,
 where the tree stage tunes them as M6 (record
 [feed-route-1](runs/feed-route-1.rst)), and rows 1 and 2 hang on one drop
 whose slow edge makes equal pins and equal registers pull apart; an
@@ -146,7 +157,7 @@ the GDS), pngquant (for the layout pictures), Python 3, GNU make, and
 | `make handoff` | the views of both levels, with their netlists with supply pins and pin-order files, and a manifest of them in build/handoff/manifest.txt |
 | `make handoff-check` | reads each level's LEF and Liberty as an integrator would and compares every port's timing with the level's budgets and its own final reports |
 | `make array-report` | lists every channel width, facing-pin offset and `hit_return` bit latency of the routed top |
-| `make signoff` | both levels from a clean checkout to GDS and views, `signoff` on each level, the four-state reset run, the throughput count, scan shift through every chain and the project's own layout checks (hours). The tile's layout is the same at any `THREADS`; the top's global placement, and so the top's layout and figures, follow `THREADS` (record feed-probe-1), and the runs named here use `THREADS=8` |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff` on each level, the four-state reset run, the throughput count, scan shift through every chain and the project's own layout checks (hours). `THREADS` is 8 unless given: the tile's layout came out the same at four threads as at eight, but the top's global placement, and so the top's layout and figures, follow `THREADS` (record feed-probe-1), and the recorded figures are of eight threads |
 | `make reset-x`, `make scan-tile`, `make scan-block` | four-state reset run in Icarus, and scan shift simulation of the final netlists |
 | `make throughput` | the exact count of tile tests per 1000 cycles on the `workload` and `leafheavy` runs of the top bench, and the sustained runs at a job in every bus cycle, also on a build with four rows (Verilator) |
 | `make throughput-fail` | the same count on a broken copy of the row dispatcher, which must fail |
