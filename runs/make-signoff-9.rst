@@ -121,6 +121,31 @@ The top's own registers spread 84.7 ps at SS, against 60.7 ps in run
 Own steps
 ---------
 
-``make reset-x``, ``make throughput`` and ``make scan-tile scan-block``
-passed (scan: 4 of 4 and 8 of 8 chains as listed). ``make checks`` was
-still running when this record was written.
+- ``make reset-x``: tile and top pass (415 and 410 samples, 0 errors).
+- ``make throughput``: every run passes at 500 tests per tile per 1000
+  cycles (12 of 12).
+- ``make scan-tile`` and ``make scan-block``: 4 of 4 and 8 of 8 chains
+  shift as listed.
+- ``make checks``: hold share, SLVT, utilization, channels and
+  pass-through pass; flat timing and the skew across the hierarchy pass at
+  SS and FF in both modes::
+
+    FLAT mode=func corner=SS overall setup_ps=18.2 setup_end=g_row[0].u_dispatcher.first_address[0]_reg/D hold_ps=13.6 hold_end=g_row[2].g_tile[3].u_tile/child2_q[1]_reg/SI
+    FLAT mode=func corner=FF overall setup_ps=243.1 setup_end=u_result_queue.committed[4]_reg/D hold_ps=2.7 hold_end=g_row[2].g_tile[3].u_tile/child5_q[0]_reg/D
+    FLAT mode=func corner=FF group=r0c0.hit_in<-top bits=128 setup_endpoints=128 setup_ps=274.9 hold_endpoints=128 hold_ps=10.8
+    FLAT mode=shift corner=FF group=r0c0.hit_in<-top bits=128 setup_endpoints=128 setup_ps=5769.7 hold_endpoints=128 hold_ps=19.6
+    FLAT mode=func corner=SS reference every_ps=645.0 registers=109649 top_ps=647.0 registers=10649 difference_ps=-2.0
+    FLAT mode=func corner=FF reference every_ps=439.5 registers=109649 top_ps=439.5 registers=10649 difference_ps=-0.1
+    SKEW mode=func corner=SS overall worst_ps=74.1 groups=62
+    SKEW mode=func corner=FF overall worst_ps=73.5 groups=62
+
+The command ended ``make signoff: some steps failed``: the block's
+sign-off, on its record group alone. Every other step passed.
+
+After the run
+-------------
+
+Run ``rec9``: ``signoff run signoff/holdenite_scu.toml --record --only
+routing`` on the same final database, in the clone (routing 6 of 6, 747
+s), renewed the record's wire length to 522,560 um in ``runs/signoff.csv``.
+No sign-off has run against the renewed record.

@@ -35,8 +35,8 @@ are of layouts and RTL that neither changes.
 | coverage, lines and branches | at least 90% | top 1164/1164 and 398/398, tile 166/166 and 28/28 | both sign-offs in run make-signoff-8 (commit 9c69cbd; RTL of 0f12fb0 and of b9749b9) |
 | mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 17 of 20 (survivors traced in the verification plan) | block sign-off in run make-signoff-8 (commit 9c69cbd, RTL of commit 0f12fb0); first in run fn3 |
 | mutants caught, tile | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | tile sign-off in run make-signoff-8 (commit 9c69cbd, RTL of commit b9749b9) |
-| four-state reset, no unknown control output | pass | tile and top pass, `job_count` included | `make reset-x`, run make-signoff-8, commit 9c69cbd |
-| scan shift through every chain | pass | tile 4 of 4 chains, block 8 of 8 chains of the final netlists | `make scan-tile` and `make scan-block`, run make-signoff-8, commit 9c69cbd |
+| four-state reset, no unknown control output | pass | tile and top pass, `job_count` included | `make reset-x`, runs make-signoff-8 (commit 9c69cbd) and make-signoff-9 (commit e3d90bd) |
+| scan shift through every chain | pass | tile 4 of 4 chains, block 8 of 8 chains of the final netlists | `make scan-tile` and `make scan-block`, runs make-signoff-8 (commit 9c69cbd) and make-signoff-9 (commit e3d90bd) |
 | tile setup and hold slack, routed | 0 | setup +0.4 ps at SS (output budget), hold +1.8 ps at FF (`hit_in[1]`) | tile sign-off in run make-signoff-8, commit 9c69cbd (the layout of run tile-r11, rebuilt in run order-1) |
 | tile electrical and clock slew | Liberty and 60 ps at TT | 0 pins over. Worst data pin 312.8 ps at SS (limit 320), clock pins at most 44.8 ps at TT | runs tile_full_s5b (on tile-r10, commit ceb01ae) and tile_full_s6 |
 | tile DRC, LVS, routing | clean | DRC 0 on the deck's 36-window sample, LVS passes (traced), 0 opens and shorts | tile sign-off in run make-signoff-8, commit 9c69cbd |
@@ -56,8 +56,8 @@ are of layouts and RTL that neither changes.
 | top electrical | Liberty limits (slew 320 ps, capacitance) | 0 pins over in both modes at every corner. Worst slew 307.1 ps at SS (`_067203_/Y`, a data net), 267.2 ps at TT; worst capacitance 15.6 of 23.0 fF at FF. Commit 534d775 was reported at 321.2 ps at SS on `clock_delay_0/A`, the register feed's first delay buffer (see Status) | block sign-off in run make-signoff-9, commit e3d90bd |
 | top detailed route, GDS, whole sign-off | as the limits say | Routed, GDS written. Block sign-off in `make signoff`: SIGNOFF FAIL on the record group alone, 28 groups passed (slack, clocks, routing, electrical, LVS, DRC, IR, equivalence, gate-level simulation, bench, coverage, mutants and goals among them). The record's wire length, 522,560 um, lies 4.2% under the 545,457 um recorded from run make-signoff-8's layout, against 2%; the other 23 of 24 items are within. The route left 26 markers against the temporary M6 keep-out, which is taken out before the final database; the hold ECO's route ended with 0 violations; the sign-off's routing group reads 0 violations, 0 shorts and 0 of 85,656 signal nets open. The record's wire length was renewed from this run (run rec9); no sign-off has run against it yet, so the block's SIGNOFF PASS on this layout is open | run make-signoff-9, commit e3d90bd (`make signoff THREADS=8` in a clean clone) |
 | top IR drop, at SS | at most 2% of 0.63 V | 1.71% (10.8 mV, VSS), 1.70% (10.7 mV, VDD); with the tile's 0.57%, 2.28% in all | block sign-off in run make-signoff-9, commit e3d90bd; first in run top_ir_ss |
-| flat timing of the block | 0 at SS and FF, both modes | Passes. SS: setup +5.2 ps (into row 0's dispatcher), hold +13.9 ps. FF: hold +2.7 ps (inside tile (2, 3)); into tile (0, 0)'s `hit_in` bits from the top +4.2 ps (func) and +15.1 ps (shift), setup there +27.1 ps at SS. The input delay's reference (every register against the top's own midpoints) +0.2 ps at SS and -0.3 ps at FF against 5 | own check `check-flat-timing`, run make-signoff-8, commit 9c69cbd (layout of run order-1 with the hold ECO; record hold-eco-4) |
-| skew across the hierarchy | at most 100 ps | 50.0 ps at SS, 59.2 ps at FF, both modes | own check `check-flat-timing`, run make-signoff-8, commit 9c69cbd |
+| flat timing of the block | 0 at SS and FF, both modes | Passes. SS: setup +18.2 ps (into row 0's dispatcher), hold +13.6 ps. FF: hold +2.7 ps (inside tile (2, 3)); into tile (0, 0)'s `hit_in` bits from the top +10.8 ps (func) and +19.6 ps (shift), setup there +37.0 ps at SS. The input delay's reference (every register against the top's own midpoints) -2.0 ps at SS and -0.1 ps at FF against 5 | own check `check-flat-timing`, run make-signoff-9, commit e3d90bd |
+| skew across the hierarchy | at most 100 ps | 74.1 ps at SS, 73.5 ps at FF, both modes | own check `check-flat-timing`, run make-signoff-9, commit e3d90bd |
 
 ## Status
 
