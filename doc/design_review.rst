@@ -338,6 +338,5 @@ run gave, and "open" where it has not run yet.
        run make-signoff-9: at most 139.4 ps on the feed at SS on the
        route's SS SPEF; the block sign-off's electrical group passes, 13 of
        13, worst slew 307.1 ps at SS on a data net; closed for the slew. The
-       block's SIGNOFF PASS on that layout is open: its record group failed
-       on the wire length, renewed in run rec9, and no sign-off has run
-       against the renewed record
+       record group failed on the wire length, renewed in run rec9; run
+       top9b on the same database gives SIGNOFF PASS, 29 groups: closed

@@ -148,4 +148,9 @@ After the run
 Run ``rec9``: ``signoff run signoff/holdenite_scu.toml --record --only
 routing`` on the same final database, in the clone (routing 6 of 6, 747
 s), renewed the record's wire length to 522,560 um in ``runs/signoff.csv``.
-No sign-off has run against the renewed record.
+Run ``top9b``: ``signoff run signoff/holdenite_scu.toml -j 12 --out
+build/signoff/top9b`` on the same final database, in the clone, against
+the renewed record::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS holdenite_scu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
